@@ -1,0 +1,34 @@
+// Wrapper for the 256x64 single-port SRAM of a data bank.
+module rac_sram_256x64 (
+    input  logic        clk,
+    input  logic        enable,     // A_MEN
+    input  logic        write,      // A_WEN
+    input  logic        read,       // A_REN
+    input  logic [7:0]  addr,
+    input  logic [63:0] wdata,
+    input  logic [63:0] bit_mask,
+    output logic [63:0] rdata
+);
+
+    // BIST port tied off, A_DLY high as the datasheet asks
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (bit_mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
