@@ -1,0 +1,418 @@
+Limpopo-RAC specification
+=========================
+
+The remote access cache (RAC) holds remote lines for the local processors of one
+node controller. It is a 4-way, 64-set cache of 64-byte lines with a valid and a
+dirty bit on every 64-bit word, built in IHP SG13G2 at 140 MHz around eleven
+single-port SRAM macros. One instance sits on each chip, between the processor
+bridge on its north edge and the protocol engine on its south edge. The
+behaviour at the ports and registers is given in the Limpopo-RAC interface note,
+and this note gives the structure that produces it, with its sizes and margins.
+
+The block is delivered in two revisions with one outline and one pin placement.
+The base revision stalls reads of a pending line until its fill completes. The
+final revision answers up to four reads of a pending line from the matching fill
+beat, which adds about 8% of logic, a bypass into the response steering and a
+path in the hazard check.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - sets, ways, line
+     - 64 sets, 4 ways, 8 words of 64 bits
+   * - tracker entries
+     - 16 (``TRACKER_ENTRIES``, range 8 to 24), tags 5 bits wide
+   * - replay queue, update queue
+     - 4 entries each
+   * - response queue
+     - 8 entries, bypassed when empty
+   * - writeback buffer
+     - one line, its words in the bank channels
+   * - planned size
+     - about 30,000 standard cells and 11 SRAM macros
+
+The tracker size is the main size knob. It is set at the first synthesis to come
+nearest to the planned cell count, and the result is recorded in the run table.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 2
+     - 784.48 x 64.36
+     - tags, T0 holds ways 0 and 1, T1 ways 2 and 3
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 784.48 x 64.36
+     - mask M, valid and dirty bits of 8 words for all 4 ways
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 8
+     - 784.48 x 118.78
+     - data banks B0 to B7
+
+- A tag way is 32 bits: ``tag[27:0]``, ``state[1:0]`` and two parity bits. Way 0
+  (and way 2) sits in bits 31:0 of its macro word. The line address is
+  ``addr[39:6]``, the set ``addr[11:6]`` and the tag ``addr[39:12]``.
+- M holds 16 bits per way (``valid[7:0]``, ``dirty[7:0]``). Writes use the bit
+  mask, so one way or one word changes without a read.
+- A line frame is {set, way}, which is the 8-bit bank address. Word w of a frame
+  lives in bank ``w ^ set[2:0]``, so a line spans all eight banks and a whole
+  victim is read in one cycle.
+- Each macro sits behind a wrapper that ties the BIST port off and ``A_DLY`` high.
+  The slow-corner Liberty gives 5.2 to 5.3 ns from ``A_CLK`` to ``A_DOUT`` and
+  0.85 to 1.05 ns of hold on ``A_ADDR``, ``A_DIN`` and ``A_BM``. Every macro
+  output therefore goes straight into a register beside the macro.
+
+Pipeline
+--------
+
+Every lookup reads T0, T1 and M in one slot. Cycle numbers count rising edges
+from acceptance (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ends at
+     - work
+   * - C0
+     - E0
+     - slot arbiter picks an invalidation, a replay or the bridge request. The set
+       index goes from the port through one mux to the tag and mask macros, which
+       sample at E0.
+   * - C1
+     - E1
+     - macro outputs into the tag and mask registers at the macro pins. Tracker
+       line compare, registered.
+   * - C2
+     - E2
+     - decide: 4-way compare, parity, word-valid check, merge of pending tag and
+       mask updates, tracker hazard, replay-queue order check, victim choice. Bank
+       commands and tracker, update-queue and replay-queue writes are registered
+       at E2.
+   * - C3
+     - E3
+     - bank command registers drive the banks, which sample at E3
+   * - C4
+     - E4
+     - bank outputs into the output registers beside each bank
+   * - C5
+     - E5
+     - steering tree to the response queue at the north edge
+
+The response transfers at E6 when ``pb_rsp_ready`` is high, so the hit latency
+is exactly 6 cycles, the limit. No stage can be added on the hit path, so every
+long wire must fit inside one of these cycles. The C2 loop (tracker state to
+decision to tracker write) is the one-cycle hazard check on which the next
+lookup depends.
+
+- Writes use the same slots and return their acknowledgment at the same latency.
+- C2 compares the request with the tracker as registered at E1, and also with the
+  entry and frame lock written at E1, so two requests to one line in consecutive
+  cycles see each other.
+- The response queue reserves an entry at acceptance only for a response of fixed
+  latency. A request that misses or waits returns its reservation at C2. A
+  completion or a replay claims an entry when it issues, ahead of the bridge.
+- Updates to T and M enter a 4-entry update queue. Entries merge by set and hold
+  the whole merged M word of their set, and C2 reads the queue and the updates in
+  flight, so a lookup never sees a stale set. An allocation writes T only and
+  takes a slot, with ``pb_req_ready`` low for that cycle. Its M port then carries
+  one queued M update of any set. Other M updates ride on allocation slots, idle
+  slots and the lookups of full-word writes, which read T only while an M update
+  is queued. A full-word write that then misses its tag reads its victim's M bits
+  in a later free M cycle.
+- A request that must wait leaves the pipeline into a 4-entry replay queue and
+  re-enters at C0 when its condition clears. The conditions are: a read of a
+  pending word, a partial write to an invalid word, no free tracker entry, all
+  four ways of its set pending, a dirty victim while the writeback buffer is busy,
+  a line whose writeback has not been accepted, and an older waiting request to
+  the same word. Waiting never stalls the pipeline, so invalidations always
+  proceed.
+- Queue space is counted with the decisions in flight. ``pb_req_ready`` falls, or
+  the slot goes to the update queue, while the free entries of a queue are no
+  more than the lookups in C0 to C2.
+
+Order of requests to one word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads and writes to one word take effect in acceptance order. A request waits
+when an older request to the same word is still waiting, either as an entry of
+the replay queue for that line and word or as the primary read of a pending
+tracker entry for that word. A full-word write to a word that is requested and
+has not arrived waits too. Waiting requests of one line replay in acceptance
+order. Invalidations never wait for requests.
+
+This closes the case in which a partial write W1 to an invalid word waits for its
+fill while a younger full-word write W2 to the same word completes at once. W2
+now waits behind W1, so the word ends with W2's data.
+
+Units
+-----
+
+Request pipeline (``rac_pipe``)
+  Input skid, slot arbiter, decide logic, PLRU (3 bits per set in flip-flops),
+  replay queue and update queue.
+
+Fill tracker (``rac_tracker``)
+  An entry holds ``line[33:0]``, the way, and the masks ``requested``,
+  ``arrived``, ``local_write``, ``invalidated``, ``valid`` and ``dirty`` (8 bits
+  each), the words still to send as miss requests, and one primary read (ID and
+  word). The frame of a pending entry is locked against victim choice.
+
+  The ``valid`` and ``dirty`` masks are loaded from the merged M bits of the way
+  when the line is present (a word miss on a present line), and cleared for a new
+  line. While the entry is pending, lookups of its line use these masks and never
+  M, so a word that was valid or dirty before the miss still hits and stays dirty.
+  A write hit sets the entry's dirty bit, a written beat sets its valid bit, and
+  an invalidation clears both for its words. At completion one M update writes all
+  16 bits of the way from the entry.
+
+Miss policy
+  A read miss, or a partial write to an invalid word, requests the missed word
+  only, so the fill port carries one beat per miss. A later miss on another
+  invalid word of a pending line adds it to ``requested`` and sends one more miss
+  request with the same tag.
+
+Fill path
+  A beat writes its word only if that word has no local write and no
+  invalidation, judged in the cycle in which the beat writes its bank. A beat for
+  a free tag, or for a word not requested or already arrived, is dropped and
+  counted as a protocol error. The entry completes when ``arrived`` equals
+  ``requested``, and one M update then writes the way's bits. In the base
+  revision the primary read is answered at completion by a bank read, unless its
+  word was invalidated and not locally written, in which case it replays as a new
+  miss. Other reads of the line replay.
+
+Victim and writeback (``rac_victim``, ``rac_writeback``)
+  An invalid unlocked way is taken first, otherwise the tree PLRU way among the
+  unlocked ones. Dirty words of the victim are read from all banks into a
+  one-line writeback buffer, whose eight words sit in the bank channels, before
+  the miss request leaves, so no fill beat can overwrite them. Beats go out on
+  ``pe_wb_*`` with the dirty mask. The buffer holds one line, and a second dirty
+  victim waits.
+
+Invalidation
+  A lookup op. It clears the masked valid and dirty bits. Dirty words are written
+  back first and the acknowledgment follows their last beat. A pending entry gets
+  the invalidated bits. An invalidation of the line in the writeback buffer is
+  acknowledged only after that line's ``pe_wb_last`` is accepted, and one that
+  needs the buffer while it is busy holds ``pe_inv_ready`` low.
+  Acknowledgments return in acceptance order.
+
+Data banks and steering (``rac_bank``, ``rac_steer``)
+  A per-bank DIN mux (pipeline write bus or fill bus), byte enables widened to the
+  bit mask, per-bank output registers with their own clock gate, the writeback
+  word register, the response tree and the writeback path.
+
+Registers (``rac_regs``, ``rac_stats``)
+  The AXI4-Lite slave and the control register live in the ``cfg_clk`` domain.
+  Counters, the parity status and the protocol error count live in the core
+  domain, and the slave reads them directly. The parity clear crosses as a level
+  request and acknowledgment, so a reset of either domain alone causes no
+  spurious clear.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``cfg_clk`` are both inputs. The chip's clock unit divides ``clk`` by
+two and delivers both with rising edges aligned, so the constraints time them
+together and the crossings are ordinary timed paths. Values that cross are
+levels or sticky flags, never single-cycle pulses.
+
+The chip must keep the rising edges of the two clocks within 100 ps of each other
+at the block's pins at every corner. The block's constraints add these 100 ps to
+the uncertainty of every path between the two clocks (0.31 ns for setup and
+0.15 ns for hold, against 0.21 and 0.05 within one clock). Without this bound a
+skew at the chip level would break the crossings while both the block and the
+chip signed off, because the chip is timed with the block's port model.
+
+Resets
+~~~~~~
+
+Each reset passes a two-stage synchronizer in its own domain for assertion and
+release, so every reset edge lands on a clock edge. The synchronized reset drives
+the asynchronous reset pins of the domain's control registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+   * - ``rst_n``
+     - 4 ``clk`` cycles (28.6 ns)
+     - the whole core domain: pipeline, tracker, queues, writeback buffer,
+       counters, parity status, protocol error count. An init sweep of 64 cycles
+       then writes every set invalid.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (57.1 ns)
+     - the AXI4-Lite slave and ``CTRL``, which returns to its reset value
+
+The minimum length is two cycles for the synchronizer to take the assertion and
+two more in which every register of the domain is held in reset, which clears
+every pipeline stage and handshake of the domain. ``rst_n`` alone leaves the
+configuration registers as they are, and the slave reads the counters as zero
+while the core is reset. ``cfg_rst_n`` alone leaves the core running with the
+control bits at their reset values. No port accepts a transfer while the logic
+behind it is in reset or in the init sweep.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``test_mode``, ``scan_en``
+   * - ``func``
+     - ``clk`` 7.14 ns, ``cfg_clk`` 14.28 ns
+     - 0, 0
+   * - ``shift``
+     - both 40 ns (25 MHz)
+     - 1, 1
+
+The design has full scan with 8 chains stitched by placement. Chains 0 to 6 are
+on ``clk`` and chain 7 on ``cfg_clk``, so no chain mixes clocks and no lockup
+latch is needed. In ``shift`` the clock gates pass the clock through their scan
+enable and the reset synchronizers are bypassed. No chain ends on a
+synchronizer's first stage.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``rac_clock_gate``) serve wide registers
+that load on an enable, which saves a hold mux per flip-flop.
+
+Clock tree
+~~~~~~~~~~
+
+The bank clock pins are fed from an earlier point of the tree, about 0.9 ns ahead
+of the register clock at the slow corner. That meets the banks' input hold
+without delay cells and gives their output paths the same time back. T0, T1 and
+M capture ``pb_req_addr`` in C0, so they are registers on a port path and must
+stay within the port-path window of 500 ps from the mean arrival. They lead by at
+most 0.45 ns, and their register-driven inputs get about 0.3 ns of hold delay at
+the slow corner. The ``clk`` and ``cfg_clk`` trees are balanced to each other for
+the timed crossings. The kit's fanout limit of 8 binds the trees too.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 4:1 between the two long neighbours. The
+first estimate is a core of 3000 by 750 um. It is fixed at RTL freeze from the
+measured standard-cell area, so that cells cover 51% of the core area left after
+the macros and their halos, and the final revision's 8% more logic reaches about
+55%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width (um)
+     - contents
+   * - west strip
+     - about 120
+     - AXI4-Lite slave, registers, counters, clock, reset and test pins, the whole
+       ``cfg_clk`` domain
+   * - west tower
+     - about 790
+     - banks B0 to B3 in two facing pairs
+   * - center column
+     - about 1200
+     - request skid and response queue along the north pins, the tag stack, the
+       decide logic and tracker, and the fill, invalidation, miss and writeback
+       registers along the south pins
+   * - east tower
+     - about 790
+     - banks B4 to B7 in two facing pairs
+
+- Each tower is two facing pairs: the lower bank mirrored (pins up), a 90 um
+  channel, the upper bank unmirrored (pins down). Two pairs stacked are
+  4 x 118.78 + 2 x 90 = 655 um, which with the halos fits the 750 um core. Each
+  channel holds the DIN, command, output and writeback registers of its two banks,
+  and opens toward the center column.
+- The tag stack in the center column: T0 with pins down and T1 mirrored, facing
+  one 80 um channel that holds all four ways' tag registers, then M below T1,
+  facing the decide logic.
+- Pins sit on the center column's north (``pb_*``) and south (``pe_*``) edges,
+  facing their registers. The AXI, clock, reset and test pins sit on the west
+  edge. No port path crosses a macro.
+- The 51% is a global figure. Every cell that serves one bank is placed in its
+  channel, and no region may exceed 65% of its free area in the final revision.
+  A project script measures the density of each region on the placed design.
+
+The macros take 0.90 mm2 (3 x 50,489 and 8 x 93,181 um2). With 10 um halos and
+the channels, about 1.3 mm2 of the 2.25 mm2 core is left for cells, which holds
+about 0.65 mm2 of cells at 51%.
+
+Power grid
+----------
+
+- Metal1 rails under every row.
+- Metal5 horizontal straps that also cross every macro's Metal4 supply pins
+  (``VDD!``, ``VDDARRAY!``, ``VSS!``). Over a macro only Metal5 is free for
+  signals, so the straps there are narrow.
+- TopMetal1 vertical straps, which are the block's supply pins.
+- Nothing is drawn on TopMetal2, which belongs to the chip.
+
+The static IR drop limit is 2% of the supply on each of VDD and VSS, 24 mV at
+1.2 V, counted from the block's TopMetal1 pins. The chip's own drop to those pins
+adds to it and must be budgeted at the chip level.
+
+Budgets
+-------
+
+Ports
+  Port budgets count at the slow corner from the mean clock arrival: north inputs
+  2.5 ns and outputs 2.9 ns, south inputs 3.2 ns and outputs 3.6 ns, AXI 7.1 ns
+  of the 14.28 ns ``cfg_clk`` period. Every port meets a register within about
+  100 um of its pin, except the C0 path from the ``pb_req_*`` pins to the tag
+  stack, which has about 3 ns after its input delay for the mux and the wire.
+
+Macro paths
+  At the slow corner with 5% derate, from ``A_DOUT`` to its register there are
+  about 2.2 ns at a bank (0.9 ns lead) and 1.6 ns at the tag stack (0.45 ns lead),
+  and about 5 ns into a bank's ``A_MEN`` and ``A_WEN``.
+
+Steering
+  C5 covers up to 1.9 mm from a far bank register to the response queue, about
+  2.5 ns with three mux levels.
+
+Throughput
+  Throughput is set by the two single-port resources that every lookup uses. Per
+  accepted request of the sustained workload, T (T0 and T1) does 1 lookup, 0.1
+  allocations and 0.025 invalidation lookups, 1.125 operations in all. M does 0.775
+  lookup reads (full-word writes skip it), 0.025 invalidation reads, 0.2 fill
+  completion and write-miss writes, 0.2f dirty-bit writes (f is the share of write
+  hits that find a clean word, near 0.9 for random words), 0.025 invalidation
+  clears and 0.02 victim reads, about 1.045 + 0.2f. The bound is the smaller of
+  1 / 1.125 and 1 / (1.045 + 0.2f), about 0.82 at f = 0.9 with perfect packing,
+  against the target of 0.8. The margin is small, so the bench measures it on
+  every run of the workload.
+
+Outstanding work
+  At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45
+  cycles keep about 7 tracker entries busy, and the fill port carries 0.16 beats
+  per cycle.
+
+The sustained workload is fixed here so that it is not tuned later. The bridge
+offers a request every cycle with unique IDs, 75% reads and 25% writes (90% of
+them full-word), with addresses chosen so that 80% of requests hit and the misses
+divide evenly between lines not present and invalid words of present lines. Fills
+return 20 to 60 cycles after the miss request with beats in random order, the
+engine is ready 90% of the time on miss and writeback, one invalidation of a
+resident line arrives every 50 cycles, and the bridge is always ready for
+responses. The bench prints ``FIGURE accepted_per_cycle`` over 20,000 requests
+after warm-up, with the measured hit rate. Back-to-back read hits print
+``FIGURE hits_per_cycle``, and an idle cache with one read hit prints
+``FIGURE hit_latency_cycles``.
