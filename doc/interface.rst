@@ -339,7 +339,12 @@ The cache writes back a dirty line that it evicts, and the dirty words that an
 invalidation covers. A miss request for a line never leaves before the
 last beat of an earlier writeback of that line has transferred, so the engine
 sees a line's writeback ahead of its next miss request. The engine must accept
-writeback beats without waiting for any other channel.
+writeback beats without waiting for any other channel, and must apply every
+accepted writeback beat before it answers a later miss request for the same line.
+
+A full-word write to a line that is not held takes a way with no miss request, so
+the cache can hold dirty words of a line that the engine never sent it. The
+engine must allow for that, and a writeback can arrive for any line.
 
 Invalidations
 ~~~~~~~~~~~~~
@@ -354,6 +359,11 @@ in which the invalidations were accepted. ``pe_inv_ready`` may be low while the
 writeback buffer is busy or the acknowledgment queue is full. The engine must
 accept acknowledgments without waiting for any other channel.
 
+A miss request that the engine accepts after it has sent an invalidation, and
+before it has accepted that invalidation's acknowledgment, is younger than the
+invalidation. The acknowledgment therefore does not release the words that such a
+miss asks for, and the engine must still count them as held by this cache.
+
 An invalidation of a word that a miss has requested makes the later fill beat of
 that word be dropped. A read waiting for that word is then requested again from
 home. A read or write and an invalidation of the same line may be accepted in
@@ -367,7 +377,15 @@ The registers sit on an AXI4-Lite slave clocked by ``cfg_clk``, with 12-bit byte
 addresses and 32-bit data. The slave handles one write and one read at a time.
 An address that is not a multiple of 4 returns SLVERR, ignores a write and reads
 as zero. An aligned address that holds no register returns OKAY, ignores a write
-and reads as zero. ``axi_wstrb`` selects the bytes of a write.
+and reads as zero. ``axi_wstrb`` selects the bytes of a write, and a write to a
+read-only register is ignored with OKAY.
+
+The address and data of a write may arrive in either order or together. The
+response follows two ``cfg_clk`` edges after both have transferred. A read
+samples its register at the edge at which its address transfers, and the data
+follows one edge later. Every ready of the slave is low while ``cfg_rst_n`` holds
+it in reset, and a write or read that has not completed when the reset takes
+effect is dropped, its response included.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +430,10 @@ and invalidations and fills go on. ``PARITY_EN`` at 0 ignores tag parity.
 
 Writing 1 to ``PARITY.ERROR`` clears ``ERROR`` and ``COUNT``, and leaves
 ``LAST_SET`` and ``LAST_WAY``. A parity error sets ``ERROR``, adds one to
-``COUNT`` and records the set and the lowest failing way. An invalidation that
+``COUNT`` and records the set and the lowest failing way. When a clear and a
+parity error meet in one cycle, the clear wins for ``ERROR`` and ``COUNT`` and
+``LAST_SET`` and ``LAST_WAY`` take the new error. A clear written while the core
+is in reset takes effect when the reset ends. An invalidation that
 meets a parity error records it too and treats that way as not matching.
 Parity bit 0 of a tag way is the even parity of ``tag[13:0]`` and bit 1 that of
 ``{state[1:0], tag[27:14]}``.

@@ -158,6 +158,38 @@ This closes the case in which a partial write W1 to an invalid word waits for it
 fill while a younger full-word write W2 to the same word completes at once. W2
 now waits behind W1, so the word ends with W2's data.
 
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models (see the note Protocol models) settled the following rules,
+which the pipeline must keep.
+
+- A request that would send a miss request for a line with words in the
+  writeback buffer waits until the buffer's ``pe_wb_last`` is accepted, whether
+  the line is present, pending or not held.
+- A primary read that replays at completion enters the replay queue ahead of
+  every waiting request of its line, and its entry counts in the queue space.
+- A read or partial write of a word that arrived but was dropped waits until the
+  entry completes and then misses again. It never sends a second miss request
+  with the same tag. A full-word write to such a word writes it and sets its
+  valid, dirty and local-write bits.
+- A full-word write to a line not present whose victim is dirty reads the victim
+  at C3 and replays for its own bank write, because the victim read takes every
+  bank in that cycle.
+- An acknowledgment waits only for the dirty words present when its invalidation
+  was accepted, and for the line already in the writeback buffer. An invalidation
+  that finds the buffer busy while it has dirty words waits in its holding
+  register, with ``pe_inv_ready`` low.
+- An entry completes at the edge at which ``arrived`` equals ``requested`` after
+  that edge's C2 decision and fill beat, so a word added by C2 in the same cycle
+  is never lost.
+- C2 takes T and M from the E0 sample, then the array write of the last edge,
+  then the update queue. The tracker match registered at E1 is qualified by the
+  entry's busy bit and extended by the entry written at E1.
+- A fill beat yields its bank to the pipeline's C3 access.
+- Only the oldest waiting request of a line replays, so at most one replay per
+  line is in flight.
+
 Units
 -----
 

@@ -1,0 +1,181 @@
+Protocol models
+===============
+
+We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue, the registered tracker compare and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below.
+
+Both run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 300 s limit and fails on an error trace, a time-out or a log without the verdict and state count. Files go to ``build/model/``.
+
+Size
+----
+
+Both models use the smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - protocol model
+     - pipeline model
+   * - sets and ways
+     - 1 set of 1 way
+     - 1 set of 1 way
+   * - lines, words per line
+     - 2, 2
+     - 2, 2
+   * - tracker entries (fill tags)
+     - 2
+     - 1
+   * - bridge IDs outstanding
+     - 2
+     - 2
+   * - replay queue
+     - 2
+     - 2
+   * - update queue
+     - not modelled
+     - 1 merged entry
+   * - writeback buffer
+     - 1 line
+     - 1 line
+   * - invalidations outstanding
+     - 1
+     - 1
+   * - writes (bridge and other nodes)
+     - 2 in all, values 0 to 2
+     - 1 bridge write, values 0 to 1
+
+The second line always collides with the first, so every miss on it evicts. Lines, tags and IDs are scalarsets, and idle fields are undefined. With one way only one line can be pending, so the pipeline model has one tracker entry. The protocol model keeps two, so that tags rotate.
+
+Protocol model
+--------------
+
+A bridge request is decided atomically at acceptance, and a waiting request is decided again when it replays. The decision is the plan's C2 decision with the D1 entry masks and the D2 and D7 wait rules. The engine side is a free environment:
+
+- it takes a miss request whenever it likes and snapshots its memory at that point,
+- it returns the requested beats of any tag in any order after any delay,
+- it sends an invalidation of any line with any non-empty word mask, one at a time,
+- it takes writeback beats and acknowledgments whenever it likes, which stands for backpressure on ``pe_wb_ready`` and ``pe_ack_ready``,
+- another node may write a word once the engine has taken the acknowledgment of an invalidation that covers it, when this cache holds no copy of the word (valid, in the writeback buffer, or as an unapplied write).
+
+The model checks:
+
+- a read returns a value no older than the latest write accepted before it, and no newer write from the bridge,
+- a partial write merges with the latest value, and no write is applied over a newer one,
+- the latest value of every word is always somewhere: at home, valid in the cache, in the writeback buffer, or in an accepted write not yet applied,
+- a fill beat never overwrites a valid word of its entry,
+- an acknowledgment never leaves while a dirty word that it covered at acceptance has not reached home,
+- a writeback never makes the home copy older,
+- the engine never sees a miss request that reuses a busy tag or repeats a requested word, and the cache never sees a beat for a free tag or an unexpected word,
+- dirty implies valid, and every state has a successor that changes it (rumur's deadlock check).
+
+Pipeline model
+--------------
+
+One rule advances every stage by one clock edge, and the ports are loaded between edges by environment rules, so a beat, an invalidation and a request can meet in one cycle. The stages are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - model
+   * - C0
+     - slot: an allocation T write (with one queued M update), else the held invalidation, else a replay whose condition has cleared, else the bridge request, else an idle slot that writes the queued M update
+   * - C1
+     - tracker compare against the registered tracker, registered for C2
+   * - C2
+     - decision on T and M sampled at E0, merged with the array write of the last edge and the update queue, and with the tracker match qualified by busy plus the entry written at E1
+   * - C3
+     - bank access: response read, write, or the whole victim read into the writeback buffer
+
+A fill beat writes its bank in any cycle in which C3 does not use that bank, and is judged with the tracker bits registered at the start of that cycle. The response path after C3 is not modelled, so the bridge is always ready.
+
+Besides the protocol model's data, order and writeback checks, the pipeline model checks:
+
+- the tracker match seen by C2 always equals the tracker (R1),
+- the replay and acknowledgment queues never overflow with the ready rule counting fresh requests in flight (R7),
+- a read never returns a word of another line (R4),
+- a partial write is never taken as a full-word write.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+     - rules fired
+     - time (12 threads)
+   * - protocol
+     - no error
+     - 5,149,760
+     - 18,536,657
+     - 27 s
+   * - pipeline
+     - no error
+     - 27,301,788
+     - 79,076,042
+     - 75 s
+
+The figures come from ``make model`` (``build/model/*.log``), which took 144 s in all. The pipeline model peaks near 1.9 GB. With two bridge writes the pipeline model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
+
+Counterexamples
+---------------
+
+Every counterexample below was found by the protocol model, and the rule that follows it is in both models. The pipeline model found none with the rules in place.
+
+Miss request ahead of a writeback (C1)
+  Line X is present with word 1 dirty from a full-word write. An invalidation of X with mask word 1 moves that word into the writeback buffer while ``pe_wb_ready`` is low. A read of X word 1 then finds the word invalid on a present line, allocates an entry and sends a miss request for it. The engine answers from its memory, which still holds the value before the write, and the read returns it. The plan makes a line whose writeback is not accepted wait only when the line is not present.
+
+  Bench case: write X word 1 with ``be`` 8'hFF, hold ``pe_wb_ready`` low, invalidate X with mask 8'h02, then read X word 1. No ``pe_miss_valid`` for X may appear before ``pe_wb_last`` is accepted, and the read returns the written data.
+
+Primary read replayed behind a younger write (C2)
+  A read of X word 0 misses and becomes the entry's primary read. A full-word write to X word 0 follows and waits (D2). An invalidation of X with mask word 0 arrives before the beat, so the beat is dropped. At completion the primary read replays as a new miss (R4), but it was appended behind the write, so the write replays first and the read returns the write's data.
+
+  Bench case: read X word 0 (line not present), full-word write X word 0, invalidate X mask 8'h01, then deliver the beat. The read must return the data of its second fill beat, never the write data, and the write is acknowledged after it is applied.
+
+Miss request taken before the acknowledgment (C3)
+  The engine sends an invalidation of X word 1, and the cache accepts it while X word 1 is not held. A read of X word 1 then sends a miss request. If the engine takes that request and then the acknowledgment, and lets another node write the word on the acknowledgment, the beat with the old value is written (it is not invalidated, because the request is younger) and a later read returns the old value. This is a rule for the engine, not for the cache.
+
+  Bench case: with the engine model, send the invalidation, then a read of the same word before the acknowledgment is taken. The engine must keep the word as held by this cache after the acknowledgment.
+
+Two counterexamples showed a check that was too strict, and they fix the meaning of a rule:
+
+- An invalidation of X word 0 is accepted while nothing is cached, and ``pe_ack_ready`` is held low. A full-word write to X word 0 then allocates X, and a miss on the other line evicts it dirty into the writeback buffer. The acknowledgment then leaves while a dirty word of X is still in the buffer. This is correct, because the write is younger than the invalidation.
+- A full-word write to a line not present allocates it with no miss request (D7). The engine then has no record that this cache holds a dirty word, so another node's write to that word races with the later writeback. The model lets another node write only a word that this cache does not hold. The protocol engine must make the same assumption.
+
+Rules for the specification
+---------------------------
+
+We had to decide the following while writing the models. Each one must be stated in the specification or the interface description.
+
+Cache rules:
+
+- A request that would send a miss request for a line that has words in the writeback buffer waits until the buffer's ``pe_wb_last`` is accepted. This holds for present and pending lines, not only for lines that are not present (C1).
+- A primary read that replays at completion enters the replay queue ahead of every waiting request of its line (C2). Its entry must be counted in the queue space, or the ready rule of R7 is not enough when there are more bridge IDs than replay entries.
+- A read or partial write of a word that has arrived but was dropped waits until the entry completes and then misses again. It never sends a second miss request with the same tag, because D8 drops a repeated word.
+- A full-word write to a word that has arrived but was dropped writes it and sets its valid, dirty and local-write bits.
+- A full-word write to a line not present whose victim is dirty reads the victim into the buffer at C3 and replays for its own bank write, because the victim read takes every bank in that cycle.
+- An acknowledgment waits only for the dirty words that were present when its invalidation was accepted, and for the line already in the writeback buffer (R5).
+- An invalidation that finds the writeback buffer busy while it has dirty words to write back is issued again from its holding register when the buffer is free. ``pe_inv_ready`` stays low while the register is occupied.
+- A tracker entry completes at the edge at which its arrived mask equals its requested mask after that edge's C2 decision and fill beat, so a word that C2 adds in the same cycle is never lost.
+- C2 takes T and M from the E0 sample, then the array write of the last edge, then the update queue. The tracker match registered at E1 is qualified by the entry's busy bit and extended by the entry written at E1.
+- A fill beat yields its bank to the pipeline's C3 access (``pe_fill_ready`` low for that cycle).
+- A replay issues only when it is the oldest waiting request of its line, so at most one replay per line is in flight.
+
+Protocol engine rules:
+
+- A miss request taken after the engine sent an invalidation, and before it took the acknowledgment, is younger than the invalidation, so the acknowledgment does not release the words of that request (C3).
+- The engine applies every accepted writeback beat before it answers a later miss request for the same line.
+- The engine must assume that this cache can hold a dirty word of any line that it never requested, because a full-word write allocates without a miss request.
+
+What the models leave out
+-------------------------
+
+- Liveness is not checked. A property that every state can drain to no outstanding request ran for more than five minutes in its proof phase on the protocol model and was removed. Only rumur's deadlock check remains, and the engine environment can always act, so it proves little about waiting requests.
+- Sets, more than one way, the tree PLRU and frame locks of other ways, parity, the registers, the counters, resets and error responses are not modelled.
+- The response queue and its reservations (R3), the throughput budget (R2) and the final revision's fill forwarding are not modelled.
+- The pipeline model has one tracker entry, one bridge write and one outstanding invalidation, so it does not check two writes to one word or acknowledgment order. The protocol model covers those at message level.
+- Miss requests and beats have no port timing in the protocol model, and the pipeline model collapses C4 and C5 into the response at C3.
+- A replay issues as soon as its condition has cleared, with the model's own classification. The RTL's wake-up logic must be at least as eager, or progress rests on the bench.
