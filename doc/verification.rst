@@ -1,0 +1,302 @@
+Limpopo-RAC verification
+========================
+
+The top-level testbench ``rac_tb`` drives every port of ``rac`` and judges it only
+from what the interface description (Limpopo-RAC interface) says is seen at the
+ports and registers. It never looks inside the design. A reference model decides
+which data each read may return and what home must hold after each writeback and
+acknowledgment, and a model of the protocol engine with its own home memory
+answers the cache. Sign-off builds the bench with Verilator and runs it once for
+each entry of ``bench.plusargs`` in ``design.json``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/rac_ref_pkg.sv``
+     - reference model: address fields, register map, word histories, the check of
+       every response, writeback and acknowledgment
+   * - ``tb/rac_tb_pkg.sv``
+     - state shared by the bench modules: cycle counters, queues, channel settings,
+       statistics and ``fail``
+   * - ``tb/rac_bridge.sv``
+     - processor bridge: offers queued requests with free IDs, accepts responses
+       and hands both to the reference model
+   * - ``tb/rac_engine.sv``
+     - protocol engine: takes miss requests, returns fill beats after a random
+       delay, takes writebacks, sends invalidations and takes acknowledgments
+   * - ``tb/rac_hold_check.sv``
+     - valid held until ready and payload stable, on every output channel
+   * - ``tb/rac_tb.sv``
+     - clocks, resets, the design, the AXI4-Lite master, reset windows, helpers
+   * - ``tb/rac_tb_tests.svh``
+     - the runs
+   * - ``tb/sram_models.sv``
+     - simulation models of both SRAM macros and the parity injection package
+       ``rac_fault_pkg``, used by sign-off in place of the PDK's models
+
+``clk`` takes its period from ``+period_ns``. ``cfg_clk`` toggles on every rising
+edge of ``clk`` in the same process, so its rising edges fall on every other
+``clk`` edge with no delta between them. The bench drives inputs with
+nonblocking assignments at rising edges and samples outputs at the next one.
+Reset pins change at falling edges of ``clk``, since they are asynchronous.
+
+Reference model
+---------------
+
+Every word has a history of versions in acceptance order. Version 0 is the home
+value (a hash of the address), and every accepted write that is not answered
+with an error appends the merge of its enabled bytes over the newest version.
+Home holds one version of each word.
+
+- A read must return the newest version at its acceptance. The only exception is
+  a home change described below.
+- A write is answered with ``pb_rsp_write`` 1 and data 0, and an error response
+  with ``pb_rsp_error`` 1, data 0 and the request's write flag.
+- A written-back word must equal a version newer than the one home holds, and
+  home then holds that version. A writeback of an older value or of a clean word
+  fails.
+- When an invalidation transfers, the model notes for each masked word the
+  newest write that has already been answered. When its acknowledgment
+  transfers, home must hold that version or a newer one.
+- A core reset drops every outstanding request and cuts each history back to
+  the version home holds, because cache contents are lost.
+
+The engine gives a word a new random home value at an acknowledgment that
+covers it, which stands for a write by another node. It does so only when no
+write to the word is outstanding, none was accepted or answered after the
+invalidation was accepted, no fill beat of the word is pending, and no miss
+request for it transferred after the invalidation. Reads of that word still
+outstanding may then return the old or the new value. Every other read has
+exactly one allowed value. A copy that the cache keeps past the
+acknowledgment is then stale, and the next read of it fails.
+
+Engine model checks
+-------------------
+
+- A miss request has a non-empty mask and a tag below 16. A busy tag keeps its
+  line, a line is never held by two tags, and no word is asked for twice under
+  one busy tag.
+- No miss request for a line transfers while a writeback of that line is offered
+  or has beats still to come.
+- A writeback keeps its line and mask on every beat, sends the masked words in
+  ascending order, and raises ``pe_wb_last`` on the last one only.
+- Acknowledgments come in the order in which invalidations were accepted, one
+  for each.
+- A fill beat is accepted within 64 cycles, except while the bench holds
+  ``pb_rsp_ready`` low.
+
+Fill data is the home value when the beat is offered. A tag becomes free when
+its last requested beat transfers. ``PROTO_ERR`` must read 0 at the end of every
+run that sends no bad beat.
+
+Reset windows
+-------------
+
+A reset pin changed at the falling edge after cycle ``c`` takes effect at the
+rising edge of cycle ``c + 1`` of its own clock. From the next edge until the
+init sweep ends, the bench requires ``pb_req_ready``, ``pe_fill_ready`` and
+``pe_inv_ready`` low, and ``pb_rsp_valid``, ``pe_miss_valid``, ``pe_wb_valid`` and
+``pe_ack_valid`` low. The sweep ends 64 cycles after the edge at which
+``rst_n`` ends, so the first transfer may come at the 65th edge after it. During
+``cfg_rst_n`` the bench requires ``axi_bvalid`` and ``axi_rvalid`` low. When a reset
+pin falls, the bridge and the engine drop their transactions and hold their
+valid and ready outputs low until the reset ends.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - stimulus
+     - checks beyond the models
+   * - ``+test=workload``
+     - the sustained workload of the specification, section Budgets. Sets 0 to 47
+       hold four resident lines each with five valid words, and new lines go to
+       sets 48 to 61 with fresh tags, so the bench knows which words are valid.
+       80% of requests go to valid words, 10% to new lines and 10% to invalid words
+       of resident lines. The engine is ready 90% of the time on miss and
+       writeback, fills return 20 to 60 cycles after the miss request, and one
+       invalidation of a resident line is queued every 50 cycles
+     - prints ``FIGURE accepted_per_cycle`` over 20,000 requests after 3,960
+       warm-up requests, and the hit rate from the four counters, from the bench's
+       plan and from the share answered in 6 cycles
+   * - ``+test=peak``
+     - 32 fully valid lines, then 1,024 back-to-back reads of them
+     - ``FIGURE hits_per_cycle`` (the lower of the acceptance and response rates),
+       ``READ_HIT`` grows by 1,024
+   * - ``+test=latency``
+     - one read hit on an idle cache, then a write hit, a partial write hit, a
+       full-word write of an invalid word, one of a line not present and an
+       unaligned read, each on an idle cache
+     - ``FIGURE hit_latency_cycles`` (response edge less acceptance edge), each
+       answered exactly 6 cycles after acceptance, counter changes
+   * - ``+test=reset_core``
+     - a long ``rst_n`` with register reads inside it, then 16 passes of random
+       traffic with ``rst_n`` pulsed for 4 cycles, 0 to 7 cycles after a PARITY
+       clear or a READ_HIT read starts
+     - counters and PARITY read 0 during the reset, ``CTRL`` keeps its value, PARITY
+       is 0 after, counter sums, the first request and an invalidation offered
+       when the reset ends are accepted after the sweep, the clear handshake still
+       works
+   * - ``+test=reset_cfg``
+     - the same passes with ``cfg_rst_n`` pulsed for 8 ``clk`` cycles
+     - ``CTRL`` returns to 7, PARITY keeps ``LAST_SET`` and ``LAST_WAY``, is cleared
+       only by a clear that may have reached the core, the core accepts requests
+       during the reset, the counters keep counting
+   * - ``+test=reset_both``
+     - the same passes with both pulses, in a random order up to 3 cycles apart
+     - the union of both
+   * - ``+test=backpressure``
+     - random traffic on 3 sets with ready at 50%, then ``pb_rsp_ready``,
+       ``pe_miss_ready``, ``pe_wb_ready`` and ``pe_ack_ready`` each held low for 400
+       cycles, ``axi_bready`` and ``axi_rready`` low for 100 ``cfg_clk`` cycles, all
+       of them low for 300 cycles, then ready at 30%
+     - every request, fill and invalidation completes
+   * - ``+test=errors``
+     - unaligned bridge addresses, tag parity errors, protocol errors, unaligned
+       and unmapped AXI addresses, write strobes, ``COUNT_EN`` and ``ENABLE`` at 0
+     - see Error cases
+   * - ``+test=directed``
+     - the cases below, each after its own ``rst_n``
+     - see Directed cases
+   * - ``+test=random`` with ``+seed``, ``+sets``, ``+tags``, ``+write_pct``,
+       ``+inv_pct``
+     - random reads, full and partial writes and invalidations on five to seven
+       lines in each of one to four sets, with ready at 70 to 80% and fills after 2
+       to 40 cycles. The three entries differ in seed, sets, tags and mix
+     - the models only
+
+Error cases
+~~~~~~~~~~~
+
+- ``pb_req_addr[2:0]`` from 1 to 7 on reads and writes: error response at 6
+  cycles, no state change, no count.
+- A tag parity error injected through the SRAM model: reads and writes of the set
+  get error responses at 6 cycles, PARITY shows ``ERROR``, ``COUNT`` 2, ``LAST_SET``
+  and a ``LAST_WAY`` in the injected half. An invalidation of the set adds one to
+  ``COUNT``. A write of 1 clears ``ERROR`` and ``COUNT`` and leaves ``LAST_SET`` and
+  ``LAST_WAY``. 260 errors saturate ``COUNT`` at 255. With ``PARITY_EN`` 0 the set
+  works and nothing is recorded. A core reset sweeps the bad tag away.
+- A fill beat for a free tag, one for a word not requested, and a repeated word
+  each add one to ``PROTO_ERR``. Their data never reaches a read, and the word of
+  the unrequested beat still misses.
+- AXI addresses 0x001, 0x002 and 0x006 return SLVERR with read data 0 and change
+  nothing. 0x008, 0x00C, 0x024, 0x100 and 0xFFC return OKAY, read 0 and ignore
+  writes. A write to READ_HIT is ignored. ``wstrb`` 0 and 4'hE leave ``CTRL``
+  unchanged.
+- ``COUNT_EN`` 0 stops all four counters. ``ENABLE`` 0 holds ``pb_req_ready`` low
+  for 100 cycles while an accepted miss completes and an invalidation is
+  acknowledged.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - check
+   * - R1, same word
+     - with fills held, a read miss, a full-word write and a read of one word
+     - one miss word, the write waits behind the read, values in acceptance
+       order
+   * - R1, other word
+     - with fills held, a read miss of word 0 and a full-word write of word 1
+     - the fill does not overwrite word 1, which is written back by a later
+       invalidation
+   * - R1, read then read
+     - two reads of one missing word
+     - one miss word
+   * - R3
+     - 17 line misses with fills held
+     - 16 miss words on 16 tags, a read hit is answered and an invalidation
+       acknowledged while the tracker is full
+   * - R4
+     - a full set of clean lines, a read miss that evicts one, an invalidation
+       of the word, the beat delivered before the acknowledgment and the new miss
+       request held until after it
+     - the read never returns the victim's word, the word is read again from home
+   * - R5
+     - four dirty lines in each of two sets, ``pe_wb_ready`` low, a miss that
+       evicts a dirty line, an invalidation of that line and two more dirty
+       victims
+     - no acknowledgment and no other writeback line while the buffer is held
+   * - R7
+     - with fills held, ten reads and a partial write of one pending line
+     - an invalidation is acknowledged while reads wait, all complete
+   * - R9
+     - every word of four lines, fills after 100 to 150 cycles
+     - 32 miss words, one tag per line
+   * - dirty word during a word miss
+     - word 0 dirty, a read of word 5 misses, then a read of word 0
+     - word 0 hits in 6 cycles, ``READ_HIT`` grows by one, word 0 is written back
+       with its data
+   * - partial then full write
+     - word 3 invalid, a write of byte 0 with 8'h11, a full-word write of
+       8'h22 bytes, then a read, with fills held
+     - the read and the written-back word are all 8'h22 bytes
+   * - back-to-back hits
+     - two fully valid lines of one set, then 400 reads, full writes and partial
+       writes of words 0 to 3 at one per cycle, then invalidations
+     - values in acceptance order, every dirty word written back
+   * - C1
+     - word 1 dirty, an invalidation of it with ``pe_wb_ready`` low, then a read of
+       word 1
+     - no miss request is offered while the writeback waits
+   * - C2
+     - a read miss, a full-word write of the same word, an invalidation of the
+       word before the beat
+     - the read never returns the write's data
+   * - C3
+     - an invalidation held before its acknowledgment, then a read of the word
+     - the engine model does not change the word at the acknowledgment
+
+Parity injection
+----------------
+
+The bench cannot tell T0, T1 and M apart, so the injection works on content. It
+loads a line whose tag is 28'hA5C3E17, writes the set and the tag into
+``rac_fault_pkg`` and bumps ``flip_request``. At its next clock edge every 64x64
+macro model looks for that tag at bits [27:0] and [31:4] of each half of the
+stored word and flips the lowest tag bit where it finds it. The bench requires
+exactly one flip. A flipped tag bit breaks the parity whatever the bit layout of
+the state and parity fields is. The lines used for injection are clean, so a
+victim with the changed tag is never written back.
+
+Running
+-------
+
+The sign-off command builds and runs every entry::
+
+    signoff run signoff/rac.toml --only design,bench --out build/tb/signoff
+
+A single run can be repeated with the command in the ``.cmd`` file beside its log.
+``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
+failures after which a run stops, and ``+cycles=N`` moves the watchdog from
+400,000 cycles.
+
+Not tested
+----------
+
+- Scan shift and ``test_mode``. Both are tied to 0.
+- The bound of 4 ``clk`` cycles for a PARITY clear to reach the core. The bench
+  reads PARITY back over AXI, which takes longer.
+- ``LAST_WAY`` exactly. The bench knows only which half of a tag word it
+  changed, not whether the way sits in T0 or T1.
+- The order of responses, which the interface leaves free.
+- Victim choice and PLRU order, except through the data and writeback checks.
+- Parity errors in more than one way of a set.
+- Counter values per request in random traffic. Only the sums of hits and misses
+  are exact there.
+- Pulses shorter than the minimum reset length, and a clock skew between ``clk``
+  and ``cfg_clk``.
+- The final revision's fill forwarding. The bench accepts it, because responses
+  may come in any order, but no run measures it.

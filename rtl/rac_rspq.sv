@@ -1,0 +1,116 @@
+// Response queue at the north edge, whose head is the output register.
+module rac_rspq #(
+    parameter int DEPTH = 8
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // PUSH FROM C5
+    input  logic        push,
+    input  logic [5:0]  push_id,
+    input  logic        push_write,
+    input  logic        push_error,
+    input  logic [63:0] push_data,
+
+    // RESPONSE PORT
+    output logic        pb_rsp_valid,
+    input  logic        pb_rsp_ready,
+    output logic [5:0]  pb_rsp_id,
+    output logic [63:0] pb_rsp_rdata,
+    output logic        pb_rsp_write,
+    output logic        pb_rsp_error,
+
+    // OCCUPANCY
+    output logic        pop,
+    output logic [3:0]  count
+);
+
+    localparam int SLOTS = DEPTH - 1;   // entries behind the head
+    localparam int POINTER_WIDTH = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+    localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(SLOTS - 1);
+
+    typedef struct packed {
+        logic [5:0]  id;
+        logic        write;
+        logic        error;
+        logic [63:0] data;
+    } response_t;
+
+    response_t                push_entry;
+    response_t                head_next;
+    response_t                slot_entry [SLOTS];
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic                     slots_empty;
+    logic                     head_free;
+    logic                     head_load;
+    logic                     slot_push;
+    logic                     slot_pop;
+
+    // CONTROL
+    // The head fills first, so the slots are empty while count is 0 or 1.
+    assign pop = pb_rsp_valid & pb_rsp_ready;
+    assign slots_empty = (count[3:1] == 3'd0);
+    assign head_free = ~pb_rsp_valid | pop;
+    assign slot_pop = pop & ~slots_empty;
+    assign slot_push = push & ~(head_free & slots_empty);
+    assign head_load = slot_pop | (push & head_free);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 4'd0;
+            pb_rsp_valid <= 1'b0;
+            write_pointer <= '0;
+            read_pointer <= '0;
+        end else begin
+            count <= count + {3'd0, push} - {3'd0, pop};
+            pb_rsp_valid <= head_load | (pb_rsp_valid & ~pop);
+            if (slot_push) begin
+                write_pointer <= (write_pointer == LAST_SLOT) ? '0 : write_pointer + 1'b1;
+            end
+            if (slot_pop) begin
+                read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
+            end
+        end
+    end
+
+    // Write acknowledgments and errors carry no data.
+    assign push_entry.id = push_id;
+    assign push_entry.write = push_write;
+    assign push_entry.error = push_error;
+    assign push_entry.data = (push_write | push_error) ? 64'd0 : push_data;
+
+    // SLOTS
+    always_ff @(posedge clk) begin
+        if (slot_push) begin
+            slot_entry[write_pointer] <= push_entry;
+        end
+    end
+
+    // HEAD
+    assign head_next = slots_empty ? push_entry : slot_entry[read_pointer];
+
+    always_ff @(posedge clk) begin
+        if (head_load) begin
+            pb_rsp_id <= head_next.id;
+            pb_rsp_rdata <= head_next.data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pb_rsp_write <= 1'b0;
+            pb_rsp_error <= 1'b0;
+        end else if (head_load) begin
+            pb_rsp_write <= head_next.write;
+            pb_rsp_error <= head_next.error;
+        end
+    end
+
+    // The pipeline reserves an entry before it pushes.
+    always @(posedge clk) begin
+        assert (!push || pop || count != 4'(DEPTH))
+        else $error("rac_rspq: push into a full queue");
+    end
+
+endmodule

@@ -1,0 +1,390 @@
+// Fill tracker: pending lines, their word masks, fill beats, completions and miss requests.
+module rac_tracker
+    import rac_pkg::*;
+#(
+    parameter int ENTRIES = 16
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // LINE COMPARE OF C1
+    input  logic [33:0]  c1_line,
+
+    // VIEW OF C2
+    input  logic [33:0]  c2_line,
+    output logic         c2_pending,
+    output logic [4:0]   c2_index,
+    output entry_t       c2_entry,
+    output logic [3:0]   c2_lock,           // ways of the C2 set held by pending entries
+    output logic         free_valid,
+    output logic [4:0]   free_index,
+
+    // DECISION OF C2
+    input  logic         alloc,
+    input  entry_t       alloc_entry,
+    input  logic         modify,            // changes the C2 entry
+    input  logic [7:0]   add_requested,
+    input  logic [7:0]   add_local_write,
+    input  logic [7:0]   add_valid,
+    input  logic [7:0]   add_dirty,
+    input  logic [7:0]   invalidate,
+    input  logic         add_primary,
+    input  logic         hold_send,         // the C2 entry's line starts a writeback
+    input  logic         wb_done,
+    input  logic [5:0]   primary_id,
+    input  logic [2:0]   primary_word,
+
+    // FILL PORT
+    input  logic         fill_enable,
+    input  logic         pe_fill_valid,
+    output logic         pe_fill_ready,
+    input  logic [4:0]   pe_fill_tag,
+    input  logic [2:0]   pe_fill_word,
+    input  logic [63:0]  pe_fill_data,
+    output logic         fill_request,      // a beat waits for its bank
+    output logic [2:0]   fill_bank,
+    output logic [7:0]   fill_addr,
+    output logic [63:0]  fill_data,
+    input  logic         fill_granted,
+    output logic         proto_error,
+
+    // COMPLETION
+    input  logic         rearm_enable,      // no writeback is leaving
+    input  logic         complete_host,     // C2 carries no lookup
+    input  logic         complete_light,    // C2 carries a read, which leaves M and the banks alone
+    output logic         complete_ready,
+    output logic         complete_wanted,   // a completion with a primary read waits for a host
+    output logic [4:0]   complete_index,
+    output entry_t       complete_entry,
+    input  logic         complete_fire,
+
+    // TAG WRITE
+    output logic         tag_write_valid,
+    output logic [33:0]  tag_write_line,
+    output logic [1:0]   tag_write_way,
+    input  logic         tag_write_take,
+
+    // MISS REQUESTS
+    output logic         send_valid,
+    output logic [4:0]   send_tag,
+    output logic [33:0]  send_line,
+    output logic [7:0]   send_mask,
+    input  logic         send_take
+);
+
+    localparam int INDEX_WIDTH = $clog2(ENTRIES);
+
+    entry_t              entry [ENTRIES];
+    logic [ENTRIES-1:0]  busy;
+    logic [ENTRIES-1:0]  line_match;        // registered in C1
+    logic [ENTRIES-1:0]  set_match;         // registered in C1
+    logic [ENTRIES-1:0]  c2_match;
+    logic [ENTRIES-1:0]  c2_set_match;
+    logic                alloc_last;        // entry allocated at the previous edge
+    logic [4:0]          alloc_last_index;
+    logic [33:0]         alloc_last_line;
+
+    logic                fill_valid;
+    logic [4:0]          fill_tag;
+    logic [2:0]          fill_word;
+    logic [7:0]          fill_bit;
+    logic                fill_in_range;
+    entry_t              fill_entry;
+    logic                fill_good;
+    logic                fill_write;
+    logic                fill_done;
+    logic                fill_arrive;
+
+    logic [ENTRIES-1:0]  ready;
+    logic [ENTRIES-1:0]  lost;              // primary word invalidated
+    logic [ENTRIES-1:0]  settled;           // every requested word arrived
+    logic [ENTRIES-1:0]  held;              // its line is being written back
+    logic [ENTRIES-1:0]  eligible;
+    logic [ENTRIES-1:0]  wants_tag;
+    logic [ENTRIES-1:0]  wants_send;
+    logic [4:0]          tag_index;
+
+    // LINE COMPARE
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            line_match[i] <= (entry[i].line == c1_line);
+            set_match[i] <= (entry[i].line[5:0] == c1_line[5:0]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alloc_last <= 1'b0;
+        end else begin
+            alloc_last <= alloc;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        alloc_last_index <= free_index;
+        alloc_last_line <= alloc_entry.line;
+    end
+
+    // The compare of C1 missed the entry written at the last edge, so that entry is compared here.
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (alloc_last && alloc_last_index == 5'(i)) begin
+                c2_match[i] = busy[i] & (alloc_last_line == c2_line);
+                c2_set_match[i] = busy[i] & (alloc_last_line[5:0] == c2_line[5:0]);
+            end else begin
+                c2_match[i] = busy[i] & line_match[i];
+                c2_set_match[i] = busy[i] & set_match[i];
+            end
+        end
+    end
+
+    // VIEW OF C2
+    always_comb begin
+        c2_pending = |c2_match;
+        c2_index = '0;
+        c2_entry = '0;
+        c2_lock = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (c2_match[i]) begin
+                c2_index = c2_index | 5'(i);
+                c2_entry = c2_entry | entry[i];
+            end
+            if (c2_set_match[i]) begin
+                c2_lock[entry[i].way] = 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        free_valid = 1'b0;
+        free_index = '0;
+        for (int i = ENTRIES - 1; i >= 0; i--) begin
+            if (!busy[i]) begin
+                free_valid = 1'b1;
+                free_index = 5'(i);
+            end
+        end
+    end
+
+    // FILL REGISTER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_valid <= 1'b0;
+        end else if (pe_fill_valid && pe_fill_ready) begin
+            fill_valid <= 1'b1;
+        end else if (fill_done) begin
+            fill_valid <= 1'b0;
+        end
+    end
+
+    // A port register takes a plain enable: a clock gate would have to be opened by the port's own valid.
+    always_ff @(posedge clk) begin
+        if (pe_fill_ready) begin
+            fill_tag <= pe_fill_tag;
+            fill_word <= pe_fill_word;
+            fill_data <= pe_fill_data;
+        end
+    end
+
+    assign pe_fill_ready = fill_enable & ~fill_valid;
+
+    // FILL CHECK
+    // A beat is judged against the masks of the cycle in which it writes its bank, so a
+    // local write or an invalidation decided before that cycle wins over the beat.
+    assign fill_in_range = (32'(fill_tag) < ENTRIES);
+    assign fill_bit = 8'b1 << fill_word;
+
+    always_comb begin
+        fill_entry = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (fill_tag == 5'(i)) begin
+                fill_entry = entry[i];
+            end
+        end
+    end
+
+    assign fill_good = fill_in_range & busy[fill_tag[INDEX_WIDTH-1:0]] & |(fill_bit & fill_entry.requested & ~fill_entry.arrived);
+    assign fill_write = ~|(fill_bit & (fill_entry.local_write | fill_entry.invalidated));
+    assign fill_request = fill_valid & fill_good & fill_write;
+    assign fill_bank = fill_word ^ fill_entry.line[2:0];
+    assign fill_addr = {fill_entry.line[5:0], fill_entry.way};
+    assign fill_done = fill_valid & (~fill_good | ~fill_write | fill_granted);
+    assign fill_arrive = fill_valid & fill_good & (~fill_write | fill_granted);
+    assign proto_error = fill_valid & ~fill_good;
+
+    // COMPLETION, TAG WRITE AND MISS PICKS
+    // A primary read whose word was invalidated before it could be answered asks for the word again
+    // under its own tag instead of completing. The request waits while any writeback leaves, so it
+    // cannot pass a writeback of its own line.
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            lost[i] = entry[i].primary & |((8'b1 << entry[i].primary_word) & entry[i].invalidated & ~entry[i].local_write);
+            settled[i] = busy[i] & ~entry[i].tag_pending & (entry[i].requested == entry[i].arrived) & ~|entry[i].to_send;
+            ready[i] = settled[i] & ~lost[i];
+            eligible[i] = ready[i] & (complete_host | (complete_light & ~entry[i].primary & ~c2_match[i]));
+            wants_tag[i] = busy[i] & entry[i].tag_pending;
+            wants_send[i] = busy[i] & ~entry[i].tag_pending & ~held[i] & |entry[i].to_send;
+        end
+    end
+
+    always_comb begin
+        complete_index = '0;
+        tag_index = '0;
+        send_tag = '0;
+        for (int i = ENTRIES - 1; i >= 0; i--) begin
+            if (eligible[i]) begin
+                complete_index = 5'(i);
+            end
+            if (wants_tag[i]) begin
+                tag_index = 5'(i);
+            end
+            if (wants_send[i]) begin
+                send_tag = 5'(i);
+            end
+        end
+    end
+
+    assign complete_ready = |eligible;
+
+    always_comb begin
+        complete_wanted = 1'b0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            complete_wanted = complete_wanted | (ready[i] & entry[i].primary);
+        end
+    end
+    assign complete_entry = entry[complete_index[INDEX_WIDTH-1:0]];
+
+    assign tag_write_valid = |wants_tag;
+    assign tag_write_line = entry[tag_index[INDEX_WIDTH-1:0]].line;
+    assign tag_write_way = entry[tag_index[INDEX_WIDTH-1:0]].way;
+
+    assign send_valid = |wants_send;
+    assign send_line = entry[send_tag[INDEX_WIDTH-1:0]].line;
+    assign send_mask = entry[send_tag[INDEX_WIDTH-1:0]].to_send;
+
+    // ENTRIES
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+        logic       allocate;
+        logic       change;
+        logic       arrive;
+        logic       finish;
+        logic       sent;
+        logic       tag_written;
+        logic       line_clk;
+        logic [7:0] renew;
+        logic [7:0] again;
+        entry_t     stored;             // masks and flags
+        logic [33:0] stored_line;
+        logic [1:0]  stored_way;
+        logic [5:0]  stored_id;
+        logic [2:0]  stored_word;
+
+        always_comb begin
+            entry[i] = stored;
+            entry[i].line = stored_line;
+            entry[i].way = stored_way;
+            entry[i].primary_id = stored_id;
+            entry[i].primary_word = stored_word;
+        end
+
+        assign allocate = alloc & (free_index == 5'(i));
+        assign change = modify & (c2_index == 5'(i));
+        assign arrive = fill_arrive & (fill_tag == 5'(i));
+        assign finish = complete_fire & (complete_index == 5'(i));
+        assign sent = send_take & (send_tag == 5'(i));
+        assign tag_written = tag_write_take & (tag_index == 5'(i));
+
+        // A word requested again starts a new history, so its old invalidation and local write go.
+        assign renew = change ? add_requested : 8'd0;
+        assign again = (rearm_enable && settled[i] && lost[i]) ? 8'b1 << stored_word : 8'd0;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                busy[i] <= 1'b0;
+            end else if (allocate) begin
+                busy[i] <= 1'b1;
+            end else if (finish) begin
+                busy[i] <= 1'b0;
+            end
+        end
+
+        // Miss requests of a line wait for the last beat of its writeback.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held[i] <= 1'b0;
+            end else if (change && hold_send) begin
+                held[i] <= 1'b1;
+            end else if (wb_done) begin
+                held[i] <= 1'b0;
+            end
+        end
+
+        rac_clock_gate u_line_gate (
+            .clk       (clk),
+            .enable    (allocate),
+            .scan_en   (scan_en),
+            .gated_clk (line_clk)
+        );
+
+        always_ff @(posedge line_clk) begin
+            stored_line <= alloc_entry.line;
+            stored_way <= alloc_entry.way;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                stored.requested <= '0;
+                stored.arrived <= '0;
+                stored.local_write <= '0;
+                stored.invalidated <= '0;
+                stored.valid <= '0;
+                stored.dirty <= '0;
+                stored.to_send <= '0;
+                stored.tag_pending <= 1'b0;
+                stored.primary <= 1'b0;
+            end else if (allocate) begin
+                stored.requested <= alloc_entry.requested;
+                stored.arrived <= '0;
+                stored.local_write <= alloc_entry.local_write;
+                stored.invalidated <= '0;
+                stored.valid <= alloc_entry.valid;
+                stored.dirty <= alloc_entry.dirty;
+                stored.to_send <= alloc_entry.requested;
+                stored.tag_pending <= alloc_entry.tag_pending;
+                stored.primary <= alloc_entry.primary;
+            end else begin
+                stored.requested <= stored.requested | renew;
+                stored.arrived <= (stored.arrived | (arrive ? fill_bit : 8'd0)) & ~again;
+                stored.to_send <= (sent ? 8'd0 : stored.to_send) | renew | again;
+                if (tag_written) begin
+                    stored.tag_pending <= 1'b0;
+                end
+                if (change) begin
+                    stored.local_write <= (stored.local_write | add_local_write) & ~invalidate & ~add_requested;
+                    stored.invalidated <= (stored.invalidated | invalidate) & ~add_requested;
+                    stored.dirty <= (stored.dirty | add_dirty) & ~invalidate;
+                end else if (|again) begin
+                    stored.invalidated <= stored.invalidated & ~again;
+                end
+                if (change || arrive) begin
+                    stored.valid <= (stored.valid | (change ? add_valid : 8'd0) | (arrive && fill_write ? fill_bit : 8'd0)) & ~(change ? invalidate : 8'd0);
+                end
+                if (change && add_primary) begin
+                    stored.primary <= 1'b1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (allocate) begin
+                stored_id <= alloc_entry.primary_id;
+                stored_word <= alloc_entry.primary_word;
+            end else if (change && add_primary) begin
+                stored_id <= primary_id;
+                stored_word <= primary_word;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,101 @@
+// Writeback buffer control and the beats of one line on pe_wb_*.
+module rac_writeback (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // LOAD OF C2
+    input  logic         load,              // the victim read is in the bank commands of this cycle
+    input  logic [33:0]  load_line,
+    input  logic [7:0]   load_mask,
+    output logic         busy,
+    output logic [33:0]  line,
+    output logic         done,              // last beat transferred at this edge
+
+    // WORDS OF THE BANKS
+    input  logic [511:0] bank_words,        // wb_data of banks 7 to 0
+
+    // WRITEBACK PORT
+    output logic         pe_wb_valid,
+    input  logic         pe_wb_ready,
+    output logic [33:0]  pe_wb_line,
+    output logic [7:0]   pe_wb_mask,
+    output logic [2:0]   pe_wb_word,
+    output logic [63:0]  pe_wb_data,
+    output logic         pe_wb_last
+);
+
+    logic [7:0]  mask;
+    logic [7:0]  remaining;
+    logic [1:0]  settle;                    // cycles until wb_data holds the victim
+    logic [2:0]  word;
+    logic [7:0]  word_bit;
+    logic [2:0]  bank;
+    logic        advance;
+
+    // BUFFER STATE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            remaining <= '0;
+            settle <= '0;
+        end else if (load) begin
+            busy <= 1'b1;
+            remaining <= load_mask;
+            settle <= 2'd2;
+        end else begin
+            if (done) begin
+                busy <= 1'b0;
+            end
+            if (advance) begin
+                remaining <= remaining & ~word_bit;
+            end
+            if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load) begin
+            line <= load_line;
+            mask <= load_mask;
+        end
+    end
+
+    // NEXT BEAT
+    always_comb begin
+        word = '0;
+        for (int w = 7; w >= 0; w--) begin
+            if (remaining[w]) begin
+                word = 3'(w);
+            end
+        end
+    end
+
+    assign word_bit = 8'b1 << word;
+    assign bank = word ^ line[2:0];
+    assign advance = busy & (settle == 2'd0) & |remaining & (~pe_wb_valid | pe_wb_ready);
+    assign done = pe_wb_valid & pe_wb_ready & pe_wb_last;
+
+    // OUTPUT REGISTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pe_wb_valid <= 1'b0;
+        end else if (advance) begin
+            pe_wb_valid <= 1'b1;
+        end else if (pe_wb_ready) begin
+            pe_wb_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            pe_wb_line <= line;
+            pe_wb_mask <= mask;
+            pe_wb_word <= word;
+            pe_wb_data <= bank_words[64*bank +: 64];
+            pe_wb_last <= (remaining == word_bit);
+        end
+    end
+
+endmodule

@@ -1,0 +1,1147 @@
+// RANDOM TRAFFIC
+// A small pool of lines over a few sets, so that requests meet on words,
+// lines, sets and victims.
+bit          traffic_on;
+int          traffic_sets     = 4;
+int          traffic_tags     = 6;
+int          traffic_write_pct = 35;
+int          traffic_inv_pct  = 4;
+int          traffic_gap_pct  = 0;
+logic [27:0] traffic_tag_base = 28'h0400000;
+logic [5:0]  traffic_set_base = 6'd8;
+
+function automatic logic [33:0] traffic_line();
+    return make_line(traffic_tag_base + 28'($urandom_range(traffic_tags - 1)),
+                     traffic_set_base + 6'($urandom_range(traffic_sets - 1)));
+endfunction
+
+task automatic random_traffic();
+    while (traffic_on) begin
+        @(posedge clk);
+        if (core_drop)
+            continue;
+        if (bridge_queue.size() < 2 && $urandom_range(99) >= traffic_gap_pct) begin
+            logic [33:0] line = traffic_line();
+            int word = $urandom_range(7);
+            if ($urandom_range(99) < traffic_write_pct) begin
+                logic [7:0] enables = $urandom_range(3) == 0 ? 8'($urandom_range(1, 254)) : 8'hff;
+                void'(write_at(line, word, enables));
+            end else begin
+                void'(read_at(line, word));
+            end
+        end
+        if ($urandom_range(99) < traffic_inv_pct && inv_queue.size() < 2)
+            invalidate(traffic_line(), $urandom_range(3) == 0 ? 8'hff : 8'($urandom_range(1, 255)));
+    end
+endtask
+
+// WORKLOAD
+// Sets 0 to 47 hold four resident lines each and never take a new line, so
+// the bench knows which of their words are valid. New lines go to sets 48
+// to 61, always with a fresh tag.
+localparam int          HOT_SETS    = 48;
+localparam int          HOT_LINES   = HOT_SETS * 4;
+localparam logic [27:0] HOT_TAG     = 28'h0100000;
+localparam logic [27:0] STREAM_TAG  = 28'h0200000;
+localparam int          STREAM_SETS = 14;
+
+typedef enum {WORD_INVALID, WORD_VALID, WORD_BUSY} word_state_e;
+
+word_state_e hot_state [HOT_LINES][8];
+bit          hot_cleared[HOT_LINES][8];    // invalidated while busy
+int          stream_count;
+longint      planned_hits;
+longint      planned_total;
+
+typedef struct {
+    int         index;
+    int         word;
+    rac_request request;
+} busy_word_t;
+
+busy_word_t busy_words[$];
+
+function automatic logic [33:0] hot_line(input int index);
+    return make_line(HOT_TAG + 28'(index % 4), 6'(index / 4));
+endfunction
+
+function automatic rac_request workload_request(input logic [33:0] line, input int word);
+    if ($urandom_range(99) < 25) begin
+        logic [7:0] enables = $urandom_range(9) == 0 ? 8'($urandom_range(1, 254)) : 8'hff;
+        return write_at(line, word, enables);
+    end
+    return read_at(line, word);
+endfunction
+
+function automatic bit pick_hot(input word_state_e state, output int index, output int word);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+        index = $urandom_range(HOT_LINES - 1);
+        word  = $urandom_range(7);
+        if (hot_state[index][word] == state)
+            return 1;
+    end
+    return 0;
+endfunction
+
+function automatic void workload_next();
+    int category = $urandom_range(99);
+    int index;
+    int word;
+
+    planned_total++;
+    if (category < 80 && pick_hot(WORD_VALID, index, word)) begin
+        planned_hits++;
+        void'(workload_request(hot_line(index), word));
+    end else if (category < 90 || !pick_hot(WORD_INVALID, index, word)) begin
+        logic [33:0] line = make_line(STREAM_TAG + 28'(stream_count), 6'(HOT_SETS + stream_count % STREAM_SETS));
+        stream_count++;
+        void'(workload_request(line, $urandom_range(7)));
+    end else begin
+        busy_word_t busy;
+        busy.index   = index;
+        busy.word    = word;
+        busy.request = workload_request(hot_line(index), word);
+        hot_state[index][word]   = WORD_BUSY;
+        hot_cleared[index][word] = 0;
+        busy_words.push_back(busy);
+    end
+endfunction
+
+function automatic void workload_invalidate();
+    int index = $urandom_range(HOT_LINES - 1);
+    logic [7:0] mask = $urandom_range(1) ? 8'hff : 8'($urandom_range(1, 255));
+    for (int w = 0; w < 8; w++) begin
+        if (mask[w] && hot_state[index][w] == WORD_VALID)
+            hot_state[index][w] = WORD_INVALID;
+        if (mask[w] && hot_state[index][w] == WORD_BUSY)
+            hot_cleared[index][w] = 1;
+    end
+    invalidate(hot_line(index), mask);
+endfunction
+
+function automatic void workload_retire();
+    for (int i = busy_words.size() - 1; i >= 0; i--) begin
+        busy_word_t busy = busy_words[i];
+        if (busy.request.answered || busy.request.dropped) begin
+            hot_state[busy.index][busy.word] = hot_cleared[busy.index][busy.word] ? WORD_INVALID : WORD_VALID;
+            busy_words.delete(i);
+        end
+    end
+endfunction
+
+task automatic workload_traffic();
+    while (traffic_on) begin
+        @(posedge clk);
+        while (bridge_queue.size() < 3)
+            workload_next();
+        if (cycle % 50 == 0)
+            workload_invalidate();
+        workload_retire();
+    end
+endtask
+
+task automatic test_workload();
+    localparam int WARM_REQUESTS     = 3000;
+    localparam int MEASURED_REQUESTS = 20000;
+    counters_t   start_counters;
+    counters_t   end_counters;
+    longint      start_accepted;
+    longint      start_cycle;
+    longint      end_cycle;
+    longint      end_accepted;
+    longint      start_planned_hits;
+    longint      start_planned_total;
+    longint      start_fixed;
+    longint      start_latency_count;
+    longint      start_miss_words;
+    real         rate;
+    real         counter_hits;
+    real         counter_total;
+
+    miss_ready_pct = 90;
+    wb_ready_pct   = 90;
+    fill_min       = 20;
+    fill_max       = 60;
+
+    // Load the resident lines with five valid words each, half of them
+    // written by the bridge and half filled from home.
+    for (int index = 0; index < HOT_LINES; index++) begin
+        for (int w = 0; w < 8; w++)
+            hot_state[index][w] = WORD_INVALID;
+        for (int n = 0; n < 5; n++) begin
+            int w;
+            do w = $urandom_range(7); while (hot_state[index][w] == WORD_VALID);
+            hot_state[index][w] = WORD_VALID;
+            if ($urandom_range(1))
+                void'(write_at(hot_line(index), w));
+            else
+                void'(read_at(hot_line(index), w));
+        end
+    end
+    wait_idle(100000);
+
+    // Steady mix, warm-up first
+    traffic_on = 1;
+    fork
+        workload_traffic();
+    join_none
+    while (accepted_count < WARM_REQUESTS + 5 * HOT_LINES)
+        @(posedge clk);
+
+    start_accepted      = accepted_count;
+    start_cycle         = last_accept_cycle;
+    start_planned_hits  = planned_hits;
+    start_planned_total = planned_total;
+    start_fixed         = fixed_latency_count;
+    start_latency_count = latency_count;
+    start_miss_words    = miss_words;
+    read_counters(start_counters);
+
+    while (accepted_count < start_accepted + MEASURED_REQUESTS)
+        @(posedge clk);
+    end_cycle    = last_accept_cycle;
+    end_accepted = accepted_count;
+    traffic_on   = 0;
+    wait_idle(100000);
+    read_counters(end_counters);
+
+    rate = real'(end_accepted - start_accepted) / real'(end_cycle - start_cycle);
+    counter_hits  = real'((end_counters.read_hit - start_counters.read_hit)
+                          + (end_counters.write_hit - start_counters.write_hit));
+    counter_total = counter_hits + real'((end_counters.read_miss - start_counters.read_miss)
+                                         + (end_counters.write_miss - start_counters.write_miss));
+    $display("workload: %0d requests accepted in %0d cycles", end_accepted - start_accepted, end_cycle - start_cycle);
+    $display("workload: hit rate %0.3f from READ_HIT, READ_MISS, WRITE_HIT and WRITE_MISS", counter_hits / counter_total);
+    $display("workload: hit rate %0.3f planned by the bench, %0.3f answered in 6 cycles, %0.3f miss words per request",
+             real'(planned_hits - start_planned_hits) / real'(planned_total - start_planned_total),
+             real'(fixed_latency_count - start_fixed) / real'(latency_count - start_latency_count),
+             real'(miss_words - start_miss_words) / real'(end_accepted - start_accepted));
+    $display("FIGURE accepted_per_cycle %0.3f", rate);
+endtask
+
+// PEAK READ HITS
+task automatic test_peak();
+    localparam int READS = 1024;
+    rac_request reads[$];
+    counters_t  baseline;
+    longint     first_accept;
+    longint     last_accept;
+    longint     first_response;
+    longint     last_response;
+    real        accept_rate;
+    real        response_rate;
+
+    for (int index = 0; index < 32; index++)
+        for (int w = 0; w < 8; w++)
+            void'(write_at(make_line(28'h0300002, 6'(index)), w));
+    wait_idle();
+    repeat (20) @(posedge clk);
+    read_counters(baseline);
+
+    for (int n = 0; n < READS; n++)
+        reads.push_back(read_at(make_line(28'h0300002, 6'($urandom_range(31))), $urandom_range(7)));
+    foreach (reads[n])
+        wait_answered(reads[n]);
+
+    first_accept   = reads[0].accept_cycle;
+    last_accept    = reads[0].accept_cycle;
+    first_response = reads[0].response_cycle;
+    last_response  = reads[0].response_cycle;
+    foreach (reads[n]) begin
+        if (reads[n].accept_cycle < first_accept)     first_accept   = reads[n].accept_cycle;
+        if (reads[n].accept_cycle > last_accept)      last_accept    = reads[n].accept_cycle;
+        if (reads[n].response_cycle < first_response) first_response = reads[n].response_cycle;
+        if (reads[n].response_cycle > last_response)  last_response  = reads[n].response_cycle;
+    end
+    accept_rate   = real'(READS) / real'(last_accept - first_accept + 1);
+    response_rate = real'(READS) / real'(last_response - first_response + 1);
+    $display("peak: %0d reads accepted at %0.3f per cycle and answered at %0.3f per cycle", READS, accept_rate,
+             response_rate);
+    expect_counter_delta(baseline, READS, 0, 0, 0, "back-to-back read hits");
+    $display("FIGURE hits_per_cycle %0.3f", accept_rate < response_rate ? accept_rate : response_rate);
+endtask
+
+// LATENCY
+task automatic expect_latency(input rac_request request, input string what);
+    wait_answered(request);
+    if (request.response_cycle - request.accept_cycle != 6)
+        fail($sformatf("%s answered %0d cycles after acceptance on an idle cache", what,
+                       request.response_cycle - request.accept_cycle));
+endtask
+
+task automatic test_latency();
+    logic [33:0] line = make_line(28'h0300001, 6'd5);
+    rac_request  request;
+    counters_t   baseline;
+    longint      latency;
+
+    request = read_at(line, 2);
+    wait_idle();
+    repeat (20) @(posedge clk);
+    read_counters(baseline);
+    repeat (20) @(posedge clk);
+
+    request = read_at(line, 2);
+    wait_answered(request);
+    latency = request.response_cycle - request.accept_cycle;
+    $display("latency: read hit accepted at cycle %0d, answered at cycle %0d", request.accept_cycle,
+             request.response_cycle);
+    if (latency != 6)
+        fail($sformatf("read hit answered %0d cycles after acceptance on an idle cache", latency));
+    expect_counter_delta(baseline, 1, 0, 0, 0, "one read hit");
+
+    // other fixed-latency outcomes
+    wait_idle();
+    read_counters(baseline);
+    expect_latency(write_at(line, 2), "full-word write hit");
+    wait_idle();
+    expect_latency(write_at(line, 2, 8'h0f), "partial write hit");
+    wait_idle();
+    expect_latency(write_at(line, 6), "full-word write of an invalid word");
+    wait_idle();
+    expect_latency(write_at(make_line(28'h0300003, 6'd6), 1), "full-word write of a line not present");
+    wait_idle();
+    expect_latency(send(0, address_of(line, 3'd2) | 40'h4), "unaligned read");
+    wait_idle();
+    expect_counter_delta(baseline, 0, 0, 2, 2, "write outcomes");
+    $display("FIGURE hit_latency_cycles %0d", latency);
+endtask
+// RANDOM COLLISIONS
+task automatic test_random();
+    void'($value$plusargs("sets=%d", traffic_sets));
+    void'($value$plusargs("tags=%d", traffic_tags));
+    void'($value$plusargs("inv_pct=%d", traffic_inv_pct));
+    void'($value$plusargs("write_pct=%d", traffic_write_pct));
+    miss_ready_pct  = 70;
+    wb_ready_pct    = 70;
+    ack_ready_pct   = 70;
+    rsp_ready_pct   = 80;
+    fill_min        = 2;
+    fill_max        = 40;
+    traffic_on      = 1;
+    fork
+        random_traffic();
+    join_none
+    while (accepted_count < 8000)
+        @(posedge clk);
+    traffic_on = 0;
+endtask
+
+// BACKPRESSURE
+task automatic hold_stretch(input string channel, input int cycles);
+    case (channel)
+        "rsp":  rsp_hold  = 1;
+        "miss": miss_hold = 1;
+        "wb":   wb_hold   = 1;
+        "ack":  ack_hold  = 1;
+    endcase
+    repeat (cycles) @(posedge clk);
+    rsp_hold  = 0;
+    miss_hold = 0;
+    wb_hold   = 0;
+    ack_hold  = 0;
+    repeat (200) @(posedge clk);
+endtask
+
+task automatic test_backpressure();
+    counters_t counters;
+    traffic_sets      = 3;
+    traffic_write_pct = 50;
+    traffic_inv_pct   = 3;
+    fill_min          = 5;
+    fill_max          = 60;
+    traffic_on        = 1;
+    fork
+        random_traffic();
+    join_none
+
+    // random readies everywhere, counters read meanwhile
+    rsp_ready_pct  = 50;
+    miss_ready_pct = 50;
+    wb_ready_pct   = 50;
+    ack_ready_pct  = 50;
+    axi_ready_pct  = 50;
+    repeat (4) read_counters(counters);
+    repeat (1000) @(posedge clk);
+    rsp_ready_pct  = 100;
+    miss_ready_pct = 100;
+    wb_ready_pct   = 100;
+    ack_ready_pct  = 100;
+    axi_ready_pct  = 100;
+
+    // The response channel is no engine channel, so fills may wait behind it.
+    fill_wait_check = 0;
+    hold_stretch("rsp", 400);
+    fill_wait_check = 1;
+    hold_stretch("miss", 400);
+    hold_stretch("wb", 400);
+    hold_stretch("ack", 400);
+
+    // AXI responses held for 100 cfg_clk cycles
+    fork
+        read_counters(counters);
+        begin
+            axi_ready_hold = 1;
+            repeat (100) @(posedge cfg_clk);
+            axi_ready_hold = 0;
+        end
+    join
+
+    // every channel at once
+    fill_wait_check = 0;
+    rsp_hold  = 1;
+    miss_hold = 1;
+    wb_hold   = 1;
+    ack_hold  = 1;
+    repeat (300) @(posedge clk);
+    rsp_hold  = 0;
+    miss_hold = 0;
+    wb_hold   = 0;
+    ack_hold  = 0;
+    fill_wait_check = 1;
+
+    rsp_ready_pct  = 30;
+    miss_ready_pct = 30;
+    wb_ready_pct   = 30;
+    ack_ready_pct  = 30;
+    repeat (1000) @(posedge clk);
+    traffic_on = 0;
+endtask
+
+// PARITY INJECTION
+localparam logic [27:0] PARITY_TAG = 28'ha5c3e17;
+
+task automatic poison_set(input logic [5:0] set, input int word = 1);
+    logic [33:0]  line = make_line(PARITY_TAG, set);
+    int unsigned  done_before;
+    rac_request   request;
+    request = read_at(line, word);
+    wait_answered(request);
+    repeat (10) @(posedge clk);
+    done_before = rac_fault_pkg::flip_done;
+    rac_fault_pkg::flip_set = set;
+    rac_fault_pkg::flip_tag = PARITY_TAG;
+    rac_fault_pkg::flip_request++;
+    repeat (4) @(posedge clk);
+    if (rac_fault_pkg::flip_done != done_before + 1)
+        fail($sformatf("parity injection in set %0d flipped %0d tags", set, rac_fault_pkg::flip_done - done_before));
+    model.poisoned_sets[set] = 1;
+endtask
+
+function automatic logic [31:0] parity_status(input int count, input logic [5:0] set, input int way);
+    return {8'd0, 2'(way), set, 8'(count), 7'd0, count != 0};
+endfunction
+
+// ERRORS
+task automatic test_errors();
+    logic [33:0] line   = make_line(28'h0500001, 6'd20);
+    logic [33:0] other  = make_line(28'h0500002, 6'd21);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          lost;
+    counters_t   baseline;
+    rac_request  request;
+    int          way;
+    int          proto_errors;
+    longint      accepted_before;
+    logic [11:0] unmapped[5] = '{12'h008, 12'h00c, 12'h024, 12'h100, 12'hffc};
+
+    // unaligned bridge addresses
+    void'(write_at(line, 0));
+    void'(read_at(other, 0));
+    wait_idle();
+    read_counters(baseline);
+    for (int offset = 1; offset < 8; offset++) begin
+        expect_latency(send(offset % 2, address_of(line, 3'd0) | 40'(offset), 8'hff, 64'h0bad_0bad_0bad_0bad),
+                       "unaligned request");
+        wait_idle();
+    end
+    request = read_at(line, 0);
+    wait_answered(request);
+    expect_counter_delta(baseline, 1, 0, 0, 0, "unaligned requests");
+
+    // tag parity
+    reg_expect(PARITY, 32'd0);
+    poison_set(6'd20);
+    way = rac_fault_pkg::flip_half;
+    read_counters(baseline);
+    expect_latency(read_at(line, 0), "read of a set with a parity error");
+    expect_latency(write_at(make_line(PARITY_TAG, 6'd20), 1), "write of a set with a parity error");
+    request = read_at(other, 0);
+    wait_idle();
+    expect_counter_delta(baseline, 1, 0, 0, 0, "parity errors");
+    reg_read(PARITY, data);
+    if (data[0] !== 1'b1 || data[15:8] !== 8'd2 || data[21:16] !== 6'd20 || data[22] !== 1'(way))
+        fail($sformatf("PARITY reads %h after two errors in set 20, tag held in way %0d or %0d", data, way, way + 2));
+    way = data[23:22];
+
+    // an invalidation lookup records the error too
+    invalidate(line, 8'hff);
+    wait_idle();
+    reg_expect(PARITY, parity_status(3, 6'd20, way));
+
+    // clear by writing one, LAST_SET and LAST_WAY stay
+    reg_write(PARITY, 32'h1);
+    repeat (4) @(posedge clk);
+    reg_expect(PARITY, {8'd0, 2'(way), 6'd20, 16'd0});
+    reg_write(PARITY, 32'hffff_fffe);
+    reg_expect(PARITY, {8'd0, 2'(way), 6'd20, 16'd0});
+
+    // COUNT saturates at 255
+    for (int n = 0; n < 260; n++)
+        void'(read_at(make_line(28'h0600000 + 28'(n), 6'd20), $urandom_range(7)));
+    wait_idle();
+    reg_expect(PARITY, parity_status(255, 6'd20, way));
+    reg_write(PARITY, 32'h1);
+    repeat (4) @(posedge clk);
+    reg_expect(PARITY, {8'd0, 2'(way), 6'd20, 16'd0});
+
+    // PARITY_EN 0 ignores the bad tag
+    reg_write(CTRL, 32'h5);
+    repeat (4) @(posedge clk);
+    model.parity_enabled = 0;
+    read_counters(baseline);
+    request = read_at(line, 0);
+    request = read_at(line, 3);
+    wait_idle();
+    expect_counter_delta(baseline, 0, 2, 0, 0, "reads with parity checks off");
+    reg_expect(PARITY, {8'd0, 2'(way), 6'd20, 16'd0});
+    reg_write(CTRL, CTRL_RESET);
+    repeat (4) @(posedge clk);
+    model.parity_enabled = 1;
+
+    // a core reset sweeps the bad tag away
+    core_reset();
+    wait_sweep();
+    reg_expect(PARITY, 32'd0);
+    request = read_at(make_line(PARITY_TAG, 6'd20), 1);
+    wait_idle();
+
+    // PROTOCOL ERRORS
+    // a beat for a free tag
+    reg_expect(PROTO_ERR, 32'd0);
+    raw_beats.push_back(raw_beat_t'{tag: 5'd9, word: 3'd3, data: 64'hdead_0000_0000_0001, counted: 0});
+    wait_idle();
+    proto_errors = 1;
+    reg_expect(PROTO_ERR, proto_errors);
+
+    // a beat for a word not requested
+    fill_hold = 1;
+    request = read_at(make_line(28'h0700001, 6'd22), 2);
+    while (beats_pending == 0)
+        @(posedge clk);
+    raw_beats.push_back(raw_beat_t'{tag: last_miss_tag, word: 3'd5, data: 64'hdead_0000_0000_0002, counted: 0});
+    repeat (20) @(posedge clk);
+    fill_hold = 0;
+    wait_idle();
+    proto_errors++;
+    reg_expect(PROTO_ERR, proto_errors);
+    read_counters(baseline);
+    request = read_at(make_line(28'h0700001, 6'd22), 5);
+    wait_idle();
+    expect_counter_delta(baseline, 0, 1, 0, 0, "read of the word of a dropped beat");
+
+    // a repeated word
+    fill_hold = 1;
+    request = read_at(make_line(28'h0700002, 6'd23), 1);
+    request = read_at(make_line(28'h0700002, 6'd23), 6);
+    while (beats_pending < 2)
+        @(posedge clk);
+    raw_beats.push_back(raw_beat_t'{tag: last_miss_tag, word: 3'd1,
+                          data: model.home_value({make_line(28'h0700002, 6'd23), 3'd1}), counted: 1});
+    raw_beats.push_back(raw_beat_t'{tag: last_miss_tag, word: 3'd1, data: 64'hdead_0000_0000_0003, counted: 0});
+    repeat (20) @(posedge clk);
+    fill_hold = 0;
+    wait_idle();
+    proto_errors++;
+    reg_expect(PROTO_ERR, proto_errors);
+    request = read_at(make_line(28'h0700002, 6'd23), 1);
+    wait_idle();
+
+    // AXI ERRORS
+    axi_read(12'h002, data, response, lost);
+    if (response !== AXI_SLVERR || data !== 32'd0)
+        fail($sformatf("unaligned AXI read: response %b data %h", response, data));
+    axi_write(12'h001, 32'h0, 4'hf, response, lost);
+    if (response !== AXI_SLVERR)
+        fail($sformatf("unaligned AXI write: response %b", response));
+    axi_write(12'h006, 32'h1, 4'hf, response, lost);
+    if (response !== AXI_SLVERR)
+        fail($sformatf("unaligned AXI write: response %b", response));
+    reg_expect(CTRL, CTRL_RESET);
+    foreach (unmapped[i]) begin
+        logic [11:0] address;
+        address = unmapped[i];
+        axi_write(address, 32'hffff_ffff, 4'hf, response, lost);
+        if (response !== AXI_OKAY)
+            fail($sformatf("AXI write of unmapped %h: response %b", address, response));
+        reg_expect(address, 32'd0);
+    end
+    axi_write(READ_HIT, 32'hffff_ffff, 4'hf, response, lost);
+    read_counters(baseline);
+    if (baseline.read_hit == 32'hffff_ffff)
+        fail("READ_HIT took an AXI write");
+
+    // write strobes
+    axi_write(CTRL, 32'h0, 4'h0, response, lost);
+    reg_expect(CTRL, CTRL_RESET);
+    axi_write(CTRL, 32'h0, 4'he, response, lost);
+    reg_expect(CTRL, CTRL_RESET);
+    axi_write(CTRL, 32'h3, 4'h1, response, lost);
+    reg_expect(CTRL, 32'h3);
+    model.count_enabled = 0;
+
+    // COUNT_EN 0 stops the counters
+    read_counters(baseline);
+    void'(read_at(line, 1));
+    void'(write_at(line, 2));
+    wait_idle();
+    expect_counter_delta(baseline, 0, 0, 0, 0, "requests with COUNT_EN 0");
+    reg_write(CTRL, CTRL_RESET);
+    model.count_enabled = 1;
+
+    // ENABLE 0 with work in flight
+    fill_hold = 1;
+    request = read_at(make_line(28'h0700003, 6'd24), 0);
+    while (!request.accepted)
+        @(posedge clk);
+    reg_write(CTRL, 32'h6);
+    repeat (4) @(posedge clk);
+    for (int n = 0; n < 4; n++)
+        void'(read_at(line, n));
+    invalidate(other, 8'hff);
+    accepted_before = accepted_count;
+    repeat (100) @(posedge clk);
+    if (accepted_count != accepted_before)
+        fail("request accepted with CTRL.ENABLE 0");
+    if (acks_pending != 0)
+        fail("invalidation not acknowledged with CTRL.ENABLE 0");
+    fill_hold = 0;
+    wait_answered(request);
+    reg_write(CTRL, CTRL_RESET);
+    wait_idle();
+endtask
+
+// RESETS
+// Each pass starts a register transfer that crosses between the clocks and
+// pulses the resets 0 to 7 clk cycles after its address phase starts.
+localparam logic [5:0] RESET_PARITY_SET = 6'd63;
+
+longint first_accept_delay_min = 64'h7fff_ffff;
+longint accepted_in_cfg_resets;
+longint first_accept_delay_max = -1;
+
+task automatic pulse_resets(input bit core, input bit configuration);
+    if (core && configuration) begin
+        int gap        = $urandom_range(3);
+        bit core_first = $urandom_range(1);
+        fork
+            begin
+                if (!core_first)
+                    repeat (gap) @(negedge clk);
+                core_reset();
+            end
+            begin
+                if (core_first)
+                    repeat (gap) @(negedge clk);
+                cfg_reset();
+            end
+        join
+    end else if (core) begin
+        core_reset();
+    end else begin
+        cfg_reset();
+    end
+endtask
+
+task automatic parity_errors(input int count);
+    for (int n = 0; n < count; n++)
+        void'(read_at(make_line(28'h0800000 + 28'($urandom_range(1000)), RESET_PARITY_SET), $urandom_range(7)));
+    wait_idle();
+endtask
+
+// rst_n held long enough to read the registers while the core is in reset
+task automatic long_core_reset();
+    logic [31:0] data;
+    core_reset_assert();
+    repeat (4) @(posedge clk);
+    reg_read(READ_HIT, data);
+    if (data !== 32'd0)
+        fail($sformatf("READ_HIT reads %h while the core is in reset", data));
+    reg_read(READ_MISS, data);
+    if (data !== 32'd0)
+        fail($sformatf("READ_MISS reads %h while the core is in reset", data));
+    reg_read(PARITY, data);
+    if (data !== 32'd0)
+        fail($sformatf("PARITY reads %h while the core is in reset", data));
+    core_reset_release();
+    wait_sweep();
+endtask
+
+task automatic test_resets(input bit core, input bit configuration);
+    logic [31:0] status;
+    logic [31:0] status_after;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          lost;
+    longint      op_start;
+    longint      op_end;
+    longint      reset_start;
+    longint      accepted_mark;
+    longint      accepted_in_reset;
+    rac_request  probe;
+
+    traffic_sets     = 6;
+    traffic_set_base = 6'd8;
+    miss_ready_pct   = 80;
+    wb_ready_pct     = 80;
+    fill_min         = 5;
+    fill_max         = 40;
+
+    if (core) begin
+        traffic_on = 1;
+        fork
+            random_traffic();
+        join_none
+        repeat (300) @(posedge clk);
+        traffic_on = 0;
+        long_core_reset();
+    end
+
+    for (int op = 0; op < 2; op++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+            // parity status and CTRL value
+            if (!model.poisoned_sets[RESET_PARITY_SET])
+                poison_set(RESET_PARITY_SET);
+            parity_errors(2);
+            reg_read(PARITY, status);
+            reg_write(CTRL, 32'h5);
+
+            traffic_on = 1;
+            fork
+                random_traffic();
+            join_none
+            repeat ($urandom_range(100, 300)) @(posedge clk);
+
+            // crossing transfer and reset pulse
+            lost = 0;
+            op_end = -1;
+            accepted_mark = accepted_count;
+            fork
+                begin
+                    if (op == 0)
+                        axi_write(PARITY, 32'h1, 4'hf, response, lost);
+                    else
+                        axi_read(READ_HIT, data, response, lost);
+                    if (!lost)
+                        op_end = cycle;
+                end
+                begin
+                    @(posedge cfg_clk);
+                    op_start = cycle;
+                    repeat (offset) @(negedge clk);
+                    reset_start = cycle;
+                    pulse_resets(core, configuration);
+                end
+            join
+            accepted_in_reset = accepted_count - accepted_mark;
+            if (!lost && response !== AXI_OKAY)
+                fail($sformatf("AXI transfer across a reset: response %b", response));
+
+            // first access after the reset
+            if (core) begin
+                probe = read_at(traffic_line(), $urandom_range(7));
+                bridge_queue.push_front(bridge_queue.pop_back());
+                invalidate(traffic_line(), 8'hff);
+                wait_answered(probe);
+                if (!probe.dropped) begin
+                    longint delay = probe.accept_cycle - core_end_cycle;
+                    if (delay < first_accept_delay_min) first_accept_delay_min = delay;
+                    if (delay > first_accept_delay_max) first_accept_delay_max = delay;
+                end
+            end
+            if (configuration) begin
+                reg_expect(CTRL, CTRL_RESET);
+                accepted_in_cfg_resets += accepted_in_reset;
+            end
+
+            repeat (200) @(posedge clk);
+            traffic_on = 0;
+            wait_idle();
+
+            // CTRL, PARITY and counters after the reset
+            reg_expect(CTRL, configuration ? CTRL_RESET : 32'h5);
+            reg_write(CTRL, CTRL_RESET);
+            reg_read(PARITY, status_after);
+            if (core) begin
+                if (status_after !== 32'd0)
+                    fail($sformatf("PARITY reads %h after rst_n", status_after));
+            end else if (op == 0) begin
+                if (status_after[23:16] !== status[23:16])
+                    fail($sformatf("PARITY LAST fields %h before the reset, %h after", status, status_after));
+                if (op_end >= 0 && op_end < reset_start && status_after[15:0] !== 16'd0)
+                    fail($sformatf("PARITY reads %h after a clear that completed before cfg_rst_n", status_after));
+                if (status_after[15:0] !== 16'd0 && status_after !== status)
+                    fail($sformatf("PARITY reads %h after cfg_rst_n, %h before", status_after, status));
+            end else if (status_after !== status) begin
+                fail($sformatf("PARITY reads %h after cfg_rst_n alone with no clear, %h before", status_after, status));
+            end
+            check_counter_sums();
+
+            // the clear handshake still works
+            if (!model.poisoned_sets[RESET_PARITY_SET])
+                poison_set(RESET_PARITY_SET);
+            reg_read(PARITY, status);
+            parity_errors(3);
+            reg_read(PARITY, status_after);
+            if (status_after[15:8] != status[15:8] + 3 || status_after[0] !== 1'b1)
+                fail($sformatf("PARITY reads %h after three errors, %h before", status_after, status));
+            reg_write(PARITY, 32'h1);
+            repeat (4) @(posedge clk);
+            reg_read(PARITY, status_after);
+            if (status_after[15:0] !== 16'd0)
+                fail($sformatf("PARITY reads %h after a clear", status_after));
+        end
+    end
+    if (core)
+        $display("resets: first request accepted %0d to %0d cycles after rst_n ended (sweep %0d cycles)",
+                 first_accept_delay_min, first_accept_delay_max, SWEEP_CYCLES);
+    if (configuration && !core) begin
+        $display("resets: %0d requests accepted while cfg_rst_n alone was asserted", accepted_in_cfg_resets);
+        if (accepted_in_cfg_resets == 0)
+            fail("no request accepted while cfg_rst_n alone was asserted");
+    end
+endtask
+
+// DIRECTED CASES
+task automatic case_start(input string name);
+    wait_idle();
+    fill_hold = 0;
+    miss_hold = 0;
+    wb_hold   = 0;
+    ack_hold  = 0;
+    core_reset();
+    wait_sweep();
+    fill_min  = 20;
+    fill_max  = 60;
+    miss_mark = miss_words;
+    $display("case %s at cycle %0d", name, cycle);
+endtask
+
+longint miss_mark;
+
+function automatic longint case_misses();
+    return miss_words - miss_mark;
+endfunction
+
+task automatic wait_cycles_until_miss(input longint count, input int limit = 500);
+    int waited = 0;
+    while (case_misses() < count && waited < limit) begin
+        @(posedge clk);
+        waited++;
+    end
+endtask
+
+task automatic test_directed();
+    rac_request  first;
+    rac_request  second;
+    rac_request  third;
+    rac_request  requests[$];
+    logic [33:0] line;
+    logic [33:0] victim;
+    longint      mark;
+    longint      ack_mark;
+    counters_t   baseline;
+    logic [63:0] written;
+
+    // R1 read then write, same word
+    case_start("R1 read then write of one word");
+    line = make_line(28'h0900001, 6'd1);
+    fill_hold = 1;
+    first  = read_at(line, 0);
+    second = write_at(line, 0);
+    third  = read_at(line, 0);
+    repeat (100) @(posedge clk);
+    if (case_misses() != 1)
+        fail($sformatf("%0d miss words for one missing word read then written", case_misses()));
+    if (second.answered)
+        fail("full-word write answered before the older read of its word");
+    fill_hold = 0;
+    wait_idle();
+    if (second.accept_cycle - first.accept_cycle != 1)
+        $display("note: read and write accepted %0d cycles apart", second.accept_cycle - first.accept_cycle);
+
+    // R1 read then write, other word
+    case_start("R1 read then write of another word");
+    line = make_line(28'h0900002, 6'd2);
+    fill_hold = 1;
+    first  = read_at(line, 0);
+    second = write_at(line, 1);
+    wait_answered(second);
+    repeat (60) @(posedge clk);
+    fill_hold = 0;
+    wait_idle();
+    third = read_at(line, 1);
+    home_changes_enabled = 0;
+    invalidate(line, 8'hff);
+    wait_idle();
+    home_changes_enabled = 1;
+    if (model.home_value({line, 3'd1}) != second.wdata)
+        fail("word written during the miss was not written back");
+
+    // R1 read then read
+    case_start("R1 read then read of one word");
+    line = make_line(28'h0900003, 6'd3);
+    fill_hold = 1;
+    first  = read_at(line, 2);
+    second = read_at(line, 2);
+    repeat (100) @(posedge clk);
+    if (case_misses() != 1)
+        fail($sformatf("%0d miss words for one word read twice", case_misses()));
+    fill_hold = 0;
+    wait_idle();
+
+    // R3 tracker full
+    case_start("R3 tracker full");
+    line = make_line(28'h0900004, 6'd40);
+    first = read_at(line, 0);
+    wait_idle();
+    miss_mark = miss_words;
+    fill_hold = 1;
+    for (int n = 0; n < 17; n++)
+        requests.push_back(read_at(make_line(28'h0900005, 6'(n)), 0));
+    wait_cycles_until_miss(16);
+    repeat (100) @(posedge clk);
+    if (case_misses() != 16 || tags_busy != 16)
+        fail($sformatf("%0d miss words and %0d tags busy with 17 line misses and 16 entries", case_misses(),
+                       tags_busy));
+    second = read_at(line, 0);
+    invalidate(make_line(28'h0900004, 6'd41), 8'hff);
+    repeat (50) @(posedge clk);
+    if (!second.answered)
+        fail("read hit not answered while the tracker is full");
+    if (acks_pending != 0)
+        fail("invalidation not acknowledged while the tracker is full");
+    fill_hold = 0;
+    wait_idle();
+    requests.delete();
+
+    // R4 invalidation during a pending read
+    case_start("R4 invalidation during a pending read");
+    for (int n = 0; n < 4; n++)
+        void'(read_at(make_line(28'h0900010 + 28'(n), 6'd30), 3));
+    wait_idle();
+    miss_mark = miss_words;
+    line = make_line(28'h0900014, 6'd30);
+    fill_hold = 1;
+    ack_hold  = 1;
+    first = read_at(line, 3);
+    wait_cycles_until_miss(1);
+    mark = home_changes;
+    invalidate(line, 8'h08);
+    while (engine.inv_expected.size() == 0)
+        @(posedge clk);
+    repeat (10) @(posedge clk);
+    miss_hold = 1;
+    fill_hold = 0;
+    while (beats_pending != 0)
+        @(posedge clk);
+    repeat (20) @(posedge clk);
+    ack_hold = 0;
+    while (acks_pending != 0)
+        @(posedge clk);
+    repeat (10) @(posedge clk);
+    miss_hold = 0;
+    wait_idle();
+    second = read_at(line, 3);
+    wait_idle();
+    if (home_changes == mark)
+        $display("note: home value not changed in the R4 case");
+
+    // R5 writeback buffer busy
+    case_start("R5 writeback buffer busy");
+    for (int n = 0; n < 4; n++)
+        for (int w = 0; w < 2; w++)
+            void'(write_at(make_line(28'h0900020 + 28'(n), 6'd31), w));
+    for (int n = 0; n < 4; n++)
+        void'(write_at(make_line(28'h0900030 + 28'(n), 6'd32), 0));
+    wait_idle();
+    wb_hold = 1;
+    first = read_at(make_line(28'h0900024, 6'd31), 0);
+    while (!pe_wb_valid)
+        @(posedge clk);
+    victim = pe_wb_line;
+    ack_mark = acks;
+    invalidate(victim, 8'hff);
+    second = read_at(make_line(28'h0900025, 6'd31), 0);
+    third  = read_at(make_line(28'h0900034, 6'd32), 0);
+    repeat (200) @(posedge clk);
+    if (acks != ack_mark)
+        fail("invalidation of the line in the writeback buffer acknowledged before its writeback");
+    if (pe_wb_line != victim)
+        fail("writeback line changed while the buffer was held");
+    wb_hold = 0;
+    wait_idle();
+
+    // R7 replay queue full
+    case_start("R7 replay queue");
+    line = make_line(28'h0900040, 6'd33);
+    void'(read_at(make_line(28'h0900041, 6'd34), 0));
+    wait_idle();
+    fill_hold = 1;
+    void'(read_at(line, 0));
+    for (int n = 0; n < 6; n++)
+        void'(read_at(line, 0));
+    for (int n = 1; n < 4; n++)
+        void'(read_at(line, n));
+    void'(write_at(line, 0, 8'h0f));
+    void'(read_at(line, 0));
+    first = read_at(make_line(28'h0900041, 6'd34), 0);
+    repeat (50) @(posedge clk);
+    invalidate(make_line(28'h0900041, 6'd34), 8'h01);
+    repeat (100) @(posedge clk);
+    if (acks_pending != 0)
+        fail("invalidation not acknowledged while reads wait for a fill");
+    fill_hold = 0;
+    wait_idle();
+
+    // R9 many words of pending lines
+    case_start("R9 many words of pending lines");
+    fill_min = 100;
+    fill_max = 150;
+    for (int n = 0; n < 4; n++)
+        for (int w = 0; w < 8; w++)
+            void'(read_at(make_line(28'h0900050 + 28'(n), 6'(35 + n)), w));
+    wait_idle();
+    if (case_misses() != 32)
+        fail($sformatf("%0d miss words for 32 missing words of 4 lines", case_misses()));
+
+    // dirty word during a word miss
+    case_start("dirty word during a word miss");
+    line = make_line(28'h0900060, 6'd36);
+    void'(read_at(line, 0));
+    wait_idle();
+    second = write_at(line, 0);
+    wait_idle();
+    written = second.wdata;
+    miss_mark = miss_words;
+    fill_hold = 1;
+    first = read_at(line, 5);
+    wait_cycles_until_miss(1);
+    repeat (10) @(posedge clk);
+    read_counters(baseline);
+    third = read_at(line, 0);
+    wait_answered(third);
+    if (third.response_cycle - third.accept_cycle != 6)
+        fail($sformatf("read of a valid word of a pending line answered in %0d cycles",
+                       third.response_cycle - third.accept_cycle));
+    expect_counter_delta(baseline, 1, 0, 0, 0, "read of a valid word of a pending line");
+    fill_hold = 0;
+    wait_idle();
+    home_changes_enabled = 0;
+    invalidate(line, 8'hff);
+    wait_idle();
+    home_changes_enabled = 1;
+    if (model.home_value({line, 3'd0}) != written)
+        fail("dirty word of a line that took a word miss was not written back");
+
+    // partial then full-word write
+    case_start("partial then full write of a missing word");
+    line = make_line(28'h0900070, 6'd37);
+    void'(read_at(line, 0));
+    wait_idle();
+    fill_hold = 1;
+    first  = write_at(line, 3, 8'h01, 64'h0000_0000_0000_0011);
+    second = write_at(line, 3, 8'hff, 64'h2222_2222_2222_2222);
+    third  = read_at(line, 3);
+    repeat (60) @(posedge clk);
+    fill_hold = 0;
+    wait_idle();
+    if (third.rdata != 64'h2222_2222_2222_2222)
+        fail($sformatf("read after the full-word write returned %h", third.rdata));
+    first = read_at(line, 3);
+    home_changes_enabled = 0;
+    invalidate(line, 8'h08);
+    wait_idle();
+    home_changes_enabled = 1;
+    if (model.home_value({line, 3'd3}) != 64'h2222_2222_2222_2222)
+        fail($sformatf("word written back as %h", model.home_value({line, 3'd3})));
+
+    // C1 miss request behind a writeback
+    case_start("C1 miss request behind a writeback");
+    line = make_line(28'h0900080, 6'd38);
+    void'(read_at(line, 0));
+    wait_idle();
+    first = write_at(line, 1);
+    wait_idle();
+    wb_hold = 1;
+    invalidate(line, 8'h02);
+    while (!pe_wb_valid)
+        @(posedge clk);
+    second = read_at(line, 1);
+    for (int n = 0; n < 100; n++) begin
+        @(posedge clk);
+        if (pe_miss_valid && pe_miss_line == line) begin
+            fail("miss request offered while the line's writeback waits for pe_wb_ready");
+            break;
+        end
+    end
+    wb_hold = 0;
+    wait_idle();
+
+    // C2 primary read replay order
+    case_start("C2 primary read replay order");
+    line = make_line(28'h0900090, 6'd39);
+    fill_hold = 1;
+    first  = read_at(line, 0);
+    second = write_at(line, 0);
+    wait_cycles_until_miss(1);
+    repeat (10) @(posedge clk);
+    invalidate(line, 8'h01);
+    while (acks_pending != 0)
+        @(posedge clk);
+    fill_hold = 0;
+    wait_idle();
+    if (first.rdata == second.wdata)
+        fail("read returned the data of a younger write");
+    third = read_at(line, 0);
+    wait_idle();
+
+    // C3 miss request before the acknowledgment
+    case_start("C3 miss request before the acknowledgment");
+    line = make_line(28'h09000a0, 6'd40);
+    ack_hold = 1;
+    invalidate(line, 8'h02);
+    while (engine.inv_expected.size() == 0)
+        @(posedge clk);
+    first = read_at(line, 1);
+    wait_answered(first);
+    mark = home_changes;
+    ack_hold = 0;
+    wait_idle();
+    if (home_changes != mark)
+        fail("engine model changed a word that the cache requested after the invalidation");
+    second = read_at(line, 1);
+    wait_idle();
+
+    // back-to-back hits on few words
+    case_start("back-to-back hits on few words");
+    line   = make_line(28'h09000b0, 6'd41);
+    victim = make_line(28'h09000b1, 6'd41);
+    for (int w = 0; w < 8; w++) begin
+        void'(write_at(line, w));
+        void'(write_at(victim, w));
+    end
+    wait_idle();
+    for (int n = 0; n < 400; n++) begin
+        logic [33:0] target = $urandom_range(1) ? line : victim;
+        if ($urandom_range(1))
+            void'(write_at(target, $urandom_range(3), $urandom_range(1) ? 8'hff : 8'($urandom_range(1, 254))));
+        else
+            void'(read_at(target, $urandom_range(3)));
+    end
+    wait_idle();
+    invalidate(line, 8'hff);
+    invalidate(victim, 8'h0f);
+    wait_idle();
+endtask
