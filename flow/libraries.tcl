@@ -3,22 +3,30 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set_thread_count $thread_count
 
-# SLOW CORNER
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# CORNERS
+# Setup is judged at the slow corner and hold at both, so every stage carries both views.
+define_corners slow fast
+set corner_views {
+    slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+}
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a pF library, which stops repair_design.
 # A run-time copy takes 0.064 pF, the last index of the output tables.
 file mkdir $::env(OUT_DIR)/lib
-foreach master $macro_masters {
-    set view [open $platform/lib/${master}_slow_1p08V_125C.lib]
-    set text [read $view]
-    close $view
-    if {[regsub -all {max_capacitance  : "6.4e-14"} $text {max_capacitance  : "0.064"} text] != 1} {
-        error "$master view no longer has the one max_capacitance of 6.4e-14"
+foreach {corner cells sram_view} $corner_views {
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    foreach master $macro_masters {
+        set view [open $platform/lib/${master}_$sram_view.lib]
+        set text [read $view]
+        close $view
+        if {[regsub -all {max_capacitance  : "6.4e-14"} $text {max_capacitance  : "0.064"} text] != 1} {
+            error "$master $sram_view view no longer has the one max_capacitance of 6.4e-14"
+        }
+        set copy $::env(OUT_DIR)/lib/${master}_$sram_view.lib
+        set view [open $copy w]
+        puts -nonewline $view $text
+        close $view
+        read_liberty -corner $corner $copy
     }
-    set copy $::env(OUT_DIR)/lib/${master}_slow_1p08V_125C.lib
-    set view [open $copy w]
-    puts -nonewline $view $text
-    close $view
-    read_liberty $copy
 }

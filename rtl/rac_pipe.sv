@@ -158,6 +158,7 @@ module rac_pipe
     logic         s2_host;
     logic         s2_read;
     logic         light_ok;
+    logic         fill_clash;               // a waiting fill beat has the bank of the primary read
     logic [1:0]   writers_c1;
     logic         complete_read;
     logic [2:0]   complete_bank;
@@ -472,7 +473,7 @@ module rac_pipe
         .proto_error     (fill_proto_error),
         .rearm_enable    (~wb_busy),
         .complete_host   (s2_host),
-        .complete_light  (s2_read & light_ok),
+        .complete_light  (s2_read),
         .complete_wanted (complete_wanted),
         .complete_index  (complete_index),
         .complete_ready  (complete_ready),
@@ -563,7 +564,8 @@ module rac_pipe
     assign s2_read = (s2_kind == OP_LOOKUP) & ~s2.write & ~s2.inv;
     assign light_ok = (update_free > {1'b0, writers_c1} + 3'd1);
     assign complete_read = complete_entry.primary;
-    assign complete_fire = complete_ready & (complete_read ? s2_reserved : 1'b1);
+    assign complete_fire = complete_ready & (s2_host | light_ok) & (complete_read ? s2_reserved & ~fill_clash : 1'b1);
+    assign fill_clash = fill_request & (complete_bank == fill_bank);
     assign complete_bank = complete_entry.primary_word ^ complete_entry.line[2:0];
 
     // UPDATE QUEUE
@@ -585,6 +587,7 @@ module rac_pipe
         .drain_value  (drain_value),
         .drain_mask   (drain_mask),
         .drain_take   (drain_take),
+        .c1_set       (s1.line[5:0]),
         .c2_set       (s2.line[5:0]),
         .c2_value     (queued_value),
         .c2_mask      (queued_mask),
@@ -693,7 +696,8 @@ module rac_pipe
     );
 
     // BANK COMMANDS
-    // The lookup owns its bank, a completion read comes next, and a fill beat takes a bank left free by both.
+    // The lookup owns its bank and a fill beat takes a bank that the lookup leaves free. A completion
+    // read never meets the lookup and gives way to the fill beat.
     logic [2:0] look_bank;
     logic       look_uses;
     logic [7:0] look_banks;
@@ -704,7 +708,7 @@ module rac_pipe
     assign look_uses = d_bank_read | d_bank_write;
     assign look_banks = d_victim_read ? 8'hFF : (look_uses ? 8'b1 << look_bank : 8'd0);
     assign complete_banks = (complete_fire & complete_read) ? 8'b1 << complete_bank : 8'd0;
-    assign fill_go = fill_request & ~|((look_banks | complete_banks) & (8'b1 << fill_bank));
+    assign fill_go = fill_request & ~|(look_banks & (8'b1 << fill_bank));
     assign fill_banks = fill_go ? 8'b1 << fill_bank : 8'd0;
 
     always_comb begin

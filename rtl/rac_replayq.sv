@@ -76,8 +76,8 @@ module rac_replayq
 
     // FLAGS
     for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_entry
-        logic write_here;
-        logic head_here;
+        logic    write_here;
+        logic    head_here;
         logic    entry_clk;
         replay_t stored;
 

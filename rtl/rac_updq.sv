@@ -19,7 +19,8 @@ module rac_updq
     output logic [63:0] drain_mask,
     input  logic        drain_take,
 
-    // VIEW OF C2
+    // VIEWS OF C1 AND C2
+    input  logic [5:0]  c1_set,
     input  logic [5:0]  c2_set,
     output logic [63:0] c2_value,
     output logic [63:0] c2_mask,
@@ -36,12 +37,14 @@ module rac_updq
     logic [UPDATE_DEPTH-1:0] allocate;
     logic [UPDATE_DEPTH-1:0] drain_pick;
     logic [UPDATE_DEPTH-1:0] free_pick;
-    logic                    drained;       // an entry reached M at the last edge
-    logic [5:0]              drained_set;
-    logic [63:0]             drained_value;
-    logic [63:0]             drained_mask;
     logic [63:0]             view_value;
     logic [63:0]             view_mask;
+    logic [63:0]             seen_value;    // view of the C2 set as of E0
+    logic [63:0]             seen_mask;
+    logic                    written;       // a write at the last edge
+    logic [5:0]              written_set;
+    logic [63:0]             written_value;
+    logic [63:0]             written_mask;
 
     // PICKS
     always_comb begin
@@ -130,41 +133,45 @@ module rac_updq
         end
     end
 
-    // LAST DRAIN
-    // A lookup that read M one edge before a drain still needs that drain in C2.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            drained <= 1'b0;
-        end else begin
-            drained <= drain_take;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (drain_take) begin
-            drained_set <= drain_set;
-            drained_value <= drain_value;
-            drained_mask <= drain_mask;
-        end
-    end
-
-    // VIEW OF C2
+    // VIEW OF THE C1 SET
+    // The entries are merged for the set of C1 and registered at E1. An entry that drains at E1 is
+    // still in that view, which a lookup needs because it read M at E0. The write made at E1 is
+    // merged in C2.
     always_comb begin
         view_value = '0;
         view_mask = '0;
-        if (drained && drained_set == c2_set) begin
-            view_value = drained_value;
-            view_mask = drained_mask;
-        end
         for (int i = 0; i < UPDATE_DEPTH; i++) begin
-            if (busy[i] && set[i] == c2_set) begin
+            if (busy[i] && set[i] == c1_set) begin
                 view_value = (view_value & ~mask[i]) | value[i];
                 view_mask = view_mask | mask[i];
             end
         end
     end
 
-    assign c2_value = view_value;
-    assign c2_mask = view_mask;
+    always_ff @(posedge clk) begin
+        seen_value <= view_value;
+        seen_mask <= view_mask;
+        written_set <= write_set;
+        written_value <= write_value & write_mask;
+        written_mask <= write_mask;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written <= 1'b0;
+        end else begin
+            written <= write;
+        end
+    end
+
+    // VIEW OF C2
+    always_comb begin
+        c2_value = seen_value;
+        c2_mask = seen_mask;
+        if (written && written_set == c2_set) begin
+            c2_value = (seen_value & ~written_mask) | written_value;
+            c2_mask = seen_mask | written_mask;
+        end
+    end
 
 endmodule

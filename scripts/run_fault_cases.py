@@ -52,6 +52,13 @@ def main():
             continue
         results.append((case,) + judged(run(check_floorplan + [str(damaged), "flow/settings.tcl"], env), expectation(case)))
 
+    # SUPPLY CONNECTIONS
+    for case in sorted((CASES / "grid").glob("*.tcl")):
+        driver = work / f"{case.stem}_grid.tcl"
+        driver.write_text(f"read_db {placed}\nset block [ord::get_db_block]\nsource {case.resolve()}\n"
+                          "check_power_grid -net VDD\ncheck_power_grid -net VSS\n")
+        results.append((case,) + judged(run(OPENROAD + [str(driver)], env), expectation(case)))
+
     # SETTINGS
     for case in sorted((CASES / "settings").glob("*.tcl")):
         results.append((case,) + judged(run(check_floorplan + [str(placed), str(case)], env), expectation(case)))

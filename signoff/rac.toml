@@ -2,7 +2,7 @@ include = "signoff/rac.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/rac/synth/rac.v"
+synth = "build/rac/synth.v"
 odb = "build/rac/final/rac.odb"
 gds = "build/rac/final/rac.gds"
 
@@ -21,3 +21,9 @@ model = ["tb/sram_models.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/sram_models.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into eight chains after global placement, so scan_out loses its RTL tie"

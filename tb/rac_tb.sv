@@ -572,7 +572,7 @@ module rac_tb;
             "random":       test_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
-        finish_run(test_name == "errors" || test_name == "reset_core" || test_name == "reset_both");
+        finish_run(test_name == "errors");
     end
 
     // WATCHDOG
