@@ -319,8 +319,15 @@ miss on another word of a pending line sends one more miss request with the same
 tag and line. The engine returns exactly one fill beat for each word that a miss
 request asked for, with that request's tag, after the miss request has
 transferred. Beats of one tag, and of different tags, may come in any order and
-at any time after that. ``pe_fill_ready`` may be low for a few cycles while the
-bank of the beat is busy, and never waits for any other engine channel.
+at any time after that. The cache takes at most one beat every second cycle, and
+``pe_fill_ready`` may be low for a few more cycles while the bank of the beat is
+busy. It never waits for any other engine channel.
+
+A miss request may ask for several words of one line when they were missed
+before the request could leave. When an invalidation drops the beat of a word
+that a waiting read still needs, the cache may ask for that word again under the
+same tag once the dropped beat has arrived. The engine answers such a request
+like any other, with one more beat for that word.
 
 A fill beat writes its word only if that word has not been written by the bridge
 and not been invalidated since it was requested, as judged in the cycle in which
@@ -439,8 +446,10 @@ Parity bit 0 of a tag way is the even parity of ``tag[13:0]`` and bit 1 that of
 ``{state[1:0], tag[27:14]}``.
 
 The counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. A request
-counts once, at its first lookup: as a hit when its word is valid and it needs
-to wait for nothing, otherwise as a miss. A replayed request is not counted
+counts once, at its first lookup. A read is a hit when its word is valid and it
+needs to wait for nothing. A write is a hit when its line is held (present or
+pending a fill) and it needs to wait for nothing, so a full-word write to an
+invalid word of a held line is a hit. Every other first lookup is a miss. A replayed request is not counted
 again, and neither is an error response. The counters, ``PARITY`` status and
 ``PROTO_ERR`` live in the core domain. A write that clears ``PARITY`` takes
 effect in the core within 4 ``clk`` cycles of the write response.

@@ -224,8 +224,9 @@ Fill path
   counted as a protocol error. The entry completes when ``arrived`` equals
   ``requested``, and one M update then writes the way's bits. In the base
   revision the primary read is answered at completion by a bank read, unless its
-  word was invalidated and not locally written, in which case it replays as a new
-  miss. Other reads of the line replay.
+  word was invalidated and not locally written. The entry then asks for that word
+  again under the same tag and stays pending, which the protocol models do not
+  cover (they replay the read as a new miss). Other reads of the line replay.
 
 Victim and writeback (``rac_victim``, ``rac_writeback``)
   An invalid unlocked way is taken first, otherwise the tree PLRU way among the
