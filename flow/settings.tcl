@@ -25,6 +25,31 @@ set top_strap_pitch 75.6
 set place_density 0.66
 set thread_count 8
 
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster is larger.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set bank_clock_lead 0.9
+set tag_clock_lead 0.35
+set clock_lead_tolerance 0.08
+set clock_balance_tolerance 0.06
+
+# POST-TREE REPAIR
+# Setup repair stays off while the C2 decide logic misses by periods, and hold repair may then cost setup slack.
+set setup_repair_passes 0
+set hold_allows_setup_loss 1
+set hold_margin 0.05
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set antenna_ratio_margin 20
+
+# ECO
+# Setup is repaired only once the worst path is within this many ns, because an ECO can't mend a missed architecture.
+set eco_setup_window 0.5
+
 # CHECKS
 # The final revision adds about 8% of logic, so the base revision's limits are those of the final divided by 1.08.
 set max_utilization 0.51

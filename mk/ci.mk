@@ -1,0 +1,16 @@
+# CONTINUOUS INTEGRATION
+CI_JOBS ?= 12
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-place ci-early
+
+# Function, lock and mutants need only the sources.
+ci-function:
+	@mkdir -p build
+	signoff run signoff/rac.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(CI_JOBS) | tee build/ci-function.log
+	tail -n 1 build/ci-function.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+ci-early: ci-place
+	signoff run signoff/rac.toml --early $(FLOW_OUT)/6_detail_place.odb --out build/signoff/ci-early | tee build/ci-early.log
+	tail -n 1 build/ci-early.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
