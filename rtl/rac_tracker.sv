@@ -12,10 +12,15 @@ module rac_tracker
     input  logic [33:0]  c1_line,
 
     // VIEW OF C2
-    input  logic [33:0]  c2_line,
+    input  logic         line_again,        // the C2 line is the one decided at the last edge
+    input  logic         set_again,
+    input  logic [2:0]   c2_word,
     output logic         c2_pending,
     output logic [4:0]   c2_index,
     output entry_t       c2_entry,
+    output logic         c2_word_valid,
+    output logic         c2_word_requested,
+    output logic         c2_word_waiting,   // requested and not arrived
     output logic [3:0]   c2_lock,           // ways of the C2 set held by pending entries
     output logic         free_valid,
     output logic [4:0]   free_index,
@@ -81,9 +86,9 @@ module rac_tracker
     logic [ENTRIES-1:0]  set_match;         // registered in C1
     logic [ENTRIES-1:0]  c2_match;
     logic [ENTRIES-1:0]  c2_set_match;
-    logic                alloc_last;        // entry allocated at the previous edge
-    logic [4:0]          alloc_last_index;
-    logic [33:0]         alloc_last_line;
+    logic [ENTRIES-1:0]  alloc_last;        // entry allocated at the previous edge
+    logic [ENTRIES-1:0]  free_first;
+    logic [7:0]          c2_word_bit;
 
     logic                fill_valid;
     logic [4:0]          fill_tag;
@@ -103,7 +108,23 @@ module rac_tracker
     logic [ENTRIES-1:0]  eligible;
     logic [ENTRIES-1:0]  wants_tag;
     logic [ENTRIES-1:0]  wants_send;
-    logic [4:0]          tag_index;
+    logic [ENTRIES-1:0]  complete_first;
+    logic [ENTRIES-1:0]  tag_first;
+    logic [ENTRIES-1:0]  send_first;
+    logic [ENTRIES-1:0]  primaries;
+
+    function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] request);
+        for (int i = 0; i < ENTRIES; i++) begin
+            lowest[i] = request[i] & ~|(request & ENTRIES'((64'(1) << i) - 64'(1)));
+        end
+    endfunction
+
+    function automatic logic [4:0] encode(input logic [ENTRIES-1:0] one_hot);
+        encode = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            encode = encode | (one_hot[i] ? 5'(i) : 5'd0);
+        end
+    endfunction
 
     // LINE COMPARE
     always_ff @(posedge clk) begin
@@ -115,57 +136,43 @@ module rac_tracker
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            alloc_last <= 1'b0;
+            alloc_last <= '0;
         end else begin
-            alloc_last <= alloc;
+            alloc_last <= alloc ? free_first : '0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        alloc_last_index <= free_index;
-        alloc_last_line <= alloc_entry.line;
-    end
-
-    // The compare of C1 missed the entry written at the last edge, so that entry is compared here.
+    // The compare of C1 missed the entry written at the last edge, whose line is the last C2 line.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            if (alloc_last && alloc_last_index == 5'(i)) begin
-                c2_match[i] = busy[i] & (alloc_last_line == c2_line);
-                c2_set_match[i] = busy[i] & (alloc_last_line[5:0] == c2_line[5:0]);
-            end else begin
-                c2_match[i] = busy[i] & line_match[i];
-                c2_set_match[i] = busy[i] & set_match[i];
-            end
+            c2_match[i] = busy[i] & (alloc_last[i] ? line_again : line_match[i]);
+            c2_set_match[i] = busy[i] & (alloc_last[i] ? set_again : set_match[i]);
         end
     end
 
     // VIEW OF C2
+    assign c2_word_bit = 8'b1 << c2_word;
+
     always_comb begin
         c2_pending = |c2_match;
-        c2_index = '0;
+        c2_index = encode(c2_match);
         c2_entry = '0;
+        c2_word_valid = 1'b0;
+        c2_word_requested = 1'b0;
+        c2_word_waiting = 1'b0;
         c2_lock = '0;
         for (int i = 0; i < ENTRIES; i++) begin
-            if (c2_match[i]) begin
-                c2_index = c2_index | 5'(i);
-                c2_entry = c2_entry | entry[i];
-            end
-            if (c2_set_match[i]) begin
-                c2_lock[entry[i].way] = 1'b1;
-            end
+            c2_entry = c2_entry | (c2_match[i] ? entry[i] : '0);
+            c2_word_valid = c2_word_valid | (c2_match[i] & |(entry[i].valid & c2_word_bit));
+            c2_word_requested = c2_word_requested | (c2_match[i] & |(entry[i].requested & c2_word_bit));
+            c2_word_waiting = c2_word_waiting | (c2_match[i] & |(entry[i].requested & ~entry[i].arrived & c2_word_bit));
+            c2_lock = c2_lock | (c2_set_match[i] ? 4'b1 << entry[i].way : 4'd0);
         end
     end
 
-    always_comb begin
-        free_valid = 1'b0;
-        free_index = '0;
-        for (int i = ENTRIES - 1; i >= 0; i--) begin
-            if (!busy[i]) begin
-                free_valid = 1'b1;
-                free_index = 5'(i);
-            end
-        end
-    end
+    assign free_first = lowest(~busy);
+    assign free_valid = ~&busy;
+    assign free_index = encode(free_first);
 
     // FILL REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
@@ -195,14 +202,7 @@ module rac_tracker
     assign fill_in_range = (32'(fill_tag) < ENTRIES);
     assign fill_bit = 8'b1 << fill_word;
 
-    always_comb begin
-        fill_entry = '0;
-        for (int i = 0; i < ENTRIES; i++) begin
-            if (fill_tag == 5'(i)) begin
-                fill_entry = entry[i];
-            end
-        end
-    end
+    assign fill_entry = fill_in_range ? entry[fill_tag[INDEX_WIDTH-1:0]] : '0;
 
     assign fill_good = fill_in_range & busy[fill_tag[INDEX_WIDTH-1:0]] & |(fill_bit & fill_entry.requested & ~fill_entry.arrived);
     assign fill_write = ~|(fill_bit & (fill_entry.local_write | fill_entry.invalidated));
@@ -225,43 +225,35 @@ module rac_tracker
             eligible[i] = ready[i] & (complete_host | (complete_light & ~entry[i].primary & ~c2_match[i]));
             wants_tag[i] = busy[i] & entry[i].tag_pending;
             wants_send[i] = busy[i] & ~entry[i].tag_pending & ~held[i] & |entry[i].to_send;
+            primaries[i] = entry[i].primary;
         end
     end
 
-    always_comb begin
-        complete_index = '0;
-        tag_index = '0;
-        send_tag = '0;
-        for (int i = ENTRIES - 1; i >= 0; i--) begin
-            if (eligible[i]) begin
-                complete_index = 5'(i);
-            end
-            if (wants_tag[i]) begin
-                tag_index = 5'(i);
-            end
-            if (wants_send[i]) begin
-                send_tag = 5'(i);
-            end
-        end
-    end
-
+    assign complete_first = lowest(eligible);
+    assign tag_first = lowest(wants_tag);
+    assign send_first = lowest(wants_send);
+    assign complete_index = encode(complete_first);
     assign complete_ready = |eligible;
+    assign complete_wanted = |(ready & primaries);
 
     always_comb begin
-        complete_wanted = 1'b0;
+        complete_entry = '0;
+        tag_write_line = '0;
+        tag_write_way = '0;
+        send_line = '0;
+        send_mask = '0;
         for (int i = 0; i < ENTRIES; i++) begin
-            complete_wanted = complete_wanted | (ready[i] & entry[i].primary);
+            complete_entry = complete_entry | (complete_first[i] ? entry[i] : '0);
+            tag_write_line = tag_write_line | (tag_first[i] ? entry[i].line : '0);
+            tag_write_way = tag_write_way | (tag_first[i] ? entry[i].way : '0);
+            send_line = send_line | (send_first[i] ? entry[i].line : '0);
+            send_mask = send_mask | (send_first[i] ? entry[i].to_send : '0);
         end
     end
-    assign complete_entry = entry[complete_index[INDEX_WIDTH-1:0]];
 
     assign tag_write_valid = |wants_tag;
-    assign tag_write_line = entry[tag_index[INDEX_WIDTH-1:0]].line;
-    assign tag_write_way = entry[tag_index[INDEX_WIDTH-1:0]].way;
-
     assign send_valid = |wants_send;
-    assign send_line = entry[send_tag[INDEX_WIDTH-1:0]].line;
-    assign send_mask = entry[send_tag[INDEX_WIDTH-1:0]].to_send;
+    assign send_tag = encode(send_first);
 
     // ENTRIES
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -288,12 +280,12 @@ module rac_tracker
             entry[i].primary_word = stored_word;
         end
 
-        assign allocate = alloc & (free_index == 5'(i));
-        assign change = modify & (c2_index == 5'(i));
+        assign allocate = alloc & free_first[i];
+        assign change = modify & c2_match[i];
         assign arrive = fill_arrive & (fill_tag == 5'(i));
-        assign finish = complete_fire & (complete_index == 5'(i));
-        assign sent = send_take & (send_tag == 5'(i));
-        assign tag_written = tag_write_take & (tag_index == 5'(i));
+        assign finish = complete_fire & complete_first[i];
+        assign sent = send_take & send_first[i];
+        assign tag_written = tag_write_take & tag_first[i];
 
         // A word requested again starts a new history, so its old invalidation and local write go.
         assign renew = change ? add_requested : 8'd0;

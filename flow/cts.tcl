@@ -1,0 +1,182 @@
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/clock_arrival.tcl
+read_db $::env(OUT_DIR)/6_detail_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The SRAMs leave the clock while the register tree is built, because the tree builder would balance them with the flops.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+        error "[$inst getName] A_CLK is not on clk"
+    }
+    $pin disconnect
+    set lead [expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist" ? $bank_clock_lead : $tag_clock_lead}]
+    lappend sram_pins [list $inst $pin $lead]
+}
+
+# REGISTER TREES
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Taps are the nets of the ungated clk tree whose drivers still have room under the fanout limit of 8.
+proc tree_taps {} {
+    set taps {}
+    set todo [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend todo [[$inst findITerm X] getNet]
+            }
+        }
+        set driver [lsearch -inline -exact -index 0 [lmap iterm [$net getITerms] {
+            list [$iterm isOutputSignal] $iterm}] 1]
+        if {$driver ne "" && $loads < 8} {
+            lappend taps [list $net [lindex $driver 1]]
+        }
+    }
+    return $taps
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_location {iterm} {
+    global micron
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+set mean [lindex [register_arrivals clk slow] 0]
+set taps [tree_taps]
+set tap_times [dict create]
+foreach tap $taps {
+    lassign $tap net driver
+    dict set tap_times [$net getName] [clock_arrival [iterm_pin $driver] clk slow]
+}
+
+# The tap buffer sits at the tap's driver and drives the wire to the SRAM. Each SRAM is moved to an earlier or a later tap
+# until its lead is within tolerance, with the delay from tap to pin taken from the last try.
+set tap_buffer sg13g2_buf_8
+set rounds 6
+foreach entry $sram_pins {
+    lassign $entry inst pin lead
+    set name [$inst getName]
+    set target [expr {$mean - $lead}]
+    lassign [pin_location $pin] pin_x pin_y
+    set offset 0.25
+    set tried {}
+    set buffer_name "sram_clock_[regsub -all {[^A-Za-z0-9]+} $name _]"
+    for {set round 0} {$round < $rounds} {incr round} {
+        set best ""
+        foreach tap $taps {
+            lassign $tap net driver
+            if {[$net getName] in $tried} continue
+            lassign [pin_location $driver] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set error [expr {abs([dict get $tap_times [$net getName]] + $offset + 0.0002 * $distance - $target)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $net $driver]
+            }
+        }
+        if {$best eq ""} {
+            error "no clock tap left for $name"
+        }
+        lassign $best error net driver
+        lappend tried [$net getName]
+        if {[$pin getNet] ne "NULL"} {
+            set old_buffer [$block findInst $buffer_name]
+            set old_net [$pin getNet]
+            $pin disconnect
+            odb::dbInst_destroy $old_buffer
+            odb::dbNet_destroy $old_net
+        }
+        lassign [pin_location $driver] x y
+        set buffer [odb::dbInst_create $block [$block findMaster $tap_buffer] $buffer_name]
+        $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $buffer setPlacementStatus PLACED
+        set sram_net [odb::dbNet_create $block $buffer_name]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $sram_net
+        $pin connect $sram_net
+        estimate_parasitics -placement
+        set arrival [clock_arrival [iterm_pin $pin] clk slow]
+        set offset [expr {$arrival - [dict get $tap_times [$net getName]] - 0.0002 * $distance}]
+        set actual [expr {$mean - $arrival}]
+        puts [format "%-40s tap %-30s lead %.3f ns" $name [$net getName] $actual]
+        if {abs($actual - $lead) <= $clock_lead_tolerance} break
+    }
+    if {abs($actual - $lead) > $clock_lead_tolerance} {
+        error [format "%s leads by %.3f ns, not %.2f" $name $actual $lead]
+    }
+}
+
+# CFG_CLK BALANCE
+# Buffers ahead of the cfg_clk tree bring its registers to the mean of clk, so the crossings see no tree skew.
+set port_box [[$block findBTerm cfg_clk] getBBox]
+set port_location [list [expr {[$port_box xMax] / double($micron) + 10}] [expr {[$port_box yMin] / double($micron)}]]
+set step 0
+while 1 {
+    set gap [expr {[lindex [register_arrivals clk slow] 0] - [lindex [register_arrivals cfg_clk slow] 0]}]
+    puts [format "cfg_clk behind clk by %.3f ns" $gap]
+    if {$gap < $clock_balance_tolerance} break
+    set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    insert_buffer -net cfg_clk -buffer_cell $cell -buffer_name cfg_clk_balance_$step -net_name cfg_clk_balance_$step \
+        -location $port_location
+    estimate_parasitics -placement
+    incr step
+    if {$step > 40} {
+        error [format "cfg_clk is still %.3f ns ahead of clk" $gap]
+    }
+}
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORT
+file mkdir $::env(OUT_DIR)/reports
+set report [open $::env(OUT_DIR)/reports/clock_tree.txt w]
+puts $report [format "%-8s %-6s %9s %9s %9s" clock corner mean_ns min_ns max_ns]
+foreach clock {clk cfg_clk} {
+    foreach corner {slow fast} {
+        lassign [register_arrivals $clock $corner] mean_time low high
+        dict set means $clock $corner $mean_time
+        puts $report [format "%-8s %-6s %9.3f %9.3f %9.3f" $clock $corner $mean_time $low $high]
+    }
+}
+puts $report ""
+puts $report [format "%-40s %9s %9s" sram lead_slow lead_fast]
+foreach entry $sram_pins {
+    lassign $entry inst pin
+    set leads [lmap corner {slow fast} {
+        expr {[dict get $means clk $corner] - [clock_arrival [iterm_pin $pin] clk $corner]}}]
+    puts $report [format "%-40s %9.3f %9.3f" [$inst getName] {*}$leads]
+}
+close $report
+puts [exec cat $::env(OUT_DIR)/reports/clock_tree.txt]
+
+write_db $::env(OUT_DIR)/7_cts.odb
