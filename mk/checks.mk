@@ -25,3 +25,34 @@ xcheck: $(XCHECK_OUT)/xcheck.vvp
 xcheck-fault: $(XCHECK_OUT)/xcheck.vvp
 	vvp -n $< +skip_reset > $(XCHECK_OUT)/xcheck_fault.log 2>&1; tail -3 $(XCHECK_OUT)/xcheck_fault.log
 	grep -q '^XCHECK FAIL' $(XCHECK_OUT)/xcheck_fault.log
+
+# SCAN SHIFT SIMULATION
+# Every chain is flushed with a pseudo-random sequence in Icarus on the stitched netlist.
+SCAN_OUT := build/scan
+SCAN_DB ?= build/rac/6_detail_place.odb
+SCAN_CHAINS ?= build/rac/scan_chains.txt
+SCAN_LENGTHS = $(shell awk '$$1 == "chain" {printf "+length%s=%s ", $$2, $$4}' $(SCAN_CHAINS))
+
+.PHONY: scan-flush scan-flush-fault
+
+$(SCAN_OUT)/rac_scan.v: $(SCAN_DB) flow/scan_netlist.tcl
+	@mkdir -p $(SCAN_OUT)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ openroad -exit -no_init -no_splash flow/scan_netlist.tcl > $(SCAN_OUT)/netlist.log 2>&1
+
+$(SCAN_OUT)/scan.vvp: tests/scan/rac_scan_tb.sv $(SCAN_OUT)/rac_scan.v
+	iverilog -g2012 -DFUNCTIONAL -o $@ -s rac_scan_tb tests/scan/rac_scan_tb.sv $(SCAN_OUT)/rac_scan.v \
+	    $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_OUT)/compile.log 2>&1 \
+	    || (grep -v 'sorry: ifnone' $(SCAN_OUT)/compile.log; exit 1)
+
+scan-flush: $(SCAN_OUT)/scan.vvp
+	test $$(grep -c '^chain' $(SCAN_CHAINS)) -eq 8
+	vvp -n $< $(SCAN_LENGTHS) > $(SCAN_OUT)/scan.log 2>&1; tail -3 $(SCAN_OUT)/scan.log
+	grep -q '^SCAN PASS' $(SCAN_OUT)/scan.log
+
+# The flush must fail when a chain is taken one flop longer than it is.
+scan-flush-fault: $(SCAN_OUT)/scan.vvp
+	vvp -n $< +length3=$$(awk '$$1 == "chain" && $$2 == 3 {print $$4 + 1}' $(SCAN_CHAINS)) $(SCAN_LENGTHS) \
+	    > $(SCAN_OUT)/scan_fault.log 2>&1; tail -2 $(SCAN_OUT)/scan_fault.log
+	grep -q '^SCAN FAIL' $(SCAN_OUT)/scan_fault.log
