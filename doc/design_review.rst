@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements by readers who had no part in it. Each
 finding below was worked as a concrete case through the plan, and the plan was
 changed as stated. A second reading of the plan added the cases S1 to S3. The last
-column names the test or run that covers each case. Where it says "planned", the
-test is not written yet.
+column names the test or run that covers each case. The bench runs are described
+in the testbench note.
 
 Findings
 --------
@@ -26,7 +26,7 @@ Findings
        place opens a second entry for X.
      - serious
      - C2 also compares with the entry and frame lock written at the previous edge.
-     - bench case of back-to-back requests to one line during a miss, pipeline model
+     - bench run directed, cases R1 same word, R1 other word and R1 read then read, and the pipeline model
    * - R2
      - M updates (completion bits, dirty bits, invalidation clears) need more M
        cycles than are free. The sustained rate falls to about 0.72, and a 4-entry
@@ -45,7 +45,7 @@ Findings
      - Reserve at acceptance only for fixed-latency responses. Misses and waits
        return the entry at C2, and completions and replays claim one when they
        issue.
-     - workload run, and a bench case with 16 misses outstanding
+     - bench run workload, and run directed, case R3 (17 line misses with fills held)
    * - R4
      - Read R misses and evicts clean line Y. Its word is invalidated before the
        beat, the beat is dropped, the entry completes, and the completion bank read
@@ -53,7 +53,7 @@ Findings
      - serious
      - A primary read whose word was invalidated and not locally written replays as
        a new miss.
-     - bench case of an invalidation during a pending read, protocol model
+     - bench run directed, cases R4 and C2, and the protocol model
    * - R5
      - Miss A puts dirty victim Y in the writeback buffer while ``pe_wb_ready`` is
        low. An invalidation of Y finds no tag and no entry and is acknowledged
@@ -63,7 +63,7 @@ Findings
      - A busy buffer is a wait condition. Invalidations compare with the buffer's
        line, are acknowledged after its ``pe_wb_last``, and hold ``pe_inv_ready``
        low while they need the busy buffer.
-     - bench case with ``pe_wb_ready`` held low, protocol model
+     - bench run directed, cases R5 and C1, and the protocol model
    * - R6
      - T0, T1 and M capture ``pb_req_addr`` in C0, so they are registers on a port
        path. Clocked 0.9 ns early, they fall outside the 500 ps port-path window at
@@ -71,14 +71,14 @@ Findings
      - serious
      - Banks lead by about 0.9 ns, the tag stack by at most 0.45 ns, with about
        0.3 ns of hold delay on its register-driven inputs.
-     - sign-off ``clocks`` and ``slack`` at every corner (after the clock tree)
+     - sign-off ``clocks`` and ``slack`` at every corner, not run yet
    * - R7
      - Replay and update queue fullness was judged without the three decisions in
        flight, so a queue at 3 of 4 can reach 6 and drop requests.
      - serious
      - Space is counted with the decisions in C0 to C2, and ready falls or the slot
        goes to the queue early.
-     - bench case that fills the replay queue with reads of one pending line
+     - bench run directed, case R7 (ten reads and a partial write of one pending line)
    * - R8
      - With a 3000 by 750 um core at 51% globally, the bank channels need 0.05 of
        their 0.28 mm2, and the center column then runs at 83% (90% in the final
@@ -87,14 +87,14 @@ Findings
      - Bank-bound logic, the writeback words included, is placed in the channels.
        No region may exceed 65% in the final revision, and the floorplan is
        redesigned at first placement if one does.
-     - region density script on the placed design
+     - project floorplan check (``make ci-place``), worst region 56.0% in run 04
    * - R9
      - Fetching every invalid word of the line needs about 1.28 fill beats per cycle
        at 0.16 misses per cycle, on a port that carries one.
      - serious
      - A miss requests the missed word only. Another miss on a pending line adds
        its word and sends one more request with the same tag.
-     - workload run, and a bench case of misses to several words of one pending line
+     - bench run workload, and run directed, case R9 (every word of four lines)
    * - S1
      - Line A is present with word 0 dirty. A read of word 5 misses and opens an
        entry that stands in for the way's M bits but has no field for words already
@@ -105,8 +105,7 @@ Findings
      - Each entry holds valid and dirty masks, loaded from the merged M bits for a
        present line and cleared for a new one. Lookups of a pending line use them,
        and completion writes all 16 bits.
-     - bench case: read of word 0 hits and its later writeback carries the dirty
-       data
+     - bench run directed, case dirty word during a word miss
    * - S2
      - Word 3 of line A is invalid. W1 writes byte 0 only, so it requests the word
        and waits. W2, accepted later, writes the whole word, completes at once and
@@ -116,7 +115,7 @@ Findings
      - A request waits behind any older waiting request to the same word, the
        primary read included, and waiting requests of a line replay in acceptance
        order.
-     - bench case: the word ends as W2 wrote it, and a later read returns it
+     - bench run directed, case partial then full write
    * - S3
      - The two clocks enter on separate pins with no bound on their skew. With
        ``cfg_clk`` 200 ps late, a crossing signed off with 20 ps of hold slack fails
@@ -126,7 +125,7 @@ Findings
      - The skew at the pins is bounded at 100 ps in every corner, as a chip
        integration requirement, and added to the uncertainty between the two
        clocks in the block's constraints.
-     - sign-off ``slack`` with the constraints of the func mode, integration note
+     - the func mode constraints (uncertainty between the clocks), the integration note; sign-off ``slack`` not run yet
 
 Lesser points
 -------------

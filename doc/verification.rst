@@ -134,9 +134,11 @@ Runs
    * - ``+test=latency``
      - one read hit on an idle cache, then a write hit, a partial write hit, a
        full-word write of an invalid word, one of a line not present and an
-       unaligned read, each on an idle cache
+       unaligned read, each on an idle cache. Then a partial write of an invalid
+       word, and four writes to a line pending a fill
      - ``FIGURE hit_latency_cycles`` (response edge less acceptance edge), each
-       answered exactly 6 cycles after acceptance, counter changes
+       fixed-latency outcome answered exactly 6 cycles after acceptance, counter
+       changes by the write hit rule (see Counter cases)
    * - ``+test=reset_core``
      - a long ``rst_n`` with register reads inside it, then 16 passes of random
        traffic with ``rst_n`` pulsed for 4 cycles, 0 to 7 cycles after a PARITY
@@ -184,6 +186,16 @@ Error cases
   ``COUNT``. A write of 1 clears ``ERROR`` and ``COUNT`` and leaves ``LAST_SET`` and
   ``LAST_WAY``. 260 errors saturate ``COUNT`` at 255. With ``PARITY_EN`` 0 the set
   works and nothing is recorded. A core reset sweeps the bad tag away.
+- Clear timing: two errors, a clear, then one read of the bad set accepted 0 to 6
+  cycles after the clear's write response, six times over. A read accepted 5 or
+  more cycles after the response must leave ``ERROR`` 1 and ``COUNT`` 1, and the
+  offsets that count must be the upper ones. The run prints the first offset that
+  counts.
+- Two and three bad ways: four clean lines fill set 26, and dry commands find
+  the half of the tag word that holds each (two in each half). The two tags of the
+  high half are broken, which are ways 1 and 3 whatever the macro, so an error
+  must record ``LAST_WAY`` 1. One tag of the low half is then broken too, and the
+  next error must record ``LAST_WAY`` 0.
 - A fill beat for a free tag, one for a word not requested, and a repeated word
   each add one to ``PROTO_ERR``. Their data never reaches a read, and the word of
   the unrequested beat still misses.
@@ -194,6 +206,46 @@ Error cases
 - ``COUNT_EN`` 0 stops all four counters. ``ENABLE`` 0 holds ``pb_req_ready`` low
   for 100 cycles while an accepted miss completes and an invalidation is
   acknowledged.
+
+Counter cases
+~~~~~~~~~~~~~
+
+A write is a hit when its line is held (present or pending a fill) and it waits
+for nothing. The latency run expects these counts, one request at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - line
+     - counted
+   * - full-word write of a valid word
+     - present
+     - write hit
+   * - partial write of a valid word
+     - present
+     - write hit
+   * - full-word write of an invalid word
+     - present
+     - write hit
+   * - full-word write
+     - not present
+     - write miss
+   * - partial write of an invalid word
+     - present
+     - write miss
+   * - full-word write of a word not requested
+     - pending
+     - write hit
+   * - partial write of a word written while pending
+     - pending
+     - write hit
+   * - partial write of an invalid word
+     - pending
+     - write miss
+   * - full-word write of the word the primary read waits for
+     - pending
+     - write miss
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -258,6 +310,16 @@ Directed cases
    * - C3
      - an invalidation held before its acknowledgment, then a read of the word
      - the engine model does not change the word at the acknowledgment
+   * - victims of new lines
+     - eight lines of one set read one at a time, then the last four read again,
+       then the first four
+     - the last four all hit and the first four all miss. A tree PLRU gives four
+       different ways to four misses in a row on a full set, whatever its start
+   * - read hits behind mask updates
+     - three partial writes of clean valid words in three sets, then 24 read hits
+       with no gap
+     - the 24 reads are accepted on 24 consecutive cycles, because a read hit
+       needs no update queue entry
 
 Parity injection
 ----------------
@@ -267,33 +329,119 @@ loads a line whose tag is 28'hA5C3E17, writes the set and the tag into
 ``rac_fault_pkg`` and bumps ``flip_request``. At its next clock edge every 64x64
 macro model looks for that tag at bits [27:0] and [31:4] of each half of the
 stored word and flips the lowest tag bit where it finds it. The bench requires
-exactly one flip. A flipped tag bit breaks the parity whatever the bit layout of
-the state and parity fields is. The lines used for injection are clean, so a
-victim with the changed tag is never written back.
+exactly one find. A dry command (``flip_dry``) only reports the half of the word
+that holds the tag, so the bench can choose which ways to break. A flipped tag bit
+breaks the parity whatever the bit layout of the state and parity fields is. The
+lines used for injection are clean, so a victim with the changed tag is never
+written back.
 
 Running
 -------
 
-The sign-off command builds and runs every entry::
+The sign-off command builds and runs every entry, and measures coverage and
+mutants on the same runs::
 
-    signoff run signoff/rac.toml --only design,bench --out build/tb/signoff
+    signoff run signoff/rac.toml --only design,bench --out build/tb2/bench -j 4
+    signoff run signoff/rac.toml --only coverage --out build/tb2/coverage -j 4
+    signoff run signoff/rac.toml --only mutants --out build/tb2/mutants -j 4 -v
 
 A single run can be repeated with the command in the ``.cmd`` file beside its log.
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
-400,000 cycles.
+400,000 cycles. The 12 runs take about 3.7 s of simulation together, against the
+40 s allowed.
+
+Results
+-------
+
+These figures are for the RTL of commit 333342d, with the bench as described
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 11 of 12 runs pass. The latency run fails on the write hit rule (see
+       Known misses)
+   * - coverage, lines
+     - 99.8% (924 of 926)
+   * - coverage, branches
+     - 99.4% (357 of 359)
+   * - mutants, all modules
+     - 29 of 30 caught
+   * - mutants, control logic
+     - 19 of 20 caught
+
+Coverage and mutants need every run to pass with no mutant, so we measured them
+with the two counter expectations of the latency run set to the counts that this
+RTL gives. Nothing else was changed for the measurement.
+
+The branches not reached are the ``test_mode`` arm of the reset synchronizer
+(scan is not driven) and, in the decide logic, a full-word write to a pending
+line whose word is requested and not arrived while no older request of that word
+waits. No run builds that state, and we have not shown that it can be reached.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports
+     - outcome
+   * - ``rac_plru``: ``touched[0]`` stuck at 0
+     - the pair bit always points at ways 0 and 1, so ways 2 and 3 of a full set
+       are never replaced
+     - caught by the case victims of new lines
+   * - ``rac_pipe``: ``s1_kind == OP_LOOKUP`` stuck at 0 in ``writers_c1``
+     - a read in C1 counts as an update queue writer, so ``pb_req_ready`` falls
+       for a cycle in a stream of read hits while two queue entries are busy
+     - caught by the case read hits behind mask updates
+   * - ``rac_init``: bit 4 of the sweep set inverted
+     - none. The sweep visits the 64 sets in another order, each once, and ends
+       at the same edge, before any port accepts a transfer
+     - survives, and no port test can catch it
+   * - ``rac_pipe``: ``complete_bank == fill_bank`` stuck at 1 in ``fill_clash``
+     - a completion that answers a primary read waits while any fill beat waits,
+       not only one for its own bank. Only the response time of a read miss
+       changes, and the interface sets no bound on it
+     - survives
+   * - ``rac_updq``: one bit of ``~mask[i]`` inverted in the view of the C1 set
+       (drawn by an earlier RTL)
+     - none. The queue merges by set, so a view takes one entry and the inverted
+       bit meets a zero
+     - not drawn by the current RTL. We ran the 12 runs once on a copy of the RTL
+       with an assertion that no two busy entries hold one set. It never fired,
+       and at most 3 entries were busy
+
+Known misses
+------------
+
+On the RTL of commit 333342d the latency run fails, because ``WRITE_HIT`` and
+``WRITE_MISS`` count a full-word write of an invalid word of a held line as a miss.
+The interface counts it as a hit. From the log::
+
+    BENCH FAIL cycle 396: writes to a present line: counter change read hit 0 miss 0, write hit 2 miss 3, expected 0 0 3 2
+    BENCH FAIL cycle 536: writes to a pending line: counter change read hit 0 miss 1, write hit 1 miss 3, expected 0 1 2 2
 
 Not tested
 ----------
 
 - Scan shift and ``test_mode``. Both are tied to 0.
-- The bound of 4 ``clk`` cycles for a PARITY clear to reach the core. The bench
-  reads PARITY back over AXI, which takes longer.
-- ``LAST_WAY`` exactly. The bench knows only which half of a tag word it
-  changed, not whether the way sits in T0 or T1.
+- The exact edge at which a PARITY clear reaches the core. An error accepted 5
+  cycles after the clear's response must count, but the ports do not show how many
+  cycles later the error is recorded, so a clear that is late by less than that
+  passes.
+- ``LAST_WAY`` of a single bad way, which the bench knows only to the half of the
+  tag word. Two and three bad ways in one set are exact.
 - The order of responses, which the interface leaves free.
-- Victim choice and PLRU order, except through the data and writeback checks.
-- Parity errors in more than one way of a set.
+- Victim choice beyond the rule that four misses in a row on a full set replace
+  four different lines. The PLRU order after hits is seen only through the data
+  and writeback checks.
+- The response time of a read miss, which the interface does not bound.
 - Counter values per request in random traffic. Only the sums of hits and misses
   are exact there.
 - Pulses shorter than the minimum reset length, and a clock skew between ``clk``

@@ -1,6 +1,7 @@
 # CLOCK ARRIVALS
 # Arrivals are the mean of the early and late rising arrival at one corner, in ns, as sign-off takes them.
 proc clock_arrival {pin clock corner} {
+    sta::worst_slack -max
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {

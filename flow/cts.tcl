@@ -40,8 +40,10 @@ proc tree_taps {} {
             if {[$iterm isOutputSignal]} continue
             incr loads
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend todo [[$inst findITerm X] getNet]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend todo $output
             }
         }
         set driver [lsearch -inline -exact -index 0 [lmap iterm [$net getITerms] {
@@ -76,56 +78,72 @@ foreach tap $taps {
     dict set tap_times [$net getName] [clock_arrival [iterm_pin $driver] clk slow]
 }
 
-# The tap buffer sits at the tap's driver and drives the wire to the SRAM. Each SRAM is moved to an earlier or a later tap
-# until its lead is within tolerance, with the delay from tap to pin taken from the last try.
+# One buffer sits at the tap's driver and one beside the SRAM pin, so that the long wire between them neither loads the
+# tap nor slows the pin's edge. Each SRAM is moved to an earlier or a later tap until its lead is within tolerance. The
+# delay from tap to pin is that of the buffers and a delay per um of wire, which is refitted after every try.
 set tap_buffer sg13g2_buf_8
-set rounds 6
+set buffer_delay 0.25
+set rounds 8
+set tap_loads [dict create]
+foreach tap $taps {
+    lassign $tap net driver
+    dict set tap_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+}
 foreach entry $sram_pins {
     lassign $entry inst pin lead
     set name [$inst getName]
     set target [expr {$mean - $lead}]
     lassign [pin_location $pin] pin_x pin_y
-    set offset 0.25
+    set wire_delay 0.0003
     set tried {}
     set buffer_name "sram_clock_[regsub -all {[^A-Za-z0-9]+} $name _]"
     for {set round 0} {$round < $rounds} {incr round} {
         set best ""
         foreach tap $taps {
             lassign $tap net driver
-            if {[$net getName] in $tried} continue
+            set tap_name [$net getName]
+            if {$tap_name in $tried || [dict get $tap_loads $tap_name] >= 8} continue
             lassign [pin_location $driver] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            set error [expr {abs([dict get $tap_times [$net getName]] + $offset + 0.0002 * $distance - $target)}]
+            set error [expr {abs([dict get $tap_times $tap_name] + $buffer_delay + $wire_delay * $distance - $target)
+                + 0.0001 * $distance}]
             if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $net $driver]
+                set best [list $error $net $driver $distance]
             }
         }
         if {$best eq ""} {
             error "no clock tap left for $name"
         }
-        lassign $best error net driver
+        lassign $best error net driver distance
         lappend tried [$net getName]
         if {[$pin getNet] ne "NULL"} {
-            set old_buffer [$block findInst $buffer_name]
-            set old_net [$pin getNet]
-            $pin disconnect
-            odb::dbInst_destroy $old_buffer
-            odb::dbNet_destroy $old_net
+            set old_tap [[[$block findInst ${buffer_name}_tap] findITerm A] getNet]
+            dict incr tap_loads [$old_tap getName] -1
+            foreach suffix {_tap ""} {
+                odb::dbInst_destroy [$block findInst $buffer_name$suffix]
+                odb::dbNet_destroy [$block findNet $buffer_name$suffix]
+            }
         }
-        lassign [pin_location $driver] x y
-        set buffer [odb::dbInst_create $block [$block findMaster $tap_buffer] $buffer_name]
-        $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-        $buffer setPlacementStatus PLACED
-        set sram_net [odb::dbNet_create $block $buffer_name]
-        $sram_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $sram_net
-        $pin connect $sram_net
+        set input $net
+        foreach suffix {_tap ""} location [list [pin_location $driver] [list $pin_x $pin_y]] {
+            lassign $location x y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] $buffer_name$suffix]
+            $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block $buffer_name$suffix]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $output
+            set input $output
+        }
+        $pin connect $output
+        dict incr tap_loads [$net getName]
         estimate_parasitics -placement
         set arrival [clock_arrival [iterm_pin $pin] clk slow]
-        set offset [expr {$arrival - [dict get $tap_times [$net getName]] - 0.0002 * $distance}]
+        set tap_time [dict get $tap_times [$net getName]]
+        set wire_delay [expr {max(0.0001, ($arrival - $tap_time - $buffer_delay) / max($distance, 50.0))}]
         set actual [expr {$mean - $arrival}]
-        puts [format "%-40s tap %-30s lead %.3f ns" $name [$net getName] $actual]
+        puts [format "%-40s tap %-26s at %.3f ns, %4.0f um away, lead %.3f ns" $name [$net getName] $tap_time $distance $actual]
         if {abs($actual - $lead) <= $clock_lead_tolerance} break
     }
     if {abs($actual - $lead) > $clock_lead_tolerance} {
@@ -134,23 +152,27 @@ foreach entry $sram_pins {
 }
 
 # CFG_CLK BALANCE
-# Buffers ahead of the cfg_clk tree bring its registers to the mean of clk, so the crossings see no tree skew.
+# A chain of small buffers ahead of the cfg_clk tree brings its registers to the mean of clk, so the crossings see no
+# tree skew. Buffers follow the tree across corners, where delay cells would leave cfg_clk early at the fast corner.
+# Each buffer goes one site pitch further along a row, because legalizing a heap of them lengthens the chain by a
+# wire per buffer.
 set port_box [[$block findBTerm cfg_clk] getBBox]
-set port_location [list [expr {[$port_box xMax] / double($micron) + 10}] [expr {[$port_box yMin] / double($micron)}]]
+set chain_x [expr {[$port_box xMax] / double($micron) + 10}]
+set chain_y [expr {[$port_box yMin] / double($micron)}]
+set clk_mean [lindex [register_arrivals clk slow] 0]
 set step 0
 while 1 {
-    set gap [expr {[lindex [register_arrivals clk slow] 0] - [lindex [register_arrivals cfg_clk slow] 0]}]
-    puts [format "cfg_clk behind clk by %.3f ns" $gap]
+    set gap [expr {$clk_mean - [lindex [register_arrivals cfg_clk slow] 0]}]
     if {$gap < $clock_balance_tolerance} break
-    set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-    insert_buffer -net cfg_clk -buffer_cell $cell -buffer_name cfg_clk_balance_$step -net_name cfg_clk_balance_$step \
-        -location $port_location
-    estimate_parasitics -placement
-    incr step
-    if {$step > 40} {
+    if {$step >= 60} {
         error [format "cfg_clk is still %.3f ns ahead of clk" $gap]
     }
+    insert_buffer -net cfg_clk -buffer_cell sg13g2_buf_1 -buffer_name cfg_clk_balance_$step \
+        -net_name cfg_clk_balance_$step -location [list [expr {$chain_x + 2.88 * $step}] $chain_y]
+    estimate_parasitics -placement
+    incr step
 }
+puts [format "cfg_clk: %d balance buffers, %.3f ns from clk" $step $gap]
 
 # LEGALIZE
 detailed_placement

@@ -4,15 +4,31 @@ FLOW_OUT ?= build/rac
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+SIGNOFF_OUT ?= build/signoff/rac
 
 OPENROAD = openroad -exit -no_init -no_splash
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(CURDIR)/$(FLOW_OUT) SDC_FILE=$(CURDIR)/$(FLOW_SDC) TMPDIR=/tmp
 FLOW_LOG = $(FLOW_OUT)/logs
+FLOW_STAMPS = $(FLOW_OUT)/stamps
+FLOW_COMMON = flow/libraries.tcl flow/settings.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn global-place place check-place ci-place show-check-failures
+.PHONY: synth floorplan scan pdn global-place place check-place ci-place show-check-failures \
+    cts timing-repair global-route route eco final gds pin-order check-layout signoff FORCE
+
+# CONTENT STAMPS
+# A stage depends on the md5 of its input files, not on their dates, because a fresh checkout gets new dates while
+# build/ keeps the old databases. The stamp is rewritten only when the md5 changes, and a missing input fails here.
+define content_stamp
+$(FLOW_STAMPS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(sort $(2))"; md5sum $(sort $(2)); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
 
 # SYNTHESIS
-$(FLOW_OUT)/synth.v: $(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.script flow/settings.tcl
+$(eval $(call content_stamp,synth,$(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.script flow/settings.tcl))
+
+$(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.md5
 	@mkdir -p $(FLOW_LOG)
 	$(FLOW_ENV) DESIGN_FILES="$(FLOW_FILES)" yosys -c flow/synth.tcl > $(FLOW_LOG)/1_synth.log 2>&1 \
 	    || (tail -20 $(FLOW_LOG)/1_synth.log; exit 1)
@@ -21,8 +37,10 @@ $(FLOW_OUT)/synth.v: $(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.
 synth: $(FLOW_OUT)/synth.v
 
 # OPENROAD STAGES
+# Each stage reads the database of the one before and writes its own: output, input, script, other scripts.
 define openroad_stage
-$(FLOW_OUT)/$(1): $(2) flow/$(3).tcl flow/libraries.tcl flow/settings.tcl $(FLOW_SDC)
+$(eval $(call content_stamp,$(3),flow/$(3).tcl $(FLOW_COMMON) $(4)))
+$(FLOW_OUT)/$(1): $(2) $(FLOW_STAMPS)/$(3).md5
 	@mkdir -p $(FLOW_LOG)
 	$(FLOW_ENV) $(OPENROAD) flow/$(3).tcl > $(FLOW_LOG)/$(3).log 2>&1 || (tail -30 $(FLOW_LOG)/$(3).log; exit 1)
 endef
@@ -30,13 +48,33 @@ endef
 $(eval $(call openroad_stage,2_floorplan.odb,$(FLOW_OUT)/synth.v,floorplan))
 $(eval $(call openroad_stage,3_scan.odb,$(FLOW_OUT)/2_floorplan.odb,scan))
 $(eval $(call openroad_stage,4_pdn.odb,$(FLOW_OUT)/3_scan.odb,pdn))
-$(eval $(call openroad_stage,5_global_place.odb,$(FLOW_OUT)/4_pdn.odb flow/scan_stitch.tcl,place_global))
+$(eval $(call openroad_stage,5_global_place.odb,$(FLOW_OUT)/4_pdn.odb,place_global,flow/scan_stitch.tcl))
 $(eval $(call openroad_stage,6_detail_place.odb,$(FLOW_OUT)/5_global_place.odb,place_detail))
+$(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_detail_place.odb,cts,flow/clock_arrival.tcl))
+$(eval $(call openroad_stage,8_timing_repair.odb,$(FLOW_OUT)/7_cts.odb,timing_repair,flow/stage_report.tcl))
+$(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl))
+$(eval $(call openroad_stage,10_route.odb,$(FLOW_OUT)/9_global_route.odb,route))
+$(eval $(call openroad_stage,final/rac.odb,$(FLOW_OUT)/10_route.odb,eco,flow/stage_report.tcl))
 
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan: $(FLOW_OUT)/3_scan.odb
 pdn: $(FLOW_OUT)/4_pdn.odb
 global-place: $(FLOW_OUT)/5_global_place.odb
+cts: $(FLOW_OUT)/7_cts.odb
+timing-repair: $(FLOW_OUT)/8_timing_repair.odb
+global-route: $(FLOW_OUT)/9_global_route.odb
+route: $(FLOW_OUT)/10_route.odb
+eco final: $(FLOW_OUT)/final/rac.odb
+
+# GDS
+$(eval $(call content_stamp,stream,flow/stream.py))
+
+$(FLOW_OUT)/final/rac.gds: $(FLOW_OUT)/final/rac.odb $(FLOW_STAMPS)/stream.md5
+	klayout -zz -rd design_name=rac -rd in_def=$(FLOW_OUT)/final/rac.def -rd out_file=$@ -r flow/stream.py \
+	    > $(FLOW_LOG)/stream.log 2>&1 || (tail -20 $(FLOW_LOG)/stream.log; rm -f $@; exit 1)
+	@test -s $@ || (cat $(FLOW_LOG)/stream.log; exit 1)
+
+gds: $(FLOW_OUT)/final/rac.gds
 
 # TIMING
 $(FLOW_OUT)/timing_%.txt: $(FLOW_OUT)/%.odb flow/report_timing.tcl flow/latency.tcl $(FLOW_SDC)
@@ -60,3 +98,26 @@ ci-place: check-place
 # Every project check must fail on its bad inputs in tests/cases.
 show-check-failures: $(FLOW_OUT)/6_detail_place.odb
 	python3 scripts/run_fault_cases.py $(FLOW_OUT)/6_detail_place.odb $(FLOW_OUT)/cases
+
+# PIN ORDER
+# doc/pin_order.csv is generated from the final database and given to both neighbours.
+pin-order: $(FLOW_OUT)/final/rac.odb
+	openroad -python -no_splash -exit scripts/pin_order.py write $< doc/pin_order.csv
+
+# LAYOUT CHECKS
+check-layout: $(FLOW_OUT)/final/rac.gds
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_OUT)/final/rac.odb flow/settings.tcl \
+	    > $(FLOW_LOG)/check_floorplan_final.log 2>&1 || (cat $(FLOW_LOG)/check_floorplan_final.log; exit 1)
+	tail -1 $(FLOW_LOG)/check_floorplan_final.log
+	python3 scripts/check_gds_layers.py $(FLOW_OUT)/final/rac.gds
+	openroad -python -no_splash -exit scripts/pin_order.py check $(FLOW_OUT)/final/rac.odb doc/pin_order.csv
+	python3 scripts/run_layout_cases.py $(FLOW_OUT)/final/rac.odb $(FLOW_OUT)/final/rac.gds $(FLOW_OUT)/cases
+
+# SIGN-OFF
+# The sign-off run and the project's own checks all run, and the target fails at the end if any of them failed.
+signoff: $(FLOW_OUT)/final/rac.gds
+	status=0; \
+	signoff run signoff/rac.toml --out $(SIGNOFF_OUT) | tee $(FLOW_LOG)/signoff.log || status=1; \
+	tail -n 1 $(FLOW_LOG)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	exit $$status

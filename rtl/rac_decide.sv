@@ -3,6 +3,9 @@ module rac_decide
     import rac_pkg::*;
 (
     input  slot_t        slot,
+    input  logic         request,           // decoded from the slot at E1
+    input  logic         inv,
+    input  logic         full,
     input  logic [127:0] tag_words,         // {T1, T0} as registered at E1
     input  logic [63:0]  mask_word,         // M as registered at E1
     input  logic [63:0]  queued_value,      // update queue view of the set
@@ -12,6 +15,9 @@ module rac_decide
     // TRACKER VIEW
     input  logic         pending,
     input  entry_t       entry,
+    input  logic         entry_valid,       // the entry's bit of the slot's word
+    input  logic         entry_requested,
+    input  logic         entry_waiting,
     input  logic [3:0]   lock,
     input  logic         tracker_free,
 
@@ -73,40 +79,74 @@ module rac_decide
     logic [27:0] tag;
     logic [7:0]  word_bit;
     logic        lookup;
-    logic        request;
-    logic        inv;
-    logic        full;
+    logic        partial;
+    logic        read;
 
     logic [31:0] way_word [4];
     logic [3:0]  present;
     logic [3:0]  tag_equal;
     logic [3:0]  parity_bad;
     logic [3:0]  hit_vector;
+    logic [3:0]  hit_select;
     logic        hit;
     logic [1:0]  hit_way;
     logic [63:0] mask_merged;
     logic [63:0] mask_known;
     logic [7:0]  way_valid;
     logic [7:0]  way_dirty;
+    logic [3:0]  word_valid_of;
+    logic [3:0]  word_dirty_of;
+    logic [3:0]  word_known_of;
+    logic [3:0]  dirty_of;
+    logic [3:0]  unknown_of;
+    logic        valid_bit;
+    logic        dirty_bit;
     logic        word_known;
 
     logic        victim_found;
     logic [1:0]  victim_way;
+    logic [3:0]  victim_select;
     logic [7:0]  victim_valid;
     logic [7:0]  victim_dirty;
+    logic        victim_dirty_any;
     logic        victim_unknown;
     logic        wb_same_line;
     logic        order_wait;
     logic        counted_hit;
     logic        waited;
 
+    logic        error_case;
+    logic        order_case;
+    logic        pending_case;
+    logic        hit_case;
+    logic        miss_case;
+    logic        inv_pending;
+    logic        inv_hit;
+    logic        inv_miss;
+    logic        pending_read_hit;
+    logic        pending_read_add;
+    logic        pending_full_ok;
+    logic        pending_partial_hit;
+    logic        pending_partial_add;
+    logic        hit_read;
+    logic        hit_write;
+    logic        hit_alloc;
+    logic        miss_blocked;
+    logic        miss_unknown;
+    logic        miss_alloc;
+    logic [7:0]  inv_pending_mask;
+    logic [7:0]  inv_hit_mask;
+    logic        inv_pending_retry;
+    logic        inv_hit_retry;
+    logic        inv_pending_done;
+    logic        inv_hit_done;
+
     assign set = slot.line[5:0];
     assign tag = slot.line[33:6];
     assign word_bit = 8'b1 << slot.word;
-    assign lookup = (slot.kind == OP_LOOKUP);
-    assign inv = lookup & slot.inv;
-    assign request = lookup & ~slot.inv;
-    assign full = slot.write & (slot.be == 8'hFF);
+    assign lookup = request | inv;
+    assign partial = slot.write & ~full;
+    assign read = ~slot.write;
 
     // TAG COMPARE AND PARITY
     always_comb begin
@@ -121,15 +161,12 @@ module rac_decide
     // A locked frame whose tag still names the old line is not a hit, because the frame now belongs to the pending line.
     assign hit_vector = present & tag_equal & ~lock & ~parity_bad;
     assign hit = |hit_vector;
-
-    always_comb begin
-        hit_way = 2'd0;
-        for (int w = 3; w >= 0; w--) begin
-            if (hit_vector[w]) begin
-                hit_way = 2'(w);
-            end
-        end
-    end
+    assign hit_select[0] = hit_vector[0];
+    assign hit_select[1] = hit_vector[1] & ~hit_vector[0];
+    assign hit_select[2] = hit_vector[2] & ~|hit_vector[1:0];
+    assign hit_select[3] = hit_vector[3] & ~|hit_vector[2:0];
+    assign hit_way[0] = hit_select[1] | hit_select[3];
+    assign hit_way[1] = hit_select[2] | hit_select[3];
 
     always_comb begin
         parity_way = 2'd0;
@@ -141,247 +178,181 @@ module rac_decide
     end
 
     // MASK MERGE
+    // Every way's bits are reduced before the way is known, and the hit and victim selects pick one.
     assign mask_merged = ((slot.mask_read ? mask_word : 64'd0) & ~queued_mask) | queued_value;
     assign mask_known = slot.mask_read ? 64'hFFFF_FFFF_FFFF_FFFF : queued_mask;
-    assign way_valid = mask_merged[16*hit_way +: 8];
-    assign way_dirty = mask_merged[16*hit_way + 8 +: 8];
-    assign word_known = mask_known[{hit_way, 1'b0, slot.word}];
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            word_valid_of[w] = |(mask_merged[16*w +: 8] & word_bit);
+            word_dirty_of[w] = |(mask_merged[16*w + 8 +: 8] & word_bit);
+            word_known_of[w] = |(mask_known[16*w +: 8] & word_bit);
+            dirty_of[w] = present[w] & |(mask_merged[16*w +: 8] & mask_merged[16*w + 8 +: 8]);
+            unknown_of[w] = present[w] & ~&mask_known[16*w +: 16];
+        end
+        way_valid = '0;
+        way_dirty = '0;
+        victim_valid = '0;
+        for (int w = 0; w < 4; w++) begin
+            way_valid = way_valid | (hit_select[w] ? mask_merged[16*w +: 8] : 8'd0);
+            way_dirty = way_dirty | (hit_select[w] ? mask_merged[16*w + 8 +: 8] : 8'd0);
+            victim_valid = victim_valid | ((victim_select[w] & present[w]) ? mask_merged[16*w +: 8] : 8'd0);
+        end
+        victim_dirty = '0;
+        for (int w = 0; w < 4; w++) begin
+            victim_dirty = victim_dirty | (victim_select[w] ? mask_merged[16*w + 8 +: 8] : 8'd0);
+        end
+        victim_dirty = victim_dirty & victim_valid;
+    end
+
+    assign valid_bit = |(hit_select & word_valid_of);
+    assign dirty_bit = |(hit_select & word_dirty_of);
+    assign word_known = ~hit | |(hit_select & word_known_of);
 
     // VICTIM
     rac_victim u_victim (
-        .present (present),
-        .lock    (lock),
-        .plru    (plru),
-        .found   (victim_found),
-        .way     (victim_way)
+        .present    (present),
+        .lock       (lock),
+        .plru       (plru),
+        .found      (victim_found),
+        .way        (victim_way),
+        .way_select (victim_select)
     );
 
-    assign victim_valid = present[victim_way] ? mask_merged[16*victim_way +: 8] : 8'd0;
-    assign victim_dirty = victim_valid & mask_merged[16*victim_way + 8 +: 8];
-    assign victim_unknown = present[victim_way] & ~&mask_known[16*victim_way +: 16];
+    assign victim_dirty_any = |(victim_select & dirty_of);
+    assign victim_unknown = |(victim_select & unknown_of);
     assign wb_same_line = wb_busy & (wb_line == slot.line);
 
     // ORDER
     // A replay is issued from the head of its queue, so only the tracker's primary read is older.
     assign order_wait = (replay_match & ~slot.replay) | (pending & entry.primary & (entry.primary_word == slot.word));
 
+    // CASES
+    // Each case is a product of early terms and one of the compares, so no decision waits for another.
+    assign error_case = request & (slot.addr_error | |parity_bad);
+    assign order_case = request & ~error_case & order_wait;
+    assign pending_case = request & ~error_case & ~order_wait & pending;
+    assign hit_case = request & ~error_case & ~order_wait & ~pending & hit;
+    assign miss_case = request & ~error_case & ~order_wait & ~pending & ~hit;
+    assign inv_pending = inv & pending;
+    assign inv_hit = inv & ~pending & hit;
+    assign inv_miss = inv & ~pending & ~hit;
+
+    // PENDING LINE
+    assign pending_read_hit = read & entry_valid;
+    assign pending_read_add = read & ~entry_valid & ~entry_requested & ~wb_same_line;
+    assign pending_full_ok = full & ~entry_waiting;
+    assign pending_partial_hit = partial & entry_valid;
+    assign pending_partial_add = partial & ~entry_valid & ~entry_requested & ~wb_same_line;
+
+    // PRESENT LINE
+    assign hit_read = read & valid_bit;
+    assign hit_write = full | (partial & valid_bit);
+    assign hit_alloc = ~full & ~valid_bit & tracker_free & ~wb_same_line;
+
+    // LINE NOT HELD
+    assign miss_blocked = ~victim_found | ~tracker_free | wb_same_line | (victim_dirty_any & wb_busy);
+    assign miss_unknown = full & victim_unknown;
+    assign miss_alloc = ~miss_blocked & ~miss_unknown;
+
+    // INVALIDATION
+    assign inv_pending_mask = entry.dirty & slot.be;
+    assign inv_hit_mask = way_dirty & slot.be;
+    assign inv_pending_retry = |inv_pending_mask & (wb_busy | miss_same_line);
+    assign inv_hit_retry = |inv_hit_mask & wb_busy;
+    assign inv_pending_done = inv_pending & ~inv_pending_retry;
+    assign inv_hit_done = inv_hit & ~inv_hit_retry;
+
     // DECISION
+    assign respond = error_case
+                   | (pending_case & (pending_read_hit | pending_full_ok | pending_partial_hit))
+                   | (hit_case & (hit_read | hit_write))
+                   | (miss_case & miss_alloc & full & ~victim_dirty_any);
+    assign respond_error = error_case;
+
+    assign finished = error_case
+                    | (pending_case & (pending_read_hit | (pending_read_add & ~entry.primary) | pending_full_ok | pending_partial_hit))
+                    | (hit_case & (hit_read | hit_write | (read & hit_alloc)))
+                    | (miss_case & miss_alloc & (read | (full & ~victim_dirty_any)));
+
+    assign waited = order_case
+                  | (pending_case & ((read & ~entry_valid & (entry_requested | wb_same_line | entry.primary))
+                                     | (full & entry_waiting)
+                                     | (partial & ~entry_valid)))
+                  | (hit_case & ~full & ~valid_bit & (slot.write | ~tracker_free | wb_same_line))
+                  | (miss_case & (miss_blocked | partial | (full & (victim_unknown | victim_dirty_any))));
+    assign wait_replay = waited;
+    assign wait_woken = miss_case & ~miss_blocked & full & (victim_unknown | victim_dirty_any);
+    assign wait_entry = (order_case & ~(replay_match & ~slot.replay))
+                      | (pending_case & ~wb_same_line)
+                      | (hit_case & partial & hit_alloc)
+                      | (miss_case & miss_alloc & partial);
+
+    // BANKS
+    assign bank_read = (pending_case & pending_read_hit) | (hit_case & hit_read);
+    assign bank_write = (pending_case & (pending_full_ok | pending_partial_hit))
+                      | (hit_case & hit_write)
+                      | (miss_case & miss_alloc & full & ~victim_dirty_any);
+    assign frame_way = pending ? entry.way : (hit ? hit_way : victim_way);
+    assign victim_read = (miss_case & miss_alloc & victim_dirty_any)
+                       | (inv_pending_done & |inv_pending_mask)
+                       | (inv_hit_done & |inv_hit_mask);
+
+    // TRACKER
+    assign alloc = (hit_case & hit_alloc) | (miss_case & miss_alloc);
+
     always_comb begin
-        respond = 1'b0;
-        respond_error = 1'b0;
-        finished = 1'b0;
-        wait_replay = 1'b0;
-        wait_woken = 1'b0;
-        wait_entry = 1'b0;
-        bank_read = 1'b0;
-        bank_write = 1'b0;
-        frame_way = hit_way;
-        victim_read = 1'b0;
-        alloc = 1'b0;
         alloc_entry = '0;
         alloc_entry.line = slot.line;
         alloc_entry.primary_id = slot.id;
         alloc_entry.primary_word = slot.word;
-        modify = 1'b0;
-        add_requested = '0;
-        add_local_write = '0;
-        add_valid = '0;
-        add_dirty = '0;
-        invalidate = '0;
-        add_primary = 1'b0;
-        update = 1'b0;
-        update_value = '0;
-        update_mask = '0;
-        wb_load = 1'b0;
-        wb_load_line = {way_word[victim_way][27:0], set};
-        wb_load_mask = victim_dirty;
-        inv_done = 1'b0;
-        inv_retry = 1'b0;
-        ack_wait = 1'b0;
-        touch = 1'b0;
-        touch_way = hit_way;
-        counted_hit = 1'b0;
-        waited = 1'b0;
-
-        if (request && (slot.addr_error || |parity_bad)) begin
-            respond = 1'b1;
-            respond_error = 1'b1;
-            finished = 1'b1;
-
-        end else if (request && order_wait) begin
-            waited = 1'b1;
-            wait_entry = ~(replay_match & ~slot.replay);
-
-        // PENDING LINE
-        end else if (request && pending) begin
-            wait_entry = ~wb_same_line;
-            frame_way = entry.way;
-            touch = 1'b1;
-            touch_way = entry.way;
-            if (!slot.write) begin
-                if (|(entry.valid & word_bit)) begin
-                    bank_read = 1'b1;
-                    respond = 1'b1;
-                    finished = 1'b1;
-                    counted_hit = 1'b1;
-                end else if (|(entry.requested & word_bit) || wb_same_line) begin
-                    waited = 1'b1;
-                end else begin
-                    modify = 1'b1;
-                    add_requested = word_bit;
-                    add_primary = ~entry.primary;
-                    finished = ~entry.primary;
-                    waited = entry.primary;
-                end
-            end else if (full) begin
-                if (|(entry.requested & ~entry.arrived & word_bit)) begin
-                    waited = 1'b1;
-                end else begin
-                    bank_write = 1'b1;
-                    respond = 1'b1;
-                    finished = 1'b1;
-                    modify = 1'b1;
-                    add_valid = word_bit;
-                    add_dirty = word_bit;
-                    add_local_write = word_bit;
-                    counted_hit = |(entry.valid & word_bit);
-                end
-            end else begin
-                if (|(entry.valid & word_bit)) begin
-                    bank_write = 1'b1;
-                    respond = 1'b1;
-                    finished = 1'b1;
-                    modify = 1'b1;
-                    add_dirty = word_bit;
-                    add_local_write = word_bit;
-                    counted_hit = 1'b1;
-                end else if (|(entry.requested & word_bit) || wb_same_line) begin
-                    waited = 1'b1;
-                end else begin
-                    modify = 1'b1;
-                    add_requested = word_bit;
-                    waited = 1'b1;
-                end
-            end
-
-        // PRESENT LINE
-        end else if (request && hit) begin
-            touch = 1'b1;
-            if (!slot.write) begin
-                if (|(way_valid & word_bit)) begin
-                    bank_read = 1'b1;
-                    respond = 1'b1;
-                    finished = 1'b1;
-                    counted_hit = 1'b1;
-                end else if (!tracker_free || wb_same_line) begin
-                    waited = 1'b1;
-                end else begin
-                    alloc = 1'b1;
-                    alloc_entry.way = hit_way;
-                    alloc_entry.valid = way_valid;
-                    alloc_entry.dirty = way_dirty;
-                    alloc_entry.requested = word_bit;
-                    alloc_entry.primary = 1'b1;
-                    finished = 1'b1;
-                end
-            end else if (full || |(way_valid & word_bit)) begin
-                // A full-word write may come without M. Its bits are then written blind and the count assumes a hit.
-                bank_write = 1'b1;
-                respond = 1'b1;
-                finished = 1'b1;
-                counted_hit = ~word_known | |(way_valid & word_bit);
-                update = ~word_known | ~|(way_valid & way_dirty & word_bit);
-                update_value = mask_way_bits(hit_way, 16'hFFFF);
-                update_mask = mask_way_bits(hit_way, {word_bit, word_bit});
-            end else if (!tracker_free || wb_same_line) begin
-                waited = 1'b1;
-            end else begin
-                alloc = 1'b1;
-                alloc_entry.way = hit_way;
-                alloc_entry.valid = way_valid;
-                alloc_entry.dirty = way_dirty;
-                alloc_entry.requested = word_bit;
-                waited = 1'b1;
-                wait_entry = 1'b1;
-            end
-
-        // LINE NOT HELD
-        end else if (request) begin
-            touch_way = victim_way;
-            frame_way = victim_way;
-            if (!victim_found || !tracker_free || wb_same_line || (|victim_dirty && wb_busy)) begin
-                waited = 1'b1;
-            end else if (full && victim_unknown) begin
-                waited = 1'b1;
-                wait_woken = 1'b1;
-            end else begin
-                alloc = 1'b1;
-                alloc_entry.way = victim_way;
-                alloc_entry.tag_pending = 1'b1;
-                touch = 1'b1;
-                victim_read = |victim_dirty;
-                wb_load = |victim_dirty;
-                if (!slot.write) begin
-                    alloc_entry.requested = word_bit;
-                    alloc_entry.primary = 1'b1;
-                    finished = 1'b1;
-                end else if (!full) begin
-                    alloc_entry.requested = word_bit;
-                    waited = 1'b1;
-                    wait_entry = 1'b1;
-                end else if (|victim_dirty) begin
-                    // The victim read takes every bank in this cycle, so the word is written on replay.
-                    waited = 1'b1;
-                    wait_woken = 1'b1;
-                end else begin
-                    alloc_entry.valid = word_bit;
-                    alloc_entry.dirty = word_bit;
-                    alloc_entry.local_write = word_bit;
-                    bank_write = 1'b1;
-                    respond = 1'b1;
-                    finished = 1'b1;
-                end
-            end
-
-        // INVALIDATION
-        end else if (inv && pending) begin
-            frame_way = entry.way;
-            wb_load_line = slot.line;
-            wb_load_mask = entry.dirty & slot.be;
-            if (|wb_load_mask && (wb_busy || miss_same_line)) begin
-                inv_retry = 1'b1;
-            end else begin
-                inv_done = 1'b1;
-                modify = 1'b1;
-                invalidate = slot.be;
-                victim_read = |wb_load_mask;
-                wb_load = |wb_load_mask;
-                ack_wait = |wb_load_mask | wb_same_line;
-            end
-
-        end else if (inv && hit) begin
-            wb_load_line = slot.line;
-            wb_load_mask = way_dirty & slot.be;
-            if (|wb_load_mask && wb_busy) begin
-                inv_retry = 1'b1;
-            end else begin
-                inv_done = 1'b1;
-                victim_read = |wb_load_mask;
-                wb_load = |wb_load_mask;
-                ack_wait = |wb_load_mask | wb_same_line;
-                update = |(way_valid & slot.be);
-                update_mask = mask_way_bits(hit_way, {slot.be, slot.be});
-            end
-
-        end else if (inv) begin
-            inv_done = 1'b1;
-            ack_wait = wb_same_line;
+        alloc_entry.way = hit ? hit_way : victim_way;
+        alloc_entry.tag_pending = ~hit;
+        alloc_entry.requested = full ? 8'd0 : word_bit;
+        alloc_entry.primary = read;
+        if (hit) begin
+            alloc_entry.valid = way_valid;
+            alloc_entry.dirty = way_dirty;
+        end else if (full && !victim_dirty_any) begin
+            alloc_entry.valid = word_bit;
+            alloc_entry.dirty = word_bit;
+            alloc_entry.local_write = word_bit;
         end
-
-        wait_replay = waited;
     end
 
+    assign modify = (pending_case & (pending_read_add | pending_full_ok | pending_partial_hit | pending_partial_add))
+                  | inv_pending_done;
+    assign add_requested = (~inv & ~full & ~entry_valid & ~entry_requested & ~wb_same_line) ? word_bit : 8'd0;
+    assign add_local_write = (~inv & (full | (partial & entry_valid))) ? word_bit : 8'd0;
+    assign add_valid = (~inv & full) ? word_bit : 8'd0;
+    assign add_dirty = add_local_write;
+    assign invalidate = inv ? slot.be : 8'd0;
+    assign add_primary = ~inv & read & ~entry.primary;
+
+    // UPDATE QUEUE
+    // A write hit marks its word valid and dirty, and an invalidation clears its words.
+    assign update = (hit_case & hit_write & (~word_known | ~(valid_bit & dirty_bit)))
+                  | (inv_hit_done & |(way_valid & slot.be));
+    assign update_value = inv ? 64'd0 : mask_way_bits(hit_way, 16'hFFFF);
+    assign update_mask = mask_way_bits(hit_way, inv ? {slot.be, slot.be} : {word_bit, word_bit});
+
+    // WRITEBACK AND INVALIDATION
+    assign wb_load = victim_read;
+    assign wb_load_line = inv ? slot.line : {way_word[victim_way][27:0], set};
+    assign wb_load_mask = inv_pending ? inv_pending_mask : (inv ? inv_hit_mask : victim_dirty);
+    assign inv_done = inv_pending_done | inv_hit_done | inv_miss;
+    assign inv_retry = (inv_pending & inv_pending_retry) | (inv_hit & inv_hit_retry);
+    assign ack_wait = (inv_pending_done & (|inv_pending_mask | wb_same_line))
+                    | (inv_hit_done & (|inv_hit_mask | wb_same_line))
+                    | (inv_miss & wb_same_line);
+
+    // PLRU
+    assign touch = pending_case | hit_case | (miss_case & miss_alloc);
+    assign touch_way = frame_way;
+
     // EVENTS
+    // A write that needs nothing on a held line is a hit, whether or not its word was valid.
+    assign counted_hit = (pending_case & (slot.write | entry_valid)) | (hit_case & (slot.write | valid_bit));
     assign parity_error = lookup & |parity_bad & ~(request & slot.addr_error);
     assign read_hit = request & slot.count & ~respond_error & ~slot.write & counted_hit & ~waited;
     assign read_miss = request & slot.count & ~respond_error & ~slot.write & ~(counted_hit & ~waited);

@@ -112,9 +112,13 @@ module rac_pipe
     op_kind_t    s2_kind;
     logic        s1_reserved;
     logic        s2_reserved;
+    logic        s2_request;                // bridge or replay lookup
+    logic        s2_inv;                    // invalidation lookup
+    logic        s2_full;                   // full-word write
     slot_t       s0;
     slot_t       s1;
     slot_t       s2;
+    slot_t       s2_data;                   // copy of s2 for the fields that are only stored
     slot_t       c2_slot;
     op_kind_t    s0_kind;
     logic        s0_reserved;
@@ -138,11 +142,17 @@ module rac_pipe
     logic [127:0] tag_words;
     logic [63:0]  mask_word;
     logic         look_clk;
+    logic         line_again;               // the C2 line is the one decided at the last edge
+    logic         set_again;
+    logic         word_again;
 
     // TRACKER SIGNALS
     logic         t_pending;
     logic [4:0]   t_index;
     entry_t       t_entry;
+    logic         t_word_valid;
+    logic         t_word_requested;
+    logic         t_word_waiting;
     logic [3:0]   t_lock;
     logic         t_free;
     logic [4:0]   t_free_index;
@@ -182,6 +192,7 @@ module rac_pipe
     logic [63:0]  queued_mask;
     logic [2:0]   update_free;
     logic         update_write;
+    logic         update_by_lookup;
     logic [5:0]   update_set;
     logic [63:0]  update_value;
     logic [63:0]  update_mask;
@@ -221,6 +232,7 @@ module rac_pipe
     logic         d_victim_read;
     logic         d_alloc;
     entry_t       d_alloc_entry;
+    entry_t       alloc_entry;
     logic         d_modify;
     logic [7:0]   d_add_requested;
     logic [7:0]   d_add_local_write;
@@ -398,17 +410,38 @@ module rac_pipe
             s2_kind <= OP_NONE;
             s1_reserved <= 1'b0;
             s2_reserved <= 1'b0;
+            s2_request <= 1'b0;
+            s2_inv <= 1'b0;
+            s2_full <= 1'b0;
         end else begin
             s1_kind <= s0_kind;
             s2_kind <= s1_kind;
             s1_reserved <= s0_reserved;
             s2_reserved <= s1_reserved;
+            s2_request <= (s1_kind == OP_LOOKUP) & ~s1.inv;
+            s2_inv <= (s1_kind == OP_LOOKUP) & s1.inv;
+            s2_full <= s1.write & (s1.be == 8'hFF);
         end
     end
 
     always_ff @(posedge clk) begin
         s1 <= s0;
         s2 <= s1;
+    end
+
+    // The copy carries the loads of the tracker, queue and bank data inputs, so the decide logic
+    // sees a lightly loaded s2. The keep stops synthesis from merging the two registers.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        s2_data <= s1;
+    end
+
+    // The tracker, replay queue and update queue are written at E1 by the slot then in C2, so C1
+    // compares that slot with its own and C2 uses the result for the entry written at E1.
+    always_ff @(posedge clk) begin
+        line_again <= (s2.line == s1.line);
+        set_again <= (s2.line[5:0] == s1.line[5:0]);
+        word_again <= (s2.word == s1.word);
     end
 
     // MACRO OUTPUT REGISTERS
@@ -439,15 +472,20 @@ module rac_pipe
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .c1_line         (s1.line),
-        .c2_line         (s2.line),
+        .line_again      (line_again),
+        .set_again       (set_again),
+        .c2_word         (s2.word),
         .c2_pending      (t_pending),
         .c2_index        (t_index),
         .c2_entry        (t_entry),
+        .c2_word_valid     (t_word_valid),
+        .c2_word_requested (t_word_requested),
+        .c2_word_waiting   (t_word_waiting),
         .c2_lock         (t_lock),
         .free_valid      (t_free),
         .free_index      (t_free_index),
         .alloc           (d_alloc),
-        .alloc_entry     (d_alloc_entry),
+        .alloc_entry     (alloc_entry),
         .modify          (d_modify),
         .add_requested   (d_add_requested),
         .add_local_write (d_add_local_write),
@@ -457,8 +495,8 @@ module rac_pipe
         .add_primary     (d_add_primary),
         .hold_send       (d_wb_load),
         .wb_done         (wb_done),
-        .primary_id      (s2.id),
-        .primary_word    (s2.word),
+        .primary_id      (s2_data.id),
+        .primary_word    (s2_data.word),
         .fill_enable     (init_done),
         .pe_fill_valid   (pe_fill_valid),
         .pe_fill_ready   (pe_fill_ready),
@@ -491,12 +529,19 @@ module rac_pipe
     );
 
     // DECIDE
+    always_comb begin
+        alloc_entry = d_alloc_entry;
+        alloc_entry.line = s2_data.line;
+    end
+
     rac_plru u_plru (
         .clk       (clk),
-        .read_set  (s2.line[5:0]),
+        .rst_n     (rst_n),
+        .read_set  (s1.line[5:0]),
+        .set_again (set_again),
         .read_bits (plru_bits),
         .touch     (d_touch),
-        .touch_set (s2.line[5:0]),
+        .touch_set (s2_data.line[5:0]),
         .touch_way (d_touch_way),
         .clear     (init_active),
         .clear_set (init_set)
@@ -504,6 +549,9 @@ module rac_pipe
 
     rac_decide u_decide (
         .slot            (c2_slot),
+        .request         (s2_request),
+        .inv             (s2_inv),
+        .full            (s2_full),
         .tag_words       (tag_words),
         .mask_word       (mask_word),
         .queued_value    (queued_value),
@@ -511,6 +559,9 @@ module rac_pipe
         .parity_enable   (ctrl_parity_en),
         .pending         (t_pending),
         .entry           (t_entry),
+        .entry_valid     (t_word_valid),
+        .entry_requested (t_word_requested),
+        .entry_waiting   (t_word_waiting),
         .lock            (t_lock),
         .tracker_free    (t_free),
         .replay_match    (replay_match),
@@ -561,7 +612,7 @@ module rac_pipe
     // primary read may also take the C2 cycle of a read, which counted no update queue entry, so it
     // leaves room for the writers in C1 and C0.
     assign s2_host = (s2_kind == OP_TAG_WRITE) || (s2_kind == OP_IDLE);
-    assign s2_read = (s2_kind == OP_LOOKUP) & ~s2.write & ~s2.inv;
+    assign s2_read = s2_request & ~s2.write;
     assign light_ok = (update_free > {1'b0, writers_c1} + 3'd1);
     assign complete_read = complete_entry.primary;
     assign complete_fire = complete_ready & (s2_host | light_ok) & (complete_read ? s2_reserved & ~fill_clash : 1'b1);
@@ -569,10 +620,13 @@ module rac_pipe
     assign complete_bank = complete_entry.primary_word ^ complete_entry.line[2:0];
 
     // UPDATE QUEUE
+    // Only a write or invalidation lookup updates M, and a completion never shares C2 with one, so
+    // the slot kind alone picks the data.
+    assign update_by_lookup = (s2_request & s2.write) | s2_inv;
     assign update_write = d_update | complete_fire;
-    assign update_set = complete_fire ? complete_entry.line[5:0] : s2.line[5:0];
-    assign update_value = complete_fire ? mask_way_bits(complete_entry.way, {complete_entry.dirty, complete_entry.valid}) : d_update_value;
-    assign update_mask = complete_fire ? mask_way_bits(complete_entry.way, 16'hFFFF) : d_update_mask;
+    assign update_set = update_by_lookup ? s2_data.line[5:0] : complete_entry.line[5:0];
+    assign update_value = update_by_lookup ? d_update_value : mask_way_bits(complete_entry.way, {complete_entry.dirty, complete_entry.valid});
+    assign update_mask = update_by_lookup ? d_update_mask : mask_way_bits(complete_entry.way, 16'hFFFF);
 
     rac_updq u_updq (
         .clk          (clk),
@@ -588,7 +642,6 @@ module rac_pipe
         .drain_mask   (drain_mask),
         .drain_take   (drain_take),
         .c1_set       (s1.line[5:0]),
-        .c2_set       (s2.line[5:0]),
         .c2_value     (queued_value),
         .c2_mask      (queued_mask),
         .free_count   (update_free)
@@ -601,12 +654,12 @@ module rac_pipe
     assign replay_wake = complete_fire | wb_done | head_done;
 
     always_comb begin
-        replay_entry.write = s2.write;
-        replay_entry.be = s2.be;
-        replay_entry.wdata = s2.wdata;
-        replay_entry.id = s2.id;
-        replay_entry.line = s2.line;
-        replay_entry.word = s2.word;
+        replay_entry.write = s2_data.write;
+        replay_entry.be = s2_data.be;
+        replay_entry.wdata = s2_data.wdata;
+        replay_entry.id = s2_data.id;
+        replay_entry.line = s2_data.line;
+        replay_entry.word = s2_data.word;
     end
 
     rac_replayq u_replayq (
@@ -629,8 +682,7 @@ module rac_pipe
         .head_woken   (d_wait_woken),
         .c1_line      (s1.line),
         .c1_word      (s1.word),
-        .c2_line      (s2.line),
-        .c2_word      (s2.word),
+        .c2_again     (line_again & word_again),
         .c2_match     (replay_match),
         .free_count   (replay_free)
     );
@@ -696,39 +748,38 @@ module rac_pipe
     );
 
     // BANK COMMANDS
-    // The lookup owns its bank and a fill beat takes a bank that the lookup leaves free. A completion
-    // read never meets the lookup and gives way to the fill beat.
+    // A fill beat takes its bank only when the request in C2 has another bank, whatever that request
+    // decides, so the DIN select and byte enables of every bank are known early. A victim read takes
+    // every bank and still stops the beat.
     logic [2:0] look_bank;
-    logic       look_uses;
-    logic [7:0] look_banks;
+    logic [7:0] look_select;
     logic [7:0] complete_banks;
-    logic [7:0] fill_banks;
+    logic [7:0] fill_select;
 
     assign look_bank = s2.word ^ s2.line[2:0];
-    assign look_uses = d_bank_read | d_bank_write;
-    assign look_banks = d_victim_read ? 8'hFF : (look_uses ? 8'b1 << look_bank : 8'd0);
+    assign look_select = s2_request ? 8'b1 << look_bank : 8'd0;
     assign complete_banks = (complete_fire & complete_read) ? 8'b1 << complete_bank : 8'd0;
-    assign fill_go = fill_request & ~|(look_banks & (8'b1 << fill_bank));
-    assign fill_banks = fill_go ? 8'b1 << fill_bank : 8'd0;
+    assign fill_select = (fill_request & ~look_select[fill_bank]) ? 8'b1 << fill_bank : 8'd0;
+    assign fill_go = |fill_select & ~d_victim_read;
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin
-            bank_read[b] = (look_banks[b] & ~d_bank_write) | complete_banks[b];
-            bank_write[b] = (look_banks[b] & d_bank_write) | fill_banks[b];
-            bank_fill[b] = fill_banks[b];
-            if (look_banks[b]) begin
-                bank_addr[8*b +: 8] = {s2.line[5:0], d_frame_way};
+            bank_read[b] = (look_select[b] & d_bank_read) | d_victim_read | complete_banks[b];
+            bank_write[b] = (look_select[b] & d_bank_write) | (fill_select[b] & ~d_victim_read);
+            bank_fill[b] = fill_select[b];
+            if (look_select[b] || d_victim_read) begin
+                bank_addr[8*b +: 8] = {s2_data.line[5:0], d_frame_way};
             end else if (complete_banks[b]) begin
                 bank_addr[8*b +: 8] = {complete_entry.line[5:0], complete_entry.way};
             end else begin
                 bank_addr[8*b +: 8] = fill_addr;
             end
-            bank_be[8*b +: 8] = fill_banks[b] ? 8'hFF : s2.be;
+            bank_be[8*b +: 8] = fill_select[b] ? 8'hFF : s2_data.be;
         end
     end
 
     assign bank_victim = d_victim_read;
-    assign write_data = s2.wdata;
+    assign write_data = s2_data.wdata;
 
     // RESPONSE STAGES
     always_ff @(posedge clk or negedge rst_n) begin
@@ -772,20 +823,21 @@ module rac_pipe
             write_hit <= 1'b0;
             write_miss <= 1'b0;
             parity_error <= 1'b0;
+            proto_error <= 1'b0;
         end else begin
             read_hit <= d_read_hit;
             read_miss <= d_read_miss;
             write_hit <= d_write_hit;
             write_miss <= d_write_miss;
             parity_error <= d_parity_error;
+            proto_error <= fill_proto_error;
         end
     end
 
     always_ff @(posedge clk) begin
-        parity_set <= s2.line[5:0];
+        parity_set <= s2_data.line[5:0];
         parity_way <= d_parity_way;
     end
 
-    assign proto_error = fill_proto_error;
 
 endmodule

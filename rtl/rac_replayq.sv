@@ -27,8 +27,7 @@ module rac_replayq
     // WORD COMPARE
     input  logic [33:0] c1_line,
     input  logic [2:0]  c1_word,
-    input  logic [33:0] c2_line,
-    input  logic [2:0]  c2_word,
+    input  logic        c2_again,           // C2 has the line and word of the last C2 slot
     output logic        c2_match,
 
     output logic [3:0]  free_count
@@ -48,8 +47,6 @@ module rac_replayq
     logic                     in_flight;
     logic                     match;
     logic                     pushed_last;
-    logic [33:0]              pushed_line;
-    logic [2:0]               pushed_word;
 
     // POINTERS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -143,7 +140,7 @@ module rac_replayq
     end
 
     // WORD COMPARE
-    // The compare is registered in C1. An entry pushed at the last edge is compared in C2.
+    // The compare is registered in C1. An entry pushed at the last edge holds the last C2 slot.
     always_ff @(posedge clk) begin
         match <= 1'b0;
         for (int i = 0; i < REPLAY_DEPTH; i++) begin
@@ -161,11 +158,6 @@ module rac_replayq
         end
     end
 
-    always_ff @(posedge clk) begin
-        pushed_line <= push_entry.line;
-        pushed_word <= push_entry.word;
-    end
-
-    assign c2_match = match | (pushed_last & (pushed_line == c2_line) & (pushed_word == c2_word));
+    assign c2_match = match | (pushed_last & c2_again);
 
 endmodule

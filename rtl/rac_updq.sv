@@ -21,7 +21,6 @@ module rac_updq
 
     // VIEWS OF C1 AND C2
     input  logic [5:0]  c1_set,
-    input  logic [5:0]  c2_set,
     output logic [63:0] c2_value,
     output logic [63:0] c2_mask,
 
@@ -29,6 +28,7 @@ module rac_updq
 );
 
     logic [UPDATE_DEPTH-1:0] busy;
+    logic [UPDATE_DEPTH-1:0] counted;
     logic [5:0]              set [UPDATE_DEPTH];
     logic [63:0]             value [UPDATE_DEPTH];
     logic [63:0]             mask [UPDATE_DEPTH];
@@ -42,7 +42,7 @@ module rac_updq
     logic [63:0]             seen_value;    // view of the C2 set as of E0
     logic [63:0]             seen_mask;
     logic                    written;       // a write at the last edge
-    logic [5:0]              written_set;
+    logic                    written_here;  // the write at the last edge has the C2 set
     logic [63:0]             written_value;
     logic [63:0]             written_mask;
 
@@ -107,6 +107,18 @@ module rac_updq
             end
         end
 
+        // Copy of busy for the free count, which the slot arbiter and the completion need early.
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                counted[i] <= 1'b0;
+            end else if (allocate[i] || merge[i]) begin
+                counted[i] <= 1'b1;
+            end else if (drain_take && drain_pick[i]) begin
+                counted[i] <= 1'b0;
+            end
+        end
+
         rac_clock_gate u_entry_gate (
             .clk       (clk),
             .enable    (allocate[i] | merge[i]),
@@ -114,8 +126,9 @@ module rac_updq
             .gated_clk (entry_clk)
         );
 
+        // The gate opens only for a merge or an allocation, so the set compare alone picks the data.
         always_ff @(posedge entry_clk) begin
-            if (allocate[i]) begin
+            if (!same_set[i]) begin
                 stored_set <= write_set;
                 stored_value <= write_value & write_mask;
                 stored_mask <= write_mask;
@@ -129,7 +142,7 @@ module rac_updq
     always_comb begin
         free_count = '0;
         for (int i = 0; i < UPDATE_DEPTH; i++) begin
-            free_count = free_count + {2'd0, ~busy[i]};
+            free_count = free_count + {2'd0, ~counted[i]};
         end
     end
 
@@ -151,7 +164,7 @@ module rac_updq
     always_ff @(posedge clk) begin
         seen_value <= view_value;
         seen_mask <= view_mask;
-        written_set <= write_set;
+        written_here <= (write_set == c1_set);
         written_value <= write_value & write_mask;
         written_mask <= write_mask;
     end
@@ -168,7 +181,7 @@ module rac_updq
     always_comb begin
         c2_value = seen_value;
         c2_mask = seen_mask;
-        if (written && written_set == c2_set) begin
+        if (written && written_here) begin
             c2_value = (seen_value & ~written_mask) | written_value;
             c2_mask = seen_mask | written_mask;
         end

@@ -4,11 +4,14 @@ module rac_victim (
     input  logic [3:0] lock,            // frame held by a pending entry
     input  logic [2:0] plru,            // {right pair, left pair, pair select}
     output logic       found,
-    output logic [1:0] way
+    output logic [1:0] way,
+    output logic [3:0] way_select       // the same way, one-hot
 );
 
     logic [3:0] open;
     logic [3:0] empty;
+    logic [3:0] first_empty;
+    logic [3:0] plru_way;
     logic       left_open;
     logic       right_open;
     logic       right;
@@ -23,19 +26,16 @@ module rac_victim (
     assign right_open = |open[3:2];
     assign right = (plru[0] & right_open) | ~left_open;
     assign low = right ? ((~plru[2] & open[2]) | ~open[3]) : ((~plru[1] & open[0]) | ~open[1]);
+    assign plru_way = 4'b1 << {right, ~low};
 
-    always_comb begin
-        if (empty[0]) begin
-            way = 2'd0;
-        end else if (empty[1]) begin
-            way = 2'd1;
-        end else if (empty[2]) begin
-            way = 2'd2;
-        end else if (empty[3]) begin
-            way = 2'd3;
-        end else begin
-            way = {right, ~low};
-        end
-    end
+    // FIRST EMPTY WAY
+    assign first_empty[0] = empty[0];
+    assign first_empty[1] = empty[1] & ~empty[0];
+    assign first_empty[2] = empty[2] & ~|empty[1:0];
+    assign first_empty[3] = empty[3] & ~|empty[2:0];
+
+    assign way_select = (|empty) ? first_empty : plru_way;
+    assign way[0] = way_select[1] | way_select[3];
+    assign way[1] = way_select[2] | way_select[3];
 
 endmodule

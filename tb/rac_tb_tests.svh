@@ -270,8 +270,11 @@ task automatic expect_latency(input rac_request request, input string what);
 endtask
 
 task automatic test_latency();
-    logic [33:0] line = make_line(28'h0300001, 6'd5);
+    logic [33:0] line    = make_line(28'h0300001, 6'd5);
+    logic [33:0] pending = make_line(28'h0300005, 6'd7);
     rac_request  request;
+    rac_request  partial;
+    rac_request  behind;
     counters_t   baseline;
     longint      latency;
 
@@ -303,7 +306,29 @@ task automatic test_latency();
     wait_idle();
     expect_latency(send(0, address_of(line, 3'd2) | 40'h4), "unaligned read");
     wait_idle();
-    expect_counter_delta(baseline, 0, 0, 2, 2, "write outcomes");
+    request = write_at(line, 4, 8'h0f);
+    wait_idle();
+    expect_counter_delta(baseline, 0, 0, 3, 2, "writes to a present line");
+
+    // writes to a line pending a fill
+    // A write needs nothing when its line is held and no fill is asked for
+    // it, so both of the first two count as hits.
+    read_counters(baseline);
+    fill_hold = 1;
+    request = read_at(pending, 0);
+    while (beats_pending == 0)
+        @(posedge clk);
+    repeat (10) @(posedge clk);
+    expect_latency(write_at(pending, 5), "full-word write of an unrequested word of a pending line");
+    expect_latency(write_at(pending, 5, 8'h3c), "partial write of a written word of a pending line");
+    partial = write_at(pending, 4, 8'h01);
+    behind  = write_at(pending, 0);
+    repeat (40) @(posedge clk);
+    if (partial.answered || behind.answered)
+        fail("write answered before the fill it waits for");
+    fill_hold = 0;
+    wait_idle();
+    expect_counter_delta(baseline, 0, 1, 2, 2, "writes to a pending line");
     $display("FIGURE hit_latency_cycles %0d", latency);
 endtask
 // RANDOM COLLISIONS
@@ -411,20 +436,29 @@ endtask
 // PARITY INJECTION
 localparam logic [27:0] PARITY_TAG = 28'ha5c3e17;
 
-task automatic poison_set(input logic [5:0] set, input int word = 1);
-    logic [33:0]  line = make_line(PARITY_TAG, set);
-    int unsigned  done_before;
-    rac_request   request;
-    request = read_at(line, word);
-    wait_answered(request);
-    repeat (10) @(posedge clk);
-    done_before = rac_fault_pkg::flip_done;
+// The macro models must find the tag exactly once. A dry command only
+// reports the half of the word that holds it.
+task automatic tag_command(input logic [5:0] set, input logic [27:0] tag, input bit dry, output int half);
+    int unsigned done_before = rac_fault_pkg::flip_done;
     rac_fault_pkg::flip_set = set;
-    rac_fault_pkg::flip_tag = PARITY_TAG;
+    rac_fault_pkg::flip_tag = tag;
+    rac_fault_pkg::flip_dry = dry;
     rac_fault_pkg::flip_request++;
     repeat (4) @(posedge clk);
+    rac_fault_pkg::flip_dry = 0;
     if (rac_fault_pkg::flip_done != done_before + 1)
-        fail($sformatf("parity injection in set %0d flipped %0d tags", set, rac_fault_pkg::flip_done - done_before));
+        fail($sformatf("tag %h of set %0d found %0d times in the tag macros", tag, set,
+                       rac_fault_pkg::flip_done - done_before));
+    half = rac_fault_pkg::flip_half;
+endtask
+
+task automatic poison_set(input logic [5:0] set, input int word = 1);
+    rac_request request;
+    int         half;
+    request = read_at(make_line(PARITY_TAG, set), word);
+    wait_answered(request);
+    repeat (10) @(posedge clk);
+    tag_command(set, PARITY_TAG, 0, half);
     model.poisoned_sets[set] = 1;
 endtask
 
@@ -443,6 +477,10 @@ task automatic test_errors();
     rac_request  request;
     int          way;
     int          proto_errors;
+    int          halves[4];
+    longint      clear_cycle;
+    longint      offset;
+    longint      first_counted;
     longint      accepted_before;
     logic [11:0] unmapped[5] = '{12'h008, 12'h00c, 12'h024, 12'h100, 12'hffc};
 
@@ -487,6 +525,33 @@ task automatic test_errors();
     reg_write(PARITY, 32'hffff_fffe);
     reg_expect(PARITY, {8'd0, 2'(way), 6'd20, 16'd0});
 
+    // clear reaches the core within 4 cycles
+    // An error accepted 5 or more cycles after the clear response must be
+    // counted. Earlier offsets only show where the clear lands.
+    first_counted = -1;
+    for (int delay = 0; delay < 6; delay++) begin
+        request = read_at(line, 0);
+        request = read_at(line, 1);
+        wait_idle();
+        reg_write(PARITY, 32'h1);
+        clear_cycle = cycle;
+        repeat (delay) @(posedge clk);
+        request = read_at(line, 2);
+        wait_answered(request);
+        offset = request.accept_cycle - clear_cycle;
+        reg_read(PARITY, data);
+        if (data[15:0] == 16'h0101 && first_counted < 0)
+            first_counted = offset;
+        if (offset >= 5 && data !== parity_status(1, 6'd20, way))
+            fail($sformatf("PARITY reads %h after a clear and an error accepted %0d cycles after its response",
+                           data, offset));
+        if (data[15:0] != 16'h0101 && (data[15:0] != 16'd0 || first_counted >= 0))
+            fail($sformatf("PARITY reads %h after a clear and an error accepted %0d cycles after its response",
+                           data, offset));
+    end
+    $display("errors: the first parity error counted after a PARITY clear was accepted %0d cycles after the response",
+             first_counted);
+
     // COUNT saturates at 255
     for (int n = 0; n < 260; n++)
         void'(read_at(make_line(28'h0600000 + 28'(n), 6'd20), $urandom_range(7)));
@@ -509,6 +574,33 @@ task automatic test_errors();
     reg_write(CTRL, CTRL_RESET);
     repeat (4) @(posedge clk);
     model.parity_enabled = 1;
+
+    // bad tags in two and three ways of one set
+    // Ways 0 and 2 sit in the low half of their tag word, so the two bad
+    // ways of the high half are 1 and 3, and LAST_WAY must be 1.
+    for (int k = 0; k < 4; k++) begin
+        request = read_at(make_line(PARITY_TAG + 28'(2 * k + 2), 6'd26), 0);
+        wait_idle();
+    end
+    for (int k = 0; k < 4; k++)
+        tag_command(6'd26, PARITY_TAG + 28'(2 * k + 2), 1, halves[k]);
+    if (halves.sum() != 2)
+        fail($sformatf("four lines of set 26 sit in tag word halves %0d %0d %0d %0d", halves[0], halves[1],
+                       halves[2], halves[3]));
+    reg_write(PARITY, 32'h1);
+    for (int k = 0; k < 4; k++)
+        if (halves[k] == 1)
+            tag_command(6'd26, PARITY_TAG + 28'(2 * k + 2), 0, way);
+    model.poisoned_sets[26] = 1;
+    expect_latency(read_at(make_line(PARITY_TAG + 28'd2, 6'd26), 0), "read of a set with two bad ways");
+    reg_expect(PARITY, parity_status(1, 6'd26, 1));
+    for (int k = 0; k < 4; k++)
+        if (halves[k] == 0) begin
+            tag_command(6'd26, PARITY_TAG + 28'(2 * k + 2), 0, way);
+            break;
+        end
+    expect_latency(write_at(make_line(PARITY_TAG + 28'd4, 6'd26), 3), "write of a set with three bad ways");
+    reg_expect(PARITY, parity_status(2, 6'd26, 0));
 
     // a core reset sweeps the bad tag away
     core_reset();
@@ -1144,4 +1236,42 @@ task automatic test_directed();
     invalidate(line, 8'hff);
     invalidate(victim, 8'h0f);
     wait_idle();
+
+    // victims of a stream of new lines
+    // Under a tree PLRU, four misses in a row on a full set with no hits in
+    // between take four different ways, so the four newest lines are all held
+    // and the four they replaced are all gone.
+    case_start("victims of four new lines in a full set");
+    for (int n = 0; n < 8; n++) begin
+        void'(read_at(make_line(28'h09000c0 + 28'(n), 6'd42), 1));
+        wait_idle();
+    end
+    read_counters(baseline);
+    for (int n = 4; n < 8; n++)
+        void'(read_at(make_line(28'h09000c0 + 28'(n), 6'd42), 1));
+    wait_idle();
+    expect_counter_delta(baseline, 4, 0, 0, 0, "reads of the four newest lines of a set");
+    read_counters(baseline);
+    for (int n = 0; n < 4; n++) begin
+        void'(read_at(make_line(28'h09000c0 + 28'(n), 6'd42), 1));
+        wait_idle();
+    end
+    expect_counter_delta(baseline, 0, 4, 0, 0, "reads of the four replaced lines of a set");
+
+    // read hits straight after dirty-bit writes
+    // The three partial writes leave mask updates queued, and the reads that
+    // follow with no gap need no queue entry, so none of them may wait.
+    case_start("read hits behind queued mask updates");
+    for (int n = 0; n < 3; n++)
+        void'(read_at(make_line(28'h09000d0, 6'(43 + n)), 0));
+    wait_idle();
+    for (int n = 0; n < 3; n++)
+        void'(write_at(make_line(28'h09000d0, 6'(43 + n)), 0, 8'h0f));
+    for (int n = 0; n < 24; n++)
+        requests.push_back(read_at(make_line(28'h09000d0, 6'(43 + n % 3)), 0));
+    wait_idle();
+    if (requests[23].accept_cycle - requests[0].accept_cycle != 23)
+        fail($sformatf("24 back-to-back read hits accepted over %0d cycles",
+                       requests[23].accept_cycle - requests[0].accept_cycle + 1));
+    requests.delete();
 endtask

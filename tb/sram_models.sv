@@ -1,9 +1,10 @@
 // PARITY INJECTION
 package rac_fault_pkg;
     int unsigned flip_request = 0;      // each new value is one command
+    bit          flip_dry     = 0;      // find the tag and report its half, flip nothing
     logic [5:0]  flip_set     = '0;
     logic [27:0] flip_tag     = '0;
-    int unsigned flip_done    = 0;      // macros that found the tag and flipped a bit
+    int unsigned flip_done    = 0;      // macros that found the tag
     int          flip_half    = -1;     // 0 for bits [31:0], 1 for bits [63:32]
 endpackage
 
@@ -39,13 +40,15 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
         word = memory[rac_fault_pkg::flip_set];
         for (int half = 0; half < 2; half++) begin
             if (word[half*32 +: 28] == rac_fault_pkg::flip_tag) begin
-                memory[rac_fault_pkg::flip_set][half*32] ^= 1'b1;
+                if (!rac_fault_pkg::flip_dry)
+                    memory[rac_fault_pkg::flip_set][half*32] ^= 1'b1;
                 rac_fault_pkg::flip_done++;
                 rac_fault_pkg::flip_half = half;
                 return;
             end
             if (word[half*32+4 +: 28] == rac_fault_pkg::flip_tag) begin
-                memory[rac_fault_pkg::flip_set][half*32+4] ^= 1'b1;
+                if (!rac_fault_pkg::flip_dry)
+                    memory[rac_fault_pkg::flip_set][half*32+4] ^= 1'b1;
                 rac_fault_pkg::flip_done++;
                 rac_fault_pkg::flip_half = half;
                 return;
