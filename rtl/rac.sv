@@ -313,6 +313,7 @@ module rac #(
     ) u_rspq (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .push         (response_push),
         .push_id      (response_id),
         .push_write   (response_write),

@@ -426,11 +426,15 @@ module rac_pipe
 
     always_ff @(posedge clk) begin
         s1 <= s0;
-        s2 <= s1;
     end
 
     // The copy carries the loads of the tracker, queue and bank data inputs, so the decide logic
-    // sees a lightly loaded s2. The keep stops synthesis from merging the two registers.
+    // sees a lightly loaded s2. Both registers are kept, or synthesis merges them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        s2 <= s1;
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
         s2_data <= s1;
@@ -731,11 +735,13 @@ module rac_pipe
     );
 
     // MISS REQUESTS
-    // A writeback that starts in this cycle may be of the line picked to send, so nothing is sent.
+    // Only an invalidation of a pending line starts a writeback of a line that may be picked to send,
+    // because a victim frame is never locked. Nothing is sent while C2 holds an invalidation, which
+    // keeps the late writeback decision out of the send.
     rac_missq u_missq (
         .clk           (clk),
         .rst_n         (rst_n),
-        .send_valid    (send_valid & ~d_wb_load),
+        .send_valid    (send_valid & ~s2_inv),
         .send_tag      (send_tag),
         .send_line     (send_line),
         .send_mask     (send_mask),

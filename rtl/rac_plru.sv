@@ -35,8 +35,8 @@ module rac_plru (
     endfunction
 
     // TOUCH REGISTER
-    // A touch is written one cycle after its decision, to keep the array out of the C2 cone. Both
-    // reads that miss it take it from this register.
+    // A touch is written one cycle after its decision, to keep the array out of the C2 cone. The C1
+    // read and the C2 result both apply the touch still held here.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             touch_held <= 1'b0;

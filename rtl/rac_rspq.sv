@@ -4,6 +4,7 @@ module rac_rspq #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // PUSH FROM C5
     input  logic        push,
@@ -81,10 +82,25 @@ module rac_rspq #(
     assign push_entry.data = (push_write | push_error) ? 64'd0 : push_data;
 
     // SLOTS
-    always_ff @(posedge clk) begin
-        if (slot_push) begin
-            slot_entry[write_pointer] <= push_entry;
+    // A slot's gate opens on every push that points at it, also when the entry goes straight to the
+    // head. That slot is free, so the extra write is harmless, and the enable stays clear of
+    // pb_rsp_ready, which a gate must not see.
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+        logic      slot_clk;
+        response_t stored;
+
+        rac_clock_gate u_slot_gate (
+            .clk       (clk),
+            .enable    (push & (write_pointer == POINTER_WIDTH'(i))),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            stored <= push_entry;
         end
+
+        assign slot_entry[i] = stored;
     end
 
     // HEAD

@@ -97,6 +97,7 @@ module rac_updq
         assign value[i] = stored_value;
         assign mask[i] = stored_mask;
 
+        (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 busy[i] <= 1'b0;
@@ -107,7 +108,8 @@ module rac_updq
             end
         end
 
-        // Copy of busy for the free count, which the slot arbiter and the completion need early.
+        // Copy of busy for the free count, which the slot arbiter and the completion need early. Both
+        // copies are kept, or synthesis merges them.
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

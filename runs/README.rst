@@ -59,3 +59,13 @@ the ``check_placement`` count, since nothing is routed yet.
      - 0
      - 767,034
      - 47.2%
+   * - `06 <06-c2-restructure.rst>`_
+     - RTL, 3240 x 810
+     - detailed placement
+     - -16.55
+     - -33,463
+     - 0.09
+     - 0.0996
+     - 0
+     - 773,315
+     - 47.6%
