@@ -186,7 +186,13 @@ which the pipeline must keep.
 - C2 takes T and M from the E0 sample, then the array write of the last edge,
   then the update queue. The tracker match registered at E1 is qualified by the
   entry's busy bit and extended by the entry written at E1.
-- A fill beat yields its bank to the pipeline's C3 access.
+- A fill beat takes its bank only when the bridge or replay request in C2 wants
+  another bank (``word ^ set[2:0]``), whether or not that request then uses its
+  bank, and never in a cycle of a victim read. The bank grant therefore does not
+  wait for the C2 decision.
+- No miss request leaves in a cycle in which C2 holds an invalidation lookup.
+- The PLRU bits of the set are read in C1 and written at E3, with a bypass of the
+  write in flight to C1 and C2.
 - Only the oldest waiting request of a line replays, so at most one replay per
   line is in flight.
 

@@ -267,6 +267,11 @@ Directed cases
    * - R1, read then read
      - two reads of one missing word
      - one miss word
+   * - R1, every entry
+     - with fills held, a read miss of word 0 and a full-word write of word 1 of
+       one line, back to back, for 16 lines in turn, then a read of every word 1
+     - 16 miss words on 16 tags, so no write took an entry of its own, whichever
+       entry its read had just written. Every read returns the write's data
    * - R3
      - 17 line misses with fills held
      - 16 miss words on 16 tags, a read hit is answered and an invalidation
@@ -311,10 +316,15 @@ Directed cases
      - an invalidation held before its acknowledgment, then a read of the word
      - the engine model does not change the word at the acknowledgment
    * - victims of new lines
-     - eight lines of one set read one at a time, then the last four read again,
-       then the first four
+     - in every set, eight lines read one at a time, then the last four read
+       again, then the first four
      - the last four all hit and the first four all miss. A tree PLRU gives four
        different ways to four misses in a row on a full set, whatever its start
+   * - victims and recent lines
+     - in every set, six lines, 24 times reads of three of them (X, Y, then Z)
+       at random, one at a time, then X and Y again
+     - X and Y hit every time. A tree PLRU never replaces either of the two lines
+       used last, whatever the pairing of its ways
    * - read hits behind mask updates
      - three partial writes of clean valid words in three sets, then 24 read hits
        with no gap

@@ -12,6 +12,9 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 RESET_PORTS = {"rst_n", "cfg_rst_n"}
+# Hold repair puts delay cells on scan paths, and the clock tree is deeper than any data buffer tree.
+BUFFER_PREFIXES = ("sg13g2_buf", "sg13g2_dlygate")
+MAX_DEPTH = 64
 
 
 class Box:
@@ -275,7 +278,7 @@ class Checker:
     # SCAN CHAINS
     def clock_port(self, inst):
         iterm = inst.findITerm("CLK")
-        for _ in range(16):
+        for _ in range(MAX_DEPTH):
             net = iterm.getNet() if iterm is not None else None
             if net is None:
                 return None
@@ -288,7 +291,7 @@ class Checker:
             master = driver.getMaster().getName()
             if "gcp" in master:
                 iterm = driver.findITerm("CLK")
-            elif master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            elif master.startswith(BUFFER_PREFIXES + ("sg13g2_inv",)):
                 iterm = driver.findITerm("A")
             else:
                 return None
@@ -299,7 +302,7 @@ class Checker:
             if any(term.getName() in RESET_PORTS for term in net.getBTerms()):
                 return True
             drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
-            if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("sg13g2_buf"):
+            if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith(BUFFER_PREFIXES):
                 return False
             net = drivers[0].findITerm("A").getNet()
             if net is None:
@@ -313,7 +316,7 @@ class Checker:
             names.add(net.getName())
             for term in net.getITerms():
                 inst = term.getInst()
-                if inst.getMaster().getName().startswith("sg13g2_buf") and not term.isOutputSignal():
+                if inst.getMaster().getName().startswith(BUFFER_PREFIXES) and not term.isOutputSignal():
                     output = inst.findITerm("X").getNet()
                     if output is not None and output.getName() not in names:
                         todo.append(output)
@@ -324,7 +327,7 @@ class Checker:
             return True
         for term in net.getITerms():
             inst = term.getInst()
-            if inst.getMaster().getName().startswith("sg13g2_buf") and not term.isOutputSignal() and depth < 8:
+            if inst.getMaster().getName().startswith(BUFFER_PREFIXES) and not term.isOutputSignal() and depth < MAX_DEPTH:
                 output = inst.findITerm("X").getNet()
                 if output is not None and self.reaches(output, port, depth + 1):
                     return True
@@ -336,7 +339,7 @@ class Checker:
             inst = term.getInst()
             if term.getMTerm().getName() == "SCD" and inst.getName() in flops:
                 loads.append(inst)
-            elif inst.getMaster().getName().startswith("sg13g2_buf") and not term.isOutputSignal() and depth < 8:
+            elif inst.getMaster().getName().startswith(BUFFER_PREFIXES) and not term.isOutputSignal() and depth < MAX_DEPTH:
                 output = inst.findITerm("X").getNet()
                 if output is not None:
                     loads.extend(self.scan_loads(output, flops, depth + 1))
@@ -346,7 +349,7 @@ class Checker:
         chain_clocks = {chain: "clk" for chain in range(7)}
         chain_clocks[7] = "cfg_clk"
         flops = {inst.getName(): inst for inst in self.cells if inst.getMaster().getName().startswith("sg13g2_sdf")}
-        plain = [inst.getName() for inst in self.cells if re.match(r"sg13g2_df|sg13g2_dl", inst.getMaster().getName())]
+        plain = [inst.getName() for inst in self.cells if re.match(r"sg13g2_(df|dl(?!y))", inst.getMaster().getName())]
         for name in plain[:10]:
             self.fail(f"flop {name} is not a scan flop")
         scan_en = self.block.findBTerm("scan_en")

@@ -993,6 +993,30 @@ task automatic test_directed();
     fill_hold = 0;
     wait_idle();
 
+    // R1 on every tracker entry
+    // Each read allocates a new entry while the older ones stay pending, so
+    // the write behind it meets a different entry written at E1 each time. A
+    // write that missed the entry would take a second one, and the last read
+    // would then find the tracker full.
+    case_start("R1 read then write on every tracker entry");
+    fill_hold = 1;
+    for (int n = 0; n < 16; n++) begin
+        line = make_line(28'h0900100 + 28'(n), 6'(n));
+        void'(read_at(line, 0));
+        requests.push_back(write_at(line, 1));
+        wait_cycles_until_miss(n + 1);
+    end
+    repeat (50) @(posedge clk);
+    if (case_misses() != 16 || tags_busy != 16)
+        fail($sformatf("%0d miss words and %0d tags busy for reads of 16 lines, each followed by a write",
+                       case_misses(), tags_busy));
+    fill_hold = 0;
+    wait_idle();
+    foreach (requests[n])
+        void'(read_at(line_of(requests[n].address), 1));
+    wait_idle();
+    requests.delete();
+
     // R3 tracker full
     case_start("R3 tracker full");
     line = make_line(28'h0900004, 6'd40);
@@ -1240,23 +1264,56 @@ task automatic test_directed();
     // victims of a stream of new lines
     // Under a tree PLRU, four misses in a row on a full set with no hits in
     // between take four different ways, so the four newest lines are all held
-    // and the four they replaced are all gone.
+    // and the four they replaced are all gone. Every set runs the case at once,
+    // because the PLRU bits are kept per set.
     case_start("victims of four new lines in a full set");
+    fill_min = 2;
+    fill_max = 10;
     for (int n = 0; n < 8; n++) begin
-        void'(read_at(make_line(28'h09000c0 + 28'(n), 6'd42), 1));
+        for (int set = 0; set < 64; set++)
+            void'(read_at(make_line(28'h0900c00 + 28'(n), 6'(set)), 1));
         wait_idle();
     end
     read_counters(baseline);
     for (int n = 4; n < 8; n++)
-        void'(read_at(make_line(28'h09000c0 + 28'(n), 6'd42), 1));
+        for (int set = 0; set < 64; set++)
+            void'(read_at(make_line(28'h0900c00 + 28'(n), 6'(set)), 1));
     wait_idle();
-    expect_counter_delta(baseline, 4, 0, 0, 0, "reads of the four newest lines of a set");
+    expect_counter_delta(baseline, 256, 0, 0, 0, "reads of the four newest lines of every set");
     read_counters(baseline);
     for (int n = 0; n < 4; n++) begin
-        void'(read_at(make_line(28'h09000c0 + 28'(n), 6'd42), 1));
+        for (int set = 0; set < 64; set++)
+            void'(read_at(make_line(28'h0900c00 + 28'(n), 6'(set)), 1));
         wait_idle();
     end
-    expect_counter_delta(baseline, 0, 4, 0, 0, "reads of the four replaced lines of a set");
+    expect_counter_delta(baseline, 0, 256, 0, 0, "reads of the four replaced lines of every set");
+
+    // A tree PLRU never replaces either of the two lines used last, so after
+    // reads of X, Y and then Z, both X and Y must still hit. Six lines share
+    // the four ways of each set, so Z often misses.
+    case_start("victims never among the two lines used last");
+    fill_min = 2;
+    fill_max = 10;
+    for (int n = 0; n < 24; n++) begin
+        int pick[64][3];
+        for (int set = 0; set < 64; set++) begin
+            pick[set][0] = $urandom_range(5);
+            do pick[set][1] = $urandom_range(5); while (pick[set][1] == pick[set][0]);
+            do pick[set][2] = $urandom_range(5); while (pick[set][2] == pick[set][0] || pick[set][2] == pick[set][1]);
+        end
+        for (int k = 0; k < 3; k++) begin
+            for (int set = 0; set < 64; set++)
+                void'(read_at(make_line(28'h0900d00 + 28'(pick[set][k]), 6'(set)), 1));
+            wait_idle();
+        end
+        read_counters(baseline);
+        for (int k = 0; k < 2; k++) begin
+            for (int set = 0; set < 64; set++)
+                void'(read_at(make_line(28'h0900d00 + 28'(pick[set][k]), 6'(set)), 1));
+            wait_idle();
+        end
+        expect_counter_delta(baseline, 128, 0, 0, 0, "reads of the two lines used before a third in every set");
+    end
 
     // read hits straight after dirty-bit writes
     // The three partial writes leave mask updates queued, and the reads that
