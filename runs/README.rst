@@ -2,9 +2,12 @@ Runs
 ====
 
 Each run that decided something has a note here. Figures are at the slow corner
-with ideal clocks, 5% derates and 210 ps of setup uncertainty, taken from
-``make ci-place place``. Overflow is the global placer's final overflow, and DRC is
-the ``check_placement`` count, since nothing is routed yet.
+with 5% derates and 210 ps of setup uncertainty. Up to run 04 the clocks are ideal
+and the figures come from ``make ci-place place``, with the global placer's final
+overflow. From run 07 on the clocks are propagated, hold is the worse of the slow
+and fast corners, and the figures come from ``build/rac/reports/STAGE.txt``.
+Overflow is then the global router's total. DRC is the ``check_placement`` count
+until a run is routed.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +72,23 @@ the ``check_placement`` count, since nothing is routed yet.
      - 0
      - 773,315
      - 47.6%
+   * - `07 <07-clock-tree.rst>`_
+     - RTL of run 06, 3240 x 810
+     - timing repair after the tree
+     - -16.74
+     - -33,162
+     - 0.036
+     -
+     - 0
+     - 868,522
+     - 53.4%
+   * - `08 <08-global-route-overflow.rst>`_
+     - RTL before run 06, 3240 x 810
+     - global route (GRT-0115)
+     - -26.84
+     - -70,282
+     - 0.023
+     - 8,676
+     - 0
+     - 861,170
+     - 53.0%
