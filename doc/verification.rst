@@ -358,43 +358,53 @@ mutants on the same runs::
 A single run can be repeated with the command in the ``.cmd`` file beside its log.
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
-400,000 cycles. The 12 runs take about 3.7 s of simulation together, against the
-40 s allowed.
+400,000 cycles. The 12 runs take about 4 to 5 s of simulation together, against
+the 40 s allowed.
 
 Results
 -------
 
-These figures are for the RTL of commit 333342d, with the bench as described
-here.
+We measured two RTL revisions with the bench as described here: the RTL of
+commit 333342d, and the restructured RTL of commit cc50682.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - RTL of 333342d
+     - RTL of cc50682
    * - bench
      - 11 of 12 runs pass. The latency run fails on the write hit rule (see
        Known misses)
+     - 12 of 12 runs pass, 4.4 s of simulation
    * - coverage, lines
      - 99.8% (924 of 926)
+     - 100% (795 of 795)
    * - coverage, branches
      - 99.4% (357 of 359)
+     - 99.7% (336 of 337)
    * - mutants, all modules
      - 29 of 30 caught
+     - 28 of 30 caught
    * - mutants, control logic
      - 19 of 20 caught
+     - 20 of 20 caught
 
-Coverage and mutants need every run to pass with no mutant, so we measured them
-with the two counter expectations of the latency run set to the counts that this
-RTL gives. Nothing else was changed for the measurement.
+On 333342d, coverage and mutants need every run to pass with no mutant, so we
+measured them with the two counter expectations of the latency run set to the
+counts that this RTL gives. Nothing else was changed for that measurement.
 
 The branches not reached are the ``test_mode`` arm of the reset synchronizer
-(scan is not driven) and, in the decide logic, a full-word write to a pending
-line whose word is requested and not arrived while no older request of that word
+(scan is not driven) and, on 333342d only, a full-word write to a pending line
+whose word is requested and not arrived while no older request of that word
 waits. No run builds that state, and we have not shown that it can be reached.
 
 Surviving mutants
 -----------------
+
+The draw follows the text of the RTL, so each revision draws its own mutants.
+The table gives every mutant that survived an earlier form of this bench on
+either revision, and what happens to it now.
 
 .. list-table::
    :header-rows: 1
@@ -402,30 +412,43 @@ Surviving mutants
    * - mutant
      - effect at the ports
      - outcome
-   * - ``rac_plru``: ``touched[0]`` stuck at 0
+   * - ``rac_plru``: ``touched[0]`` stuck at 0 (333342d)
      - the pair bit always points at ways 0 and 1, so ways 2 and 3 of a full set
        are never replaced
-     - caught by the case victims of new lines
+     - caught by victims of new lines
+   * - ``rac_plru``: the write of bit 1 of set 20 lost (an earlier draw)
+     - the left pair always gives way 0 in set 20
+     - caught by both victim cases, which run on every set
    * - ``rac_pipe``: ``s1_kind == OP_LOOKUP`` stuck at 0 in ``writers_c1``
+       (333342d)
      - a read in C1 counts as an update queue writer, so ``pb_req_ready`` falls
        for a cycle in a stream of read hits while two queue entries are busy
-     - caught by the case read hits behind mask updates
-   * - ``rac_init``: bit 4 of the sweep set inverted
+     - caught by read hits behind mask updates
+   * - ``rac_tracker``: ``alloc_last[11]`` stuck at 0 (cc50682)
+     - a request right behind the allocation of entry 11 misses that entry
+     - caught by R1 on every entry
+   * - ``rac_init``: bit 4 of the sweep set inverted (both)
      - none. The sweep visits the 64 sets in another order, each once, and ends
        at the same edge, before any port accepts a transfer
-     - survives, and no port test can catch it
+     - survives
+   * - ``rac_plru``: the sweep clear of one set lost (cc50682)
+     - none. The PLRU bits of a set are read only when every open way is
+       present, and each present way was allocated, and so touched, after the
+       sweep. Touches of all four ways set all three bits
+     - survives
    * - ``rac_pipe``: ``complete_bank == fill_bank`` stuck at 1 in ``fill_clash``
+       (333342d)
      - a completion that answers a primary read waits while any fill beat waits,
        not only one for its own bank. Only the response time of a read miss
        changes, and the interface sets no bound on it
      - survives
    * - ``rac_updq``: one bit of ``~mask[i]`` inverted in the view of the C1 set
-       (drawn by an earlier RTL)
+       (an earlier draw)
      - none. The queue merges by set, so a view takes one entry and the inverted
        bit meets a zero
-     - not drawn by the current RTL. We ran the 12 runs once on a copy of the RTL
-       with an assertion that no two busy entries hold one set. It never fired,
-       and at most 3 entries were busy
+     - not drawn now. We ran the 12 runs once on a copy of the RTL with an
+       assertion that no two busy entries hold one set. It never fired, and at
+       most 3 entries were busy
 
 Known misses
 ------------
@@ -448,9 +471,10 @@ Not tested
 - ``LAST_WAY`` of a single bad way, which the bench knows only to the half of the
   tag word. Two and three bad ways in one set are exact.
 - The order of responses, which the interface leaves free.
-- Victim choice beyond the rule that four misses in a row on a full set replace
-  four different lines. The PLRU order after hits is seen only through the data
-  and writeback checks.
+- Victim choice beyond two rules of any tree PLRU (four misses in a row on a
+  full set replace four different lines, and the two lines used last are never
+  replaced). The exact PLRU order is seen only through the data and writeback
+  checks.
 - The response time of a read miss, which the interface does not bound.
 - Counter values per request in random traffic. Only the sums of hits and misses
   are exact there.
