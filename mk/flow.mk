@@ -119,8 +119,9 @@ check-layout: $(FLOW_OUT)/final/rac.gds
 # The sign-off run and the project's own checks all run, and the target fails at the end if any of them failed.
 # OPEN passes here as it does for the command, because every item that fails is then listed in signoff/pending.
 signoff: $(FLOW_OUT)/final/rac.gds
-	status=0; \
-	signoff run signoff/rac.toml --out $(SIGNOFF_OUT) | tee $(FLOW_LOG)/signoff.log || status=1; \
-	tail -n 1 $(FLOW_LOG)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
-	exit $$status
+	@rm -f $(FLOW_LOG)/check_layout.pass
+	-signoff run signoff/rac.toml --out $(SIGNOFF_OUT) > $(FLOW_LOG)/signoff.log 2>&1
+	-$(MAKE) --no-print-directory check-layout && touch $(FLOW_LOG)/check_layout.pass
+	tail -n 1 $(FLOW_LOG)/signoff.log
+	tail -n 1 $(FLOW_LOG)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
+	test -f $(FLOW_LOG)/check_layout.pass

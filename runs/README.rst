@@ -74,11 +74,11 @@ until a run is routed.
      - 47.6%
    * - `07 <07-clock-tree.rst>`_
      - RTL of run 06, 3240 x 810
-     - timing repair after the tree
+     - global route (GRT-0116)
      - -16.74
      - -33,162
      - 0.036
-     -
+     - 9,760
      - 0
      - 868,522
      - 53.4%

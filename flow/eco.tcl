@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(OUT_DIR)/10_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set setup_slack [sta::worst_slack -corner slow -max]
+set hold_slack [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
+
+set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$eco_setup_window}]
+if {$setup_slack <= -$eco_setup_window} {
+    puts "setup misses by more than $eco_setup_window ns and is left to the RTL"
+}
+
+# INCREMENTAL REPAIR
+# Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
+if {$repair_setup || $hold_slack < 0 || $rule_misses > 0} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set locked {}
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    if {$rule_misses > 0} {
+        repair_design
+    }
+    if {$repair_setup} {
+        repair_timing -setup -repair_tns 100
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_allows_setup_loss ? "-allow_setup_violations" : ""}]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets on new or resized cells lose their wires, so that the router takes them from the new guides.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO touched [dict size $touched] nets"
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+}
+
+# REPORT
+source $::env(FLOW_DIR)/stage_report.tcl
+stage_report final
+
+# FINAL VIEWS
+file mkdir $::env(OUT_DIR)/final
+write_db $::env(OUT_DIR)/final/rac.odb
+write_def $::env(OUT_DIR)/final/rac.def
+write_verilog $::env(OUT_DIR)/final/rac.v

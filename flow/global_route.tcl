@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(OUT_DIR)/8_timing_repair.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# LAYERS
+# Metal2 carries most pin access, so the router keeps most of its tracks free, which more than halves detailed routing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# CLOCK RULES
+# The tree builder gives its upper nets double spacing. Global routing then drops that rule one net at a time, with a
+# full round of iterations each, so every clock net is routed at the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, because the router has no option to route through it.
+file mkdir $::env(OUT_DIR)/reports
+global_route -congestion_iterations 30 -congestion_report_file $::env(OUT_DIR)/reports/congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $::env(OUT_DIR)/reports/antenna_global_route.rpt
+
+# FILL
+# Fill cells go in before detailed routing and only plain fill, because the decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/stage_report.tcl
+stage_report 9_global_route
+
+write_db $::env(OUT_DIR)/9_global_route.odb
