@@ -224,7 +224,7 @@ module rac_decide
     assign wb_same_line = wb_busy & (wb_line == slot.line);
 
     // ORDER
-    // A replay is issued from the head of its queue, so only the tracker's primary read is older.
+    // A replay issues only while no older entry of its line waits, so only the tracker's primary read is older.
     assign order_wait = (replay_match & ~slot.replay) | (pending & entry.primary & (entry.primary_word == slot.word));
 
     // CASES

@@ -198,15 +198,15 @@ module rac_pipe
     logic [63:0]  update_mask;
 
     // REPLAY QUEUE SIGNALS
-    logic         replay_head_ready;
-    replay_t      replay_head;
+    logic         replay_ready;
+    replay_t      replay_pick;
     logic         replay_match;
     logic [3:0]   replay_free;
     logic         replay_push;
     replay_t      replay_entry;
     logic         replay_wake;
-    logic         head_done;
-    logic         head_wait;
+    logic         replay_done;
+    logic         replay_wait;
 
     // INVALIDATION AND WRITEBACK SIGNALS
     logic         inv_ready;
@@ -313,7 +313,7 @@ module rac_pipe
     assign host_ahead = (s1_kind == OP_TAG_WRITE) || (s1_kind == OP_IDLE) || (s2_kind == OP_TAG_WRITE) || (s2_kind == OP_IDLE);
     assign inv_go = init_done & inv_ready & update_ok;
     assign tag_go = init_done & ~inv_go & tag_write_valid & update_ok;
-    assign replay_go = init_done & ~inv_go & ~tag_go & replay_head_ready & update_ok & response_ok;
+    assign replay_go = init_done & ~inv_go & ~tag_go & replay_ready & update_ok & response_ok;
     assign host_go = init_done & ~inv_go & ~tag_go & ~replay_go & complete_wanted & host_due & ~host_ahead & update_ok;
     assign bridge_ok = init_done & ctrl_enable & ~inv_go & ~tag_go & ~replay_go & ~host_go & update_ok & replay_ok & response_ok;
     assign bridge_go = bridge_ok & pb_req_valid;
@@ -342,12 +342,12 @@ module rac_pipe
             s0_kind = OP_LOOKUP;
             s0_reserved = 1'b1;
             s0.replay = 1'b1;
-            s0.write = replay_head.write;
-            s0.be = replay_head.be;
-            s0.wdata = replay_head.wdata;
-            s0.id = replay_head.id;
-            s0.line = replay_head.line;
-            s0.word = replay_head.word;
+            s0.write = replay_pick.write;
+            s0.be = replay_pick.be;
+            s0.wdata = replay_pick.wdata;
+            s0.id = replay_pick.id;
+            s0.line = replay_pick.line;
+            s0.word = replay_pick.word;
         end else if (bridge_go) begin
             s0_kind = OP_LOOKUP;
             s0_reserved = 1'b1;
@@ -373,7 +373,7 @@ module rac_pipe
         if (inv_go) begin
             lookup_set = inv_line[5:0];
         end else if (replay_go) begin
-            lookup_set = replay_head.line[5:0];
+            lookup_set = replay_pick.line[5:0];
         end else begin
             lookup_set = pb_req_addr[11:6];
         end
@@ -653,9 +653,9 @@ module rac_pipe
 
     // REPLAY QUEUE
     assign replay_push = d_wait & ~s2.replay;
-    assign head_done = d_finished & s2.replay & (s2_kind == OP_LOOKUP);
-    assign head_wait = d_wait & s2.replay & (s2_kind == OP_LOOKUP);
-    assign replay_wake = complete_fire | wb_done | head_done;
+    assign replay_done = d_finished & s2.replay & (s2_kind == OP_LOOKUP);
+    assign replay_wait = d_wait & s2.replay & (s2_kind == OP_LOOKUP);
+    assign replay_wake = complete_fire | wb_done | replay_done;
 
     always_comb begin
         replay_entry.write = s2_data.write;
@@ -678,12 +678,12 @@ module rac_pipe
         .wake         (replay_wake),
         .wake_tagged  (complete_fire),
         .wake_tag     (complete_index),
-        .head_ready   (replay_head_ready),
-        .head         (replay_head),
+        .pick_ready   (replay_ready),
+        .pick         (replay_pick),
         .issue        (replay_go),
-        .head_done    (head_done),
-        .head_wait    (head_wait),
-        .head_woken   (d_wait_woken),
+        .replay_done  (replay_done),
+        .replay_wait  (replay_wait),
+        .replay_woken (d_wait_woken),
         .c1_line      (s1.line),
         .c1_word      (s1.word),
         .c2_again     (line_again & word_again),

@@ -1,4 +1,4 @@
-// Replay queue of waiting requests, kept in acceptance order.
+// Replay queue of waiting requests, issued oldest first while keeping acceptance order within a line.
 module rac_replayq
     import rac_pkg::*;
 (
@@ -16,13 +16,13 @@ module rac_replayq
     input  logic        wake_tagged,        // an entry completes
     input  logic [4:0]  wake_tag,
 
-    // HEAD
-    output logic        head_ready,
-    output replay_t     head,
+    // ISSUE
+    output logic        pick_ready,
+    output replay_t     pick,
     input  logic        issue,
-    input  logic        head_done,
-    input  logic        head_wait,
-    input  logic        head_woken,
+    input  logic        replay_done,        // the replay in C2 leaves the queue
+    input  logic        replay_wait,        // the replay in C2 waits again
+    input  logic        replay_woken,
 
     // WORD COMPARE
     input  logic [33:0] c1_line,
@@ -33,8 +33,6 @@ module rac_replayq
     output logic [3:0]  free_count
 );
 
-    localparam int POINTER_WIDTH = $clog2(REPLAY_DEPTH);
-
     replay_t                  entry [REPLAY_DEPTH];
     logic [REPLAY_DEPTH-1:0]  busy;
     logic [REPLAY_DEPTH-1:0]  woken;
@@ -42,60 +40,87 @@ module rac_replayq
     logic [4:0]               tag [REPLAY_DEPTH];
     logic [REPLAY_DEPTH-1:0]  roused;
     logic                     push_roused;  // the event a new wait needs happens at this edge
-    logic [POINTER_WIDTH-1:0] head_pointer;
-    logic [POINTER_WIDTH-1:0] tail_pointer;
-    logic                     in_flight;
+    logic [REPLAY_DEPTH-1:0]  older [REPLAY_DEPTH];       // row i marks the entries pushed before i
+    logic [REPLAY_DEPTH-1:0]  line_older [REPLAY_DEPTH];  // the same, for entries of the line of i
+    logic [REPLAY_DEPTH-1:0]  same_line;
+    logic [REPLAY_DEPTH-1:0]  free_select;
+    logic [REPLAY_DEPTH-1:0]  ready;
+    logic [REPLAY_DEPTH-1:0]  pick_select;
+    logic [REPLAY_DEPTH-1:0]  in_c1;        // issued at the last edge
+    logic [REPLAY_DEPTH-1:0]  in_c2;        // decided in this cycle
     logic                     match;
     logic                     pushed_last;
 
-    // POINTERS
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            head_pointer <= '0;
-            tail_pointer <= '0;
-            in_flight <= 1'b0;
-        end else begin
-            if (push) begin
-                tail_pointer <= tail_pointer + 1'b1;
-            end
-            if (head_done) begin
-                head_pointer <= head_pointer + 1'b1;
-            end
-            if (issue) begin
-                in_flight <= 1'b1;
-            end else if (head_done || head_wait) begin
-                in_flight <= 1'b0;
+    assign push_roused = push_tagged ? (wake_tagged & (wake_tag == push_tag)) : wake;
+
+    // FREE ENTRY
+    always_comb begin
+        free_select = '0;
+        for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
+            if (!busy[i]) begin
+                free_select = '0;
+                free_select[i] = 1'b1;
             end
         end
     end
 
-    assign push_roused = push_tagged ? (wake_tagged & (wake_tag == push_tag)) : wake;
+    for (genvar j = 0; j < REPLAY_DEPTH; j++) begin : g_same_line
+        assign same_line[j] = busy[j] & (entry[j].line == push_entry.line);
+    end
 
-    // FLAGS
+    // ISSUE PICK
+    // An entry is ready when it is woken, not in flight and no older entry of its line waits. The
+    // oldest ready entry issues, so the flags and the age rows are all registered.
+    for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_pick
+        assign ready[i] = busy[i] & woken[i] & ~in_c1[i] & ~in_c2[i] & ~|line_older[i];
+        assign pick_select[i] = ready[i] & ~|(ready & older[i]);
+    end
+
+    assign pick_ready = |ready;
+
+    always_comb begin
+        pick = '0;
+        for (int i = 0; i < REPLAY_DEPTH; i++) begin
+            pick = pick | (pick_select[i] ? entry[i] : '0);
+        end
+    end
+
+    // FLIGHT
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_c1 <= '0;
+            in_c2 <= '0;
+        end else begin
+            in_c1 <= issue ? pick_select : '0;
+            in_c2 <= in_c1;
+        end
+    end
+
+    // ENTRIES
     for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_entry
         logic    write_here;
-        logic    head_here;
+        logic    done_here;
+        logic    wait_here;
         logic    entry_clk;
         replay_t stored;
 
         assign entry[i] = stored;
 
-        assign write_here = push & (tail_pointer == POINTER_WIDTH'(i));
-        assign head_here = (head_pointer == POINTER_WIDTH'(i));
+        assign write_here = push & free_select[i];
+        assign done_here = replay_done & in_c2[i];
+        assign wait_here = replay_wait & in_c2[i];
         assign roused[i] = bound[i] ? (wake_tagged & (wake_tag == tag[i])) : wake;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 bound[i] <= 1'b0;
-            end else if (write_here) begin
-                bound[i] <= push_tagged;
-            end else if (head_here && head_wait) begin
+            end else if (write_here || wait_here) begin
                 bound[i] <= push_tagged;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (write_here || (head_here && head_wait)) begin
+            if (write_here || wait_here) begin
                 tag[i] <= push_tag;
             end
         end
@@ -107,13 +132,28 @@ module rac_replayq
             end else if (write_here) begin
                 busy[i] <= 1'b1;
                 woken[i] <= push_woken | push_roused;
-            end else if (head_here && head_done) begin
+            end else if (done_here) begin
                 busy[i] <= 1'b0;
                 woken[i] <= 1'b0;
-            end else if (head_here && head_wait) begin
-                woken[i] <= head_woken | push_roused;
+            end else if (wait_here) begin
+                woken[i] <= replay_woken | push_roused;
             end else if (roused[i]) begin
                 woken[i] <= 1'b1;
+            end
+        end
+
+        // A push and a replay decision never share an edge, because both come from the one C2 slot,
+        // so a row is written from busy alone and a column is cleared when its entry leaves.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                older[i] <= '0;
+                line_older[i] <= '0;
+            end else if (write_here) begin
+                older[i] <= busy;
+                line_older[i] <= same_line;
+            end else if (replay_done) begin
+                older[i] <= older[i] & ~in_c2;
+                line_older[i] <= line_older[i] & ~in_c2;
             end
         end
 
@@ -128,9 +168,6 @@ module rac_replayq
             stored <= push_entry;
         end
     end
-
-    assign head = entry[head_pointer];
-    assign head_ready = busy[head_pointer] & woken[head_pointer] & ~in_flight;
 
     always_comb begin
         free_count = '0;
