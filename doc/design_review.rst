@@ -153,4 +153,5 @@ Lesser points
    * - Crossings between ``clk`` and ``cfg_clk`` need matched trees.
      - The two trees are balanced to each other (clock tree stage).
    * - Channel mouths carry about 300 wires on about 430 tracks.
-     - Global routing must confirm it (routing stage, not yet run).
+     - Global routing did not confirm it. After the clock tree the towers
+       overflow (run 08), so the outline is redesigned before RTL freeze.

@@ -390,9 +390,18 @@ the macros and their halos, and the final revision's 8% more logic reaches about
   channel, and no region may exceed 65% of its free area in the final revision.
   A project script measures the density of each region on the placed design.
 
-The macros take 0.90 mm2 (3 x 50,489 and 8 x 93,181 um2). With 10 um halos and
-the channels, about 1.3 mm2 of the 2.25 mm2 core is left for cells, which holds
-about 0.65 mm2 of cells at 51%.
+The macros take 0.90 mm2 (3 x 50,489 and 8 x 93,181 um2), and with their 5 um
+halos 1.004 mm2 whatever the outline. The core is sized as the placed cell area
+over 0.51, plus those 1.004 mm2, at 4:1. The first placement had 0.75 mm2 of
+cells (scan flops are more than half of it, and every flop without a reset
+needs a tie cell), which gave the present core of 3240 by 810 um (run 04). The
+center column is then 1,531 um wide and a tower about 665 um tall. The region
+limit of the base revision is the final revision's 65% divided by 1.08, so 60%.
+
+The clock tree and hold repair add about 12% of cell area after placement. On
+the present outline they take the bank channels from about 55% to 62 to 67%, and
+global routing overflows in the towers (run 08). The outline and channel widths
+are therefore not final, and are fixed at RTL freeze with this growth counted.
 
 Power grid
 ----------
