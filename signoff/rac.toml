@@ -27,3 +27,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into eight chains after global placement, so scan_out loses its RTL tie"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so the low bit of every AXI4-Lite response is zero"
