@@ -194,7 +194,10 @@ which the pipeline must keep.
 - The PLRU bits of the set are read in C1 and written at E3, with a bypass of the
   write in flight to C1 and C2.
 - Only the oldest waiting request of a line replays, so at most one replay per
-  line is in flight.
+  line is in flight. The replay queue issues the oldest woken entry whose line has
+  no older entry waiting, so requests of different lines replay in any order, and
+  up to three replays of different lines can be in C0 to C2 at once. An entry that
+  waits again keeps its age.
 
 Units
 -----
