@@ -88,7 +88,8 @@ is drawn on TopMetal2, which stays with the chip.
 Outline and pins
 ----------------
 
-The outline and the pin order are fixed at RTL freeze and are not fixed yet. The
-present core is 3240 by 810 um, with the bridge pins on the center column's
+The outline and the pin order are fixed at RTL freeze and are not fixed yet.
+``doc/pin_order.csv`` lists the present pins with edge, order and position, and is
+provisional until then. The present core is 3264 by 816 um, with the bridge pins on the center column's
 north edge, the protocol engine pins on its south edge and the rest on the west
 edge.

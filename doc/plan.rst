@@ -397,8 +397,9 @@ The macros take 0.90 mm2 (3 x 50,489 and 8 x 93,181 um2), and with their 5 um
 halos 1.004 mm2 whatever the outline. The core is sized as the placed cell area
 over 0.51, plus those 1.004 mm2, at 4:1. The first placement had 0.75 mm2 of
 cells (scan flops are more than half of it, and every flop without a reset
-needs a tie cell), which gave the present core of 3240 by 810 um (run 04). The
-center column is then 1,531 um wide and a tower about 665 um tall. The region
+needs a tie cell), which gave a core of 3240 by 810 um (run 04). Gain-based
+fanout buffering raised the cell area to 0.84 mm2, and the same rule gives the
+present core of 3264 by 816 um with an 86 um tag channel (run 09). The region
 limit of the base revision is the final revision's 65% divided by 1.08, so 60%.
 
 The clock tree and hold repair add about 12% of cell area after placement. On

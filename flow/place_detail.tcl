@@ -9,7 +9,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# Gain-based buffering builds fanout trees sized to their loads. The default left ladders of sg13g2_buf_1 that cost
+# 0.4 to 1.2 ns a stage on the decide and fill paths (run 09). The tool marks the option deprecated but still applies it.
+repair_design -buffer_gain 4.0
 
 # LEGALIZE
 detailed_placement

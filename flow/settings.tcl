@@ -2,15 +2,15 @@
 set clock_period_ps 7140
 
 # FLOORPLAN
-set core_width 3240.0
-set core_height 810.0
+set core_width 3264.0
+set core_height 816.0
 set core_margin_x 9.6
 set core_margin_y 7.56
 set west_strip_width 120.0
 set north_strip_height 150.0
 set macro_halo 5.0
 set bank_channel 90.0
-set tag_channel 80.0
+set tag_channel 86.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
 

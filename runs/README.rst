@@ -92,3 +92,33 @@ until a run is routed.
      - 0
      - 861,170
      - 53.0%
+   * - `09 <09-placement-buffering.rst>`_
+     - RTL of run 06, 3240 x 810
+     - detailed placement, gain buffering
+     - -13.62
+     - -14,593
+     -
+     -
+     - 0
+     -
+     -
+   * - `09 <09-placement-buffering.rst>`_
+     - RTL of run 06, 3240 x 810
+     - detailed placement, gain buffering and setup repair
+     - -5.08
+     - -11,850
+     - 0.09
+     -
+     - 0
+     -
+     -
+   * - `09 <09-placement-buffering.rst>`_
+     - RTL with the new replay order, 3264 x 816
+     - detailed placement, gain buffering (``make place``)
+     - -15.30
+     - -15,018
+     - 0.00
+     -
+     - 0
+     - 844,244
+     - 51.0%
