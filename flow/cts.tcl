@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_arrival.tcl
-read_db $::env(OUT_DIR)/6_detail_place.odb
+read_db $::env(OUT_DIR)/6_1_place_repair.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 

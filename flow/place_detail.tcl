@@ -10,9 +10,10 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 buffer_ports
 
-# Gain-based buffering builds fanout trees sized to their loads. The default left ladders of sg13g2_buf_1 that cost
-# 0.4 to 1.2 ns a stage on the decide and fill paths (run 09). The tool marks the option deprecated but still applies it.
-repair_design -buffer_gain 4.0
+# Timing-driven global placement has already buffered the high fanout nets, so gain buffering here only added area
+# (run 10). Repair works to the flow's tighter transition and wire length.
+set_max_transition $repair_max_transition [current_design]
+repair_design -max_wire_length $repair_max_wire_length
 
 # LEGALIZE
 detailed_placement

@@ -3,7 +3,8 @@ read_db $::env(OUT_DIR)/4_pdn.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven placement weights the nets of the worst paths, which run across the die between the towers (run 09).
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

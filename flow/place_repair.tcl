@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/6_detail_place.odb
 read_sdc $::env(SDC_FILE)
+set_max_transition $repair_max_transition [current_design]
 source $::env(FLOW_DIR)/latency.tcl
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -2,14 +2,15 @@
 set clock_period_ps 7140
 
 # FLOORPLAN
-set core_width 3264.0
-set core_height 816.0
+set core_width 3341.28
+set core_height 835.38
 set core_margin_x 9.6
 set core_margin_y 7.56
 set west_strip_width 120.0
 set north_strip_height 150.0
 set macro_halo 5.0
-set bank_channel 90.0
+# The facing pins of two banks and all their words leave the tower along this channel (run 10).
+set bank_channel 160.0
 set tag_channel 86.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
@@ -23,6 +24,10 @@ set top_strap_pitch 75.6
 
 # PLACEMENT
 set place_density 0.66
+# Flow-only limits for placement repair. The kit's default transition of 2.5 ns let a weak gate drive 800 um of wire
+# for up to 2 ns a stage (run 09), so repair works to tighter ones. Sign-off keeps the kit's and the SDC's.
+set repair_max_transition 0.75
+set repair_max_wire_length 1000
 set thread_count 8
 
 # CLOCK TREE

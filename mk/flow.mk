@@ -50,7 +50,8 @@ $(eval $(call openroad_stage,3_scan.odb,$(FLOW_OUT)/2_floorplan.odb,scan))
 $(eval $(call openroad_stage,4_pdn.odb,$(FLOW_OUT)/3_scan.odb,pdn))
 $(eval $(call openroad_stage,5_global_place.odb,$(FLOW_OUT)/4_pdn.odb,place_global,flow/scan_stitch.tcl))
 $(eval $(call openroad_stage,6_detail_place.odb,$(FLOW_OUT)/5_global_place.odb,place_detail))
-$(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_detail_place.odb,cts,flow/clock_arrival.tcl))
+$(eval $(call openroad_stage,6_1_place_repair.odb,$(FLOW_OUT)/6_detail_place.odb,place_repair,flow/latency.tcl))
+$(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_1_place_repair.odb,cts,flow/clock_arrival.tcl))
 $(eval $(call openroad_stage,8_timing_repair.odb,$(FLOW_OUT)/7_cts.odb,timing_repair,flow/stage_report.tcl))
 $(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl))
 $(eval $(call openroad_stage,10_route.odb,$(FLOW_OUT)/9_global_route.odb,route))
@@ -83,7 +84,7 @@ $(FLOW_OUT)/timing_%.txt: $(FLOW_OUT)/%.odb $(FLOW_STAMPS)/report_timing.md5
 	$(FLOW_ENV) STAGE_DB=$*.odb $(OPENROAD) flow/report_timing.tcl > $(FLOW_LOG)/timing_$*.log 2>&1 \
 	    || (tail -30 $(FLOW_LOG)/timing_$*.log; exit 1)
 
-place: $(FLOW_OUT)/6_detail_place.odb $(FLOW_OUT)/timing_6_detail_place.txt
+place: $(FLOW_OUT)/6_1_place_repair.odb $(FLOW_OUT)/timing_6_1_place_repair.txt
 
 # CHECKS
 check-place: $(FLOW_OUT)/5_global_place.odb $(FLOW_OUT)/6_detail_place.odb
@@ -119,9 +120,13 @@ check-layout: $(FLOW_OUT)/final/rac.gds
 # The sign-off run and the project's own checks all run, and the target fails at the end if any of them failed.
 # OPEN passes here as it does for the command, because every item that fails is then listed in signoff/pending.
 signoff: $(FLOW_OUT)/final/rac.gds
-	@rm -f $(FLOW_LOG)/check_layout.pass
+	@rm -f $(FLOW_LOG)/check_layout.pass $(FLOW_LOG)/xcheck.pass $(FLOW_LOG)/scan_flush.pass
 	-signoff run signoff/rac.toml --out $(SIGNOFF_OUT) > $(FLOW_LOG)/signoff.log 2>&1
 	-$(MAKE) --no-print-directory check-layout && touch $(FLOW_LOG)/check_layout.pass
+	-$(MAKE) --no-print-directory xcheck xcheck-fault && touch $(FLOW_LOG)/xcheck.pass
+	-$(MAKE) --no-print-directory SCAN_DB=$(FLOW_OUT)/final/rac.odb scan-flush scan-flush-fault && touch $(FLOW_LOG)/scan_flush.pass
 	tail -n 1 $(FLOW_LOG)/signoff.log
 	tail -n 1 $(FLOW_LOG)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
 	test -f $(FLOW_LOG)/check_layout.pass
+	test -f $(FLOW_LOG)/xcheck.pass
+	test -f $(FLOW_LOG)/scan_flush.pass
