@@ -27,8 +27,10 @@ Sizes
      - 64 sets, 4 ways, 8 words of 64 bits
    * - tracker entries
      - 16 (``TRACKER_ENTRIES``, range 8 to 24), tags 5 bits wide
-   * - replay queue, update queue
-     - 4 entries each
+   * - replay queue
+     - 4 entries
+   * - update queue
+     - 6 entries, and a dirty flag for each of the 256 frames
    * - response queue
      - 8 entries, bypassed when empty
    * - writeback buffer
@@ -125,14 +127,20 @@ lookup depends.
 - The response queue reserves an entry at acceptance only for a response of fixed
   latency. A request that misses or waits returns its reservation at C2. A
   completion or a replay claims an entry when it issues, ahead of the bridge.
-- Updates to T and M enter a 4-entry update queue. Entries merge by set and hold
+- Updates to T and M enter a 6-entry update queue. Entries merge by set and hold
   the whole merged M word of their set, and C2 reads the queue and the updates in
   flight, so a lookup never sees a stale set. An allocation writes T only and
   takes a slot, with ``pb_req_ready`` low for that cycle. Its M port then carries
   one queued M update of any set. Other M updates ride on allocation slots, idle
   slots and the lookups of full-word writes, which read T only while an M update
   is queued. A full-word write that then misses its tag reads its victim's M bits
-  in a later free M cycle.
+  in a later free M cycle, unless the victim's frame is known to be clean.
+- The update queue keeps one dirty flag for each frame (one way of one set). A
+  clear flag means that neither M nor the queue holds a dirty word of that frame.
+  An M write that carries all eight dirty bits of a way sets the flag to their OR,
+  a narrower write can only set it, and reset clears every flag, as the init sweep
+  leaves every frame clean. The flags are written one edge after the M write and
+  reach C2 as a registered input, so they add nothing to the decide logic.
 - A request that must wait leaves the pipeline into a 4-entry replay queue and
   re-enters at C0 when its condition clears. The conditions are: a read of a
   pending word, a partial write to an invalid word, no free tracker entry, all
@@ -449,8 +457,13 @@ Throughput
   hits that find a clean word, near 0.9 for random words), 0.025 invalidation
   clears and 0.02 victim reads, about 1.045 + 0.2f. The bound is the smaller of
   1 / 1.125 and 1 / (1.045 + 0.2f), about 0.82 at f = 0.9 with perfect packing,
-  against the target of 0.8. The margin is small, so the bench measures it on
-  every run of the workload.
+  against the target of 0.8. Replays and invalidation lookups take further M
+  reads that this count leaves out. With a 6-entry queue alone the bench found M
+  busy in all but 168 of 25,045 cycles of the workload, so M binds. With a 4-entry
+  update queue the bench measured 0.787. The 6-entry queue absorbs bursts of M updates, and the dirty
+  flags spare the victim reads and replays of full-word write misses to clean
+  frames, which brought the measured figure to 0.812. The margin is small, so the
+  bench measures it on every run of the workload.
 
 Outstanding work
   At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45

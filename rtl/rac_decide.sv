@@ -10,6 +10,7 @@ module rac_decide
     input  logic [63:0]  mask_word,         // M as registered at E1
     input  logic [63:0]  queued_value,      // update queue view of the set
     input  logic [63:0]  queued_mask,
+    input  logic [3:0]   dirty_ways,        // ways that may hold a dirty word
     input  logic         parity_enable,
 
     // TRACKER VIEW
@@ -188,7 +189,7 @@ module rac_decide
             word_dirty_of[w] = |(mask_merged[16*w + 8 +: 8] & word_bit);
             word_known_of[w] = |(mask_known[16*w +: 8] & word_bit);
             dirty_of[w] = present[w] & |(mask_merged[16*w +: 8] & mask_merged[16*w + 8 +: 8]);
-            unknown_of[w] = present[w] & ~&mask_known[16*w +: 16];
+            unknown_of[w] = present[w] & dirty_ways[w] & ~&mask_known[16*w +: 16];
         end
         way_valid = '0;
         way_dirty = '0;

@@ -190,6 +190,7 @@ module rac_pipe
     logic         drain_take;
     logic [63:0]  queued_value;
     logic [63:0]  queued_mask;
+    logic [3:0]   queued_dirty_ways;
     logic [2:0]   update_free;
     logic         update_write;
     logic         update_by_lookup;
@@ -560,6 +561,7 @@ module rac_pipe
         .mask_word       (mask_word),
         .queued_value    (queued_value),
         .queued_mask     (queued_mask),
+        .dirty_ways      (queued_dirty_ways),
         .parity_enable   (ctrl_parity_en),
         .pending         (t_pending),
         .entry           (t_entry),
@@ -648,6 +650,7 @@ module rac_pipe
         .c1_set       (s1.line[5:0]),
         .c2_value     (queued_value),
         .c2_mask      (queued_mask),
+        .c2_dirty_ways (queued_dirty_ways),
         .free_count   (update_free)
     );
 

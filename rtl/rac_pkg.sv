@@ -4,7 +4,7 @@ package rac_pkg;
     // QUEUES
     localparam int RESPONSE_DEPTH = 8;
     localparam int REPLAY_DEPTH = 4;
-    localparam int UPDATE_DEPTH = 4;
+    localparam int UPDATE_DEPTH = 6;
     localparam int ACK_DEPTH = 4;
 
     // TAG WAY LAYOUT

@@ -23,6 +23,7 @@ module rac_updq
     input  logic [5:0]  c1_set,
     output logic [63:0] c2_value,
     output logic [63:0] c2_mask,
+    output logic [3:0]  c2_dirty_ways,     // ways of the C2 set that may hold a dirty word
 
     output logic [2:0]  free_count
 );
@@ -45,6 +46,10 @@ module rac_updq
     logic                    written_here;  // the write at the last edge has the C2 set
     logic [63:0]             written_value;
     logic [63:0]             written_mask;
+    logic [3:0]              dirty_ways [64];
+    logic [3:0]              c1_dirty_ways;
+    logic [3:0]              seen_dirty_ways;
+    logic [5:0]              written_set;
 
     // PICKS
     always_comb begin
@@ -148,6 +153,39 @@ module rac_updq
         end
     end
 
+    // DIRTY WAYS
+    // One bit per frame tells whether M and the queue may hold a dirty word of it. A write of all
+    // eight dirty bits of a way sets the bit exactly and a narrower write can only set it, so a clear
+    // bit is always right. Writes land one edge late, from the registered copy, to keep the enables
+    // off the C2 decision. The init sweep bypasses the queue but leaves every frame clean, as the
+    // reset does.
+    function automatic logic [3:0] dirty_after(input logic [3:0] current, input logic [63:0] value, input logic [63:0] bits);
+        for (int w = 0; w < 4; w++) begin
+            if (&bits[16*w + 8 +: 8]) begin
+                dirty_after[w] = |value[16*w + 8 +: 8];
+            end else begin
+                dirty_after[w] = current[w] | |(value[16*w + 8 +: 8] & bits[16*w + 8 +: 8]);
+            end
+        end
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 64; s++) begin
+                dirty_ways[s] <= '0;
+            end
+        end else if (written) begin
+            dirty_ways[written_set] <= dirty_after(dirty_ways[written_set], written_value, written_mask);
+        end
+    end
+
+    always_comb begin
+        c1_dirty_ways = dirty_ways[c1_set];
+        if (written && written_set == c1_set) begin
+            c1_dirty_ways = dirty_after(c1_dirty_ways, written_value, written_mask);
+        end
+    end
+
     // VIEW OF THE C1 SET
     // The entries are merged for the set of C1 and registered at E1. An entry that drains at E1 is
     // still in that view, which a lookup needs because it read M at E0. The write made at E1 is
@@ -166,9 +204,11 @@ module rac_updq
     always_ff @(posedge clk) begin
         seen_value <= view_value;
         seen_mask <= view_mask;
+        seen_dirty_ways <= c1_dirty_ways;
         written_here <= (write_set == c1_set);
         written_value <= write_value & write_mask;
         written_mask <= write_mask;
+        written_set <= write_set;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,9 +223,11 @@ module rac_updq
     always_comb begin
         c2_value = seen_value;
         c2_mask = seen_mask;
+        c2_dirty_ways = seen_dirty_ways;
         if (written && written_here) begin
             c2_value = (seen_value & ~written_mask) | written_value;
             c2_mask = seen_mask | written_mask;
+            c2_dirty_ways = dirty_after(seen_dirty_ways, written_value, written_mask);
         end
     end
 

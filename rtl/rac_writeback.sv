@@ -29,8 +29,12 @@ module rac_writeback (
     logic [1:0]  settle;                    // cycles until wb_data holds the victim
     logic [2:0]  word;
     logic [7:0]  word_bit;
-    logic [2:0]  bank;
+    logic [7:0]  bank_pick;                 // one-hot bank of the next beat
+    logic [7:0]  remaining_next;
+    logic [2:0]  word_next;
+    logic [2:0]  line_low_next;
     logic        advance;
+    logic [63:0] picked_word;
 
     // BUFFER STATE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -63,19 +67,41 @@ module rac_writeback (
     end
 
     // NEXT BEAT
+    // The word and its bank are registered a cycle ahead, because the bank words sit in both towers and the select
+    // must not add the priority pick to the wires across the die.
+    assign remaining_next = load ? load_mask : advance ? remaining & ~word_bit : remaining;
+    assign line_low_next = load ? load_line[2:0] : line[2:0];
+
     always_comb begin
-        word = '0;
+        word_next = '0;
         for (int w = 7; w >= 0; w--) begin
-            if (remaining[w]) begin
-                word = 3'(w);
+            if (remaining_next[w]) begin
+                word_next = 3'(w);
             end
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word <= '0;
+            bank_pick <= '0;
+        end else begin
+            word <= word_next;
+            bank_pick <= 8'b1 << (word_next ^ line_low_next);
+        end
+    end
+
     assign word_bit = 8'b1 << word;
-    assign bank = word ^ line[2:0];
     assign advance = busy & (settle == 2'd0) & |remaining & (~pe_wb_valid | pe_wb_ready);
     assign done = pe_wb_valid & pe_wb_ready & pe_wb_last;
+
+    // BANK WORD SELECT
+    always_comb begin
+        picked_word = '0;
+        for (int b = 0; b < 8; b++) begin
+            picked_word |= bank_words[64*b +: 64] & {64{bank_pick[b]}};
+        end
+    end
 
     // OUTPUT REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -93,7 +119,7 @@ module rac_writeback (
             pe_wb_line <= line;
             pe_wb_mask <= mask;
             pe_wb_word <= word;
-            pe_wb_data <= bank_words[64*bank +: 64];
+            pe_wb_data <= picked_word;
             pe_wb_last <= (remaining == word_bit);
         end
     end
