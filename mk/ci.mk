@@ -5,10 +5,10 @@ CI_JOBS ?= 12
 
 ci: ci-function ci-place ci-early
 
-# Function, lock and mutants need only the sources.
+# Function, coverage, lock and mutants need only the sources.
 ci-function:
 	@mkdir -p build
-	signoff run signoff/rac.toml --only lock,design,bench,mutants,goals --out build/signoff/ci-function -j $(CI_JOBS) | tee build/ci-function.log
+	signoff run signoff/rac.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function -j $(CI_JOBS) | tee build/ci-function.log
 	tail -n 1 build/ci-function.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
 ci-early: ci-place
