@@ -127,6 +127,56 @@ Findings
        clocks in the block's constraints.
      - the func mode constraints (uncertainty between the clocks), the integration note; sign-off ``slack`` not run yet
 
+Review of the dirty flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 6-entry update queue and the dirty flag per frame were read in the same way
+after RTL changes for throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The plan said the flag is written after the M write, which is the drain of
+       the queue. A write hit makes word 3 of way 1 in set 5 dirty in the queue,
+       the entry drains into M in the slot of a full-word write miss W to set 5,
+       and W reads a clear flag one edge before the drain's update lands. W takes
+       way 1 as a clean victim and the dirty word is lost.
+     - serious
+     - The plan now says that the flag follows each update written into the
+       queue, never the drain. The RTL already did so.
+     - not run by the bench yet (a directed case is being added)
+   * - D2
+     - The M count took f = 0.9 for every write hit, but a full-word write reads T
+       only and always queues a dirty-bit update. The bound is about 0.80, not
+       0.82.
+     - moderate
+     - Count corrected in the budgets.
+     - bench run workload (0.812 measured)
+   * - D3
+     - The saving of the flags depends on the share of clean victims, which the
+       workload definition does not fix. With write hits spread evenly over
+       resident lines, about 14% of victims are clean, and the figure would be
+       about 0.80 with no margin.
+     - serious if confirmed
+     - None yet. Open, recorded in the budgets. The bench does not print the share
+       of clean victims.
+     - estimate only, not run
+   * - D4
+     - The interface note promises the hit latency for a full-word write to a line
+       not held, but a dirty victim, or a set flag with unread M bits, makes the
+       write replay.
+     - minor
+     - The interface note now says that the hit latency holds only when the victim
+       is known to be clean.
+     - bench run latency (clean victims only)
+
 Lesser points
 -------------
 
@@ -139,7 +189,8 @@ Lesser points
    * - A cold set should not evict a valid line while a way is free.
      - An invalid unlocked way is taken before the PLRU way.
    * - A full-word write that misses has no M read of its victim.
-     - It reads its victim's M bits in a later free M cycle.
+     - It takes the victim at once when the victim's dirty flag is clear, and
+       otherwise replays, which reads M.
    * - A fill beat for a free tag, or a word not requested or already arrived.
      - Dropped and counted as a protocol error (bench error run).
    * - A local write or invalidation decided in the cycle of the beat's bank write.
@@ -154,4 +205,7 @@ Lesser points
      - The two trees are balanced to each other (clock tree stage).
    * - Channel mouths carry about 300 wires on about 430 tracks.
      - Global routing did not confirm it. After the clock tree the towers
-       overflow (run 08), so the outline is redesigned before RTL freeze.
+       overflow (run 08), so the bank channels were widened to 170 um.
+   * - The bypass of the dirty flags at C1 and C2 is redundant once the flag
+       follows queue writes, and the C2 one adds a little logic to C2.
+     - Kept. It is one merge of a registered update and does not set the cycle.

@@ -182,7 +182,8 @@ take effect in acceptance order. Requests to different words are independent.
      - word invalid and not already requested
      - word written, valid and dirty, acknowledgment at the hit latency. A line that
        is not held takes a way (its victim is written back if dirty), and only this
-       word is valid. No fill is requested.
+       word is valid. No fill is requested. When the victim may hold dirty words,
+       the write waits for its victim read and is acknowledged later.
    * - write, some bytes
      - word invalid
      - the word is requested from home, then the bytes are written over the fill

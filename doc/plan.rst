@@ -137,10 +137,13 @@ lookup depends.
   in a later free M cycle, unless the victim's frame is known to be clean.
 - The update queue keeps one dirty flag for each frame (one way of one set). A
   clear flag means that neither M nor the queue holds a dirty word of that frame.
-  An M write that carries all eight dirty bits of a way sets the flag to their OR,
-  a narrower write can only set it, and reset clears every flag, as the init sweep
-  leaves every frame clean. The flags are written one edge after the M write and
-  reach C2 as a registered input, so they add nothing to the decide logic.
+  The flag follows every update written into the queue (the update decided at C2
+  and the completion update), never the drain of the queue into M. An update that
+  carries all eight dirty bits of a way sets the flag to their OR, a narrower one
+  can only set it, and reset clears every flag, as the init sweep leaves every
+  frame clean. The flag is written one edge after the update enters the queue,
+  and a bypass gives C1 and C2 the update of that edge. C2 takes the flags of its
+  set as a registered input merged with that one update.
 - A request that must wait leaves the pipeline into a 4-entry replay queue and
   re-enters at C0 when its condition clears. The conditions are: a read of a
   pending word, a partial write to an invalid word, no free tracker entry, all
@@ -453,17 +456,21 @@ Throughput
   accepted request of the sustained workload, T (T0 and T1) does 1 lookup, 0.1
   allocations and 0.025 invalidation lookups, 1.125 operations in all. M does 0.775
   lookup reads (full-word writes skip it), 0.025 invalidation reads, 0.2 fill
-  completion and write-miss writes, 0.2f dirty-bit writes (f is the share of write
-  hits that find a clean word, near 0.9 for random words), 0.025 invalidation
-  clears and 0.02 victim reads, about 1.045 + 0.2f. The bound is the smaller of
-  1 / 1.125 and 1 / (1.045 + 0.2f), about 0.82 at f = 0.9 with perfect packing,
-  against the target of 0.8. Replays and invalidation lookups take further M
-  reads that this count leaves out. With a 6-entry queue alone the bench found M
-  busy in all but 168 of 25,045 cycles of the workload, so M binds. With a 4-entry
-  update queue the bench measured 0.787. The 6-entry queue absorbs bursts of M updates, and the dirty
+  completion and write-miss writes, 0.2f dirty-bit writes, 0.025 invalidation
+  clears and 0.02 victim reads, about 1.045 + 0.2f. Here f is the share of write
+  hits that queue a dirty-bit update. A full-word write reads T only, so it cannot
+  see that its word is already dirty and always queues one, which puts f near 1.
+  The bound is then the smaller of 1 / 1.125 and 1 / 1.245, about 0.80 with
+  perfect packing, against the target of 0.8. Replays take further M reads that
+  this count leaves out. With a 6-entry queue alone the bench found M busy in all
+  but 168 of 25,045 cycles of the workload, so M binds, and it measured 0.799.
+  With a 4-entry update queue the bench measured 0.787. The 6-entry queue absorbs bursts of M updates, and the dirty
   flags spare the victim reads and replays of full-word write misses to clean
   frames, which brought the measured figure to 0.812. The margin is small, so the
-  bench measures it on every run of the workload.
+  bench measures it on every run of the workload. The saving depends on how many
+  victims of full-word write misses are clean, which the workload definition does
+  not fix. If write hits spread evenly over the resident lines, few victims are
+  clean and the figure would fall to about 0.80.
 
 Outstanding work
   At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45
