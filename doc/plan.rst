@@ -361,11 +361,25 @@ the timed crossings. The kit's fanout limit of 8 binds the trees too.
 Floorplan
 ---------
 
-The outline is a rectangle of about 4:1 between the two long neighbours. The
-first estimate is a core of 3000 by 750 um. It is fixed at RTL freeze from the
-measured standard-cell area, so that cells cover 51% of the core area left after
-the macros and their halos, and the final revision's 8% more logic reaches about
-55%.
+The outline is a rectangle of 4:1 between the two long neighbours, fixed at RTL
+freeze from the measured standard-cell area, so that cells cover about 51% of the
+core area left after the macros and their halos, and the final revision's 8% more
+logic reaches about 55%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3391.20 x 858.06 um
+   * - core
+     - 3372.00 x 842.94 um, at (9.60, 7.56), 223 rows of 3.78 um
+   * - macros and halos
+     - 0.996 mm2 (8 banks of 784.48 x 118.78 um, 3 tag macros of 784.48 x 64.36 um,
+       5 um halos)
+   * - free core area
+     - 1.847 mm2
 
 .. list-table::
    :header-rows: 1
@@ -374,49 +388,46 @@ the macros and their halos, and the final revision's 8% more logic reaches about
      - width (um)
      - contents
    * - west strip
-     - about 120
+     - 120
      - AXI4-Lite slave, registers, counters, clock, reset and test pins, the whole
        ``cfg_clk`` domain
    * - west tower
-     - about 790
+     - 794
      - banks B0 to B3 in two facing pairs
    * - center column
-     - about 1200
+     - 1,664
      - request skid and response queue along the north pins, the tag stack, the
        decide logic and tracker, and the fill, invalidation, miss and writeback
        registers along the south pins
    * - east tower
-     - about 790
+     - 794
      - banks B4 to B7 in two facing pairs
 
-- Each tower is two facing pairs: the lower bank mirrored (pins up), a 90 um
+- Each tower is two facing pairs: the lower bank mirrored (pins up), a 164 um
   channel, the upper bank unmirrored (pins down). Two pairs stacked are
-  4 x 118.78 + 2 x 90 = 655 um, which with the halos fits the 750 um core. Each
-  channel holds the DIN, command, output and writeback registers of its two banks,
-  and opens toward the center column.
+  4 x 118.78 + 2 x 164 + 10 = 813 um, which leaves 13 to 15 um of rows above and
+  below each tower. Each channel holds the DIN, command, output and writeback registers of its
+  two banks, and opens toward the center column.
 - The tag stack in the center column: T0 with pins down and T1 mirrored, facing
-  one 80 um channel that holds all four ways' tag registers, then M below T1,
+  one 92 um channel that holds all four ways' tag registers, then M below T1,
   facing the decide logic.
 - Pins sit on the center column's north (``pb_*``) and south (``pe_*``) edges,
   facing their registers. The AXI, clock, reset and test pins sit on the west
   edge. No port path crosses a macro.
 - The 51% is a global figure. Every cell that serves one bank is placed in its
   channel, and no region may exceed 65% of its free area in the final revision.
+  The region limit of the base revision is that figure divided by 1.08, so 60%.
   A project script measures the density of each region on the placed design.
 
-The macros take 0.90 mm2 (3 x 50,489 and 8 x 93,181 um2), and with their 5 um
-halos 1.004 mm2 whatever the outline. The core is sized as the placed cell area
-over 0.51, plus those 1.004 mm2, at 4:1. The first placement had 0.75 mm2 of
-cells (scan flops are more than half of it, and every flop without a reset
-needs a tie cell), which gave a core of 3240 by 810 um (run 04). Gain-based
-fanout buffering raised the cell area to 0.84 mm2, and the same rule gives the
-present core of 3264 by 816 um with an 86 um tag channel (run 09). The region
-limit of the base revision is the final revision's 65% divided by 1.08, so 60%.
-
-The clock tree and hold repair add about 12% of cell area after placement. On
-the present outline they take the bank channels from about 55% to 62 to 67%, and
-global routing overflows in the towers (run 08). The outline and channel widths
-are therefore not final, and are fixed at RTL freeze with this growth counted.
+The core is sized as the placed cell area over 0.51, plus the macros and halos,
+at 4:1. At RTL freeze the placed area, after timing-driven placement and repair
+to the flow's slew and wire limits, was 0.930 mm2 on a first outline of 3341 by
+835 um, which gave the core above. A second placement on that core came to
+0.907 mm2 (49.1%), with the center column at 57.5%, the channel of B0 and B1 at
+54.2% and the tag channel at 56.0% (run 11). The bank channels were widened from
+90 to 164 um because the towers overflowed in global routing with 90 um channels
+(run 08). The clock tree and hold repair add about 12% of cell area after
+placement, which these channels and the 60% region limit leave room for.
 
 Power grid
 ----------

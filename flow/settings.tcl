@@ -1,17 +1,14 @@
-# SYNTHESIS
-set clock_period_ps 7140
-
 # FLOORPLAN
-set core_width 3341.28
-set core_height 835.38
+set core_width 3372.0
+set core_height 842.94
 set core_margin_x 9.6
 set core_margin_y 7.56
 set west_strip_width 120.0
 set north_strip_height 150.0
 set macro_halo 5.0
 # The facing pins of two banks and all their words leave the tower along this channel (run 10).
-set bank_channel 160.0
-set tag_channel 86.0
+set bank_channel 164.0
+set tag_channel 92.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
 
@@ -41,8 +38,8 @@ set clock_lead_tolerance 0.08
 set clock_balance_tolerance 0.06
 
 # POST-TREE REPAIR
-# Setup repair stays off while the C2 decide logic misses by periods, and hold repair may then cost setup slack.
-set setup_repair_passes 0
+# Hold repair may cost setup slack, which the routed ECO then takes back.
+set setup_repair_passes 30
 set hold_allows_setup_loss 1
 set hold_margin 0.05
 

@@ -1,6 +1,5 @@
 yosys -import
 
-source $::env(FLOW_DIR)/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set out $::env(OUT_DIR)
@@ -35,6 +34,8 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 setundef -zero
+# ABC maps for the period of clk in the func mode.
+set clock_period_ps 7140
 abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $cell_lib -D $clock_period_ps {*}$dont_use
 splitnets
 opt_clean -purge

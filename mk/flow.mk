@@ -26,7 +26,8 @@ $(FLOW_STAMPS)/$(1).md5: FORCE
 endef
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.script flow/settings.tcl))
+# Synthesis takes nothing from the settings, so a change of the floorplan or later stages does not rerun it.
+$(eval $(call content_stamp,synth,$(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.script))
 
 $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.md5
 	@mkdir -p $(FLOW_LOG)
