@@ -330,6 +330,32 @@ Directed cases
        with no gap
      - the 24 reads are accepted on 24 consecutive cycles, because a read hit
        needs no update queue entry
+   * - dirty victims in every frame
+     - in every set, four dirty lines, then four full-word write misses to new
+       lines, one at a time, each right behind three full-word write hits in
+       another set. The new lines are evicted the same way, and those by read and
+       partial write misses. Every written word is then read back
+     - home holds the last write of every word of each replaced line, no clean
+       word is written back, and every read returns the last write
+
+The dirty-victim case is aimed at the dirty flag that the update queue keeps for
+each frame. A full-word write that is looked up while an M update is queued reads
+T only, and takes a victim whose flag is clear as clean. The three write hits
+ahead of each such write leave their updates queued at its lookup, because they
+are accepted on the three cycles before it. The four lines of a set are made dirty
+in four ways (a partial write hit, a partial write miss, a full-word write of an
+invalid word and a full-word write that allocates), and the kind that lands in
+each way changes from set to set.
+
+- The writes of one set are sent one at a time, each after the last was answered,
+  so the four lookups meet four different victims by the rule of four misses in a
+  row.
+- Sets 0 to 31 are evicted first, with their write hits in sets 32 to 63, and then
+  the other way round, so no write hit touches the PLRU bits of a set between its
+  misses.
+- The first pass evicts lines made dirty by the four kinds of write. The second
+  evicts the lines that the first pass allocated with full-word writes, each
+  dirty from its allocation and from the write hits that followed.
 
 Parity injection
 ----------------
@@ -358,14 +384,16 @@ mutants on the same runs::
 A single run can be repeated with the command in the ``.cmd`` file beside its log.
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
-400,000 cycles. The 12 runs take about 4 to 5 s of simulation together, against
-the 40 s allowed.
+400,000 cycles. The 12 runs take about 6 to 7 s of simulation together, against
+the 40 s allowed. The directed run is the longest, at about 42,000 cycles, half of
+them in the dirty-victim case.
 
 Results
 -------
 
-We measured two RTL revisions with the bench as described here: the RTL of
-commit 333342d, and the restructured RTL of commit cc50682.
+We measured three RTL revisions: the RTL of commit 333342d, the restructured RTL
+of commit cc50682, and the RTL of commit ad27887 with its 6-entry update queue and
+dirty flags. The first two were measured before the dirty-victim case was added.
 
 .. list-table::
    :header-rows: 1
@@ -373,22 +401,33 @@ commit 333342d, and the restructured RTL of commit cc50682.
    * - check
      - RTL of 333342d
      - RTL of cc50682
+     - RTL of ad27887
    * - bench
      - 11 of 12 runs pass. The latency run fails on the write hit rule (see
        Known misses)
      - 12 of 12 runs pass, 4.4 s of simulation
+     - 12 of 12 runs pass, 6 to 7 s of simulation, 0.812 accepted per cycle
    * - coverage, lines
      - 99.8% (924 of 926)
      - 100% (795 of 795)
+     - 100% (839 of 839)
    * - coverage, branches
      - 99.4% (357 of 359)
      - 99.7% (336 of 337)
+     - 99.7% (351 of 352)
    * - mutants, all modules
      - 29 of 30 caught
      - 28 of 30 caught
+     - 27 of 30 caught
    * - mutants, control logic
      - 19 of 20 caught
      - 20 of 20 caught
+     - 20 of 20 caught
+
+On ad27887 we also ran the directed run 256 times on a copy of the RTL in which
+the dirty flag of one frame was held at 0, once for each frame. Every one of the
+256 runs failed in the first pass of the dirty-victim case, and again in the
+second pass and in the reads that follow. The same runs pass with no flag held.
 
 On 333342d, coverage and mutants need every run to pass with no mutant, so we
 measured them with the two counter expectations of the latency run set to the
@@ -403,8 +442,8 @@ Surviving mutants
 -----------------
 
 The draw follows the text of the RTL, so each revision draws its own mutants.
-The table gives every mutant that survived an earlier form of this bench on
-either revision, and what happens to it now.
+The table gives every mutant that survived this bench or an earlier form of it
+on any of the three revisions, and what happens to it now.
 
 .. list-table::
    :header-rows: 1
@@ -427,11 +466,22 @@ either revision, and what happens to it now.
    * - ``rac_tracker``: ``alloc_last[11]`` stuck at 0 (cc50682)
      - a request right behind the allocation of entry 11 misses that entry
      - caught by R1 on every entry
-   * - ``rac_init``: bit 4 of the sweep set inverted (both)
+   * - ``rac_updq``: ``dirty_ways[183]`` stuck at 0 (ad27887)
+     - the frame of set 45, way 3 always reads as clean, so a full-word write
+       that misses while an M update is queued takes its line as a clean victim,
+       and the dirty words of that line are never written back
+     - caught by dirty victims in every frame
+   * - ``rac_pipe``: ``replay_wait`` stuck at 1 at the replay queue (ad27887)
+     - none. A replay in C2 either finishes or waits again, and an entry that
+       finishes leaves the queue ahead of the wait. Only the tag and the bound bit
+       of the freed entry change, and both are written again when the entry is
+       reused
+     - survives
+   * - ``rac_init``: bit 4 of the sweep set inverted (all three)
      - none. The sweep visits the 64 sets in another order, each once, and ends
        at the same edge, before any port accepts a transfer
      - survives
-   * - ``rac_plru``: the sweep clear of one set lost (cc50682)
+   * - ``rac_plru``: the sweep clear of one set lost (cc50682, ad27887)
      - none. The PLRU bits of a set are read only when every open way is
        present, and each present way was allocated, and so touched, after the
        sweep. Touches of all four ways set all three bits
@@ -480,5 +530,10 @@ Not tested
   are exact there.
 - Pulses shorter than the minimum reset length, and a clock skew between ``clk``
   and ``cfg_clk``.
+- Whether a full-word write miss read T only. The ports do not show it, so the
+  dirty-victim case reaches the dirty flags by timing alone, with write hits
+  accepted on the three cycles before the write. A change to the slot timing
+  could leave the case passing without reaching the flags. The sweep of all 256
+  frames described under Results is the evidence for this RTL.
 - The final revision's fill forwarding. The bench accepts it, because responses
   may come in any order, but no run measures it.

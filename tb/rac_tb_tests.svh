@@ -1331,4 +1331,146 @@ task automatic test_directed();
         fail($sformatf("24 back-to-back read hits accepted over %0d cycles",
                        requests[23].accept_cycle - requests[0].accept_cycle + 1));
     requests.delete();
+
+    frame_case();
+endtask
+
+// DIRTY VICTIMS IN EVERY FRAME
+// A full-word write that misses while an M update is queued reads T only, and
+// takes its victim as clean unless the frame's dirty flag is set. Each such
+// write goes right behind three full-word write hits in the other half of the
+// sets, so that their updates are queued at its lookup, and only after the
+// last write of its set was answered, so that it meets a new victim.
+localparam logic [27:0] FRAME_TAG = 28'h0900e00;
+localparam int          PRIMERS   = 3;
+
+logic [27:0] frame_tag [64][4];     // lines held in each set, not in way order
+logic [7:0]  frame_used[64][4];     // words valid or written
+word_key_t   frame_words[$];        // every word written, for the final reads
+
+function automatic rac_request frame_write(input int set, input int index, input int word,
+                                           input logic [7:0] enables);
+    logic [33:0] line = make_line(frame_tag[set][index], 6'(set));
+    frame_used[set][index][word] = 1'b1;
+    frame_words.push_back({line, 3'(word)});
+    return write_at(line, word, enables);
+endfunction
+
+function automatic rac_request frame_read(input int set, input int index, input int word);
+    frame_used[set][index][word] = 1'b1;
+    return read_at(make_line(frame_tag[set][index], 6'(set)), word);
+endfunction
+
+// full-word writes to invalid words of held lines, each leaving an M update
+function automatic void frame_primers(input int set);
+    int placed = 0;
+    for (int word = 0; word < 8 && placed < PRIMERS; word++)
+        for (int index = 0; index < 4 && placed < PRIMERS; index++)
+            if (!frame_used[set][index][word]) begin
+                void'(frame_write(set, index, word, 8'hff));
+                placed++;
+            end
+    if (placed < PRIMERS)
+        fail($sformatf("no free word left for an M update in set %0d", set));
+endfunction
+
+// every word of the replaced lines must have reached home
+function automatic void frame_check_home(input int set, input logic [27:0] tags[4], input string what);
+    for (int index = 0; index < 4; index++)
+        for (int word = 0; word < 8; word++) begin
+            word_key_t key = {make_line(tags[index], 6'(set)), 3'(word)};
+            if (model.home_value(key) != model.current_value(key))
+                fail($sformatf("%s: set %0d line %h word %0d holds %h at home, last written %h", what, set,
+                               key[36:3], word, model.home_value(key), model.current_value(key)));
+        end
+endfunction
+
+task automatic frame_evict_by_full_writes(input logic [27:0] tag_base, input string what);
+    logic [27:0] replaced[4];
+    rac_request  request;
+
+    for (int half = 0; half < 2; half++) begin
+        for (int round = 0; round < 4; round++)
+            for (int set = 32 * half; set < 32 * half + 32; set++) begin
+                frame_primers(set ^ 32);
+                request = write_at(make_line(tag_base + 28'(round), 6'(set)), (set + round) % 8);
+                frame_words.push_back(request.key());
+                wait_answered(request);
+                repeat (4) @(posedge clk);
+            end
+        wait_idle();
+
+        for (int set = 32 * half; set < 32 * half + 32; set++) begin
+            replaced = frame_tag[set];
+            frame_check_home(set, replaced, what);
+            for (int round = 0; round < 4; round++) begin
+                frame_tag[set][round]  = tag_base + 28'(round);
+                frame_used[set][round] = 8'(1) << ((set + round) % 8);
+            end
+        end
+    end
+endtask
+
+task automatic frame_case();
+    logic [27:0] replaced[4];
+
+    case_start("dirty victims in every frame");
+    fill_min = 2;
+    fill_max = 10;
+    frame_words.delete();
+    for (int set = 0; set < 64; set++)
+        for (int index = 0; index < 4; index++) begin
+            frame_tag[set][index]  = FRAME_TAG + 28'(index);
+            frame_used[set][index] = '0;
+        end
+
+    // four dirty lines per set
+    // The kinds are a partial write hit, a partial write miss, a full-word write
+    // of an invalid word and a full-word write that allocates. The way each kind
+    // lands in moves with the set.
+    for (int set = 0; set < 64; set++)
+        for (int index = 0; index < 4; index++)
+            case ((set + index) % 4)
+                0: void'(frame_read(set, index, 0));
+                1: void'(frame_write(set, index, 1, 8'hf0));
+                2: void'(frame_read(set, index, 2));
+                3: void'(frame_write(set, index, 4, 8'hff));
+            endcase
+    wait_idle();
+    for (int set = 0; set < 64; set++)
+        for (int index = 0; index < 4; index++)
+            case ((set + index) % 4)
+                0: void'(frame_write(set, index, 0, 8'h0f));
+                2: void'(frame_write(set, index, 3, 8'hff));
+                default: ;
+            endcase
+    wait_idle();
+
+    // evictions by full-word writes, twice over
+    frame_evict_by_full_writes(FRAME_TAG + 28'd4, "full-word write victims of four kinds");
+    frame_evict_by_full_writes(FRAME_TAG + 28'd8, "full-word write victims allocated by writes");
+
+    // evictions by misses that fetch
+    for (int round = 0; round < 4; round++) begin
+        for (int set = 0; set < 64; set++) begin
+            logic [33:0] line = make_line(FRAME_TAG + 28'd12 + 28'(round), 6'(set));
+            if (set % 2 == 0) begin
+                void'(read_at(line, round));
+            end else begin
+                void'(write_at(line, round, 8'h3c));
+                frame_words.push_back({line, 3'(round)});
+            end
+        end
+        wait_idle();
+    end
+    for (int set = 0; set < 64; set++) begin
+        replaced = frame_tag[set];
+        frame_check_home(set, replaced, "victims of fetching misses");
+    end
+
+    // every written word read back
+    foreach (frame_words[n])
+        void'(read_at(frame_words[n][36:3], frame_words[n][2:0]));
+    wait_idle();
+    $display("dirty victims in every frame: %0d words written and read back", frame_words.size());
 endtask
