@@ -151,7 +151,7 @@ after RTL changes for throughput.
      - serious
      - The plan now says that the flag follows each update written into the
        queue, never the drain. The RTL already did so.
-     - not run by the bench yet (a directed case is being added)
+     - bench run directed, case dirty victims in every frame (a flag held at 0 in any frame fails it); the drain timing of this exact case is not forced
    * - D2
      - The M count took f = 0.9 for every write hit, but a full-word write reads T
        only and always queues a dirty-bit update. The bound is about 0.80, not
