@@ -15,6 +15,10 @@ final revision answers up to four reads of a pending line from the matching fill
 beat, which adds about 8% of logic, a bypass into the response steering and a
 path in the hazard check.
 
+The base revision's RTL is frozen at commit ``ad27887`` (RTL freeze). A later
+change to ``rtl/`` needs a reason from a report, a review finding or a failing
+test, named in its commit.
+
 Sizes
 -----
 
