@@ -67,18 +67,18 @@ if {$repair_setup || $hold_slack < 0 || $rule_misses > 0} {
     global_route -end_incremental
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route \
+        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
     check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 }
-
-# REPORT
-source $::env(FLOW_DIR)/stage_report.tcl
-stage_report final
 
 # FINAL VIEWS
 file mkdir $::env(OUT_DIR)/final
 write_db $::env(OUT_DIR)/final/rac.odb
 write_def $::env(OUT_DIR)/final/rac.def
 write_verilog $::env(OUT_DIR)/final/rac.v
+
+# REPORT
+source $::env(FLOW_DIR)/stage_report.tcl
+stage_report final 0

@@ -121,6 +121,21 @@ foreach inst [concat [dict values $banks] [dict values $tags]] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# PIN ACCESS
+# A strip in front of each macro's pin edge stays free of cells, so that its 345 pins can leave on Metal2 and Metal3.
+# Without it, global routing overflowed in the gcells along the pin edges of the tag stack and the east tower (run 11).
+set keepout [expr {round($pin_keepout * $micron)}]
+foreach inst [concat [dict values $banks] [dict values $tags]] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set strip [list [$box yMax] [expr {[$box yMax] + $halo + $keepout}]]
+    } else {
+        set strip [list [expr {[$box yMin] - $halo - $keepout}] [$box yMin]]
+    }
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [lindex $strip 0] \
+        [expr {[$box xMax] + $halo}] [lindex $strip 1]
+}
+
 # PINS
 # Each edge takes its groups in order, spread evenly over the span that the edge's registers face.
 proc edge_ports {patterns} {

@@ -5,12 +5,10 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # LAYERS
-# Metal2 carries most pin access, so the router keeps most of its tracks free, which more than halves detailed routing.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+dict for {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # CLOCK RULES
 # The tree builder gives its upper nets double spacing. Global routing then drops that rule one net at a time, with a
@@ -22,12 +20,16 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# Overflow stops the stage here, because the router has no option to route through it.
+# Overflow stops the stage unless the settings leave it to the detailed router.
 file mkdir $::env(OUT_DIR)/reports
-global_route -congestion_iterations 30 -congestion_report_file $::env(OUT_DIR)/reports/congestion.rpt -verbose
+set overflow_option [expr {$global_route_allow_overflow ? "-allow_congestion" : ""}]
+global_route {*}$overflow_option -congestion_iterations $global_route_iterations -congestion_report_file $::env(OUT_DIR)/reports/congestion.rpt \
+    -verbose
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+if {$antenna_iterations > 0} {
+    repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+}
 check_antennas -report_file $::env(OUT_DIR)/reports/antenna_global_route.rpt
 
 # FILL
@@ -36,9 +38,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+write_db $::env(OUT_DIR)/9_global_route.odb
+
 # REPORT
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/stage_report.tcl
-stage_report 9_global_route
-
-write_db $::env(OUT_DIR)/9_global_route.odb
+stage_report 9_global_route 0

@@ -7,18 +7,18 @@ source $platform/setRC.tcl
 # DETAILED ROUTE
 file mkdir $::env(OUT_DIR)/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route \
+    -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 
 # ANTENNAS
 # Wires that the router lengthened can break the ratio again. One more round of diodes then costs one more route.
-if {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_route.rpt] > 0} {
+if {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_route.rpt] > 0 && $antenna_repair_after_route} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $antenna_ratio_margin
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route \
+        -output_drc $::env(OUT_DIR)/reports/route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
     check_antennas -report_file $::env(OUT_DIR)/reports/antenna_route.rpt
 }
 

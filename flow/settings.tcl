@@ -1,14 +1,15 @@
 # FLOORPLAN
-set core_width 3372.0
-set core_height 842.94
+set core_width 3402.24
+set core_height 850.5
 set core_margin_x 9.6
 set core_margin_y 7.56
 set west_strip_width 120.0
 set north_strip_height 150.0
 set macro_halo 5.0
+set pin_keepout 10.0
 # The facing pins of two banks and all their words leave the tower along this channel (run 10).
-set bank_channel 164.0
-set tag_channel 92.0
+set bank_channel 166.0
+set tag_channel 110.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
 
@@ -44,9 +45,23 @@ set hold_allows_setup_loss 1
 set hold_margin 0.05
 
 # ROUTING
+# Metal2 carries most pin access, so global routing keeps part of its tracks free for the detailed router. Adjustments
+# of 0.65 and 0.5 on Metal2 and Metal3 overflowed around the tag stack and the east tower (run 11).
+set global_route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# The first full pass leaves the overflow along the macro pin edges to the detailed router (run 12). Set to 0 once
+# the floorplan routes globally.
+set global_route_allow_overflow 1
+# With overflow, the reroute after a round of diodes had not ended after 25 minutes (run 12), so the first pass
+# leaves antennas to a later round.
+set global_route_iterations 10
+set antenna_iterations 0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set antenna_ratio_margin 20
+# The detailed router stops after this many rounds, so that a run on an overflowed guide ends with its DRC count.
+set droute_end_iter 30
+# A second round of diodes after detailed routing costs another whole detailed route, so the first pass skips it.
+set antenna_repair_after_route 0
 
 # ECO
 # Setup is repaired only once the worst path is within this many ns, because an ECO can't mend a missed architecture.

@@ -122,3 +122,33 @@ until a run is routed.
      - 0
      - 844,244
      - 51.0%
+   * - `10 <10-timing-driven-placement.rst>`_
+     - RTL of run 09, 3264 x 816, 150 um channels
+     - detailed placement, variant A (gain buffering) with setup repair
+     - -0.23
+     - -15.6
+     -
+     -
+     - 0
+     - 998,798
+     - 60.3%
+   * - `10 <10-timing-driven-placement.rst>`_
+     - RTL of run 09, 3264 x 816, 150 um channels
+     - detailed placement, variant C (flow since)
+     - -1.46
+     - -1,887
+     -
+     -
+     - 0
+     - 847,416
+     - 51.1%
+   * - `11 <11-tree-and-route-congestion.rst>`_
+     - RTL with the registered writeback select, 3264 x 816, 150 um channels
+     - global route (GRT-0116)
+     - -1.30
+     - -260.5
+     - 0.021
+     - 8,128
+     - 0
+     -
+     -

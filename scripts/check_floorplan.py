@@ -42,7 +42,7 @@ def read_settings(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            match = re.fullmatch(r"set (\w+) (\S+)", text)
+            match = re.fullmatch(r"set (\w+) (\S+|\{[^{}]*\})", text)
             if not match:
                 raise SystemExit(f"check_floorplan: {path}:{number} is not a plain setting: {text}")
             value = match.group(2)
