@@ -88,8 +88,33 @@ is drawn on TopMetal2, which stays with the chip.
 Outline and pins
 ----------------
 
-The outline and the pin order are fixed at RTL freeze and are not fixed yet.
-``doc/pin_order.csv`` lists the present pins with edge, order and position, and is
-provisional until then. The present core is 3264 by 816 um, with the bridge pins on the center column's
-north edge, the protocol engine pins on its south edge and the rest on the west
-edge.
+The die is 3421.44 by 865.62 um, with the core at (9.60, 7.56) and 225 rows of
+3.78 um. ``doc/pin_order.csv`` gives every signal pin with its edge, its order
+along the edge (north and south from west to east, west from north to south),
+the position of its center in um from the die's lower left corner along that
+edge, and its layer. The file is generated from the layout database by ``make
+pin-order``, and ``make check-layout`` compares the final layout with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span (um)
+   * - north
+     - 195 (``pb_*``)
+     - Metal4
+     - the center column, 928 to 2,613
+   * - south
+     - 315 (``pe_*``)
+     - Metal4
+     - the center column, 927 to 2,615
+   * - west
+     - 128 (AXI4-Lite, clocks, resets, test)
+     - Metal3
+     - the core height
+
+The pins are those of the first full pass (run 12). Global routing still
+overflows over the tag stack, so the order is given to both neighbours as the
+intended one, and a change is announced with a new file.

@@ -376,14 +376,14 @@ logic reaches about 55%.
    * - item
      - value
    * - die
-     - 3391.20 x 858.06 um
+     - 3421.44 x 865.62 um
    * - core
-     - 3372.00 x 842.94 um, at (9.60, 7.56), 223 rows of 3.78 um
+     - 3402.24 x 850.50 um, at (9.60, 7.56), 225 rows of 3.78 um
    * - macros and halos
      - 0.996 mm2 (8 banks of 784.48 x 118.78 um, 3 tag macros of 784.48 x 64.36 um,
        5 um halos)
    * - free core area
-     - 1.847 mm2
+     - 1.898 mm2, of which the pin-edge keepouts take 0.10 mm2
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ logic reaches about 55%.
      - 794
      - banks B0 to B3 in two facing pairs
    * - center column
-     - 1,664
+     - 1,694
      - request skid and response queue along the north pins, the tag stack, the
        decide logic and tracker, and the fill, invalidation, miss and writeback
        registers along the south pins
@@ -407,13 +407,16 @@ logic reaches about 55%.
      - 794
      - banks B4 to B7 in two facing pairs
 
-- Each tower is two facing pairs: the lower bank mirrored (pins up), a 164 um
+- Each tower is two facing pairs: the lower bank mirrored (pins up), a 166 um
   channel, the upper bank unmirrored (pins down). Two pairs stacked are
-  4 x 118.78 + 2 x 164 + 10 = 813 um, which leaves 13 to 15 um of rows above and
-  below each tower. Each channel holds the DIN, command, output and writeback registers of its
+  4 x 118.78 + 2 x 166 + 10 = 817 um, which leaves 15 to 17 um of rows above and
+  below each tower.
+- A strip of 10 um in front of every macro's pin edge, beyond the 5 um halo, is
+  kept free of cells, so that the 345 pins of each macro leave on Metal2 and
+  Metal3 (run 12). Each channel holds the DIN, command, output and writeback registers of its
   two banks, and opens toward the center column.
 - The tag stack in the center column: T0 with pins down and T1 mirrored, facing
-  one 92 um channel that holds all four ways' tag registers, then M below T1,
+  one 110 um channel that holds all four ways' tag registers, then M below T1,
   facing the decide logic.
 - Pins sit on the center column's north (``pb_*``) and south (``pe_*``) edges,
   facing their registers. The AXI, clock, reset and test pins sit on the west
@@ -426,12 +429,16 @@ logic reaches about 55%.
 The core is sized as the placed cell area over 0.51, plus the macros and halos,
 at 4:1. At RTL freeze the placed area, after timing-driven placement and repair
 to the flow's slew and wire limits, was 0.930 mm2 on a first outline of 3341 by
-835 um, which gave the core above. A second placement on that core came to
-0.907 mm2 (49.1%), with the center column at 57.5%, the channel of B0 and B1 at
-54.2% and the tag channel at 56.0% (run 11). The bank channels were widened from
-90 to 164 um because the towers overflowed in global routing with 90 um channels
-(run 08). The clock tree and hold repair add about 12% of cell area after
-placement, which these channels and the 60% region limit leave room for.
+835 um, which gave a core of 3372 by 842.94 um (49.1% on a second placement,
+run 12). The pin-edge keepouts then took 0.10 mm2 of rows, and the core grew to
+3402.24 by 850.5 um, where the placed area of 0.918 mm2 gives 48.4%, with the
+center column at 57.7%, the channel of B0 and B1 at 48.7% and the tag channel
+at 48.9% (run 12). The bank channels were widened from 90 to 166 um because the
+towers overflowed in global routing with 90 um channels (run 08). The clock
+tree and hold repair add about 12% of cell area after placement, which these
+channels and the 60% region limit leave room for. Global routing still
+overflows over the tag stack (run 12), so the outline may change before the
+pins are final.
 
 Power grid
 ----------
