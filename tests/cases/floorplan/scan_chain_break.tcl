@@ -1,6 +1,6 @@
 # expect: chain 3 breaks after 0 flops
 set net [[$block findBTerm {scan_in[3]}] getNet]
-foreach step {1 2 3 4} {
+for {set step 0} {$step < 20} {incr step} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             $iterm disconnect
@@ -8,7 +8,7 @@ foreach step {1 2 3 4} {
         }
     }
     foreach iterm [$net getITerms] {
-        if {[string match sg13g2_buf* [[$iterm getInst] getName]] || [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
             set net [[[$iterm getInst] findITerm X] getNet]
         }
     }
