@@ -121,7 +121,7 @@ foreach entry $sram_pins {
             dict incr tap_loads [$old_tap getName] -1
             foreach suffix {_tap ""} {
                 odb::dbInst_destroy [$block findInst $buffer_name$suffix]
-                odb::dbNet_destroy [$block findNet $buffer_name$suffix]
+                odb::dbNet_destroy [$block findNet ${buffer_name}${suffix}_net]
             }
         }
         set input $net
@@ -130,7 +130,8 @@ foreach entry $sram_pins {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] $buffer_name$suffix]
             $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
             $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block $buffer_name$suffix]
+            # A net may not share its buffer's name, because the Verilog netlist then declares one name twice.
+            set output [odb::dbNet_create $block ${buffer_name}${suffix}_net]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $input
             [$buffer findITerm X] connect $output

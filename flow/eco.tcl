@@ -73,6 +73,16 @@ if {$repair_setup || $hold_slack < 0 || $rule_misses > 0} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 }
 
+# NET NAMES
+# Databases from before the tree's fix named each SRAM clock tap net after its buffer, which the Verilog netlist
+# can't hold. Such nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 # FINAL VIEWS
 file mkdir $::env(OUT_DIR)/final
 write_db $::env(OUT_DIR)/final/rac.odb

@@ -39,9 +39,16 @@ $(SCAN_OUT)/rac_scan.v: $(SCAN_DB) flow/scan_netlist.tcl
 	@mkdir -p $(SCAN_OUT)
 	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ openroad -exit -no_init -no_splash flow/scan_netlist.tcl > $(SCAN_OUT)/netlist.log 2>&1
 
-$(SCAN_OUT)/scan.vvp: tests/scan/rac_scan_tb.sv $(SCAN_OUT)/rac_scan.v
+# The kit's register models switch Q with no delay, so a register behind a deeper branch of the clock tree takes
+# its neighbour's new value. A run-time copy gives every register output 100 ps.
+$(SCAN_OUT)/sg13g2_stdcell_delayed.v: $(CELL_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(SCAN_OUT)
+	sed 's/^\tbuf (Q, int_fwire_IQ);/\tbuf #0.1 (Q, int_fwire_IQ);/' $< > $@
+	test $$(grep -c 'buf #0.1 (Q, int_fwire_IQ)' $@) -gt 10
+
+$(SCAN_OUT)/scan.vvp: tests/scan/rac_scan_tb.sv $(SCAN_OUT)/rac_scan.v $(SCAN_OUT)/sg13g2_stdcell_delayed.v
 	iverilog -g2012 -DFUNCTIONAL -o $@ -s rac_scan_tb tests/scan/rac_scan_tb.sv $(SCAN_OUT)/rac_scan.v \
-	    $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+	    $(SCAN_OUT)/sg13g2_stdcell_delayed.v $(CELL_MODELS)/sg13g2_udp.v \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_OUT)/compile.log 2>&1 \
 	    || (grep -v 'sorry: ifnone' $(SCAN_OUT)/compile.log; exit 1)
