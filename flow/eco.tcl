@@ -19,7 +19,7 @@ if {$setup_slack <= -$eco_setup_window} {
 
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
-if {$repair_setup || $hold_slack < 0 || $rule_misses > 0} {
+if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
     set block [ord::get_db_block]
     remove_fillers
     set locked {}

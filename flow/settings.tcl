@@ -64,6 +64,9 @@ set droute_end_iter 30
 set antenna_repair_after_route 0
 
 # ECO
+# The first pass writes the routed database as it is, because the detailed router took over 45 minutes a round on
+# this layout (run 12), and repairs would need another route.
+set eco_repairs 0
 # Setup is repaired only once the worst path is within this many ns, because an ECO can't mend a missed architecture.
 set eco_setup_window 0.5
 
