@@ -7,7 +7,7 @@ and the figures come from ``make ci-place place``, with the global placer's fina
 overflow. From run 07 on the clocks are propagated, hold is the worse of the slow
 and fast corners, and the figures come from ``build/rac/reports/STAGE.txt``.
 Overflow is then the global router's total. DRC is the ``check_placement`` count
-until a run is routed.
+until a run is routed, and then the detailed router's violation count after its last round.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,23 @@ until a run is routed.
      - 0
      -
      -
+   * - `12 <12-first-full-pass.rst>`_
+     - frozen RTL, A: 3372 x 842.94, 164 um channels
+     - detailed route, first round (stopped)
+     - -1.66
+     - -731
+     - 0.037
+     - 3,690
+     - 37,161
+     - 907,013
+     - 49.1%
+   * - `12 <12-first-full-pass.rst>`_
+     - frozen RTL, B: 3402.24 x 850.5, pin-edge keepouts
+     - detailed route (running)
+     - -1.45
+     - -1,186
+     - 0.027
+     - 1,647
+     - 32,605
+     - 918,359
+     - 48.4%
