@@ -85,10 +85,17 @@ first round took about 45 minutes and left:
    A  [INFO DRT-0199]   Number of violations = 37161.
    B  [INFO DRT-0199]   Number of violations = 32605.
 
-A was stopped after its first round so that B gets the machine. The rounds
-after the first work over the whole die again, so B needs hours more at this
-rate. The overflow over the tag stack is the likely cause, because the router
-has to find paths that global routing did not.
+A was stopped after its first round so that B gets the machine. B then
+converged quickly and levelled off near 1,300 violations, at 3 to 5 minutes a
+round:
+
+.. code-block:: text
+
+   round            1       2       3      4      5      6      7      8
+   violations  32,605  14,872  13,141  1,704  1,372  1,357  1,299  1,299
+
+The overflow over the tag stack is the likely cause of what is left, because
+the router has to find paths there that global routing did not.
 
 Found on the way
 ----------------

@@ -169,6 +169,6 @@ until a run is routed, and then the detailed router's violation count after its 
      - -1,186
      - 0.027
      - 1,647
-     - 32,605
+     - 1,299
      - 918,359
      - 48.4%
