@@ -58,7 +58,9 @@ Most of the overflow lies in gcells that global routing gives no capacity at
 all: over the macros it takes Metal5 away as well as Metal2 to Metal4. Metal5
 has 641,157 resources in A against about 950,000 for the die, which is what is
 left with Metal5 blocked over every macro, although the macros' abstracts stop at
-Metal4. We have not found why. The pin-edge keepouts of B cleared the towers
+Metal4. It is not the macro grid's Metal5 straps: with all 6,877 Metal5 strap
+shapes taken out of B's database, the router's Metal5 resources rose only from
+658,254 to 658,620. We have not found the cause. The pin-edge keepouts of B cleared the towers
 completely, and what is left sits over the tag stack, mostly over T0:
 
 .. code-block:: text
