@@ -60,7 +60,10 @@ has 641,157 resources in A against about 950,000 for the die, which is what is
 left with Metal5 blocked over every macro, although the macros' abstracts stop at
 Metal4. It is not the macro grid's Metal5 straps: with all 6,877 Metal5 strap
 shapes taken out of B's database, the router's Metal5 resources rose only from
-658,254 to 658,620. We have not found the cause. The pin-edge keepouts of B cleared the towers
+658,254 to 658,620. Deleting the SRAM masters' 402 Metal4 obstruction boxes in
+the session left the Metal4 and Metal5 resources unchanged too, so global
+routing seems to block the macro footprints by itself. We have not found the
+setting that governs it. The pin-edge keepouts of B cleared the towers
 completely, and what is left sits over the tag stack, mostly over T0:
 
 .. code-block:: text
