@@ -96,11 +96,13 @@ round:
 
 .. code-block:: text
 
-   round            1       2       3      4      5      6      7      8
-   violations  32,605  14,872  13,141  1,704  1,372  1,357  1,299  1,299
+   round            1       2       3      4      5      6      7      8      9     10     11     12
+   violations  32,605  14,872  13,141  1,704  1,372  1,357  1,299  1,299  1,298  1,298  1,298  1,297
 
-The overflow over the tag stack is the likely cause of what is left, because
-the router has to find paths there that global routing did not.
+The rounds grew to about 12 minutes while the count stayed put, so the run was
+stopped after round 12, with no database written. The overflow over the tag
+stack is the likely cause of what is left, because the router has to find paths
+there that global routing did not.
 
 Found on the way
 ----------------

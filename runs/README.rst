@@ -164,11 +164,11 @@ until a run is routed, and then the detailed router's violation count after its 
      - 49.1%
    * - `12 <12-first-full-pass.rst>`_
      - frozen RTL, B: 3402.24 x 850.5, pin-edge keepouts
-     - detailed route (running)
+     - detailed route, 12 rounds (stopped, not converging)
      - -1.45
      - -1,186
      - 0.027
      - 1,647
-     - 1,299
+     - 1,297
      - 918,359
      - 48.4%
