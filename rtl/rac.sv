@@ -155,6 +155,8 @@ module rac #(
 
     logic [7:0]   bank_read;
     logic [7:0]   bank_write;
+    logic [7:0]   bank_may_access;
+    logic [7:0]   bank_may_write;
     logic [63:0]  bank_addr;
     logic [63:0]  bank_be;
     logic [7:0]   bank_fill;
@@ -205,6 +207,8 @@ module rac #(
         .mask_rdata     (mask_rdata),
         .bank_read      (bank_read),
         .bank_write     (bank_write),
+        .bank_may_access (bank_may_access),
+        .bank_may_write (bank_may_write),
         .bank_addr      (bank_addr),
         .bank_be        (bank_be),
         .bank_fill      (bank_fill),
@@ -290,6 +294,8 @@ module rac #(
             .scan_en    (scan_en),
             .cmd_read   (bank_read[b]),
             .cmd_write  (bank_write[b]),
+            .cmd_may_access (bank_may_access[b]),
+            .cmd_may_write (bank_may_write[b]),
             .cmd_addr   (bank_addr[8*b +: 8]),
             .cmd_be     (bank_be[8*b +: 8]),
             .cmd_fill   (bank_fill[b]),

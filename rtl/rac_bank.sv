@@ -11,6 +11,8 @@ module rac_bank #(
     // COMMAND OF C2
     input  logic        cmd_read,
     input  logic        cmd_write,
+    input  logic        cmd_may_access,     // set with every read or write
+    input  logic        cmd_may_write,      // set with every write
     input  logic [7:0]  cmd_addr,       // {set, way}
     input  logic [7:0]  cmd_be,
     input  logic        cmd_fill,
@@ -51,7 +53,7 @@ module rac_bank #(
 
     rac_clock_gate u_access_gate (
         .clk       (clk),
-        .enable    (cmd_read | cmd_write),
+        .enable    (cmd_may_access),
         .scan_en   (scan_en),
         .gated_clk (access_clk)
     );
@@ -64,7 +66,7 @@ module rac_bank #(
 
     rac_clock_gate u_write_gate (
         .clk       (clk),
-        .enable    (cmd_write),
+        .enable    (cmd_may_write),
         .scan_en   (scan_en),
         .gated_clk (write_clk)
     );

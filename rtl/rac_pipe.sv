@@ -49,6 +49,8 @@ module rac_pipe
     // BANK COMMANDS OF C2
     output logic [7:0]   bank_read,
     output logic [7:0]   bank_write,
+    output logic [7:0]   bank_may_access,   // superset of read and write, for the clock gates
+    output logic [7:0]   bank_may_write,
     output logic [63:0]  bank_addr,         // eight {set, way}
     output logic [63:0]  bank_be,
     output logic [7:0]   bank_fill,
@@ -156,12 +158,15 @@ module rac_pipe
     logic [3:0]   t_lock;
     logic         t_free;
     logic [4:0]   t_free_index;
+    logic         fill_held;
     logic         fill_request;
     logic [2:0]   fill_bank;
     logic [7:0]   fill_addr;
     logic         fill_go;
     logic         complete_ready;
     entry_t       complete_entry;
+    logic         complete_same_line;
+    logic         complete_light;
     logic         complete_fire;
     logic         complete_wanted;
     logic [4:0]   complete_index;
@@ -169,7 +174,7 @@ module rac_pipe
     logic         s2_read;
     logic         light_ok;
     logic         fill_clash;               // a waiting fill beat has the bank of the primary read
-    logic [1:0]   writers_c1;
+    logic [1:0]   writers_c1;               // in C1 or in flight to the update queue
     logic         complete_read;
     logic [2:0]   complete_bank;
     logic         tag_write_valid;
@@ -192,6 +197,7 @@ module rac_pipe
     logic [63:0]  queued_mask;
     logic [3:0]   queued_dirty_ways;
     logic [2:0]   update_free;
+    logic         update_flight;            // registered at E2, enters the queue at E3
     logic         update_write;
     logic         update_by_lookup;
     logic [5:0]   update_set;
@@ -281,11 +287,11 @@ module rac_pipe
     logic [5:0]   lookup_set;
 
     // SPACE IN FLIGHT
-    // Writes, invalidations and completion hosts in C1 or C2 may still write the update queue, and
-    // bridge lookups there may still push a replay, so a queue is full while its free entries are that
-    // few. A read never writes M through the queue.
+    // Writes, invalidations and completion hosts in C1 or C2 may still write the update queue, as may
+    // the write registered at the last edge, and bridge lookups in C1 or C2 may still push a replay, so
+    // a queue is full while its free entries are that few. A read never writes M through the queue.
     always_comb begin
-        writers_c1 = {1'b0, s1_kind != OP_NONE && !(s1_kind == OP_LOOKUP && !s1.write && !s1.inv)};
+        writers_c1 = {1'b0, s1_kind != OP_NONE && !(s1_kind == OP_LOOKUP && !s1.write && !s1.inv)} + {1'b0, update_flight};
         writers = writers_c1 + {1'b0, s2_kind != OP_NONE && !(s2_kind == OP_LOOKUP && !s2.write && !s2.inv)};
         pushers = {1'b0, s1_kind == OP_LOOKUP && !s1.replay && !s1.inv} + {1'b0, s2_kind == OP_LOOKUP && !s2.replay && !s2.inv};
         reserved_count = response_count + {3'd0, s1_reserved} + {3'd0, s2_reserved} + {3'd0, s3_valid} + {3'd0, s4_valid} + {3'd0, s5_valid};
@@ -489,6 +495,7 @@ module rac_pipe
         .c2_lock         (t_lock),
         .free_valid      (t_free),
         .free_index      (t_free_index),
+        .alloc_open      (s2_request),
         .alloc           (d_alloc),
         .alloc_entry     (alloc_entry),
         .modify          (d_modify),
@@ -508,6 +515,7 @@ module rac_pipe
         .pe_fill_tag     (pe_fill_tag),
         .pe_fill_word    (pe_fill_word),
         .pe_fill_data    (pe_fill_data),
+        .fill_held       (fill_held),
         .fill_request    (fill_request),
         .fill_bank       (fill_bank),
         .fill_addr       (fill_addr),
@@ -515,12 +523,13 @@ module rac_pipe
         .fill_granted    (fill_go),
         .proto_error     (fill_proto_error),
         .rearm_enable    (~wb_busy),
-        .complete_host   (s2_host),
-        .complete_light  (s2_read),
+        .c2_lookup       (s2_kind == OP_LOOKUP),
         .complete_wanted (complete_wanted),
         .complete_index  (complete_index),
         .complete_ready  (complete_ready),
         .complete_entry  (complete_entry),
+        .complete_bank   (complete_bank),
+        .complete_same_line (complete_same_line),
         .complete_fire   (complete_fire),
         .tag_write_valid (tag_write_valid),
         .tag_write_line  (tag_write_line),
@@ -614,16 +623,16 @@ module rac_pipe
     );
 
     // COMPLETION
-    // A completion takes a C2 cycle that carries no lookup: a tag write or an idle slot. One without a
-    // primary read may also take the C2 cycle of a read, which counted no update queue entry, so it
-    // leaves room for the writers in C1 and C0.
+    // The tracker entry picked at the last edge completes in a C2 cycle that carries no lookup: a tag
+    // write or an idle slot. One without a primary read may also take the C2 cycle of a read of
+    // another line, which counted no update queue entry, so it leaves room for the writers in C1 and C0.
     assign s2_host = (s2_kind == OP_TAG_WRITE) || (s2_kind == OP_IDLE);
     assign s2_read = s2_request & ~s2.write;
     assign light_ok = (update_free > {1'b0, writers_c1} + 3'd1);
     assign complete_read = complete_entry.primary;
-    assign complete_fire = complete_ready & (s2_host | light_ok) & (complete_read ? s2_reserved & ~fill_clash : 1'b1);
+    assign complete_light = s2_read & ~complete_read & ~complete_same_line & light_ok;
+    assign complete_fire = complete_ready & (s2_host | complete_light) & (complete_read ? s2_reserved & ~fill_clash : 1'b1);
     assign fill_clash = fill_request & (complete_bank == fill_bank);
-    assign complete_bank = complete_entry.primary_word ^ complete_entry.line[2:0];
 
     // UPDATE QUEUE
     // Only a write or invalidation lookup updates M, and a completion never shares C2 with one, so
@@ -651,7 +660,8 @@ module rac_pipe
         .c2_value     (queued_value),
         .c2_mask      (queued_mask),
         .c2_dirty_ways (queued_dirty_ways),
-        .free_count   (update_free)
+        .free_count   (update_free),
+        .write_flight (update_flight)
     );
 
     // REPLAY QUEUE
@@ -673,6 +683,7 @@ module rac_pipe
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
+        .push_open    (s2_request & ~s2.replay),
         .push         (replay_push),
         .push_entry   (replay_entry),
         .push_woken   (d_wait_woken),
@@ -764,6 +775,8 @@ module rac_pipe
     logic [7:0] look_select;
     logic [7:0] complete_banks;
     logic [7:0] fill_select;
+    logic [7:0] complete_near;              // bank of a picked completion with a primary read
+    logic [7:0] fill_near;                  // bank of the held fill beat, good or not
 
     assign look_bank = s2.word ^ s2.line[2:0];
     assign look_select = s2_request ? 8'b1 << look_bank : 8'd0;
@@ -775,17 +788,29 @@ module rac_pipe
         for (int b = 0; b < 8; b++) begin
             bank_read[b] = (look_select[b] & d_bank_read) | d_victim_read | complete_banks[b];
             bank_write[b] = (look_select[b] & d_bank_write) | (fill_select[b] & ~d_victim_read);
-            bank_fill[b] = fill_select[b];
-            if (look_select[b] || d_victim_read) begin
+            // DIN and byte enables need only be right for a bank that is written, by the lookup or the beat.
+            bank_fill[b] = fill_near[b] & ~look_select[b];
+            // The victim read is decided last, so it takes the final mux.
+            if (d_victim_read) begin
                 bank_addr[8*b +: 8] = {s2_data.line[5:0], d_frame_way};
-            end else if (complete_banks[b]) begin
-                bank_addr[8*b +: 8] = {complete_entry.line[5:0], complete_entry.way};
-            end else begin
+            end else if (look_select[b]) begin
+                bank_addr[8*b +: 8] = {s2_data.line[5:0], d_frame_way};
+            end else if (fill_select[b]) begin
                 bank_addr[8*b +: 8] = fill_addr;
+            end else begin
+                bank_addr[8*b +: 8] = {complete_entry.line[5:0], complete_entry.way};
             end
-            bank_be[8*b +: 8] = fill_select[b] ? 8'hFF : s2_data.be;
+            bank_be[8*b +: 8] = bank_fill[b] ? 8'hFF : s2_data.be;
         end
     end
+
+    // GATE ENABLES
+    // The bank clock gates open for every command that C2 may still decide, so their enables come
+    // from registers through a few gates. Any lookup may read a victim from every bank.
+    assign complete_near = (complete_ready & complete_read) ? 8'b1 << complete_bank : 8'd0;
+    assign fill_near = fill_held ? 8'b1 << fill_bank : 8'd0;
+    assign bank_may_access = look_select | {8{s2_kind == OP_LOOKUP}} | complete_near | fill_near;
+    assign bank_may_write = (s2.write ? look_select : 8'd0) | fill_near;
 
     assign bank_victim = d_victim_read;
     assign write_data = s2_data.wdata;

@@ -7,6 +7,7 @@ module rac_replayq
     input  logic        scan_en,
 
     // WAITS
+    input  logic        push_open,          // C2 holds a request that may push
     input  logic        push,
     input  replay_t     push_entry,
     input  logic        push_woken,
@@ -157,9 +158,11 @@ module rac_replayq
             end
         end
 
+        // The gate opens for every request that may push while this entry is the first free one,
+        // because the push is decided too late for a gate enable. A free entry is never read.
         rac_clock_gate u_entry_gate (
             .clk       (clk),
-            .enable    (write_here),
+            .enable    (push_open & free_select[i]),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)
         );

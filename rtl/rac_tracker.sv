@@ -26,6 +26,7 @@ module rac_tracker
     output logic [4:0]   free_index,
 
     // DECISION OF C2
+    input  logic         alloc_open,        // C2 holds a request, which may allocate
     input  logic         alloc,
     input  entry_t       alloc_entry,
     input  logic         modify,            // changes the C2 entry
@@ -47,6 +48,7 @@ module rac_tracker
     input  logic [4:0]   pe_fill_tag,
     input  logic [2:0]   pe_fill_word,
     input  logic [63:0]  pe_fill_data,
+    output logic         fill_held,         // a beat is in the fill register
     output logic         fill_request,      // a beat waits for its bank
     output logic [2:0]   fill_bank,
     output logic [7:0]   fill_addr,
@@ -56,12 +58,13 @@ module rac_tracker
 
     // COMPLETION
     input  logic         rearm_enable,      // no writeback is leaving
-    input  logic         complete_host,     // C2 carries no lookup
-    input  logic         complete_light,    // C2 carries a read, which leaves M and the banks alone
-    output logic         complete_ready,
+    input  logic         c2_lookup,         // C2 holds a lookup, which may change its entry
+    output logic         complete_ready,    // an entry is picked
     output logic         complete_wanted,   // a completion with a primary read waits for a host
     output logic [4:0]   complete_index,
-    output entry_t       complete_entry,
+    output entry_t       complete_entry,    // set, way, valid, dirty and primary read of the pick
+    output logic [2:0]   complete_bank,     // bank of the primary word
+    output logic         complete_same_line, // the C2 line is the line of the pick
     input  logic         complete_fire,
 
     // TAG WRITE
@@ -102,14 +105,21 @@ module rac_tracker
     logic                fill_arrive;
 
     logic [ENTRIES-1:0]  ready;
+    logic [ENTRIES-1:0]  candidate;
+    logic [ENTRIES-1:0]  picked;
+    logic                pick_valid;
+    logic                pick_keep;
+    entry_t              candidate_entry;
     logic [ENTRIES-1:0]  lost;              // primary word invalidated
     logic [ENTRIES-1:0]  settled;           // every requested word arrived
     logic [ENTRIES-1:0]  held;              // its line is being written back
-    logic [ENTRIES-1:0]  eligible;
     logic [ENTRIES-1:0]  wants_tag;
     logic [ENTRIES-1:0]  wants_send;
-    logic [ENTRIES-1:0]  complete_first;
-    logic [ENTRIES-1:0]  tag_first;
+    logic [ENTRIES-1:0]  tag_candidate;
+    logic [ENTRIES-1:0]  tag_picked;
+    logic                tag_keep;
+    logic [33:0]         tag_candidate_line;
+    logic [1:0]          tag_candidate_way;
     logic [ENTRIES-1:0]  send_first;
     logic [ENTRIES-1:0]  primaries;
 
@@ -195,6 +205,7 @@ module rac_tracker
     end
 
     assign pe_fill_ready = fill_enable & ~fill_valid;
+    assign fill_held = fill_valid;
 
     // FILL CHECK
     // A beat is judged against the masks of the cycle in which it writes its bank, so a
@@ -222,36 +233,97 @@ module rac_tracker
             lost[i] = entry[i].primary & |((8'b1 << entry[i].primary_word) & entry[i].invalidated & ~entry[i].local_write);
             settled[i] = busy[i] & ~entry[i].tag_pending & (entry[i].requested == entry[i].arrived) & ~|entry[i].to_send;
             ready[i] = settled[i] & ~lost[i];
-            eligible[i] = ready[i] & (complete_host | (complete_light & ~entry[i].primary & ~c2_match[i]));
             wants_tag[i] = busy[i] & entry[i].tag_pending;
             wants_send[i] = busy[i] & ~entry[i].tag_pending & ~held[i] & |entry[i].to_send;
             primaries[i] = entry[i].primary;
         end
     end
 
-    assign complete_first = lowest(eligible);
-    assign tag_first = lowest(wants_tag);
     assign send_first = lowest(wants_send);
-    assign complete_index = encode(complete_first);
-    assign complete_ready = |eligible;
     assign complete_wanted = |(ready & primaries);
 
     always_comb begin
-        complete_entry = '0;
-        tag_write_line = '0;
-        tag_write_way = '0;
         send_line = '0;
         send_mask = '0;
         for (int i = 0; i < ENTRIES; i++) begin
-            complete_entry = complete_entry | (complete_first[i] ? entry[i] : '0);
-            tag_write_line = tag_write_line | (tag_first[i] ? entry[i].line : '0);
-            tag_write_way = tag_write_way | (tag_first[i] ? entry[i].way : '0);
             send_line = send_line | (send_first[i] ? entry[i].line : '0);
             send_mask = send_mask | (send_first[i] ? entry[i].to_send : '0);
         end
     end
 
-    assign tag_write_valid = |wants_tag;
+    // COMPLETION PICK
+    // The completing entry is picked one cycle ahead and registered, so the completion's M update,
+    // bank read and response start from registers. A lookup in C2 may change the entry of its line at
+    // this edge, so such an entry is neither picked nor kept, and a kept pick is never stale.
+    assign candidate = lowest(ready & ~(c2_lookup ? c2_match : '0) & ~picked);
+    assign pick_keep = pick_valid & ~complete_fire & ~(c2_lookup & |(picked & c2_match));
+
+    always_comb begin
+        candidate_entry = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            candidate_entry = candidate_entry | (candidate[i] ? entry[i] : '0);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            picked <= '0;
+            pick_valid <= 1'b0;
+        end else if (!pick_keep) begin
+            picked <= candidate;
+            pick_valid <= |candidate;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!pick_keep) begin
+            complete_index <= encode(candidate);
+            complete_bank <= candidate_entry.primary_word ^ candidate_entry.line[2:0];
+            complete_entry <= '0;
+            complete_entry.line[5:0] <= candidate_entry.line[5:0];
+            complete_entry.way <= candidate_entry.way;
+            complete_entry.valid <= candidate_entry.valid;
+            complete_entry.dirty <= candidate_entry.dirty;
+            complete_entry.primary <= candidate_entry.primary;
+            complete_entry.primary_id <= candidate_entry.primary_id;
+            complete_entry.primary_word <= candidate_entry.primary_word;
+        end
+    end
+
+    assign complete_ready = pick_valid;
+    assign complete_same_line = |(picked & c2_match);
+
+    // TAG WRITE PICK
+    // Registered like the completion pick. An entry waiting for its tag write can neither complete
+    // nor change its line, so a kept pick is never stale.
+    assign tag_candidate = lowest(wants_tag & ~tag_picked);
+    assign tag_keep = tag_write_valid & ~tag_write_take;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_picked <= '0;
+            tag_write_valid <= 1'b0;
+        end else if (!tag_keep) begin
+            tag_picked <= tag_candidate;
+            tag_write_valid <= |tag_candidate;
+        end
+    end
+
+    always_comb begin
+        tag_candidate_line = '0;
+        tag_candidate_way = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            tag_candidate_line = tag_candidate_line | (tag_candidate[i] ? entry[i].line : '0);
+            tag_candidate_way = tag_candidate_way | (tag_candidate[i] ? entry[i].way : '0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!tag_keep) begin
+            tag_write_line <= tag_candidate_line;
+            tag_write_way <= tag_candidate_way;
+        end
+    end
     assign send_valid = |wants_send;
     assign send_tag = encode(send_first);
 
@@ -283,9 +355,9 @@ module rac_tracker
         assign allocate = alloc & free_first[i];
         assign change = modify & c2_match[i];
         assign arrive = fill_arrive & (fill_tag == 5'(i));
-        assign finish = complete_fire & complete_first[i];
+        assign finish = complete_fire & picked[i];
         assign sent = send_take & send_first[i];
-        assign tag_written = tag_write_take & tag_first[i];
+        assign tag_written = tag_write_take & tag_picked[i];
 
         // A word requested again starts a new history, so its old invalidation and local write go.
         assign renew = change ? add_requested : 8'd0;
@@ -312,9 +384,11 @@ module rac_tracker
             end
         end
 
+        // The gate opens for every request in C2 while this entry is the first free one, because the
+        // allocation itself is decided too late for a gate enable. A free entry's line is never read.
         rac_clock_gate u_line_gate (
             .clk       (clk),
-            .enable    (allocate),
+            .enable    (alloc_open & free_first[i]),
             .scan_en   (scan_en),
             .gated_clk (line_clk)
         );

@@ -6,7 +6,7 @@ module rac_updq
     input  logic        rst_n,
     input  logic        scan_en,
 
-    // WRITE OF C2
+    // WRITE OF C2, ENTERS THE QUEUE AT E3
     input  logic        write,
     input  logic [5:0]  write_set,
     input  logic [63:0] write_value,
@@ -25,7 +25,8 @@ module rac_updq
     output logic [63:0] c2_mask,
     output logic [3:0]  c2_dirty_ways,     // ways of the C2 set that may hold a dirty word
 
-    output logic [2:0]  free_count
+    output logic [2:0]  free_count,         // the write in flight is not taken off
+    output logic        write_flight
 );
 
     logic [UPDATE_DEPTH-1:0] busy;
@@ -42,8 +43,8 @@ module rac_updq
     logic [63:0]             view_mask;
     logic [63:0]             seen_value;    // view of the C2 set as of E0
     logic [63:0]             seen_mask;
-    logic                    written;       // a write at the last edge
-    logic                    written_here;  // the write at the last edge has the C2 set
+    logic                    written;       // the write in flight, enters at the next edge
+    logic                    written_here;  // the write in flight has the C2 set
     logic [63:0]             written_value;
     logic [63:0]             written_mask;
     logic [3:0]              dirty_ways [64];
@@ -82,14 +83,15 @@ module rac_updq
     end
 
     // MERGE OR ALLOCATE
-    // A write that merges into the entry draining at this edge keeps that entry, which then drains
-    // once more. The entry enables therefore do not depend on the slot arbiter of this cycle.
+    // The write decided in C2 is registered at E2 and enters the queue at E3, so the entry enables
+    // come from registers alone. A write that merges into the entry draining at this edge keeps that
+    // entry, which then drains once more.
     always_comb begin
         for (int i = 0; i < UPDATE_DEPTH; i++) begin
-            same_set[i] = busy[i] & (set[i] == write_set);
+            same_set[i] = busy[i] & (set[i] == written_set);
         end
-        merge = write ? same_set : '0;
-        allocate = (write && !(|same_set)) ? free_pick : '0;
+        merge = written ? same_set : '0;
+        allocate = (written && !(|same_set)) ? free_pick : '0;
     end
 
     for (genvar i = 0; i < UPDATE_DEPTH; i++) begin : g_entry
@@ -126,9 +128,11 @@ module rac_updq
             end
         end
 
+        // The gate also opens on the first free entry when the write merges elsewhere, which keeps
+        // the OR of all set compares out of the enable. A free entry is never read.
         rac_clock_gate u_entry_gate (
             .clk       (clk),
-            .enable    (allocate[i] | merge[i]),
+            .enable    (written & (same_set[i] | free_pick[i])),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)
         );
@@ -136,12 +140,12 @@ module rac_updq
         // The gate opens only for a merge or an allocation, so the set compare alone picks the data.
         always_ff @(posedge entry_clk) begin
             if (!same_set[i]) begin
-                stored_set <= write_set;
-                stored_value <= write_value & write_mask;
-                stored_mask <= write_mask;
+                stored_set <= written_set;
+                stored_value <= written_value;
+                stored_mask <= written_mask;
             end else begin
-                stored_value <= (stored_value & ~write_mask) | (write_value & write_mask);
-                stored_mask <= stored_mask | write_mask;
+                stored_value <= (stored_value & ~written_mask) | written_value;
+                stored_mask <= stored_mask | written_mask;
             end
         end
     end
@@ -153,12 +157,13 @@ module rac_updq
         end
     end
 
+    assign write_flight = written;
+
     // DIRTY WAYS
     // One bit per frame tells whether M and the queue may hold a dirty word of it. A write of all
     // eight dirty bits of a way sets the bit exactly and a narrower write can only set it, so a clear
-    // bit is always right. Writes land one edge late, from the registered copy, to keep the enables
-    // off the C2 decision. The init sweep bypasses the queue but leaves every frame clean, as the
-    // reset does.
+    // bit is always right. The bits are written at E3 with the queue entries. The init sweep bypasses
+    // the queue but leaves every frame clean, as the reset does.
     function automatic logic [3:0] dirty_after(input logic [3:0] current, input logic [63:0] value, input logic [63:0] bits);
         for (int w = 0; w < 4; w++) begin
             if (&bits[16*w + 8 +: 8]) begin
@@ -187,17 +192,22 @@ module rac_updq
     end
 
     // VIEW OF THE C1 SET
-    // The entries are merged for the set of C1 and registered at E1. An entry that drains at E1 is
-    // still in that view, which a lookup needs because it read M at E0. The write made at E1 is
-    // merged in C2.
+    // The entry of the C1 set and the write in flight are merged and registered at E1. At most one
+    // busy entry holds a set, so the entries need no order. An entry that drains at E1 is still in
+    // that view, which a lookup needs because it read M at E0. The write decided in the last C2 cycle
+    // is merged in C2.
     always_comb begin
         view_value = '0;
         view_mask = '0;
         for (int i = 0; i < UPDATE_DEPTH; i++) begin
             if (busy[i] && set[i] == c1_set) begin
-                view_value = (view_value & ~mask[i]) | value[i];
+                view_value = view_value | value[i];
                 view_mask = view_mask | mask[i];
             end
+        end
+        if (written && written_set == c1_set) begin
+            view_value = (view_value & ~written_mask) | written_value;
+            view_mask = view_mask | written_mask;
         end
     end
 
