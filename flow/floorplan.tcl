@@ -100,16 +100,29 @@ dict for {index inst} $banks {
     put_macro $inst [lindex $tower_left $tower] [expr {$tower_bottom + [lindex $slot_offset $slot]}] [lindex $slot_orient $slot]
 }
 
-# Tag stack in the center column: T0 pins down and T1 pins up across the tag channel, then M pins down.
+# Tag stack in the center column, T0 on top. "facing": T0 pins down and T1 pins up across the tag channel, then M pins
+# down. "split": T0 pins up into the north strip, T1 back to back below it with pins down into the tag channel, and M
+# below that with pins down, so that each macro's pins face a region of their own.
 set center_left [expr {[lindex $tower_left 0] + $macro_width + $macro_halo}]
 set center_right [expr {[lindex $tower_left 1] - $macro_halo}]
 set tag_left [expr {($center_left + $center_right - $macro_width) / 2}]
 set tag0_bottom [expr {$core_top - $north_strip_height - $macro_halo - $tag_height}]
-set tag1_bottom [expr {$tag0_bottom - $tag_channel - $tag_height}]
-set mask_bottom [expr {$tag1_bottom - 2 * $macro_halo - $tag_height}]
-put_macro [dict get $tags u_tag0] $tag_left $tag0_bottom R0
-put_macro [dict get $tags u_tag1] $tag_left $tag1_bottom MX
-put_macro [dict get $tags u_mask] $tag_left $mask_bottom R0
+switch $tag_arrangement {
+    facing {
+        set tag1_bottom [expr {$tag0_bottom - $tag_channel - $tag_height}]
+        set mask_bottom [expr {$tag1_bottom - 2 * $macro_halo - $tag_height}]
+        set tag_orient {R0 MX R0}
+    }
+    split {
+        set tag1_bottom [expr {$tag0_bottom - 2 * $macro_halo - $tag_height}]
+        set mask_bottom [expr {$tag1_bottom - $tag_channel - $tag_height}]
+        set tag_orient {MX R0 R0}
+    }
+    default { error "tag_arrangement $tag_arrangement is neither facing nor split" }
+}
+put_macro [dict get $tags u_tag0] $tag_left $tag0_bottom [lindex $tag_orient 0]
+put_macro [dict get $tags u_tag1] $tag_left $tag1_bottom [lindex $tag_orient 1]
+put_macro [dict get $tags u_mask] $tag_left $mask_bottom [lindex $tag_orient 2]
 
 # HALOS
 # Rows under the macros and their halos are removed for legalization, and the blockages keep global placement out too.

@@ -20,11 +20,25 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# Overflow stops the stage unless the settings leave it to the detailed router.
 file mkdir $::env(OUT_DIR)/reports
-set overflow_option [expr {$global_route_allow_overflow ? "-allow_congestion" : ""}]
-global_route {*}$overflow_option -congestion_iterations $global_route_iterations -congestion_report_file $::env(OUT_DIR)/reports/congestion.rpt \
+set congestion_report $::env(OUT_DIR)/reports/congestion.rpt
+file delete -force $congestion_report
+global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report \
     -verbose
+set overflowed 0
+if {[file exists $congestion_report]} {
+    set report_file [open $congestion_report]
+    set overflowed [regexp -all {violation type} [read $report_file]]
+    close $report_file
+}
+puts "global route: $overflowed overflowed gcells"
+
+# Overflow stops the flow ahead of antennas and detailed routing, with the database kept for a look, unless the
+# settings leave it to the detailed router.
+if {$overflowed && !$global_route_allow_overflow} {
+    write_db $::env(OUT_DIR)/9_global_route_overflow.odb
+    error "global routing overflowed, see $congestion_report"
+}
 
 # ANTENNAS
 if {$antenna_iterations > 0} {

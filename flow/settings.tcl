@@ -9,7 +9,10 @@ set macro_halo 5.0
 set pin_keepout 10.0
 # The facing pins of two banks and all their words leave the tower along this channel (run 10).
 set bank_channel 166.0
-set tag_channel 110.0
+# T0 and T1 face each other across the tag channel, whose ends carry their pins' wires out. At 110 um global
+# routing overflowed at its west end (run 12), at 170 um it did not (run 13).
+set tag_channel 170.0
+set tag_arrangement facing
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
 
@@ -48,13 +51,10 @@ set hold_margin 0.05
 # Metal2 carries most pin access, so global routing keeps part of its tracks free for the detailed router. Adjustments
 # of 0.65 and 0.5 on Metal2 and Metal3 overflowed around the tag stack and the east tower (run 11).
 set global_route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
-# The first full pass leaves the overflow along the macro pin edges to the detailed router (run 12). Set to 0 once
-# the floorplan routes globally.
-set global_route_allow_overflow 1
-# With overflow, the reroute after a round of diodes had not ended after 25 minutes (run 12), so the first pass
-# leaves antennas to a later round.
+# Overflow stops the flow ahead of detailed routing (run 12 routed over 1,647 and did not converge).
+set global_route_allow_overflow 0
 set global_route_iterations 10
-set antenna_iterations 0
+set antenna_iterations 2
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set antenna_ratio_margin 20
@@ -64,9 +64,7 @@ set droute_end_iter 30
 set antenna_repair_after_route 0
 
 # ECO
-# The first pass writes the routed database as it is, because the detailed router took over 45 minutes a round on
-# this layout (run 12), and repairs would need another route.
-set eco_repairs 0
+set eco_repairs 1
 # Setup is repaired only once the worst path is within this many ns, because an ECO can't mend a missed architecture.
 set eco_setup_window 0.5
 

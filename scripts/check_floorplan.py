@@ -50,7 +50,8 @@ def read_settings(path):
                 settings[match.group(1)] = float(value)
             except ValueError:
                 settings[match.group(1)] = value
-    for name in ("macro_halo", "max_utilization", "max_region_density", "pin_layer_north_south", "pin_layer_west"):
+    for name in ("macro_halo", "max_utilization", "max_region_density", "pin_layer_north_south", "pin_layer_west",
+                 "tag_arrangement"):
         if name not in settings:
             raise SystemExit(f"check_floorplan: {path} does not set {name}")
     return settings
@@ -142,7 +143,10 @@ class Checker:
                     self.fail(f"bank {4 * tower + slot} is not below bank {4 * tower + slot - 1}")
         if self.box(banks[0]).right > self.box(tags["u_tag0"]).left or self.box(banks[4]).left < self.box(tags["u_tag0"]).right:
             self.fail("tag stack is not between the towers")
-        for role, want in (("u_tag0", "R0"), ("u_tag1", "MX"), ("u_mask", "R0")):
+        orients = {"facing": ("R0", "MX", "R0"), "split": ("MX", "R0", "R0")}.get(self.settings["tag_arrangement"])
+        if orients is None:
+            raise SystemExit(f"check_floorplan: unknown tag_arrangement {self.settings['tag_arrangement']}")
+        for role, want in zip(("u_tag0", "u_tag1", "u_mask"), orients):
             if tags[role].getOrient() != want:
                 self.fail(f"{role} is {tags[role].getOrient()}, expected {want}")
         if not self.box(tags["u_tag0"]).bottom >= self.box(tags["u_tag1"]).top >= self.box(tags["u_mask"]).top:
@@ -155,7 +159,7 @@ class Checker:
         east = [self.box(banks[4 + slot]) for slot in range(4)]
         west_left, west_right = west[0].left - halo, west[0].right + halo
         east_left, east_right = east[0].left - halo, east[0].right + halo
-        tag0, tag1 = self.box(tags["u_tag0"]), self.box(tags["u_tag1"])
+        tag0, tag1, mask = (self.box(tags[role]) for role in ("u_tag0", "u_tag1", "u_mask"))
         regions = {
             "west strip": Box(self.core.left, self.core.bottom, west_left, self.core.top),
             "west tower": Box(west_left, self.core.bottom, west_right, self.core.top),
@@ -169,8 +173,11 @@ class Checker:
             "channel B2-B3": Box(west_left, west[3].top + halo, west_right, west[2].bottom - halo),
             "channel B4-B5": Box(east_left, east[1].top + halo, east_right, east[0].bottom - halo),
             "channel B6-B7": Box(east_left, east[3].top + halo, east_right, east[2].bottom - halo),
-            "tag channel": Box(tag0.left - halo, tag1.top + halo, tag0.right + halo, tag0.bottom - halo),
         }
+        if self.settings["tag_arrangement"] == "facing":
+            channels["tag channel"] = Box(tag0.left - halo, tag1.top + halo, tag0.right + halo, tag0.bottom - halo)
+        else:
+            channels["tag channel"] = Box(tag1.left - halo, mask.top + halo, tag1.right + halo, tag1.bottom - halo)
         return regions, channels
 
     def check_density(self, banks, tags):
