@@ -158,7 +158,7 @@ after RTL changes for throughput.
        0.82.
      - moderate
      - Count corrected in the budgets.
-     - bench run workload (0.812 measured)
+     - bench run workload (0.808 measured on the frozen RTL)
    * - D3
      - The saving of the flags depends on the share of clean victims, which the
        workload definition does not fix. With write hits spread evenly over
@@ -209,3 +209,6 @@ Lesser points
    * - The bypass of the dirty flags at C1 and C2 is redundant once the flag
        follows queue writes, and the C2 one adds a little logic to C2.
      - Kept. It is one merge of a registered update and does not set the cycle.
+       Since the update queue write is registered at E2, the flags are written
+       at E3 with the queue entry, and the merge is how C1 and C2 see the update
+       in flight.

@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue, the registered tracker compare and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below.
+We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue and its write in flight, the registered tracker compare, the registered completion pick and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below.
 
-Both run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 300 s limit and fails on an error trace, a time-out or a log without the verdict and state count. Files go to ``build/model/``.
+Both run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 300 s limit and fails on an error trace, a time-out or a log without the verdict and state count. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
 
 Size
 ----
@@ -79,22 +79,26 @@ One rule advances every stage by one clock edge, and the ports are loaded betwee
    * - cycle
      - model
    * - C0
-     - slot: an allocation T write (with one queued M update), else the held invalidation, else a replay whose condition has cleared, else the bridge request, else an idle slot that writes the queued M update
+     - slot: an allocation T write (with one queued M update), else the held invalidation, else a replay whose condition has cleared, else the bridge request, else an idle slot that writes the queued M update. The update written at the last edge then enters the queue.
    * - C1
-     - tracker compare against the registered tracker, registered for C2
+     - tracker compare against the registered tracker, and the queue merged with the update in flight, both registered for C2
    * - C2
-     - decision on T and M sampled at E0, merged with the array write of the last edge and the update queue, and with the tracker match qualified by busy plus the entry written at E1
+     - decision on T and M sampled at E0, merged with the array write of the last edge, the queue view registered at E1 and the update registered at E1, and with the tracker match qualified by busy plus the entry written at E1. The update that it decides is registered and enters the queue at the next edge.
    * - C3
      - bank access: response read, write, or the whole victim read into the writeback buffer
 
 A fill beat writes its bank in any cycle in which C3 does not use that bank, and is judged with the tracker bits registered at the start of that cycle. The response path after C3 is not modelled, so the bridge is always ready.
+
+Completion follows the tracker's registered pick. At every edge the model picks a ready entry from the state before the edge (every requested word arrived, every miss request sent, the victim read and T written), unless C2 holds a lookup of its line, and registers a copy of its masks and primary read. The pick is dropped when C2 looks up its line. It completes in a C2 cycle without a lookup, or, when it has no primary read, beside a read of another line, and its M update is taken from the copy. An allocation's T update passes through the same write in flight and queue, so the allocation slot writes T at E4 at the earliest, which is the edge of the tracker's registered tag write pick. A miss request of a new line waits for that T write.
 
 Besides the protocol model's data, order and writeback checks, the pipeline model checks:
 
 - the tracker match seen by C2 always equals the tracker (R1),
 - the replay and acknowledgment queues never overflow with the ready rule counting fresh requests in flight (R7),
 - a read never returns a word of another line (R4),
-- a partial write is never taken as a full-word write.
+- a partial write is never taken as a full-word write,
+- a completion pick equals its entry in every cycle in which it is held, so it never completes from a stale copy,
+- the update queue takes at most one write in a cycle.
 
 Results
 -------
@@ -106,19 +110,21 @@ Results
      - result
      - states
      - rules fired
-     - time (12 threads)
+     - time (4 threads)
    * - protocol
      - no error
      - 5,149,760
      - 18,536,657
-     - 27 s
+     - 62 s
    * - pipeline
      - no error
-     - 27,301,788
-     - 79,076,042
-     - 75 s
+     - 58,362,198
+     - 162,034,562
+     - 431 s
 
-The figures come from ``make model`` (``build/model/*.log``), which took 144 s in all. The pipeline model peaks near 1.9 GB. With two bridge writes the pipeline model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
+The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/model/*.log``) on the model of the frozen RTL's timing. The pipeline model peaks near 4.0 GB. It took longer than the target's 300 s limit on 4 threads and has not been run on the target's 12 threads, so whether it stays within the limit there is open. Before the update queue write and the completion pick were registered, the pipeline model had 27,301,788 states and took 75 s on 12 threads. With two bridge writes that earlier model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
+
+Each new check was seen to fail once on a broken copy of the model. With a C1 view that leaves out the write in flight, C2 reads an M word that was never written after 4,142 states. With a pick that may take an entry that C2 looks up, the stale pick check fails after 120,172 states.
 
 Counterexamples
 ---------------
@@ -159,8 +165,8 @@ Cache rules:
 - A full-word write to a line not present whose victim is dirty reads the victim into the buffer at C3 and replays for its own bank write, because the victim read takes every bank in that cycle.
 - An acknowledgment waits only for the dirty words that were present when its invalidation was accepted, and for the line already in the writeback buffer (R5).
 - An invalidation that finds the writeback buffer busy while it has dirty words to write back is issued again from its holding register when the buffer is free. ``pe_inv_ready`` stays low while the register is occupied.
-- A tracker entry completes at the edge at which its arrived mask equals its requested mask after that edge's C2 decision and fill beat, so a word that C2 adds in the same cycle is never lost.
-- C2 takes T and M from the E0 sample, then the array write of the last edge, then the update queue. The tracker match registered at E1 is qualified by the entry's busy bit and extended by the entry written at E1.
+- A tracker entry completes from a pick registered one edge ahead, in a C2 cycle that holds no lookup of its line, and it is never picked or kept at an edge at which C2 looks up its line, so a word that C2 adds is never lost.
+- C2 takes T and M from the E0 sample, then the array write of the last edge, then the update queue view registered at E1 (the queue and the update then in flight), then the update registered at E1. The tracker match registered at E1 is qualified by the entry's busy bit and extended by the entry written at E1.
 - A fill beat yields its bank to the pipeline's C3 access (``pe_fill_ready`` low for that cycle).
 - A replay issues only when it is the oldest waiting request of its line, so at most one replay per line is in flight.
 
@@ -178,4 +184,6 @@ What the models leave out
 - The response queue and its reservations (R3), the throughput budget (R2) and the final revision's fill forwarding are not modelled.
 - The pipeline model has one tracker entry, one bridge write and one outstanding invalidation, so it does not check two writes to one word or acknowledgment order. The protocol model covers those at message level.
 - Miss requests and beats have no port timing in the protocol model, and the pipeline model collapses C4 and C5 into the response at C3.
+- The pipeline model's update queue is one merged entry with no space limit, so the free count (with the write in flight counted as a writer), the merge across entries and the dirty flags are left to the bench, which on the frozen RTL does not reach the flags (Limpopo-RAC verification, section Results). So are the clock-gate enables and the bank address and DIN selects.
+- A primary read replays at completion in both models, while the RTL answers it with a bank read from the registered pick. The clash of that read with a fill beat's bank, and the idle slot that the RTL forces for a completion that waits 7 cycles for a host, are not modelled. The bridge of the model may leave any cycle idle, which gives the completion its host.
 - A replay issues as soon as its condition has cleared, with the model's own classification. The RTL's wake-up logic must be at least as eager, or progress rests on the bench.

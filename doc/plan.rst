@@ -15,9 +15,14 @@ final revision answers up to four reads of a pending line from the matching fill
 beat, which adds about 8% of logic, a bypass into the response steering and a
 path in the hazard check.
 
-The base revision's RTL is frozen at commit ``ad27887`` (RTL freeze). A later
-change to ``rtl/`` needs a reason from a report, a review finding or a failing
-test, named in its commit.
+The base revision's RTL is frozen at commit ``f3d4d5e`` (RTL freeze). That
+commit registers the update queue write and the tracker's completion and tag write
+picks, and takes the clock-gate enables of the banks, the tracker, the replay
+queue and the update queue from registers. It was made for the timing report
+after the clock tree, which showed setup slack down to -1.45 ns on clock-gate
+enables and on paths from the tracker entries into the update queue. It replaces
+the freeze at commit ``ad27887``. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 Sizes
 -----
@@ -106,11 +111,12 @@ from acceptance (E0).
      - E2
      - decide: 4-way compare, parity, word-valid check, merge of pending tag and
        mask updates, tracker hazard, replay-queue order check, victim choice. Bank
-       commands and tracker, update-queue and replay-queue writes are registered
-       at E2.
+       commands, tracker and replay-queue writes and the update-queue write are
+       registered at E2.
    * - C3
      - E3
-     - bank command registers drive the banks, which sample at E3
+     - bank command registers drive the banks, which sample at E3. The
+       update-queue write enters the queue at E3.
    * - C4
      - E4
      - bank outputs into the output registers beside each bank
@@ -131,9 +137,12 @@ lookup depends.
 - The response queue reserves an entry at acceptance only for a response of fixed
   latency. A request that misses or waits returns its reservation at C2. A
   completion or a replay claims an entry when it issues, ahead of the bridge.
-- Updates to T and M enter a 6-entry update queue. Entries merge by set and hold
-  the whole merged M word of their set, and C2 reads the queue and the updates in
-  flight, so a lookup never sees a stale set. An allocation writes T only and
+- Updates to T and M enter a 6-entry update queue. Entries merge by set, so at
+  most one entry holds a set, and each holds the whole merged M word of its set.
+  An update decided in C2 is registered at E2 and enters the queue at E3. The
+  view of the C1 set merges that set's entry with the update then in flight and
+  is registered at E1, and C2 merges the update registered at E1 on top, so a
+  lookup never sees a stale set. An allocation writes T only and
   takes a slot, with ``pb_req_ready`` low for that cycle. Its M port then carries
   one queued M update of any set. Other M updates ride on allocation slots, idle
   slots and the lookups of full-word writes, which read T only while an M update
@@ -145,9 +154,10 @@ lookup depends.
   and the completion update), never the drain of the queue into M. An update that
   carries all eight dirty bits of a way sets the flag to their OR, a narrower one
   can only set it, and reset clears every flag, as the init sweep leaves every
-  frame clean. The flag is written one edge after the update enters the queue,
-  and a bypass gives C1 and C2 the update of that edge. C2 takes the flags of its
-  set as a registered input merged with that one update.
+  frame clean. The flag is written at the edge at which its update enters the
+  queue (E3). The flags of the C1 set are merged with the update in flight and
+  registered at E1, and C2 merges the update registered at E1, as for the queue
+  entries.
 - A request that must wait leaves the pipeline into a 4-entry replay queue and
   re-enters at C0 when its condition clears. The conditions are: a read of a
   pending word, a partial write to an invalid word, no free tracker entry, all
@@ -157,7 +167,11 @@ lookup depends.
   proceed.
 - Queue space is counted with the decisions in flight. ``pb_req_ready`` falls, or
   the slot goes to the update queue, while the free entries of a queue are no
-  more than the lookups in C0 to C2.
+  more than the lookups in C0 to C2. The update queue takes an entry off its free
+  count only when a write enters, so the write registered at the last edge is
+  counted as a writer beside C1 and C2. A completion beside a read in C2 fires
+  only while the free entries exceed the writers in C1 and the write in flight by
+  more than one, which keeps an entry for the slot in C0.
 
 Order of requests to one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,12 +209,13 @@ which the pipeline must keep.
   was accepted, and for the line already in the writeback buffer. An invalidation
   that finds the buffer busy while it has dirty words waits in its holding
   register, with ``pe_inv_ready`` low.
-- An entry completes at the edge at which ``arrived`` equals ``requested`` after
-  that edge's C2 decision and fill beat, so a word added by C2 in the same cycle
-  is never lost.
+- An entry completes only in a C2 cycle that holds no lookup of its line, and it
+  is picked only from its state before an edge at which C2 holds no such lookup
+  (see Fill tracker). A word that C2 adds to the entry is therefore never lost.
 - C2 takes T and M from the E0 sample, then the array write of the last edge,
-  then the update queue. The tracker match registered at E1 is qualified by the
-  entry's busy bit and extended by the entry written at E1.
+  then the update queue view registered at E1, then the update registered at
+  E1. The tracker match registered at E1 is qualified by the entry's busy bit and
+  extended by the entry written at E1.
 - A fill beat takes its bank only when the bridge or replay request in C2 wants
   another bank (``word ^ set[2:0]``), whether or not that request then uses its
   bank, and never in a cycle of a victim read. The bank grant therefore does not
@@ -235,6 +250,43 @@ Fill tracker (``rac_tracker``)
   an invalidation clears both for its words. At completion one M update writes all
   16 bits of the way from the entry.
 
+  An entry is ready when every requested word has arrived, every miss request
+  has left and its tag is written, unless its primary word was lost to an
+  invalidation (see Fill path). The tracker picks the lowest ready entry one
+  cycle ahead and registers its index, set, way, ``valid`` and ``dirty`` masks,
+  primary read and the primary word's bank, so the completion's M update, bank
+  read and response start from registers. The pick completes in a C2 cycle that
+  holds a tag write or an idle slot. A pick without a primary read may also
+  complete beside a read of another line.
+
+  A pick never goes stale. Only a lookup of the entry's line in C2 can change a
+  ready entry, so an entry that such a lookup matches is neither picked nor kept
+  at that edge, and the entry that completes is left out of the next pick. The
+  tag write of a new line is picked and registered in the same way. An entry
+  that waits for its tag write can neither complete nor change its line, so a
+  kept tag write pick is never stale either.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - read miss on a line not present, accepted at E0
+       - earliest edge
+     * - entry allocated
+       - E2
+     * - tag write picked
+       - E3
+     * - T written by the tag write slot
+       - E4
+     * - ``pe_miss_valid`` high
+       - from E5
+     * - entry picked for completion
+       - one edge after the last beat writes its bank
+     * - entry completes
+       - two edges after the last beat writes its bank
+
+  A word miss on a present line needs no tag write, and its miss request is
+  valid from E3 at the earliest. So is a further word of a pending line.
+
 Miss policy
   A read miss, or a partial write to an invalid word, requests the missed word
   only, so the fill port carries one beat per miss. A later miss on another
@@ -245,8 +297,9 @@ Fill path
   A beat writes its word only if that word has no local write and no
   invalidation, judged in the cycle in which the beat writes its bank. A beat for
   a free tag, or for a word not requested or already arrived, is dropped and
-  counted as a protocol error. The entry completes when ``arrived`` equals
-  ``requested``, and one M update then writes the way's bits. In the base
+  counted as a protocol error. Once ``arrived`` equals ``requested`` the entry is
+  picked and completes as given under Fill tracker, and one M update then writes
+  the way's bits. In the base
   revision the primary read is answered at completion by a bank read, unless its
   word was invalidated and not locally written. The entry then asks for that word
   again under the same tag and stays pending, which the protocol models do not
@@ -272,6 +325,12 @@ Data banks and steering (``rac_bank``, ``rac_steer``)
   A per-bank DIN mux (pipeline write bus or fill bus), byte enables widened to the
   bit mask, per-bank output registers with their own clock gate, the writeback
   word register, the response tree and the writeback path.
+
+  The DIN mux and byte enables of a bank take the fill bus whenever a fill beat
+  for that bank is held and the lookup in C2 has another bank. They need to be
+  right only for a bank that is written, so they do not wait for the fill grant.
+  The victim read is decided last in C2, so it drives the last mux level of the
+  bank address, ahead of the lookup, the fill beat and the completion read.
 
 Registers (``rac_regs``, ``rac_stats``)
   The AXI4-Lite slave and the control register live in the ``cfg_clk`` domain.
@@ -349,6 +408,40 @@ synchronizer's first stage.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``rac_clock_gate``) serve wide registers
 that load on an enable, which saves a hold mux per flip-flop.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate sits above its registers in the clock tree, so its enable must settle
+earlier than a register input. The enables of the gates below are therefore
+taken from registers through a few gates. Where the real load condition is decided late in C2, the
+gate opens on a wider condition, and the extra loads go only to registers that
+are not read in that state. The command bits of the banks (``read_issue``,
+``write_issue``) are ungated, so a bank gate that opens without a command loads
+only address and data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - opens on
+   * - bank access gate
+     - bank address, victim flag
+     - every lookup in C2, the bank of a picked completion with a primary read,
+       the bank of a held fill beat
+   * - bank write gate
+     - bank DIN, byte enables
+     - the bank of a write lookup in C2, the bank of a held fill beat
+   * - tracker line gate
+     - line and way of an entry
+     - every bridge or replay request in C2, on the first free entry
+   * - replay entry gate
+     - request of a replay entry
+     - every bridge request in C2, on the first free entry
+   * - update queue entry gate
+     - set, value and mask of an entry
+     - the write in flight, on the entry of its set and on the first free entry
 
 Clock tree
 ~~~~~~~~~~
@@ -486,10 +579,12 @@ Throughput
   perfect packing, against the target of 0.8. Replays take further M reads that
   this count leaves out. With a 6-entry queue alone the bench found M busy in all
   but 168 of 25,045 cycles of the workload, so M binds, and it measured 0.799.
-  With a 4-entry update queue the bench measured 0.787. The 6-entry queue absorbs bursts of M updates, and the dirty
-  flags spare the victim reads and replays of full-word write misses to clean
-  frames, which brought the measured figure to 0.812. The margin is small, so the
-  bench measures it on every run of the workload. The saving depends on how many
+  With a 4-entry update queue the bench measured 0.787. The 6-entry queue absorbs
+  bursts of M updates, and the dirty flags spare the victim reads and replays of
+  full-word write misses to clean frames, which brought the measured figure to
+  0.812. The frozen RTL, with the update queue write and the completion pick
+  registered, measures 0.808. The margin is small, so the bench measures it on
+  every run of the workload. The saving depends on how many
   victims of full-word write misses are clean, which the workload definition does
   not fix. If write hits spread evenly over the resident lines, few victims are
   clean and the figure would fall to about 0.80.

@@ -385,15 +385,17 @@ A single run can be repeated with the command in the ``.cmd`` file beside its lo
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
 400,000 cycles. The 12 runs take about 6 to 7 s of simulation together, against
-the 40 s allowed. The directed run is the longest, at about 42,000 cycles, half of
-them in the dirty-victim case.
+the 40 s allowed (4.7 s on the frozen RTL). The directed run is the longest, at
+about 42,000 cycles, half of them in the dirty-victim case.
 
 Results
 -------
 
-We measured three RTL revisions: the RTL of commit 333342d, the restructured RTL
-of commit cc50682, and the RTL of commit ad27887 with its 6-entry update queue and
-dirty flags. The first two were measured before the dirty-victim case was added.
+We measured four RTL revisions: the RTL of commit 333342d, the restructured RTL
+of commit cc50682, the RTL of commit ad27887 with its 6-entry update queue and
+dirty flags, and the frozen RTL, which registers the update queue write and the
+tracker's completion and tag write picks (the specification, first section). The
+first two were measured before the dirty-victim case was added.
 
 .. list-table::
    :header-rows: 1
@@ -402,27 +404,48 @@ dirty flags. The first two were measured before the dirty-victim case was added.
      - RTL of 333342d
      - RTL of cc50682
      - RTL of ad27887
+     - frozen RTL
    * - bench
      - 11 of 12 runs pass. The latency run fails on the write hit rule (see
        Known misses)
      - 12 of 12 runs pass, 4.4 s of simulation
      - 12 of 12 runs pass, 6 to 7 s of simulation, 0.812 accepted per cycle
+     - 12 of 12 runs pass, 0.808 accepted per cycle, 1 hit per cycle, hit
+       latency 6
    * - coverage, lines
      - 99.8% (924 of 926)
      - 100% (795 of 795)
      - 100% (839 of 839)
+     - 100% (879 of 879)
    * - coverage, branches
      - 99.4% (357 of 359)
      - 99.7% (336 of 337)
      - 99.7% (351 of 352)
+     - 99.7% (368 of 369)
    * - mutants, all modules
      - 29 of 30 caught
      - 28 of 30 caught
+     - 27 of 30 caught
      - 27 of 30 caught
    * - mutants, control logic
      - 19 of 20 caught
      - 20 of 20 caught
      - 20 of 20 caught
+     - 20 of 20 caught
+
+The figures of the frozen RTL come from::
+
+    signoff run signoff/rac.toml --only design,bench --out build/docs_model/bench -j 4
+    signoff run signoff/rac.toml --only coverage,mutants --out build/docs_model/covmut -j 4
+
+On the frozen RTL the dirty-victim case no longer reaches the dirty flags. By the RTL's
+timing, the update queue write now enters the queue at E3, so the updates of the
+three write hits accepted on the three cycles before a full-word write miss are
+not yet in the queue when that write is in C0. The write then reads M, and its victim is
+judged from the M bits, not from the flag. The mutant ``dirty_ways[183]`` stuck
+at 0, caught on ad27887, survives for that reason (see Surviving mutants). The
+case needs a fourth write hit ahead of each full-word write to reach the flags
+again. That change to the bench has not been made or run.
 
 On ad27887 we also ran the directed run 256 times on a copy of the RTL in which
 the dirty flag of one frame was held at 0, once for each frame. Every one of the
@@ -466,22 +489,25 @@ on any of the three revisions, and what happens to it now.
    * - ``rac_tracker``: ``alloc_last[11]`` stuck at 0 (cc50682)
      - a request right behind the allocation of entry 11 misses that entry
      - caught by R1 on every entry
-   * - ``rac_updq``: ``dirty_ways[183]`` stuck at 0 (ad27887)
+   * - ``rac_updq``: ``dirty_ways[183]`` stuck at 0 (ad27887, frozen RTL)
      - the frame of set 45, way 3 always reads as clean, so a full-word write
        that misses while an M update is queued takes its line as a clean victim,
        and the dirty words of that line are never written back
-     - caught by dirty victims in every frame
-   * - ``rac_pipe``: ``replay_wait`` stuck at 1 at the replay queue (ad27887)
+     - caught by dirty victims in every frame on ad27887. Survives on the frozen
+       RTL, because that case no longer has an M update queued at the lookup of
+       its full-word writes
+   * - ``rac_pipe``: ``replay_wait`` stuck at 1 at the replay queue (ad27887,
+       frozen RTL)
      - none. A replay in C2 either finishes or waits again, and an entry that
        finishes leaves the queue ahead of the wait. Only the tag and the bound bit
        of the freed entry change, and both are written again when the entry is
        reused
-     - survives
-   * - ``rac_init``: bit 4 of the sweep set inverted (all three)
+     - survives on ad27887, proved equivalent by sign-off on the frozen RTL
+   * - ``rac_init``: bit 4 of the sweep set inverted (every revision)
      - none. The sweep visits the 64 sets in another order, each once, and ends
        at the same edge, before any port accepts a transfer
      - survives
-   * - ``rac_plru``: the sweep clear of one set lost (cc50682, ad27887)
+   * - ``rac_plru``: the sweep clear of one set lost (cc50682, ad27887, frozen RTL)
      - none. The PLRU bits of a set are read only when every open way is
        present, and each present way was allocated, and so touched, after the
        sweep. Touches of all four ways set all three bits
@@ -532,8 +558,9 @@ Not tested
   and ``cfg_clk``.
 - Whether a full-word write miss read T only. The ports do not show it, so the
   dirty-victim case reaches the dirty flags by timing alone, with write hits
-  accepted on the three cycles before the write. A change to the slot timing
-  could leave the case passing without reaching the flags. The sweep of all 256
-  frames described under Results is the evidence for this RTL.
+  accepted on the three cycles before the write. The sweep of all 256 frames
+  described under Results is the evidence for the RTL of ad27887. On the frozen
+  RTL the case passes without reaching the flags, so the dirty flags are not
+  tested there.
 - The final revision's fill forwarding. The bench accepts it, because responses
   may come in any order, but no run measures it.

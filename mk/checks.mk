@@ -7,7 +7,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Four-state reset check in Icarus on the synthesized netlist, with the kit's cell and SRAM models.
 # The netlist is used because Icarus cannot elaborate the RTL's packed arrays of structs.
-XCHECK_NETLIST ?= build/rac/synth.v
+XCHECK_NETLIST ?= $(FLOW_OUT)/synth.v
 
 $(XCHECK_OUT)/xcheck.vvp: tests/xcheck/rac_xcheck_tb.sv $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_OUT)
@@ -29,8 +29,8 @@ xcheck-fault: $(XCHECK_OUT)/xcheck.vvp
 # SCAN SHIFT SIMULATION
 # Every chain is flushed with a pseudo-random sequence in Icarus on the stitched netlist.
 SCAN_OUT := build/scan
-SCAN_DB ?= build/rac/6_detail_place.odb
-SCAN_CHAINS ?= build/rac/scan_chains.txt
+SCAN_DB ?= $(FLOW_OUT)/6_detail_place.odb
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SCAN_LENGTHS = $(shell awk '$$1 == "chain" {printf "+length%s=%s ", $$2, $$4}' $(SCAN_CHAINS))
 
 .PHONY: scan-flush scan-flush-fault

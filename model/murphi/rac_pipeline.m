@@ -66,6 +66,7 @@ type
     dirty: mask_t;
     unsent: mask_t;
     hold: boolean;       -- victim not yet read into the writeback buffer
+    tag_pending: boolean; -- T of a new line not yet written
     primary_busy: boolean;
     primary_id: id_t;
   end;
@@ -74,6 +75,7 @@ type
     kind: kind_t;
     id: id_t;
     snapshot: way_t;     -- T and M as sampled at E0
+    queued: update_t;    -- queue and write in flight, registered at E1
     match_busy: boolean; -- tracker compare registered at E1
     match_tag: tag_t;
   end;
@@ -86,6 +88,15 @@ type
     mask: mask_t;
     tag_busy: boolean;   -- entry whose miss request waits for the victim read
     tag: tag_t;
+  end;
+
+  pick_t: record         -- completion picked at the last edge, with its registered copy
+    busy: boolean;
+    tag: tag_t;
+    valid: mask_t;
+    dirty: mask_t;
+    primary_busy: boolean;
+    primary_id: id_t;
   end;
 
   replay_entry_t: record
@@ -122,6 +133,8 @@ var
   bank_line: array [word_t] of line_t;   -- line whose word a bank holds
   update: update_t;
   written: update_t;     -- array write at the last edge
+  flight: update_t;      -- C2 write registered at the last edge, enters the queue at the next
+  pick: pick_t;
   stage1: stage_t;
   stage2: stage_t;
   stage3: bank_stage_t;
@@ -189,34 +202,51 @@ begin
   return exists w: word_t do m[w] endexists;
 end;
 
--- T and M as C2 sees them: the snapshot, then the write of the last edge, then the queue
-function Merged(snapshot: way_t): way_t;
+function Apply(view: way_t; u: update_t): way_t;
 var
-  view: way_t;
+  result: way_t;
 begin
-  view := snapshot;
-  if written.tag_busy then
-    view.present := written.present;
-    view.line := written.line;
+  result := view;
+  if u.tag_busy then
+    result.present := u.present;
+    result.line := u.line;
   endif;
-  if written.mask_busy then
-    view.valid := written.valid;
-    view.dirty := written.dirty;
+  if u.mask_busy then
+    result.valid := u.valid;
+    result.dirty := u.dirty;
   endif;
-  if update.tag_busy then
-    view.present := update.present;
-    view.line := update.line;
+  return result;
+end;
+
+-- A write in flight enters the queue, merged by set
+function Absorb(u: update_t; f: update_t): update_t;
+var
+  result: update_t;
+begin
+  result := u;
+  if f.tag_busy then
+    result.tag_busy := true;
+    result.present := f.present;
+    result.line := f.line;
   endif;
-  if update.mask_busy then
-    view.valid := update.valid;
-    view.dirty := update.dirty;
+  if f.mask_busy then
+    result.mask_busy := true;
+    result.valid := f.valid;
+    result.dirty := f.dirty;
   endif;
-  return view;
+  return result;
+end;
+
+-- T and M as C2 sees them: the snapshot, the array write of the last edge, the view registered
+-- at E1, then the write registered at E1
+function Merged(stage: stage_t): way_t;
+begin
+  return Apply(Apply(Apply(stage.snapshot, written), stage.queued), flight);
 end;
 
 function CurrentWay(): way_t;
 begin
-  return Merged(way);
+  return Apply(Apply(way, update), flight);
 end;
 
 -- Tracker hit as C2 sees it: the registered compare, qualified by busy, or the entry written at E1
@@ -233,6 +263,29 @@ begin
     endif;
   endif;
   return false;
+end;
+
+-- Every requested word arrived, every miss request left and T is written
+function Ready(c: tag_t): boolean;
+begin
+  return entry[c].busy & !entry[c].hold & !entry[c].tag_pending
+         & forall w: word_t do entry[c].arrived[w] = entry[c].requested[w] & !entry[c].unsent[w] endforall;
+end;
+
+-- C2 holds a lookup of the entry's line, which may change the entry at this edge
+function LookupHolds(c: tag_t): boolean;
+var
+  line: line_t;
+begin
+  if stage2.kind = IDLE then
+    return false;
+  endif;
+  if stage2.kind = INVALIDATE then
+    line := inv_line;
+  else
+    line := request[stage2.id].line;
+  endif;
+  return Match(stage2, line) & entry[c].busy & entry[c].line = line;
 end;
 
 function WaitingOlder(id: id_t; limit: replay_index_t): boolean;
@@ -340,18 +393,20 @@ end;
 
 -- ARRAY UPDATES
 
-procedure QueueMask(valid: mask_t; dirty: mask_t);
+-- The update queue has one write port, registered at E2.
+procedure QueueMask(var u: update_t; valid: mask_t; dirty: mask_t);
 begin
-  update.mask_busy := true;
-  update.valid := valid;
-  update.dirty := dirty;
+  assert !u.mask_busy "two update queue writes in one cycle";
+  u.mask_busy := true;
+  u.valid := valid;
+  u.dirty := dirty;
 end;
 
-procedure QueueTag(line: line_t);
+procedure QueueTag(var u: update_t; line: line_t);
 begin
-  update.tag_busy := true;
-  update.present := true;
-  update.line := line;
+  u.tag_busy := true;
+  u.present := true;
+  u.line := line;
 end;
 
 procedure PushReplay(id: id_t);
@@ -425,6 +480,11 @@ begin
   undefine written;
   written.tag_busy := false;
   written.mask_busy := false;
+  undefine flight;
+  flight.tag_busy := false;
+  flight.mask_busy := false;
+  undefine pick;
+  pick.busy := false;
   undefine stage1;
   stage1.kind := IDLE;
   undefine stage2;
@@ -491,7 +551,52 @@ var
   picked: boolean;
   m_valid: mask_t;
   m_dirty: mask_t;
+  flight_in: update_t;
+  new_line: boolean;
+  fire: boolean;
+  keep: boolean;
+  next_pick: pick_t;
 begin
+  undefine flight_in;
+  flight_in.tag_busy := false;
+  flight_in.mask_busy := false;
+
+  -- COMPLETION PICK
+  -- Taken from the state before this edge. The pick completes in a C2 cycle without a lookup, or
+  -- with no primary read beside a read of another line, and is dropped when C2 looks up its line.
+  fire := false;
+  if pick.busy then
+    assert entry[pick.tag].busy
+           & forall w: word_t do entry[pick.tag].valid[w] = pick.valid[w]
+                                 & entry[pick.tag].dirty[w] = pick.dirty[w] endforall
+           & entry[pick.tag].primary_busy = pick.primary_busy
+      "completion pick is stale";
+    if pick.primary_busy then
+      assert entry[pick.tag].primary_id = pick.primary_id "completion pick is stale";
+    endif;
+    if stage2.kind = IDLE then
+      fire := true;
+    elsif stage2.kind = FRESH | stage2.kind = REPLAY then
+      fire := request[stage2.id].op = READ & !pick.primary_busy & !LookupHolds(pick.tag);
+    endif;
+  endif;
+  keep := pick.busy & !fire & !LookupHolds(pick.tag);
+
+  undefine next_pick;
+  next_pick.busy := false;
+  for c: tag_t do
+    if !next_pick.busy & Ready(c) & !LookupHolds(c) & !(pick.busy & pick.tag = c) then
+      next_pick.busy := true;
+      next_pick.tag := c;
+      next_pick.valid := entry[c].valid;
+      next_pick.dirty := entry[c].dirty;
+      next_pick.primary_busy := entry[c].primary_busy;
+      if entry[c].primary_busy then
+        next_pick.primary_id := entry[c].primary_id;
+      endif;
+    endif;
+  endfor;
+
   -- C3 BANK ACCESS
   switch stage3.op
   case READ_WORD:
@@ -557,7 +662,7 @@ begin
     id := stage2.id;
     line := request[id].line;
     word := request[id].word;
-    view := Merged(stage2.snapshot);
+    view := Merged(stage2);
     pending := Match(stage2, line);
     assert pending = EntryFor(line) "tracker match differs from the tracker";
     action := Classify(id, stage2.kind = FRESH, view, pending);
@@ -590,11 +695,12 @@ begin
         m_dirty := view.dirty;
         m_valid[word] := true;
         m_dirty[word] := true;
-        QueueMask(m_valid, m_dirty);
+        QueueMask(flight_in, m_valid, m_dirty);
       endif;
 
     case ALLOC_WRITE, ALLOC_MISS:
-      if !(view.present & view.line = line) then
+      new_line := !(view.present & view.line = line);
+      if new_line then
         -- victim
         if view.present & Dirty(view.dirty) then
           writeback_busy := true;
@@ -606,7 +712,7 @@ begin
           next3.mask := view.dirty;
           next3.tag_busy := false;
         endif;
-        QueueTag(line);
+        QueueTag(flight_in, line);
         for w: word_t do
           m_valid[w] := false;
           m_dirty[w] := false;
@@ -625,7 +731,7 @@ begin
           next3.word := word;
           next3.value := request[id].value;
         endif;
-        QueueMask(m_valid, m_dirty);
+        QueueMask(flight_in, m_valid, m_dirty);
       else
         found := false;
         for f: tag_t do
@@ -646,6 +752,7 @@ begin
           entry[t].dirty[w] := view.dirty[w];
         endfor;
         entry[t].hold := (next3.op = READ_LINE);
+        entry[t].tag_pending := new_line;
         if next3.op = READ_LINE then
           next3.tag_busy := true;
           next3.tag := t;
@@ -698,7 +805,7 @@ begin
 
   case INVALIDATE:
     line := inv_line;
-    view := Merged(stage2.snapshot);
+    view := Merged(stage2);
     pending := Match(stage2, line);
     assert pending = EntryFor(line) "tracker match differs from the tracker";
     for w: word_t do
@@ -756,7 +863,7 @@ begin
               m_dirty[w] := false;
             endif;
           endfor;
-          QueueMask(m_valid, m_dirty);
+          QueueMask(flight_in, m_valid, m_dirty);
         endif;
       endif;
       inv_busy := false;
@@ -768,18 +875,18 @@ begin
   endswitch;
 
   -- COMPLETION
-  -- An entry completes at the edge at which arrived equals requested, after this edge's decision and beat.
-  for c: tag_t do
-    if entry[c].busy & !entry[c].hold
-       & forall w: word_t do entry[c].arrived[w] = entry[c].requested[w] & !entry[c].unsent[w] endforall then
-      QueueMask(entry[c].valid, entry[c].dirty);
-      if entry[c].primary_busy then
-        PushReplayFirst(entry[c].primary_id);
-      endif;
-      undefine entry[c];
-      entry[c].busy := false;
+  -- The M update and the primary read come from the registered copy.
+  if fire then
+    QueueMask(flight_in, pick.valid, pick.dirty);
+    if pick.primary_busy then
+      PushReplayFirst(pick.primary_id);
     endif;
-  endfor;
+    undefine entry[pick.tag];
+    entry[pick.tag].busy := false;
+  endif;
+  if !keep then
+    pick := next_pick;
+  endif;
 
   stage3 := next3;
   allocated_busy := next_allocated;
@@ -805,6 +912,8 @@ begin
         stage2.match_tag := c;
       endif;
     endfor;
+    -- An entry that drains at this edge stays in the view, as does the write in flight.
+    stage2.queued := Absorb(update, flight);
   endif;
 
   -- C0 SLOT
@@ -827,6 +936,11 @@ begin
     written.tag_busy := true;
     written.present := update.present;
     written.line := update.line;
+    for c: tag_t do
+      if entry[c].busy & entry[c].line = update.line then
+        entry[c].tag_pending := false;
+      endif;
+    endfor;
     update.tag_busy := false;
     undefine update.present;
     undefine update.line;
@@ -842,7 +956,7 @@ begin
            & !exists k: 0..REPLAY_DEPTH-1 do
                 k < i & request[replay[k].id].line = request[replay[i].id].line endexists then
           id := replay[i].id;
-          if Classify(id, false, CurrentWay(), EntryFor(request[id].line)) != WAIT then
+          if Classify(id, false, Apply(CurrentWay(), flight_in), EntryFor(request[id].line)) != WAIT then
             stage1.kind := REPLAY;
             stage1.id := id;
             replay[i].issued := true;
@@ -884,6 +998,10 @@ begin
     stage1.match_busy := false;
   endif;
 
+  -- The write registered at the last edge enters the queue after the queue has fed this edge's slot.
+  update := Absorb(update, flight);
+  flight := flight_in;
+
   -- INVALIDATION PORT
   if inv_port_busy & !inv_busy & ack_count < ACK_DEPTH then
     inv_busy := true;
@@ -917,7 +1035,7 @@ endruleset;
 
 ruleset t: tag_t do
   rule "engine takes miss request"
-    entry[t].busy & !entry[t].hold & Dirty(entry[t].unsent)
+    entry[t].busy & !entry[t].hold & !entry[t].tag_pending & Dirty(entry[t].unsent)
   ==>
   begin
     if home_fill[t].busy then
