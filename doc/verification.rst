@@ -332,7 +332,7 @@ Directed cases
        needs no update queue entry
    * - dirty victims in every frame
      - in every set, four dirty lines, then four full-word write misses to new
-       lines, one at a time, each right behind three full-word write hits in
+       lines, one at a time, each right behind four full-word write hits in
        another set. The new lines are evicted the same way, and those by read and
        partial write misses. Every written word is then read back
      - home holds the last write of every word of each replaced line, no clean
@@ -340,9 +340,12 @@ Directed cases
 
 The dirty-victim case is aimed at the dirty flag that the update queue keeps for
 each frame. A full-word write that is looked up while an M update is queued reads
-T only, and takes a victim whose flag is clear as clean. The three write hits
-ahead of each such write leave their updates queued at its lookup, because they
-are accepted on the three cycles before it. The four lines of a set are made dirty
+T only, and takes a victim whose flag is clear as clean. An update enters the
+queue at E3, so the first request that can find it queued is accepted four
+cycles after the write hit that made it. The four write hits ahead of each
+full-word write are accepted on the four cycles before it, so the first one's
+update is queued at its lookup. With three, the queue is still empty, the write
+reads M, and the flag decides nothing. The four lines of a set are made dirty
 in four ways (a partial write hit, a partial write miss, a full-word write of an
 invalid word and a full-word write that allocates), and the kind that lands in
 each way changes from set to set.
@@ -385,8 +388,8 @@ A single run can be repeated with the command in the ``.cmd`` file beside its lo
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
 400,000 cycles. The 12 runs take about 6 to 7 s of simulation together, against
-the 40 s allowed (4.7 s on the frozen RTL). The directed run is the longest, at
-about 42,000 cycles, half of them in the dirty-victim case.
+the 40 s allowed (4.2 s on the frozen RTL). The directed run is the longest, at
+about 43,500 cycles, half of them in the dirty-victim case.
 
 Results
 -------
@@ -426,7 +429,7 @@ first two were measured before the dirty-victim case was added.
      - 29 of 30 caught
      - 28 of 30 caught
      - 27 of 30 caught
-     - 27 of 30 caught
+     - 28 of 30 caught
    * - mutants, control logic
      - 19 of 20 caught
      - 20 of 20 caught
@@ -435,22 +438,41 @@ first two were measured before the dirty-victim case was added.
 
 The figures of the frozen RTL come from::
 
-    signoff run signoff/rac.toml --only design,bench --out build/docs_model/bench -j 4
-    signoff run signoff/rac.toml --only coverage,mutants --out build/docs_model/covmut -j 4
-
-On the frozen RTL the dirty-victim case no longer reaches the dirty flags. By the RTL's
-timing, the update queue write now enters the queue at E3, so the updates of the
-three write hits accepted on the three cycles before a full-word write miss are
-not yet in the queue when that write is in C0. The write then reads M, and its victim is
-judged from the M bits, not from the flag. The mutant ``dirty_ways[183]`` stuck
-at 0, caught on ad27887, survives for that reason (see Surviving mutants). The
-case needs a fourth write hit ahead of each full-word write to reach the flags
-again. That change to the bench has not been made or run.
+    signoff run signoff/rac.toml --only design,bench --out build/tbfix/bench -j 4
+    signoff run signoff/rac.toml --only coverage,mutants --out build/tbfix/mut -j 4
 
 On ad27887 we also ran the directed run 256 times on a copy of the RTL in which
 the dirty flag of one frame was held at 0, once for each frame. Every one of the
 256 runs failed in the first pass of the dirty-victim case, and again in the
 second pass and in the reads that follow. The same runs pass with no flag held.
+
+On the frozen RTL the update queue write enters the queue at E3, one edge later
+than on ad27887. With three write hits ahead of each full-word write miss, the
+dirty-victim case no longer reached the dirty flags there, and the mutant
+``dirty_ways[183]`` stuck at 0 survived (27 of 30 caught). The case now sends
+four write hits ahead of each such write.
+
+We repeated the sweep of all 256 frames on the frozen RTL, with a copy of the RTL
+in which a plusarg (``+held_frame``) holds the dirty flag of one frame at 0. The
+directed run was built once with the case as it is now and once with three write
+hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - directed run
+     - no flag held
+     - one flag held, 256 runs
+   * - three write hits per full-word write
+     - passes
+     - all 256 pass
+   * - four write hits per full-word write
+     - passes
+     - all 256 fail in the first pass of the dirty-victim case
+
+With frame 183 held, the first failing line is::
+
+    BENCH FAIL cycle 27387: full-word write victims of four kinds: set 45 line 0240380ed word 0 holds 1312b47ec465fe79 at home, last written 1312b47e6a705527
 
 On 333342d, coverage and mutants need every run to pass with no mutant, so we
 measured them with the two counter expectations of the latency run set to the
@@ -493,9 +515,9 @@ on any of the three revisions, and what happens to it now.
      - the frame of set 45, way 3 always reads as clean, so a full-word write
        that misses while an M update is queued takes its line as a clean victim,
        and the dirty words of that line are never written back
-     - caught by dirty victims in every frame on ad27887. Survives on the frozen
-       RTL, because that case no longer has an M update queued at the lookup of
-       its full-word writes
+     - caught by dirty victims in every frame. On the frozen RTL it survived
+       that case with three write hits ahead of each full-word write, and is
+       caught with four
    * - ``rac_pipe``: ``replay_wait`` stuck at 1 at the replay queue (ad27887,
        frozen RTL)
      - none. A replay in C2 either finishes or waits again, and an entry that
@@ -558,9 +580,9 @@ Not tested
   and ``cfg_clk``.
 - Whether a full-word write miss read T only. The ports do not show it, so the
   dirty-victim case reaches the dirty flags by timing alone, with write hits
-  accepted on the three cycles before the write. The sweep of all 256 frames
-  described under Results is the evidence for the RTL of ad27887. On the frozen
-  RTL the case passes without reaching the flags, so the dirty flags are not
-  tested there.
+  accepted on the four cycles before the write. A later change to the slot or
+  queue timing could leave the case passing without reaching the flags. The
+  sweeps of all 256 frames described under Results are the evidence for the RTL
+  of ad27887 and for the frozen RTL.
 - The final revision's fill forwarding. The bench accepts it, because responses
   may come in any order, but no run measures it.

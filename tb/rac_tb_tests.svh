@@ -1338,11 +1338,14 @@ endtask
 // DIRTY VICTIMS IN EVERY FRAME
 // A full-word write that misses while an M update is queued reads T only, and
 // takes its victim as clean unless the frame's dirty flag is set. Each such
-// write goes right behind three full-word write hits in the other half of the
-// sets, so that their updates are queued at its lookup, and only after the
-// last write of its set was answered, so that it meets a new victim.
+// write goes right behind four full-word write hits in the other half of the
+// sets, and only after the last write of its set was answered, so that it
+// meets a new victim.
+// An update enters the queue three edges after its request is accepted, so the
+// write needs at least four hits back to back ahead of it. With three, the queue
+// is still empty at its lookup, it reads M, and the flags decide nothing.
 localparam logic [27:0] FRAME_TAG = 28'h0900e00;
-localparam int          PRIMERS   = 3;
+localparam int          PRIMERS   = 4;
 
 logic [27:0] frame_tag [64][4];     // lines held in each set, not in way order
 logic [7:0]  frame_used[64][4];     // words valid or written
