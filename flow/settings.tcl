@@ -49,11 +49,13 @@ set hold_margin 0.05
 
 # ROUTING
 # Metal2 carries most pin access, so global routing keeps part of its tracks free for the detailed router. Adjustments
-# of 0.65 and 0.5 on Metal2 and Metal3 overflowed around the tag stack and the east tower (run 11).
-set global_route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
-# Overflow stops the flow ahead of detailed routing (run 12 routed over 1,647 and did not converge).
-set global_route_allow_overflow 0
-set global_route_iterations 10
+# of 0.65 and 0.5 on Metal2 and Metal3 overflowed around the tag stack and the east tower (run 11), and 0.3 and 0.1
+# still left 1,054 over the tag stack after 50 iterations (run 13).
+set global_route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
+# Overflow stops the flow ahead of detailed routing (run 12 routed over 1,647 and did not converge). Run 13 routes
+# over the 149 left at the ends of the tag stack, to learn whether the detailed router clears them.
+set global_route_allow_overflow 1
+set global_route_iterations 50
 set antenna_iterations 2
 set min_routing_layer Metal2
 set max_routing_layer Metal5
