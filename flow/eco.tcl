@@ -1,16 +1,19 @@
+# ROUTED SLACK
+# extract_parasitics drops the router's patches from the database in memory, so the routed slack is measured in a
+# session of its own, which leaves its SPEF for this one.
+file mkdir $::env(OUT_DIR)/reports
+exec openroad -exit -no_init -no_splash $::env(FLOW_DIR)/eco_measure.tcl > $::env(OUT_DIR)/logs/eco_measure.log 2>@1
+set summary [open $::env(OUT_DIR)/reports/routed_slack.txt]
+lassign [read $summary] setup_slack hold_slack rule_misses
+close $summary
+puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
+
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/10_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
-
-# EXTRACTION
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set setup_slack [sta::worst_slack -corner slow -max]
-set hold_slack [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
 
 set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$eco_setup_window}]
 if {$setup_slack <= -$eco_setup_window} {
@@ -20,6 +23,9 @@ if {$setup_slack <= -$eco_setup_window} {
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
 if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(OUT_DIR)/reports/routed.spef
+    }
     set block [ord::get_db_block]
     remove_fillers
     set locked {}
@@ -70,7 +76,6 @@ if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
     detailed_route \
         -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
     check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 }
 
 # NET NAMES
@@ -90,5 +95,7 @@ write_def $::env(OUT_DIR)/final/rac.def
 write_verilog $::env(OUT_DIR)/final/rac.v
 
 # REPORT
+# Extraction comes after the views are written, because it drops the router's patches.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 source $::env(FLOW_DIR)/stage_report.tcl
 stage_report final 0

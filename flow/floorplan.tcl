@@ -195,7 +195,16 @@ set unplaced [expr {[llength [$block getBTerms]] - [llength $placed_ports]}]
 if {$unplaced != 0} {
     error "$unplaced ports match no edge"
 }
-spread_pins $north $pin_layer_north_south north $center_left $center_right
+# With the tag stack against the north edge, the north pins take the two spans beside it, west half first.
+if {$north_strip_height > 0} {
+    spread_pins $north $pin_layer_north_south north $center_left $center_right
+} else {
+    set half [expr {[llength $north] / 2}]
+    spread_pins [lrange $north 0 [expr {$half - 1}]] $pin_layer_north_south north $center_left \
+        [expr {$tag_left - $macro_halo - $pin_keepout}]
+    spread_pins [lrange $north $half end] $pin_layer_north_south north \
+        [expr {$tag_left + $macro_width + $macro_halo + $pin_keepout}] $center_right
+}
 spread_pins $south $pin_layer_north_south south $center_left $center_right
 # West pins are listed from the top down, AXI first.
 spread_pins [lreverse $west] $pin_layer_west west $core_bottom $core_top

@@ -23,10 +23,13 @@ foreach {corner cells sram_view} $corner_views {
         if {[regsub -all {max_capacitance  : "6.4e-14"} $text {max_capacitance  : "0.064"} text] != 1} {
             error "$master $sram_view view no longer has the one max_capacitance of 6.4e-14"
         }
+        # Written under a name of its own and renamed, so that a session starting beside it never reads half a file.
         set copy $::env(OUT_DIR)/lib/${master}_$sram_view.lib
-        set view [open $copy w]
+        set partial $copy.[pid]
+        set view [open $partial w]
         puts -nonewline $view $text
         close $view
+        file rename -force $partial $copy
         read_liberty -corner $corner $copy
     }
 }

@@ -56,7 +56,7 @@ $(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_1_place_repair.odb,cts,flow
 $(eval $(call openroad_stage,8_timing_repair.odb,$(FLOW_OUT)/7_cts.odb,timing_repair,flow/stage_report.tcl))
 $(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl))
 $(eval $(call openroad_stage,10_route.odb,$(FLOW_OUT)/9_global_route.odb,route))
-$(eval $(call openroad_stage,final/rac.odb,$(FLOW_OUT)/10_route.odb,eco,flow/stage_report.tcl))
+$(eval $(call openroad_stage,final/rac.odb,$(FLOW_OUT)/10_route.odb,eco,flow/stage_report.tcl flow/eco_measure.tcl))
 
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan: $(FLOW_OUT)/3_scan.odb
