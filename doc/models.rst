@@ -3,7 +3,7 @@ Protocol models
 
 We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue and its write in flight, the registered tracker compare, the registered completion pick and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below.
 
-Both run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 300 s limit and fails on an error trace, a time-out or a log without the verdict and state count. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
+Both run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 900 s limit and fails on an error trace, a time-out or a log without the verdict and state count. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
 
 Size
 ----
@@ -122,7 +122,7 @@ Results
      - 162,034,562
      - 431 s
 
-The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/model/*.log``) on the model of the frozen RTL's timing. The pipeline model peaks near 4.0 GB. It took longer than the target's 300 s limit on 4 threads and has not been run on the target's 12 threads, so whether it stays within the limit there is open. Before the update queue write and the completion pick were registered, the pipeline model had 27,301,788 states and took 75 s on 12 threads. With two bridge writes that earlier model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
+The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/model/*.log``) on the model of the frozen RTL's timing. The pipeline model peaks near 4.0 GB. It took 431 s on 4 threads, so the target's limit was raised from 300 s to 900 s. It has not been run on the target's 12 threads. Before the update queue write and the completion pick were registered, the pipeline model had 27,301,788 states and took 75 s on 12 threads. With two bridge writes that earlier model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
 
 Each new check was seen to fail once on a broken copy of the model. With a C1 view that leaves out the write in flight, C2 reads an M word that was never written after 4,142 states. With a pick that may take an entry that C2 looks up, the stale pick check fails after 120,172 states.
 

@@ -3,7 +3,8 @@
 MODEL_BUILD := build/model
 MODEL_NAMES := rac_protocol rac_pipeline
 MODEL_THREADS := 12
-MODEL_SECONDS := 300
+# The pipeline model with registered picks took 431 s on 4 threads.
+MODEL_SECONDS := 900
 
 .PHONY: model model-force
 
