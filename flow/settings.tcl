@@ -4,7 +4,9 @@ set core_height 850.5
 set core_margin_x 9.6
 set core_margin_y 7.56
 set west_strip_width 120.0
-set north_strip_height 150.0
+# The tag stack sits against the north edge. With 150 um of cells above it, nets between those cells and the tag
+# channel crossed T0, and global routing overflowed by 294 after placement, against none with the stack at the edge (run 13).
+set north_strip_height 0.0
 set macro_halo 5.0
 set pin_keepout 10.0
 # The facing pins of two banks and all their words leave the tower along this channel (run 10).
