@@ -26,6 +26,8 @@ if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(OUT_DIR)/reports/routed.spef
     }
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
     set block [ord::get_db_block]
     remove_fillers
     set locked {}
@@ -97,5 +99,7 @@ write_verilog $::env(OUT_DIR)/final/rac.v
 # REPORT
 # Extraction comes after the views are written, because it drops the router's patches.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 source $::env(FLOW_DIR)/stage_report.tcl
 stage_report final 0

@@ -5,6 +5,8 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
 SIGNOFF_OUT ?= build/signoff/rac
+# For example --record -j 12.
+SIGNOFF_ARGS ?=
 
 OPENROAD = openroad -exit -no_init -no_splash
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(CURDIR)/$(FLOW_OUT) SDC_FILE=$(CURDIR)/$(FLOW_SDC) TMPDIR=/tmp
@@ -122,7 +124,7 @@ check-layout: $(FLOW_OUT)/final/rac.gds
 # OPEN passes here as it does for the command, because every item that fails is then listed in signoff/pending.
 signoff: $(FLOW_OUT)/final/rac.gds
 	@rm -f $(FLOW_LOG)/check_layout.pass $(FLOW_LOG)/xcheck.pass $(FLOW_LOG)/scan_flush.pass
-	-signoff run signoff/rac.toml --out $(SIGNOFF_OUT) > $(FLOW_LOG)/signoff.log 2>&1
+	-signoff run signoff/rac.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_LOG)/signoff.log 2>&1
 	-$(MAKE) --no-print-directory check-layout && touch $(FLOW_LOG)/check_layout.pass
 	-$(MAKE) --no-print-directory xcheck xcheck-fault && touch $(FLOW_LOG)/xcheck.pass
 	-$(MAKE) --no-print-directory SCAN_DB=$(FLOW_OUT)/final/rac.odb scan-flush scan-flush-fault && touch $(FLOW_LOG)/scan_flush.pass
