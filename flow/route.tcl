@@ -5,6 +5,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # DETAILED ROUTE
+set_thread_count $route_thread_count
 file mkdir $::env(OUT_DIR)/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 detailed_route \

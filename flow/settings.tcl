@@ -62,8 +62,11 @@ set antenna_iterations 2
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set antenna_ratio_margin 20
-# The detailed router stops after this many rounds, so that a run on an overflowed guide ends with its DRC count.
-set droute_end_iter 30
+# The detailed router stops after this many rounds and writes what it has. Run 12 levelled off after five rounds
+# of 5 to 45 minutes each, so later rounds go to the ECO stage's own routing.
+set droute_end_iter 8
+# Detailed routing takes the whole machine, since nothing else runs beside it.
+set route_thread_count 14
 # A second round of diodes after detailed routing costs another whole detailed route, so the first pass skips it.
 set antenna_repair_after_route 0
 
