@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+set_thread_count $route_thread_count
 
 set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$eco_setup_window}]
 if {$setup_slack <= -$eco_setup_window} {
@@ -78,6 +79,20 @@ if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
     detailed_route \
         -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
     check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt
+}
+
+# ANTENNAS
+# The router's wires can break the antenna ratio where global routing did not, so diodes go in on the routed
+# database and only their nets are routed again, up to three rounds.
+set antenna_rounds 0
+while {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt] > 0 && $antenna_rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_ratio_margin
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route \
+        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+    incr antenna_rounds
 }
 
 # NET NAMES
