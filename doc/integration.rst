@@ -105,7 +105,8 @@ pin-order``, and ``make check-layout`` compares the final layout with it.
    * - north
      - 195 (``pb_*``)
      - Metal4
-     - the center column, 928 to 2,613
+     - the center column beside the tag stack, 926 to 1,361 and 2,180 to
+       2,615, in one order over both spans
    * - south
      - 315 (``pe_*``)
      - Metal4
@@ -115,6 +116,6 @@ pin-order``, and ``make check-layout`` compares the final layout with it.
      - Metal3
      - the core height
 
-The pins are those of the first full pass (run 12). Global routing still
-overflows over the tag stack, so the order is given to both neighbours as the
-intended one, and a change is announced with a new file.
+The pins are those of the routed base revision (run 13b). The tag stack sits
+against the north edge, so no north pin faces it. A change is announced with a
+new file.

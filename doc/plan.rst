@@ -493,9 +493,9 @@ logic reaches about 55%.
      - banks B0 to B3 in two facing pairs
    * - center column
      - 1,694
-     - request skid and response queue along the north pins, the tag stack, the
-       decide logic and tracker, and the fill, invalidation, miss and writeback
-       registers along the south pins
+     - the tag stack against the north edge, with the request skid and response
+       queue beside it along the north pins, the decide logic and tracker, and the
+       fill, invalidation, miss and writeback registers along the south pins
    * - east tower
      - 794
      - banks B4 to B7 in two facing pairs
@@ -508,11 +508,14 @@ logic reaches about 55%.
   kept free of cells, so that the 345 pins of each macro leave on Metal2 and
   Metal3 (run 12). Each channel holds the DIN, command, output and writeback registers of its
   two banks, and opens toward the center column.
-- The tag stack in the center column: T0 with pins down and T1 mirrored, facing
-  one 110 um channel that holds all four ways' tag registers, then M below T1,
-  facing the decide logic.
+- The tag stack in the middle of the center column, against the north edge: T0
+  with pins down and T1 mirrored, facing one 170 um channel that holds all four
+  ways' tag registers, then M below T1, facing the decide logic. Nothing is
+  placed above T0, because nets between cells there and the tag channel cross
+  T0, where global routing has no capacity (run 13).
 - Pins sit on the center column's north (``pb_*``) and south (``pe_*``) edges,
-  facing their registers. The AXI, clock, reset and test pins sit on the west
+  facing their registers. The north pins take the two spans beside the tag
+  stack, requests first. The AXI, clock, reset and test pins sit on the west
   edge. No port path crosses a macro.
 - The 51% is a global figure. Every cell that serves one bank is placed in its
   channel, and no region may exceed 65% of its free area in the final revision.
@@ -526,12 +529,13 @@ to the flow's slew and wire limits, was 0.930 mm2 on a first outline of 3341 by
 run 12). The pin-edge keepouts then took 0.10 mm2 of rows, and the core grew to
 3402.24 by 850.5 um, where the placed area of 0.918 mm2 gives 48.4%, with the
 center column at 57.7%, the channel of B0 and B1 at 48.7% and the tag channel
-at 48.9% (run 12). The bank channels were widened from 90 to 166 um because the
-towers overflowed in global routing with 90 um channels (run 08). The clock
-tree and hold repair add about 12% of cell area after placement, which these
-channels and the 60% region limit leave room for. Global routing still
-overflows over the tag stack (run 12), so the outline may change before the
-pins are final.
+at 48.9% (run 12). The RTL of the freeze places 0.900 mm2, 47.4%, with the center
+column at 56.1% and the tag channel at 53.3% (run 13). The bank channels were
+widened from 90 to 166 um because the towers overflowed in global routing with
+90 um channels (run 08), and the tag channel from 110 to 170 um and the tag
+stack moved to the north edge because the tag stack overflowed (runs 12 and 13).
+The clock tree and hold repair add about 12% of cell area after placement, which
+these channels and the 60% region limit leave room for.
 
 Power grid
 ----------
