@@ -1,13 +1,15 @@
-# ROUTED SLACK
-# extract_parasitics drops the router's patches from the database in memory, so the routed slack is measured in a
-# session of its own, which leaves its SPEF for this one.
-file mkdir $::env(OUT_DIR)/reports
-exec openroad -exit -no_init -no_splash $::env(FLOW_DIR)/eco_measure.tcl > $::env(OUT_DIR)/logs/eco_measure.log 2>@1
-set summary [open $::env(OUT_DIR)/reports/routed_slack.txt]
-lassign [read $summary] setup_slack hold_slack rule_misses
-close $summary
-puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
+# PARASITICS
+# extract_parasitics drops the router's patches from the database in memory, and in a session with both corners it
+# annotated one corner only (run 13b). A child session extracts and writes a SPEF, which this one reads for each corner.
+proc routed_parasitics {database spef} {
+    exec env ECO_DB=$database ECO_SPEF=$spef openroad -exit -no_init -no_splash $::env(FLOW_DIR)/eco_measure.tcl \
+        > $::env(OUT_DIR)/logs/eco_measure_[file rootname $spef].log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(OUT_DIR)/reports/$spef
+    }
+}
 
+file mkdir $::env(OUT_DIR)/reports
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/10_route.odb
 set ::clock_tree_built 1
@@ -15,6 +17,21 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 set_thread_count $route_thread_count
+routed_parasitics 10_route.odb routed.spef
+
+# ROUTED SLACK
+# Repair works to the flow's own transition limit, as at placement, because routing lengthens some nets that weak
+# gates drive (run 13b: a nand3_1 into 204 fF took 2.2 ns). Sign-off keeps the kit's and the SDC's.
+set_max_transition $repair_max_transition [current_design]
+# Setup is the func mode's. Hold is taken with scan_en and test_mode live, so that shift paths count too.
+set setup_slack [sta::worst_slack -corner slow -max]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set hold_slack [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $::env(OUT_DIR)/reports/routed_paths.txt
 
 set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$eco_setup_window}]
 if {$setup_slack <= -$eco_setup_window} {
@@ -24,11 +41,6 @@ if {$setup_slack <= -$eco_setup_window} {
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
 if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(OUT_DIR)/reports/routed.spef
-    }
-    unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
     set block [ord::get_db_block]
     remove_fillers
     set locked {}
@@ -112,8 +124,7 @@ write_def $::env(OUT_DIR)/final/rac.def
 write_verilog $::env(OUT_DIR)/final/rac.v
 
 # REPORT
-# Extraction comes after the views are written, because it drops the router's patches.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+routed_parasitics final/rac.odb final.spef
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 source $::env(FLOW_DIR)/stage_report.tcl
