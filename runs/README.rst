@@ -8,6 +8,7 @@ overflow. From run 07 on the clocks are propagated, hold is the worse of the slo
 and fast corners, and the figures come from ``build/rac/reports/STAGE.txt``.
 Overflow is then the global router's total. DRC is the ``check_placement`` count
 until a run is routed, and then the detailed router's violation count after its last round.
+Figures marked sign-off come from the whole ``signoff run`` of that run.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,23 @@ until a run is routed, and then the detailed router's violation count after its 
      - 1,297
      - 918,359
      - 48.4%
+   * - `13a <13-tag-stack-and-timing-rtl.rst>`_
+     - RTL of ``f3d4d5e``, 3402.24 x 850.5, 170 um tag channel, 150 um above T0
+     - global route, antenna reroute (stopped)
+     - -0.81
+     - -198.1
+     - 0.038
+     - 137
+     -
+     -
+     - 47.3%
+   * - `13b <13-tag-stack-and-timing-rtl.rst>`_
+     - RTL of ``f3d4d5e``, tag stack at the north edge
+     - GDS, whole sign-off run
+     - -4.54 (sign-off)
+     - -5,471 (sign-off)
+     - -0.035 (sign-off, shift)
+     - 0
+     - 0
+     - 899,502 (placed)
+     - 47.4%
