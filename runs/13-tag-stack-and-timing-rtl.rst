@@ -179,12 +179,25 @@ the IR drop is 0.20% on VDD and 0.13% on VSS. The failures stand in
 Not run
 -------
 
-The project's checks on the final layout (layers, GDS, pin order, scan flush,
-four-state reset) were not run on run 13b. The ECO settings had been committed
-after the run, so the content stamps sent ``make check-layout`` back to the
-floorplan in the run's folder. It was stopped at global routing, after it had
-rewritten the databases of stages 2 to 8. The final database, GDS and the
-databases of stages 9 and 10 are those of run 13b.
+``make signoff`` did not reach the project's own checks. The ECO settings had
+been committed after the run, so the content stamps sent ``make check-layout``
+back to the floorplan in the run's folder. It was stopped at global routing,
+after it had rewritten the databases of stages 2 to 8. The final database, GDS
+and the databases of stages 9 and 10 are those of run 13b. The checks were then
+run by hand on the final views:
+
+.. code-block:: text
+
+   check_gds_layers: rac has nothing on TopVia2 or TopMetal2
+   pin_order: all 638 pins match doc/pin_order.csv
+   SCAN PASS: 8 chains flushed, 3057 bits compared, longest chain 1057
+   XCHECK PASS: 200 cycles, 12 control outputs known after reset
+   FAIL utilization 52.7% is over 51%
+   FAIL region center column density 61.5% is over 60%
+   FAIL region tag channel density 60.8% is over 60%
+
+The fault cases of all 18 floorplan and constraint checks are still caught on
+the new floorplan.
 
 Run 13c, the ECO with a SPEF for each corner, was still routing on a copy of
 run 13b's database when this record was written. With per-corner parasitics it
