@@ -199,7 +199,22 @@ run by hand on the final views:
 The fault cases of all 18 floorplan and constraint checks are still caught on
 the new floorplan.
 
-Run 13c, the ECO with a SPEF for each corner, was still routing on a copy of
-run 13b's database when this record was written. With per-corner parasitics it
-read -3.72 ns, repair_design took it to -2.31 ns and repair_timing to -1.53 ns,
-with 272 hold buffers, before the incremental detailed route.
+Run 13c: the ECO with a SPEF for each corner
+--------------------------------------------
+
+On a copy of run 13b's routed database, the ECO of commit ``eee45ff`` read
+-3.72 ns with per-corner parasitics. repair_design (262 resized, 99 buffers)
+took it to -2.31 ns and repair_timing (563 resized, 254 pin swaps) to
+-1.53 ns, by its own estimate, with 272 hold buffers after. The incremental
+detailed route of the 2,271 nets touched did not converge:
+
+.. code-block:: text
+
+   ECO route          12,860  3,899  3,627  923  583  473  407  360  318
+   diodes, round 1     3,527    893    852  609  590  580  575  571  571
+   diodes, round 2       965    829    827  823   (stopped)
+
+The run was stopped with about 820 violations and gave no database. Repair on
+the routed database moves too many cells for the router to mend in place.
+Slew and setup have to be repaired at global route, on global-route
+parasitics, where run 13b already read -2.99 ns, before detailed routing.

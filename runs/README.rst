@@ -193,3 +193,13 @@ Figures marked sign-off come from the whole ``signoff run`` of that run.
      - 0
      - 899,502 (placed)
      - 47.4%
+   * - `13c <13-tag-stack-and-timing-rtl.rst>`_
+     - run 13b's routed database, ECO with per-corner SPEF
+     - ECO detailed route (stopped, not converging)
+     - -1.53 (repair estimate)
+     - -900.8
+     -
+     - 0
+     - about 820
+     -
+     -
