@@ -20,9 +20,6 @@ set_thread_count $route_thread_count
 routed_parasitics 10_route.odb routed.spef
 
 # ROUTED SLACK
-# Repair works to the flow's own transition limit, as at placement, because routing lengthens some nets that weak
-# gates drive (run 13b: a nand3_1 into 204 fF took 2.2 ns). Sign-off keeps the kit's and the SDC's.
-set_max_transition $repair_max_transition [current_design]
 # Setup is the func mode's. Hold is taken with scan_en and test_mode live, so that shift paths count too.
 set setup_slack [sta::worst_slack -corner slow -max]
 unset_case_analysis [get_ports scan_en]

@@ -72,10 +72,9 @@ set antenna_repair_after_route 0
 
 # ECO
 set eco_repairs 1
-# Setup is repaired only once the worst path is within this many ns, because an ECO can't mend a missed architecture.
-# Run 13b missed by 4.5 ns after routing, on weak gates driving nets that routing had lengthened, which repair can
-# mend.
-set eco_setup_window 5.0
+# Setup is repaired only once the worst path is within this many ns. Repairs of a 3.7 ns miss on the routed
+# database touched 2,271 nets, whose reroute did not converge (run 13c).
+set eco_setup_window 0.5
 
 # CHECKS
 # The final revision adds about 8% of logic, so the base revision's limits are those of the final divided by 1.08.
