@@ -86,3 +86,13 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"    # acceptance to response, idle cache
 max = 6
+
+# OUTLINE, fixed at RTL freeze (specification, Floorplan): die 3421.44 x 865.62 um. Both revisions keep it,
+# and the height is the gap between the two long neighbours.
+[[goal]]
+figure = "die_area_um2"
+max = 2961700
+
+[[goal]]
+figure = "die_height_um"
+max = 865.7
