@@ -196,6 +196,11 @@ A request that cannot complete at once waits inside the cache and completes
 later. Waiting never stops the cache from accepting invalidations and fill
 beats.
 
+In the final revision, up to four reads of a line pending a fill are answered
+from the fill beats of their words. The response of such a read may leave after
+the responses of younger requests, including the acknowledgment of a younger
+write to the same word, and it still carries the value before that write.
+
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
@@ -204,6 +209,14 @@ the response of a hit, or of an error, is valid from just after E5 and transfers
 at E6 when ``pb_rsp_ready`` is high, so the hit latency is 6 cycles. Back-to-back
 read hits are accepted at one per cycle and answered at one per cycle. A miss
 returns its response after the fill beat, with no bound set by the cache.
+
+In the final revision, a read accepted at an edge before its word's fill beat
+transfers is normally answered from that beat. On an idle cache with
+``pb_rsp_ready`` high, when the read was accepted at least two cycles before the
+beat, the first such read of a word transfers its response 3 cycles after the
+beat's transfer edge, and each further read of the same word one cycle later. A
+fifth read of the line, or a read that waits behind a write, is answered after
+the whole line has arrived, as in the base revision.
 
 Protocol engine
 ---------------
@@ -322,13 +335,17 @@ request asked for, with that request's tag, after the miss request has
 transferred. Beats of one tag, and of different tags, may come in any order and
 at any time after that. The cache takes at most one beat every second cycle, and
 ``pe_fill_ready`` may be low for a few more cycles while the bank of the beat is
-busy. It never waits for any other engine channel.
+busy. In the final revision it may also be low for up to three more cycles while
+the answers of the previous beat leave. It never waits for any other engine
+channel or for ``pb_rsp_ready``.
 
 A miss request may ask for several words of one line when they were missed
 before the request could leave. When an invalidation drops the beat of a word
 that a waiting read still needs, the cache may ask for that word again under the
-same tag once the dropped beat has arrived. The engine answers such a request
-like any other, with one more beat for that word.
+same tag once the dropped beat has arrived. In the final revision this also
+happens when an invalidation clears a word whose beat has arrived while a read
+of that word still waits to be answered. The engine answers such a request like
+any other, with one more beat for that word.
 
 A fill beat writes its word only if that word has not been written by the bridge
 and not been invalidated since it was requested, as judged in the cycle in which
@@ -474,6 +491,15 @@ Where requests meet
    * - a hit, a fill beat and a writeback on one bank
      - the hit keeps its latency. The fill beat and the writeback read wait for a
        free cycle of the bank. All complete.
+   * - a read waiting for a fill beat and a younger write to the same word
+     - the write waits until the read has its value, and the read returns the
+       beat's data. In the final revision their responses may leave in either
+       order.
+   * - a read waiting for a fill beat and an invalidation of its word
+     - an invalidation that takes effect before the beat writes its bank drops the
+       beat, and the read is answered from a beat asked for again under the same
+       tag. In the final revision a read answered from the beat is ordered before
+       an invalidation that takes effect in the same cycle or later.
    * - two requests to one line in consecutive cycles during a miss
      - the second sees the first: a read of the same missing word waits for the
        same fill, a read of another missing word adds it to the same entry, and a

@@ -609,3 +609,247 @@ responses. The bench prints ``FIGURE accepted_per_cycle`` over 20,000 requests
 after warm-up, with the measured hit rate. Back-to-back read hits print
 ``FIGURE hits_per_cycle``, and an idle cache with one read hit prints
 ``FIGURE hit_latency_cycles``.
+
+Final revision: fill forwarding
+-------------------------------
+
+The final revision keeps the outline, ports, pins, pipeline stages and queue
+sizes of the base revision. It changes the tracker entry, the C2 decision for
+reads and writes of a pending line, the completion pick and the write side of the
+response queue. A read of a pending line attaches to the line's tracker entry and
+is answered from the fill beat of its word. The base revision answers such a read
+at completion with a bank read (the primary read) or replays it after completion
+(every other read).
+
+Slots
+~~~~~
+
+Each tracker entry holds four read slots. Slot 0 replaces the primary read of the
+base revision, so a read miss that allocates an entry is placed in slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot field
+     - bits
+     - meaning
+   * - ``valid``
+     - 1
+     - a read is attached
+   * - ``word``
+     - 3
+     - word index of the read
+   * - ``id``
+     - 6
+     - ID of the read, returned in its response
+
+A slot holds no response queue entry. Holding one for the whole fill time would
+cap the rate near 0.62 (Design review, finding R3), so an entry is claimed only
+when the answer is ready to leave.
+
+A read in C2 whose line is pending, with no error and no older waiting request to
+its word in the replay queue, is decided from the entry as below. The rows in
+which the read waits are those of the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word of the read in the entry
+     - free slot
+     - outcome
+   * - valid
+     - any
+     - bank read, answered at the hit latency
+   * - requested, not arrived
+     - yes
+     - attaches to the lowest free slot
+   * - not requested
+     - yes
+     - attaches to the lowest free slot, and the word is added to ``requested``
+       with one more miss request under the entry's tag. While the line's
+       writeback is leaving, the read waits instead, bound to no entry.
+   * - requested and not arrived, or not requested
+     - no
+     - waits for the entry to complete (the fifth read). A word that was not
+       requested is added to ``requested`` unless the line's writeback is
+       leaving.
+   * - arrived, not valid
+     - any
+     - waits for the entry to complete and then misses again
+
+An attached read counts as a read miss. It returns its C0 reservation at C2, like
+every request that waits.
+
+Writes
+~~~~~~
+
+A write, full or partial, to a word held by a valid slot of its entry waits in
+the replay queue, bound to the entry, and replays after the entry completes. This
+rule replaces the base rule that made a request wait behind the primary read of
+its word. Every other write to a pending line is decided as in the base revision.
+Reads never wait for a slot, because reads of one word return the same value
+unless a write lies between them, and such a write waits.
+
+A write accepted after a read attached is younger, so the read must return the
+value before it. The write therefore waits until the read has left the entry, the
+beat is written with no local write, and the write takes effect after the read,
+as the acceptance order requires. The other choice, letting the write complete
+and keeping the beat for the read, would need the beat's data beside the
+pipeline's bank write and a merge for partial writes.
+
+A slot's word therefore never has a local write, and the RTL asserts that. A
+full-word write older than the read leaves the word valid, and an older partial
+write waits in the replay queue with the read behind it, so in both cases the
+read never attaches.
+
+Forwarding
+~~~~~~~~~~
+
+A forward register sits beside the response queue at the north edge. It holds one
+64-bit word, up to four IDs and their count.
+
+- A beat that is good and writes its bank, under the fill rules of the base
+  revision, loads the forward register at its grant edge with the IDs of the
+  entry's valid slots of its word, lowest slot first. Those slots are cleared at
+  the same edge.
+- The register takes no more IDs than the response queue has free entries. Free
+  means 8 less the queue's count, the reservations in C1 and C2, the responses in
+  C3 to C5, the answers already held and a reservation taken in C0 at the same
+  edge. The slots it cannot take stay valid in the entry and are answered from
+  the bank.
+- From the edge after the grant, the register pushes one answer into the response
+  queue at every edge until its count is zero. Each answer brought its own
+  reservation, so a push never waits. The queue takes up to two entries at an
+  edge, the C5 response first and the forward answer second.
+- Held answers count as reservations, so C0 stops reserving (``pb_req_ready``
+  low) while the queue, the stages and the forward register together hold 8.
+- A beat with a slot for its word takes its bank only when the forward register
+  is empty or pushes its last answer at that edge. That wait is at most three
+  cycles and never depends on ``pb_rsp_ready``. A beat with no slot for its word
+  is written as in the base revision and loads nothing.
+- The data and ID registers load whenever a beat with slots is held and the
+  register is free, and only the count waits for the grant. The grant is decided
+  late in C2, behind the victim read, and the data must cross the center column
+  in the same cycle.
+
+A read answered from the forward register takes effect at its grant edge. A
+write, an invalidation or a completion decided after that edge does not change
+its answer. An invalidation decided in the grant cycle itself is ordered after
+the beat, so the beat is forwarded and the word ends invalid.
+
+Answers from the bank
+~~~~~~~~~~~~~~~~~~~~~
+
+A slot that the forward register could not take is answered at completion. The
+completion pick registers the entry with its lowest valid slot in place of the
+primary read, and fires under the rules of the base revision (a host C2 cycle
+with a reservation, no held beat for the same bank, the idle slot after 7 cycles
+without a host). A fire answers its slot with a bank read and clears it. The
+entry stays busy and is picked again while another slot is valid. The fire that
+answers the last slot, or a pick with no valid slot, completes the entry with its
+M update. Only a pick with no valid slot may complete beside a read of another
+line.
+
+A valid slot whose word was invalidated and not locally written is lost, as the
+primary read is in the base revision. Once the entry has every other requested
+word, no miss request left to send and no writeback leaving, the lost words are
+asked for again in one miss request under the same tag. The slots stay attached
+and are answered from the new beats, so these reads are ordered after the
+invalidation, which the interface allows. An entry with a lost slot is not
+ready.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - several beats for one entry, in any word order
+     - each beat forwards the slots of its own word, and slots of outstanding
+       words stay in the entry
+   * - a beat for a word that no slot wants
+     - written as in the base revision, nothing forwarded
+   * - a beat that is a protocol error
+     - dropped and counted, nothing forwarded
+   * - a beat of an invalidated word
+     - not written and not forwarded. The word's slots are lost and the word is
+       asked for again.
+   * - a beat of a locally written word
+     - not written and not forwarded. No slot can want it.
+   * - an invalidation between two beats of one line
+     - only its own words change. Answers already in the forward register leave
+       with the beat's data, and slots of its words still in the entry are lost.
+   * - ``pb_rsp_ready`` held low, response queue full
+     - the forward register takes no IDs, beats are still written, and the slots
+       are answered from the bank once reservations return
+   * - ``rst_n``
+     - clears every slot, the forward register and the queue. Attached reads get
+       no response, like every request accepted before the reset.
+   * - ``CTRL.ENABLE`` at 0
+     - forwarding goes on. Idle slots still reserve entries and host completions,
+       so every attached read is answered.
+   * - ``cfg_rst_n`` alone
+     - no effect beyond ``ENABLE`` returning to 1
+
+Hazard check
+~~~~~~~~~~~~
+
+C2 gains two terms of the matched entry, a free slot and a valid slot with the
+request's word. Both come from tracker registers and the C2 word, so they form in
+parallel with the four-way compare and enter the decision as early terms, in place
+of the base compare with the primary word. An attach writes its slot at E2 with
+the other tracker writes, and the next lookup sees it through the entry written
+at E1, like any tracker change. C1 is unchanged. The hazard check therefore still
+resolves in C2 in one cycle, and no stage is added to the hit path.
+
+The added storage is 48 slots of 10 bits and the forward register of 91 bits,
+about 570 flip-flops, with the slot compares, the forward load and the second
+queue write port. This is within the 8% of logic for which the floorplan leaves
+room. The protocol models do not cover slots or the forward register (Protocol
+models, section What the models leave out).
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - final revision
+   * - hit latency
+     - 6 cycles
+     - 6 cycles
+   * - read hits per cycle
+     - 1
+     - 1
+   * - accepted per cycle, sustained workload
+     - at least 0.8
+     - at least 0.8
+   * - attached read on an idle cache, accepted two or more cycles before its
+       beat, beat transfer to response transfer
+     - 7 cycles for the primary read, 10 for a replayed read
+     - 3 cycles for the first read of the word, one more for each further read of
+       the same word
+   * - ``FIGURE fill_wait_cycles``
+     - 7 or more by the pipeline timing
+     - at most 5
+   * - ``FIGURE forwarded_read_share``
+     - 0
+     - at least 0.15
+
+Both figures come from the sustained workload at the ports. A read waits for a
+fill when it is accepted at an edge before the transfer of the last fill beat of
+its line and word that a miss request asked for. ``fill_wait_cycles`` is the mean
+number of cycles from that beat's transfer to the read's response over the
+measurement window. ``forwarded_read_share`` is the share of the window's
+accepted reads that wait for a fill and are answered within 6 cycles of the beat,
+which the base revision never achieves. About 20% of reads miss in the workload and
+nearly all of them attach, so we expect about 0.19. The goal leaves room for reads
+that wait behind a write or a full entry.
+
+Forwarded reads no longer replay, which spares a lookup and an M read for each
+read that the base revision replays. The sustained rate should therefore not fall,
+but its margin over 0.8 is small, so the bench run decides.
