@@ -212,3 +212,222 @@ Lesser points
        Since the update queue write is registered at E2, the flags are written
        at E3 with the queue entry, and the merge is how C1 and C2 see the update
        in flight.
+
+Review of fill forwarding
+-------------------------
+
+The rules of the final revision (Limpopo-RAC specification, section Final
+revision: fill forwarding, and the final-revision text of the interface note) were
+read in the same way, against the requirements and the base rules, with cases
+worked at the limits and across mode changes. F1 to F5 change rules and must be
+settled in the specification before the RTL of the final revision is written. F6
+must be done before that RTL as well, and F7 is open until its first placement.
+No bench case of the final revision exists yet, so every case named below is still
+to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - Read A of line X word 0 misses and takes slot 0. Read B of word 1 attaches
+       and adds word 1. An invalidation of X word 0 is accepted before either
+       beat, so A's slot is lost. When word 1's beat arrives, every other requested
+       word has arrived, nothing is left to send and no writeback is leaving, so the
+       rules ask for word 0 again under the same tag while its first beat is still
+       owed. The engine then owes two beats of word 0 on one tag. The first can
+       carry the value from before the invalidation and finds the word requested
+       afresh, so it is written and forwarded although the acknowledgment may
+       already have left. The second is counted as a protocol error.
+     - serious
+     - Rule change before RTL. The lost words are asked for again only when every
+       requested word has arrived, their own dropped beats included, as the
+       interface note already says and the base tracker does. The new request
+       clears ``arrived`` and ``invalidated`` of the words it asks for.
+     - bench case lost word asked after its beat (word 0's beat held until after
+       word 1's). The engine model's check against a word asked twice under one
+       busy tag catches it, and ``PROTO_ERR`` must stay 0
+   * - F2
+     - Read R1 of X word 2 is in C2 in the cycle in which word 2's beat is granted.
+       It attaches at the grant edge, so the forward register cannot take it and
+       it waits for a bank answer. Slots that the forward register cannot take for
+       want of response queue space end the same way. Read R2 of word 2, accepted
+       later, finds the word valid and is answered from the bank with the beat's
+       data. An invalidation of word 2 then arrives while word 5 is still pending.
+       R1's slot is lost, and R1 is answered from a new beat that can carry another
+       node's write made after the acknowledgment. The older read returns the newer
+       value, against the rule that requests to one word take effect in acceptance
+       order. The base revision cannot do this, because R2 waits behind the primary
+       read.
+     - serious
+     - Rule change before RTL. A slot whose beat was written takes effect at the
+       grant edge like a forwarded one, and is answered from the bank even after
+       an invalidation of its word. The bank word cannot change before that
+       answer, because writes to it wait for the slot, a second beat of it is a
+       protocol error and the frame is locked. Only slots whose beat was dropped
+       are lost, and the interface sentence on asking again for a word whose beat
+       has arrived is withdrawn. Making R2 wait behind a slot of a valid word
+       would also work, at the cost of a replay.
+     - bench case attach at the grant edge, then invalidation (R1 accepted one
+       cycle before the beat transfers). The reference model lets each outstanding
+       read return the old or the new value, so the case must check that R1 never
+       returns a newer value than R2
+   * - F3
+     - An entry has two slots left for bank answers (the timing of F2 on two words,
+       or a response queue without space at both beats). The pick registers the
+       entry with slot 0, which fires at edge E and is cleared there. The pick
+       registered at E is formed from the state before E, where slot 0 is still
+       valid, and the rules leave out of the next pick only an entry that
+       completes. Slot 0 is picked and fired again, so the bridge gets two
+       responses with one ID. The argument that a pick never goes stale no longer
+       holds, because a fire changes a ready entry without a lookup of its line.
+     - serious
+     - Rule change before RTL. The entry held by the pick, fired or not, is left
+       out of the pick at the next edge, so the following pick sees the cleared
+       slot. The base tracker already leaves its held pick out, and the
+       specification must say so for the final revision.
+     - bench case two slots answered from the bank (exactly one response for each
+       ID)
+   * - F4
+     - Word 0 has four slots and its beat is granted at edge G, so the forward
+       register pushes at G+1 to G+4. Word 1's beat, with one slot, is held from
+       G+2 and is granted at G+4, the edge of the last push, as the rules allow. If
+       "free" in the load rule means a count of zero, the data and ID registers
+       still hold word 0's beat at G+4 while the count loads 1. A reader of word 0
+       gets a second response and the reader of word 1 gets none.
+     - serious
+     - Rule change before RTL (wording). The data and ID registers load when the
+       register is empty or pushes its last answer at that edge, the condition of
+       the grant.
+     - bench case forwarded beats back to back (four reads of word 0 and one of
+       word 1, beats two cycles apart with different data)
+   * - F5
+     - The lost words are asked for at an edge at which C2 also changes the entry
+       (an attach of another read, an added word, or an invalidation of another
+       word). The base tracker then clears ``arrived`` of the lost word but keeps
+       its ``invalidated`` bit, so the new beat is dropped and the word is asked
+       for a third time. Every attach changes the entry in the final revision, so
+       this edge is no longer rare. Data stays right, and a round trip to home is
+       lost.
+     - minor
+     - Rule change before RTL. The new request clears ``invalidated`` of its own
+       words at that edge whatever C2 writes, unless the C2 invalidation itself
+       covers them.
+     - bench case request again beside an attach (a read of another word of the
+       line swept over the cycles around the last beat, exactly one further miss
+       request for the lost word)
+   * - F6
+     - The slots replace the primary read, lost slots are asked for again and
+       writes wait for slots, which changes the tracker's ordering and replay
+       rules. Neither protocol model covers them (Protocol models, section What the
+       models leave out), and F1 and F2 are faults of exactly the kind the models
+       exist to find. The read check of the models compares a read with writes
+       only, so it would not see F2 either.
+     - serious
+     - Before the final RTL, the protocol model gains two slots on an entry, the
+       lost-slot request and the write that waits for a slot, with a check that
+       reads of one word never return values in the reverse of their acceptance
+       order. The pipeline model already takes 431 s of its 900 s, so the
+       grant-edge timing of F2 to F4 is left to the bench unless a reduced
+       pipeline model fits.
+     - protocol model (``make model``), seen to fail on F1 and F2 before their
+       fixes
+   * - F7
+     - After the clock tree, run 13 measured the base revision's center column at
+       61.5% against its 60% limit, which the specification derives as the final
+       revision's 65% divided by 1.08. The slots, their compares and the forward
+       register go into the tracker and beside the response queue, both in the
+       center column, so by the same scaling the final revision reaches at least
+       66% there. The statement that the floorplan leaves room for this logic does
+       not hold on the present figures.
+     - serious
+     - No rule change. The statement is replaced by the figure of the first
+       placement of the final RTL. The outline and pins are fixed, so the room
+       must come from the base revision's own density, which already misses its
+       limit.
+     - project floorplan check (``make ci-place``) on the final RTL, and the
+       region densities after the tree
+
+The following cases were worked through the rules without a fault. Each needs its
+own bench case, because the present runs do not reach forwarding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome under the rules
+     - covered by
+   * - fifth read of a line
+     - waits bound to the entry and replays after completion. A younger request
+       to its word waits behind it in the replay queue.
+     - bench case fifth read replays
+   * - full-word and partial write between a read's attach and its beat
+     - the write waits bound to the entry, the read returns the beat's data and a
+       later read returns the write's data
+     - bench case write between attach and beat
+   * - full-word write to a word whose beat was dropped while a slot of it is
+       lost
+     - the slot rule comes ahead of the base rule that writes a dropped word, so
+       the write waits and the read is answered from the new beat. In the other
+       order the write would set the local-write bit and the older read would
+       return its data.
+     - bench case write to the word of a lost slot
+   * - ``pb_rsp_ready`` low for 200 cycles across several beats
+     - the forward register takes no IDs, beats are still taken and written,
+       invalidations are acknowledged, and the slots are answered from the bank
+       after release. The engine model waives its 64-cycle limit on fill
+       acceptance while ``pb_rsp_ready`` is low, and this case must keep it.
+     - bench case response port held low
+   * - response queue one entry short of the slots at a grant
+     - the free count takes every reservation, response in flight and held answer
+       into account, the queue takes two writes at an edge and never overflows.
+       The slots left over meet F2 and F3.
+     - bench case response port held low
+   * - eight beats of one line in reverse order, a read of each word
+     - each beat forwards the slots of its own word
+     - bench case beats in reverse order
+   * - beat that is a protocol error, for a word with a slot waiting for the bank
+     - dropped and counted, never granted. Its data may enter the data register,
+       which does no harm because the count is not loaded.
+     - bench case duplicate beat with a bank slot
+   * - tracker full, 16 lines pending with four slots each
+     - attaches need no entry, all 64 IDs can be attached, and a read of a 17th
+       line waits
+     - bench case every ID attached
+   * - ``rst_n`` while slots are attached and the forward register holds answers
+     - every slot, the register and the queue are cleared, and no response leaves
+       for those reads. The engine drops its transactions.
+     - bench reset runs, with reads attached and a read in the first cycle after
+       the sweep
+   * - ``CTRL.ENABLE`` at 0 with reads attached
+     - idle slots reserve entries and host the fires, so every attached read is
+       answered while ``pb_req_ready`` stays low
+     - bench case ENABLE 0 with reads attached
+   * - replay queue full of requests bound to entries
+     - ``pb_req_ready`` falls, so C0 has idle slots to host the fires, and the
+       entries complete and wake the requests
+     - bench case R7 with slots (ten reads and two writes of one pending line)
+   * - update queue
+     - only the fire that completes an entry writes M, and only a pick with no
+       valid slot completes beside a read of another line, so the queue count is
+       unchanged
+     - bench run workload
+
+Lesser points of the forwarding rules:
+
+- The row for ``cfg_rst_n`` alone names only ``ENABLE``. ``PARITY_EN`` and
+  ``COUNT_EN`` return to 1 as well, so a later read of a set with a bad tag gets an
+  error response where it attached before the reset.
+- The text says that a full-word write older than the read leaves the word valid.
+  When the word is requested and has not arrived, the write waits instead, and
+  the read waits behind it, so the conclusion still holds.
+- A read that waits for a fill is defined as one accepted before the beat's
+  transfer, which also takes in reads of the word that hit before it was
+  invalidated. The definition should be limited to reads answered after that
+  transfer.
