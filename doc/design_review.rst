@@ -219,10 +219,11 @@ Review of fill forwarding
 The rules of the final revision (Limpopo-RAC specification, section Final
 revision: fill forwarding, and the final-revision text of the interface note) were
 read in the same way, against the requirements and the base rules, with cases
-worked at the limits and across mode changes. F1 to F5 change rules and must be
-settled in the specification before the RTL of the final revision is written. F6
-must be done before that RTL as well, and F7 is open until its first placement.
-No bench case of the final revision exists yet, so every case named below is still
+worked at the limits and across mode changes. F1 to F5 changed rules, and the
+specification now states them as given in the fix column. F6 stays open until the
+protocol model covers the slots, which must happen before the RTL of the final
+revision is written, and F7 stays open until the first placement of that RTL. No
+bench case of the final revision exists yet, so every case named below is still
 to be written.
 
 .. list-table::
@@ -245,10 +246,13 @@ to be written.
        afresh, so it is written and forwarded although the acknowledgment may
        already have left. The second is counted as a protocol error.
      - serious
-     - Rule change before RTL. The lost words are asked for again only when every
-       requested word has arrived, their own dropped beats included, as the
-       interface note already says and the base tracker does. The new request
-       clears ``arrived`` and ``invalidated`` of the words it asks for.
+     - Settled. The lost words are asked for again in one miss request under the
+       same tag only once ``arrived`` equals ``requested`` (their own dropped
+       beats included), no miss request is left to send and no writeback of the
+       line is leaving. The request clears ``arrived`` and ``invalidated`` of its
+       words at the edge at which it is registered. The interface note says that
+       the word is asked for again only after every beat owed under the tag has
+       arrived.
      - bench case lost word asked after its beat (word 0's beat held until after
        word 1's). The engine model's check against a word asked twice under one
        busy tag catches it, and ``PROTO_ERR`` must stay 0
@@ -265,14 +269,14 @@ to be written.
        order. The base revision cannot do this, because R2 waits behind the primary
        read.
      - serious
-     - Rule change before RTL. A slot whose beat was written takes effect at the
-       grant edge like a forwarded one, and is answered from the bank even after
-       an invalidation of its word. The bank word cannot change before that
-       answer, because writes to it wait for the slot, a second beat of it is a
-       protocol error and the frame is locked. Only slots whose beat was dropped
-       are lost, and the interface sentence on asking again for a word whose beat
-       has arrived is withdrawn. Making R2 wait behind a slot of a valid word
-       would also work, at the cost of a replay.
+     - Settled. Each entry has a ``written`` mask, set for a word at the edge at
+       which its beat writes its bank. A slot of a written word takes effect at
+       the grant edge, whether forwarded or answered from the bank later, and is
+       answered from the bank even after an invalidation of its word, which is
+       then not asked for again while the entry is busy. Only a slot whose word
+       has arrived and is not written is lost. The interface sentence on asking
+       again for a word whose beat has arrived is withdrawn, and a read waiting
+       when its beat is written returns that beat's data.
      - bench case attach at the grant edge, then invalidation (R1 accepted one
        cycle before the beat transfers). The reference model lets each outstanding
        read return the old or the new value, so the case must check that R1 never
@@ -287,10 +291,10 @@ to be written.
        responses with one ID. The argument that a pick never goes stale no longer
        holds, because a fire changes a ready entry without a lookup of its line.
      - serious
-     - Rule change before RTL. The entry held by the pick, fired or not, is left
-       out of the pick at the next edge, so the following pick sees the cleared
-       slot. The base tracker already leaves its held pick out, and the
-       specification must say so for the final revision.
+     - Settled. The pick register keeps its entry until it fires or C2 looks up
+       its line, and whenever it reloads, the entry it held is left out. An entry
+       whose slot fires at edge E is picked again at E+1 at the earliest, from
+       its state with that slot clear.
      - bench case two slots answered from the bank (exactly one response for each
        ID)
    * - F4
@@ -301,9 +305,10 @@ to be written.
        still hold word 0's beat at G+4 while the count loads 1. A reader of word 0
        gets a second response and the reader of word 1 gets none.
      - serious
-     - Rule change before RTL (wording). The data and ID registers load when the
-       register is empty or pushes its last answer at that edge, the condition of
-       the grant.
+     - Settled (wording). The data and ID registers load at every edge at which a
+       beat with slots for its word is held and the register is empty or pushes
+       its last answer at that edge, the condition of the grant. Only the count
+       waits for the grant itself.
      - bench case forwarded beats back to back (four reads of word 0 and one of
        word 1, beats two cycles apart with different data)
    * - F5
@@ -315,9 +320,12 @@ to be written.
        this edge is no longer rare. Data stays right, and a round trip to home is
        lost.
      - minor
-     - Rule change before RTL. The new request clears ``invalidated`` of its own
-       words at that edge whatever C2 writes, unless the C2 invalidation itself
-       covers them.
+     - Settled. The request clears ``arrived`` and ``invalidated`` of its own
+       words at the edge at which it is registered, whatever C2 writes into the
+       entry at that edge, including an invalidation of the same words. That
+       invalidation was accepted before the new request can transfer, so the
+       engine orders the request after it, and keeping the bit would drop a good
+       beat and ask a third time.
      - bench case request again beside an attach (a read of another word of the
        line swept over the cycles around the last beat, exactly one further miss
        request for the lost word)
@@ -329,7 +337,8 @@ to be written.
        exist to find. The read check of the models compares a read with writes
        only, so it would not see F2 either.
      - serious
-     - Before the final RTL, the protocol model gains two slots on an entry, the
+     - Open until the models show it. No rule change. Before the final RTL, the
+       protocol model gains two slots on an entry, the ``written`` mask, the
        lost-slot request and the write that waits for a slot, with a check that
        reads of one word never return values in the reverse of their acceptance
        order. The pipeline model already takes 431 s of its 900 s, so the
@@ -346,10 +355,11 @@ to be written.
        66% there. The statement that the floorplan leaves room for this logic does
        not hold on the present figures.
      - serious
-     - No rule change. The statement is replaced by the figure of the first
-       placement of the final RTL. The outline and pins are fixed, so the room
-       must come from the base revision's own density, which already misses its
-       limit.
+     - Open until the first placement shows it. No rule change. The
+       specification no longer claims room for this logic and defers to the
+       figure of the first placement of the final RTL. The outline and pins are
+       fixed, so the room must come from the base revision's own density, which
+       already misses its limit.
      - project floorplan check (``make ci-place``) on the final RTL, and the
        region densities after the tree
 
@@ -419,15 +429,16 @@ own bench case, because the present runs do not reach forwarding.
        unchanged
      - bench run workload
 
-Lesser points of the forwarding rules:
+Lesser points of the forwarding rules, each now taken into the specification:
 
-- The row for ``cfg_rst_n`` alone names only ``ENABLE``. ``PARITY_EN`` and
-  ``COUNT_EN`` return to 1 as well, so a later read of a set with a bad tag gets an
-  error response where it attached before the reset.
-- The text says that a full-word write older than the read leaves the word valid.
-  When the word is requested and has not arrived, the write waits instead, and
-  the read waits behind it, so the conclusion still holds.
-- A read that waits for a fill is defined as one accepted before the beat's
-  transfer, which also takes in reads of the word that hit before it was
-  invalidated. The definition should be limited to reads answered after that
-  transfer.
+- The row for ``cfg_rst_n`` alone named only ``ENABLE``. It now says that
+  ``PARITY_EN`` and ``COUNT_EN`` return to 1 as well, so a later read of a set
+  with a bad tag gets an error response where it attached before the reset.
+- The text said that a full-word write older than the read leaves the word valid.
+  It now says so only for a word that is not requested, or whose beat was dropped
+  and which no slot holds. Every other older write waits in the replay queue with
+  the read behind it, so the read still never attaches.
+- A read that waits for a fill was defined as one accepted before the beat's
+  transfer, which also took in reads of the word that hit before it was
+  invalidated. The definition now also requires that the read's response
+  transfers after that beat.

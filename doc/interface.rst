@@ -216,7 +216,9 @@ transfers is normally answered from that beat. On an idle cache with
 beat, the first such read of a word transfers its response 3 cycles after the
 beat's transfer edge, and each further read of the same word one cycle later. A
 fifth read of the line, or a read that waits behind a write, is answered after
-the whole line has arrived, as in the base revision.
+the whole line has arrived, as in the base revision. A read accepted less than
+two cycles before its beat, or one that finds the response queue full when the
+beat is written, may also be answered after the whole line has arrived.
 
 Protocol engine
 ---------------
@@ -342,10 +344,9 @@ channel or for ``pb_rsp_ready``.
 A miss request may ask for several words of one line when they were missed
 before the request could leave. When an invalidation drops the beat of a word
 that a waiting read still needs, the cache may ask for that word again under the
-same tag once the dropped beat has arrived. In the final revision this also
-happens when an invalidation clears a word whose beat has arrived while a read
-of that word still waits to be answered. The engine answers such a request like
-any other, with one more beat for that word.
+same tag, but only after every beat asked for under that tag has arrived. The tag
+is free at that point, and the request reuses it for the same line. The engine
+answers such a request like any other, with one more beat for that word.
 
 A fill beat writes its word only if that word has not been written by the bridge
 and not been invalidated since it was requested, as judged in the cycle in which
@@ -498,8 +499,11 @@ Where requests meet
    * - a read waiting for a fill beat and an invalidation of its word
      - an invalidation that takes effect before the beat writes its bank drops the
        beat, and the read is answered from a beat asked for again under the same
-       tag. In the final revision a read answered from the beat is ordered before
-       an invalidation that takes effect in the same cycle or later.
+       tag. In the final revision a read that waits for the beat when the beat
+       writes its bank returns the beat's data, and is ordered before an
+       invalidation that takes effect in the same cycle or later, even when its
+       response leaves after that invalidation. Reads of one word still return
+       values in acceptance order.
    * - two requests to one line in consecutive cycles during a miss
      - the second sees the first: a read of the same missing word waits for the
        same fill, a read of another missing word adds it to the same entry, and a

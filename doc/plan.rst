@@ -643,6 +643,10 @@ base revision, so a read miss that allocates an entry is placed in slot 0.
      - 6
      - ID of the read, returned in its response
 
+Each entry also gains a ``written`` mask of 8 bits. A word's bit is set at the
+edge at which its beat writes its bank, and the mask is cleared when the entry is
+allocated.
+
 A slot holds no response queue entry. Holding one for the whole fill time would
 cap the rate near 0.62 (Design review, finding R3), so an entry is claimed only
 when the answer is ready to leave.
@@ -697,10 +701,13 @@ as the acceptance order requires. The other choice, letting the write complete
 and keeping the beat for the read, would need the beat's data beside the
 pipeline's bank write and a merge for partial writes.
 
-A slot's word therefore never has a local write, and the RTL asserts that. A
-full-word write older than the read leaves the word valid, and an older partial
-write waits in the replay queue with the read behind it, so in both cases the
-read never attaches.
+A slot's word therefore never has a local write, and the RTL asserts that. A read
+never attaches behind an older write to its word either. A full-word write to a
+word that is not requested, or whose beat was dropped and which no slot holds,
+leaves the word valid, so the read is a bank read. Every other older write that
+has not taken effect (a full-word write to a word that is requested and has not
+arrived, a partial write to an invalid word, a write to a word held by a slot)
+waits in the replay queue, so the read waits behind it.
 
 Forwarding
 ~~~~~~~~~~
@@ -711,7 +718,7 @@ A forward register sits beside the response queue at the north edge. It holds on
 - A beat that is good and writes its bank, under the fill rules of the base
   revision, loads the forward register at its grant edge with the IDs of the
   entry's valid slots of its word, lowest slot first. Those slots are cleared at
-  the same edge.
+  the same edge, and the word's bit in ``written`` is set.
 - The register takes no more IDs than the response queue has free entries. Free
   means 8 less the queue's count, the reservations in C1 and C2, the responses in
   C3 to C5, the answers already held and a reservation taken in C0 at the same
@@ -727,36 +734,59 @@ A forward register sits beside the response queue at the north edge. It holds on
   is empty or pushes its last answer at that edge. That wait is at most three
   cycles and never depends on ``pb_rsp_ready``. A beat with no slot for its word
   is written as in the base revision and loads nothing.
-- The data and ID registers load whenever a beat with slots is held and the
-  register is free, and only the count waits for the grant. The grant is decided
-  late in C2, behind the victim read, and the data must cross the center column
-  in the same cycle.
+- The data and ID registers load at every edge at which a beat with slots for
+  its word is held and the register is empty or pushes its last answer, which is
+  the condition of the grant. Only the count waits for the grant itself, because
+  the grant is decided late in C2, behind the victim read, and the data must
+  cross the center column in the same cycle.
 
-A read answered from the forward register takes effect at its grant edge. A
-write, an invalidation or a completion decided after that edge does not change
-its answer. An invalidation decided in the grant cycle itself is ordered after
-the beat, so the beat is forwarded and the word ends invalid.
+A slot of a word whose beat writes its bank takes effect at the beat's grant
+edge, whether the forward register takes it there or it is answered from the bank
+later. A write, an invalidation or a completion decided after that edge does not
+change its answer. The beat is judged on the entry as registered before the grant
+edge, so an invalidation decided in the grant cycle itself is ordered after the
+beat. The beat is then written and forwarded, and the word ends invalid.
 
 Answers from the bank
 ~~~~~~~~~~~~~~~~~~~~~
 
-A slot that the forward register could not take is answered at completion. The
-completion pick registers the entry with its lowest valid slot in place of the
-primary read, and fires under the rules of the base revision (a host C2 cycle
-with a reservation, no held beat for the same bank, the idle slot after 7 cycles
-without a host). A fire answers its slot with a bank read and clears it. The
-entry stays busy and is picked again while another slot is valid. The fire that
-answers the last slot, or a pick with no valid slot, completes the entry with its
-M update. Only a pick with no valid slot may complete beside a read of another
-line.
+A slot that the forward register did not take is answered from the bank. That is
+a slot beyond the free entries of the response queue at the grant, or a slot that
+attaches at the grant edge of its word's beat. The completion pick registers the
+entry with its lowest valid slot in place of the primary read, and fires under
+the rules of the base revision (a host C2 cycle with a reservation, no held beat
+for the same bank, the idle slot after 7 cycles without a host). A fire answers
+its slot with a bank read and clears it. The entry stays busy while another slot
+is valid. The fire that answers the last slot, or a pick with no valid slot,
+completes the entry with its M update. Only a pick with no valid slot may
+complete beside a read of another line.
 
-A valid slot whose word was invalidated and not locally written is lost, as the
-primary read is in the base revision. Once the entry has every other requested
-word, no miss request left to send and no writeback leaving, the lost words are
-asked for again in one miss request under the same tag. The slots stay attached
-and are answered from the new beats, so these reads are ordered after the
-invalidation, which the interface allows. An entry with a lost slot is not
-ready.
+The pick register keeps its entry until the entry fires or C2 looks up its line.
+Whenever it reloads, the entry that it held is left out, as in the base tracker.
+An entry whose slot fires at edge E is therefore picked again at E+1 at the
+earliest, from its state after E, in which that slot is clear. A fire is the only
+change to a ready entry without a lookup of its line, and it changes only the
+held entry, so a pick never goes stale.
+
+A slot whose word is set in ``written`` is answered from the bank even when an
+invalidation has cleared its word since the beat. The bank word cannot change
+before that answer, because writes to the word wait for the slot, a second beat
+of the word is a protocol error and the frame is locked. Such a word is not asked
+for again while the entry is busy.
+
+A valid slot whose word has arrived and is not set in ``written`` is lost,
+because an invalidation dropped its beat. An entry with a lost slot is not ready.
+The lost words are asked for again in one miss request under the same tag once
+``arrived`` equals ``requested`` (their own dropped beats included), no miss
+request is left to send and no writeback of the line is leaving. Asking earlier
+would leave two beats of one word owed under one tag, and the first could carry
+the value from before the invalidation. At the edge at which the request is
+registered, ``arrived`` and ``invalidated`` of its words are cleared, whatever C2
+writes into the entry at that edge. That includes an invalidation of the same
+words decided in C2 at that edge, which was accepted before the new request can
+transfer, so the engine orders the request after it and the new beat must not be
+dropped. The slots stay attached and are answered from the new beats, so these
+reads are ordered after the invalidation, which the interface allows.
 
 Cases
 ~~~~~
@@ -774,13 +804,18 @@ Cases
    * - a beat that is a protocol error
      - dropped and counted, nothing forwarded
    * - a beat of an invalidated word
-     - not written and not forwarded. The word's slots are lost and the word is
-       asked for again.
+     - not written and not forwarded. The word's slots are lost, and the word is
+       asked for again once every requested word of the entry has arrived.
    * - a beat of a locally written word
      - not written and not forwarded. No slot can want it.
    * - an invalidation between two beats of one line
      - only its own words change. Answers already in the forward register leave
-       with the beat's data, and slots of its words still in the entry are lost.
+       with the beat's data, slots of its written words are answered from the
+       bank with that data, and slots of its words still waiting for a beat are
+       lost.
+   * - an invalidation of a written word with a slot left for the bank
+     - the word ends invalid, the slot is answered from the bank with the beat's
+       data, and the word is not asked for again
    * - ``pb_rsp_ready`` held low, response queue full
      - the forward register takes no IDs, beats are still written, and the slots
        are answered from the bank once reservations return
@@ -791,7 +826,9 @@ Cases
      - forwarding goes on. Idle slots still reserve entries and host completions,
        so every attached read is answered.
    * - ``cfg_rst_n`` alone
-     - no effect beyond ``ENABLE`` returning to 1
+     - ``ENABLE``, ``PARITY_EN`` and ``COUNT_EN`` return to 1, and slots already
+       attached are kept. A later read of a set with a tag parity error gets an
+       error response where it would have attached before the reset.
 
 Hazard check
 ~~~~~~~~~~~~
@@ -804,10 +841,11 @@ the other tracker writes, and the next lookup sees it through the entry written
 at E1, like any tracker change. C1 is unchanged. The hazard check therefore still
 resolves in C2 in one cycle, and no stage is added to the hit path.
 
-The added storage is 48 slots of 10 bits and the forward register of 91 bits,
-about 570 flip-flops, with the slot compares, the forward load and the second
-queue write port. This is within the 8% of logic for which the floorplan leaves
-room. The protocol models do not cover slots or the forward register (Protocol
+The added storage is 48 slots of 10 bits, 16 ``written`` masks of 8 bits and the
+forward register of 91 bits, about 700 flip-flops, with the slot compares, the
+forward load and the second queue write port. Whether the center column has room
+for it is known only from the first placement of the final RTL (Design review,
+finding F7). The protocol models do not cover slots or the forward register (Protocol
 models, section What the models leave out).
 
 Goals
@@ -842,7 +880,8 @@ Goals
 
 Both figures come from the sustained workload at the ports. A read waits for a
 fill when it is accepted at an edge before the transfer of the last fill beat of
-its line and word that a miss request asked for. ``fill_wait_cycles`` is the mean
+its line and word that a miss request asked for, and its response transfers after
+that beat. ``fill_wait_cycles`` is the mean
 number of cycles from that beat's transfer to the read's response over the
 measurement window. ``forwarded_read_share`` is the share of the window's
 accepted reads that wait for a fill and are answered within 6 cycles of the beat,
