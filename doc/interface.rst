@@ -146,9 +146,11 @@ accepted request gets exactly one response.
      - 1 for a request that failed, with no effect on the cache
 
 ``pb_req_ready`` is low while the core is in reset or in its init sweep, while
-``CTRL.ENABLE`` is 0, and for single cycles in which the cache needs the lookup
-slot for its own work (an invalidation, a replayed request, an allocation or a
-queued mask update) or has no room to hold the outcome of one more request.
+``CTRL.ENABLE`` is 0, and while an accepted request still waits for the lookup
+slot. A request waits when the cache needs the slot for its own work (an
+invalidation, a replayed request, an allocation or a queued mask update) or has
+no room to hold the outcome of one more request, so ``pb_req_ready`` is low
+from the cycle after such a request transfers until that request has its slot.
 
 Outcomes
 ~~~~~~~~

@@ -24,6 +24,12 @@ enables and on paths from the tracker entries into the update queue. It replaces
 the freeze at commit ``ad27887``. A later change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
+One such change followed the routed sign-off run, whose output setup on
+``pb_req_ready`` was -1.09 ns against the 2.9 ns output budget. The ready output
+was the slot arbiter's whole decision. It now comes from registers through one
+gate, and a one-entry request skid holds a request that is accepted in a cycle
+without a slot (see Pipeline).
+
 Sizes
 -----
 
@@ -100,7 +106,8 @@ from acceptance (E0).
      - work
    * - C0
      - E0
-     - slot arbiter picks an invalidation, a replay or the bridge request. The set
+     - slot arbiter picks an invalidation, a replay or the bridge request, which
+       is the request skid while that is full and the port otherwise. The set
        index goes from the port through one mux to the tag and mask macros, which
        sample at E0.
    * - C1
@@ -131,6 +138,15 @@ decision to tracker write) is the one-cycle hazard check on which the next
 lookup depends.
 
 - Writes use the same slots and return their acknowledgment at the same latency.
+- ``pb_req_ready`` is high while the request skid is empty, ``CTRL.ENABLE`` is 1
+  and the init sweep has ended, three registers through one gate. A request that
+  transfers in a cycle in which the arbiter gives the slot to other work, or in
+  which a queue has no room for it, is held in the skid. The skid takes the next
+  slot that the bridge would get, and ``pb_req_ready`` stays low while it is
+  full, so requests reach C0 in acceptance order. A request that finds the slot
+  free goes straight from the port to C0, so the hit latency from acceptance is
+  still 6 cycles. A request in the skid was accepted, so it issues with
+  ``CTRL.ENABLE`` at 0 too.
 - C2 compares the request with the tracker as registered at E1, and also with the
   entry and frame lock written at E1, so two requests to one line in consecutive
   cycles see each other.
@@ -143,7 +159,7 @@ lookup depends.
   view of the C1 set merges that set's entry with the update then in flight and
   is registered at E1, and C2 merges the update registered at E1 on top, so a
   lookup never sees a stale set. An allocation writes T only and
-  takes a slot, with ``pb_req_ready`` low for that cycle. Its M port then carries
+  takes a slot, and a bridge request of that cycle waits in the skid. Its M port then carries
   one queued M update of any set. Other M updates ride on allocation slots, idle
   slots and the lookups of full-word writes, which read T only while an M update
   is queued. A full-word write that then misses its tag reads its victim's M bits
@@ -165,9 +181,10 @@ lookup depends.
   a line whose writeback has not been accepted, and an older waiting request to
   the same word. Waiting never stalls the pipeline, so invalidations always
   proceed.
-- Queue space is counted with the decisions in flight. ``pb_req_ready`` falls, or
-  the slot goes to the update queue, while the free entries of a queue are no
-  more than the lookups in C0 to C2. The update queue takes an entry off its free
+- Queue space is counted with the decisions in flight. The bridge request waits
+  in the skid, or the slot goes to the update queue, while the free entries of a
+  queue are no more than the lookups in C0 to C2. A request in the skid holds no
+  queue entry and no response reservation until it issues. The update queue takes an entry off its free
   count only when a write enters, so the write registered at the last edge is
   counted as a writer beside C1 and C2. A completion beside a read in C2 fires
   only while the free entries exceed the writers in C1 and the write in flight by
@@ -233,7 +250,7 @@ Units
 -----
 
 Request pipeline (``rac_pipe``)
-  Input skid, slot arbiter, decide logic, PLRU (3 bits per set in flip-flops),
+  Request skid, slot arbiter, decide logic, PLRU (3 bits per set in flip-flops),
   replay queue and update queue.
 
 Fill tracker (``rac_tracker``)
@@ -426,6 +443,10 @@ only address and data.
    * - gate
      - registers
      - opens on
+   * - request skid gate
+     - request skid
+     - every cycle in which the skid is empty, so the skid samples the port and
+       keeps the request only when its full flag is set
    * - bank access gate
      - bank address, victim flag
      - every lookup in C2, the bank of a picked completion with a primary read,
@@ -560,6 +581,10 @@ Ports
   of the 14.28 ns ``cfg_clk`` period. Every port meets a register within about
   100 um of its pin, except the C0 path from the ``pb_req_*`` pins to the tag
   stack, which has about 3 ns after its input delay for the mux and the wire.
+  Outputs leave from a register or from registers through one gate, except
+  ``pe_ack_valid`` and ``pe_ack_line``, which pass the 4-way head mux of the
+  acknowledgment queue (4 to 5 levels of two-input logic) within the 3.6 ns
+  south budget.
 
 Macro paths
   At the slow corner with 5% derate, from ``A_DOUT`` to its register there are
@@ -587,7 +612,7 @@ Throughput
   bursts of M updates, and the dirty flags spare the victim reads and replays of
   full-word write misses to clean frames, which brought the measured figure to
   0.812. The frozen RTL, with the update queue write and the completion pick
-  registered, measures 0.808. The margin is small, so the bench measures it on
+  registered, measures 0.808, and 0.810 with the request skid. The margin is small, so the bench measures it on
   every run of the workload. The saving depends on how many
   victims of full-word write misses are clean, which the workload definition does
   not fix. If write hits spread evenly over the resident lines, few victims are

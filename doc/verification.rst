@@ -394,11 +394,12 @@ about 43,500 cycles, half of them in the dirty-victim case.
 Results
 -------
 
-We measured four RTL revisions: the RTL of commit 333342d, the restructured RTL
+We measured five RTL revisions: the RTL of commit 333342d, the restructured RTL
 of commit cc50682, the RTL of commit ad27887 with its 6-entry update queue and
-dirty flags, and the frozen RTL, which registers the update queue write and the
-tracker's completion and tag write picks (the specification, first section). The
-first two were measured before the dirty-victim case was added.
+dirty flags, the frozen RTL, which registers the update queue write and the
+tracker's completion and tag write picks (the specification, first section), and
+the frozen RTL with the request skid that drives ``pb_req_ready`` from registers.
+The first two were measured before the dirty-victim case was added.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +409,7 @@ first two were measured before the dirty-victim case was added.
      - RTL of cc50682
      - RTL of ad27887
      - frozen RTL
+     - request skid
    * - bench
      - 11 of 12 runs pass. The latency run fails on the write hit rule (see
        Known misses)
@@ -415,31 +417,42 @@ first two were measured before the dirty-victim case was added.
      - 12 of 12 runs pass, 6 to 7 s of simulation, 0.812 accepted per cycle
      - 12 of 12 runs pass, 0.808 accepted per cycle, 1 hit per cycle, hit
        latency 6
+     - 12 of 12 runs pass, 0.810 accepted per cycle, 1 hit per cycle, hit
+       latency 6
    * - coverage, lines
      - 99.8% (924 of 926)
      - 100% (795 of 795)
      - 100% (839 of 839)
      - 100% (879 of 879)
+     - 100% (895 of 895)
    * - coverage, branches
      - 99.4% (357 of 359)
      - 99.7% (336 of 337)
      - 99.7% (351 of 352)
      - 99.7% (368 of 369)
+     - 99.7% (380 of 381)
    * - mutants, all modules
      - 29 of 30 caught
      - 28 of 30 caught
      - 27 of 30 caught
+     - 28 of 30 caught
      - 28 of 30 caught
    * - mutants, control logic
      - 19 of 20 caught
      - 20 of 20 caught
      - 20 of 20 caught
      - 20 of 20 caught
+     - 19 of 20 caught
 
 The figures of the frozen RTL come from::
 
     signoff run signoff/rac.toml --only design,bench --out build/tbfix/bench -j 4
     signoff run signoff/rac.toml --only coverage,mutants --out build/tbfix/mut -j 4
+
+The figures with the request skid come from one run of the bench, coverage and
+mutant checks together (``--only lock,design,bench,coverage,mutants,goals -j 6``).
+Its draw holds no mutant of the skid's full flag or request mux, so we also ran
+hand-made mutants of them (see Surviving mutants).
 
 On ad27887 we also ran the directed run 256 times on a copy of the RTL in which
 the dirty flag of one frame was held at 0, once for each frame. Every one of the
@@ -529,10 +542,15 @@ on any of the three revisions, and what happens to it now.
      - none. The sweep visits the 64 sets in another order, each once, and ends
        at the same edge, before any port accepts a transfer
      - survives
-   * - ``rac_plru``: the sweep clear of one set lost (cc50682, ad27887, frozen RTL)
+   * - ``rac_plru``: the sweep clear of one set lost (cc50682, ad27887, frozen RTL,
+       request skid)
      - none. The PLRU bits of a set are read only when every open way is
        present, and each present way was allocated, and so touched, after the
        sweep. Touches of all four ways set all three bits
+     - survives
+   * - ``rac_plru``: ``clear_set == s`` stuck at 1 (request skid, control draw)
+     - none. A set is cleared in every cycle of the sweep instead of once. No
+       touch is held during the sweep, so every set leaves it at zero either way
      - survives
    * - ``rac_pipe``: ``complete_bank == fill_bank`` stuck at 1 in ``fill_clash``
        (333342d)

@@ -279,12 +279,27 @@ module rac_pipe
     logic         tag_go;
     logic         replay_go;
     logic         host_go;
-    logic         bridge_ok;
+    logic         bridge_ok;                // slot and queue space for a bridge request
     logic         bridge_go;
     logic         lookup_go;
     logic         drain_go;
     logic         bridge_full_write;
     logic [5:0]   lookup_set;
+
+    // REQUEST SKID SIGNALS
+    logic         port_take;
+    logic         skid_full;
+    logic         skid_clk;
+    logic         skid_write;
+    logic [39:0]  skid_addr;
+    logic [7:0]   skid_be;
+    logic [63:0]  skid_wdata;
+    logic [5:0]   skid_id;
+    logic         request_write;            // the skid while it is full, else the port
+    logic [39:0]  request_addr;
+    logic [7:0]   request_be;
+    logic [63:0]  request_wdata;
+    logic [5:0]   request_id;
 
     // SPACE IN FLIGHT
     // Writes, invalidations and completion hosts in C1 or C2 may still write the update queue, as may
@@ -322,13 +337,49 @@ module rac_pipe
     assign tag_go = init_done & ~inv_go & tag_write_valid & update_ok;
     assign replay_go = init_done & ~inv_go & ~tag_go & replay_ready & update_ok & response_ok;
     assign host_go = init_done & ~inv_go & ~tag_go & ~replay_go & complete_wanted & host_due & ~host_ahead & update_ok;
-    assign bridge_ok = init_done & ctrl_enable & ~inv_go & ~tag_go & ~replay_go & ~host_go & update_ok & replay_ok & response_ok;
-    assign bridge_go = bridge_ok & pb_req_valid;
+    assign bridge_ok = init_done & ~inv_go & ~tag_go & ~replay_go & ~host_go & update_ok & replay_ok & response_ok;
+    assign bridge_go = bridge_ok & (skid_full | port_take);
     assign lookup_go = inv_go | replay_go | bridge_go;
-    assign pb_req_ready = bridge_ok;
+
+    // REQUEST SKID
+    // pb_req_ready leaves from registers, because the arbiter above is too deep for the port budget.
+    // A request taken in a cycle without a slot waits in the skid and issues ahead of the port.
+    // The skid issues with CTRL.ENABLE at 0, since its request was already accepted.
+    assign pb_req_ready = init_done & ctrl_enable & ~skid_full;
+    assign port_take = pb_req_valid & pb_req_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_full <= 1'b0;
+        end else begin
+            skid_full <= (skid_full | port_take) & ~bridge_ok;
+        end
+    end
+
+    // The empty skid samples the port on every edge, so its gate enable stays clear of the arbiter.
+    rac_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (~skid_full),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_write <= pb_req_write;
+        skid_addr <= pb_req_addr;
+        skid_be <= pb_req_be;
+        skid_wdata <= pb_req_wdata;
+        skid_id <= pb_req_id;
+    end
+
+    assign request_write = skid_full ? skid_write : pb_req_write;
+    assign request_addr = skid_full ? skid_addr : pb_req_addr;
+    assign request_be = skid_full ? skid_be : pb_req_be;
+    assign request_wdata = skid_full ? skid_wdata : pb_req_wdata;
+    assign request_id = skid_full ? skid_id : pb_req_id;
 
     // Full-word writes from the bridge skip the M read while an update waits, so that slot drains one.
-    assign bridge_full_write = bridge_go & pb_req_write & (pb_req_be == 8'hFF);
+    assign bridge_full_write = bridge_go & request_write & (request_be == 8'hFF);
     assign drain_go = init_done & drain_valid & (~lookup_go | bridge_full_write);
     assign drain_take = drain_go;
 
@@ -358,13 +409,13 @@ module rac_pipe
         end else if (bridge_go) begin
             s0_kind = OP_LOOKUP;
             s0_reserved = 1'b1;
-            s0.write = pb_req_write;
-            s0.be = pb_req_be;
-            s0.wdata = pb_req_wdata;
-            s0.id = pb_req_id;
-            s0.line = pb_req_addr[39:6];
-            s0.word = pb_req_addr[5:3];
-            s0.addr_error = |pb_req_addr[2:0];
+            s0.write = request_write;
+            s0.be = request_be;
+            s0.wdata = request_wdata;
+            s0.id = request_id;
+            s0.line = request_addr[39:6];
+            s0.word = request_addr[5:3];
+            s0.addr_error = |request_addr[2:0];
             s0.count = 1'b1;
         end else if (init_done && update_ok) begin
             s0_kind = OP_IDLE;
@@ -382,7 +433,7 @@ module rac_pipe
         end else if (replay_go) begin
             lookup_set = replay_pick.line[5:0];
         end else begin
-            lookup_set = pb_req_addr[11:6];
+            lookup_set = request_addr[11:6];
         end
     end
 
