@@ -87,7 +87,7 @@ One rule advances every stage by one clock edge, and the ports are loaded betwee
    * - C3
      - bank access: response read, write, or the whole victim read into the writeback buffer
 
-A fill beat writes its bank in any cycle in which C3 does not use that bank, and is judged with the tracker bits registered at the start of that cycle. The response path after C3 is not modelled, so the bridge is always ready.
+A fill beat writes its bank in any cycle in which C3 does not use that bank, and is judged with the tracker bits registered at the start of that cycle. The response path after C3 is not modelled, so the bridge is always ready. The request port of the model holds one offered request until the slot takes it, which is what the request skid of the RTL does, so the skid needed no change to the model. ``CTRL.ENABLE`` is not modelled.
 
 Completion follows the tracker's registered pick. At every edge the model picks a ready entry from the state before the edge (every requested word arrived, every miss request sent, the victim read and T written), unless C2 holds a lookup of its line, and registers a copy of its masks and primary read. The pick is dropped when C2 looks up its line. It completes in a C2 cycle without a lookup, or, when it has no primary read, beside a read of another line, and its M update is taken from the copy. An allocation's T update passes through the same write in flight and queue, so the allocation slot writes T at E4 at the earliest, which is the edge of the tracker's registered tag write pick. A miss request of a new line waits for that T write.
 

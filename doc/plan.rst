@@ -158,8 +158,8 @@ lookup depends.
   An update decided in C2 is registered at E2 and enters the queue at E3. The
   view of the C1 set merges that set's entry with the update then in flight and
   is registered at E1, and C2 merges the update registered at E1 on top, so a
-  lookup never sees a stale set. An allocation writes T only and
-  takes a slot, and a bridge request of that cycle waits in the skid. Its M port then carries
+  lookup never sees a stale set. An allocation writes T only and takes a slot,
+  and a bridge request of that cycle waits in the skid. Its M port then carries
   one queued M update of any set. Other M updates ride on allocation slots, idle
   slots and the lookups of full-word writes, which read T only while an M update
   is queued. A full-word write that then misses its tag reads its victim's M bits
@@ -184,8 +184,8 @@ lookup depends.
 - Queue space is counted with the decisions in flight. The bridge request waits
   in the skid, or the slot goes to the update queue, while the free entries of a
   queue are no more than the lookups in C0 to C2. A request in the skid holds no
-  queue entry and no response reservation until it issues. The update queue takes an entry off its free
-  count only when a write enters, so the write registered at the last edge is
+  queue entry and no response reservation until it issues. The update queue
+  takes an entry off its free count only when a write enters, so the write registered at the last edge is
   counted as a writer beside C1 and C2. A completion beside a read in C2 fires
   only while the free entries exceed the writers in C1 and the write in flight by
   more than one, which keeps an entry for the slot in C0.
@@ -582,9 +582,8 @@ Ports
   100 um of its pin, except the C0 path from the ``pb_req_*`` pins to the tag
   stack, which has about 3 ns after its input delay for the mux and the wire.
   Outputs leave from a register or from registers through one gate, except
-  ``pe_ack_valid`` and ``pe_ack_line``, which pass the 4-way head mux of the
-  acknowledgment queue (4 to 5 levels of two-input logic) within the 3.6 ns
-  south budget.
+  ``pe_ack_valid`` and ``pe_ack_line``, which pass the head mux of the 4-entry
+  acknowledgment queue (4 to 5 levels of two-input logic).
 
 Macro paths
   At the slow corner with 5% derate, from ``A_DOUT`` to its register there are

@@ -558,6 +558,20 @@ on any of the three revisions, and what happens to it now.
        not only one for its own bank. Only the response time of a read miss
        changes, and the interface sets no bound on it
      - survives
+   * - ``rac_pipe``: ``CTRL.ENABLE`` added to the slot condition of the request
+       skid (hand-made)
+     - a request held in the skid when ``ENABLE`` falls waits until ``ENABLE``
+       returns to 1, so an accepted request does not complete while ``ENABLE``
+       is 0
+     - survives all 12 runs, see Known misses
+   * - ``rac_pipe``: the ID, the write data or the set index of a skid request
+       taken from the port (hand-made, three mutants)
+     - a held request issues with a field of the next request offered
+     - each caught by the directed, backpressure, workload and random runs
+   * - ``rac_pipe``: the full-word write test of the M drain taken from the port
+       (hand-made)
+     - a held partial write is taken as a full-word write and skips its M read
+     - caught by the backpressure, workload and all three random runs
    * - ``rac_updq``: one bit of ``~mask[i]`` inverted in the view of the C1 set
        (an earlier draw)
      - none. The queue merges by set, so a view takes one entry and the inverted
@@ -575,6 +589,14 @@ The interface counts it as a hit. From the log::
 
     BENCH FAIL cycle 396: writes to a present line: counter change read hit 0 miss 0, write hit 2 miss 3, expected 0 0 3 2
     BENCH FAIL cycle 536: writes to a pending line: counter change read hit 0 miss 1, write hit 1 miss 3, expected 0 1 2 2
+
+A request held in the request skid while ``CTRL.ENABLE`` goes to 0 is not
+tested. The ``ENABLE`` case of the errors run writes ``ENABLE`` 0 only after its
+request has entered the pipeline, so a skid that waited for ``ENABLE`` passes. A
+case that catches it holds ``pb_rsp_ready`` low, offers ten read hits back to
+back, so that eight fill the response reservations and the ninth is held,
+writes ``ENABLE`` 0, releases ``pb_rsp_ready`` and requires all nine answers
+within 100 cycles while ``ENABLE`` is still 0, with the tenth not accepted.
 
 Not tested
 ----------
