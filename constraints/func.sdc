@@ -31,6 +31,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# ELECTRICAL
+# The SRAM output tables end at 64 fF, and their Liberty states that limit in the wrong unit. Sign-off holds the listed
+# A_DOUT pins to the design's limit, which therefore is 64 fF for every driver.
+set_max_capacitance 0.064 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set cfg_clock [at_mean_arrival cfg_clk]

@@ -38,3 +38,19 @@ proc register_arrivals {clock corner} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
+
+# Worst rising clock slew in ps over all corners at the register clock pins of one clock, and its pin. Sign-off
+# holds the typical corner to 150 ps, and the slow corner's slew is higher.
+proc register_clock_slew {clock} {
+    sta::worst_slack -max
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [register_clock_pins $clock] {
+        set slew [expr {1e12 * [[lindex [$pin vertices] 0] slew rise max]}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    return [list $worst $worst_pin]
+}

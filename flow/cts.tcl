@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_arrival.tcl
 read_db $::env(OUT_DIR)/6_1_place_repair.odb
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -21,11 +21,72 @@ foreach inst [$block getInsts] {
     lappend sram_pins [list $inst $pin $lead]
 }
 
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_location {iterm} {
+    global micron
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
 # REGISTER TREES
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# CLOCK FANOUT
+# The tree builder drives all clusters of a small gated tree from its root buffer, 16 on the bank clocks (run 13b),
+# against the fanout limit of 8. Such loads are split along x into groups of at most 8, each behind a buffer.
+set split 0
+set pending [$block getNets]
+while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $cts_cluster_size} continue
+        set master [[$driver getMaster] getName]
+        if {![string match clkbuf_* [$driver getName]] && ![string match sg13g2_*lgcp* $master]} continue
+        set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set placed [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_location $iterm] 0]}]]
+        for {set first 0} {$first < [llength $placed]} {incr first $size} {
+            set group [lmap entry [lrange $placed $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+            set x 0.0
+            set y 0.0
+            foreach iterm $group {
+                lassign [pin_location $iterm] pin_x pin_y
+                set x [expr {$x + $pin_x / [llength $group]}]
+                set y [expr {$y + $pin_y / [llength $group]}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {iterm_pin $iterm}] \
+                -location [list $x $y] -buffer_name clock_fanout_$split -net_name clock_fanout_${split}_net
+            incr split
+        }
+        lappend next $net
+    }
+    set pending $next
+}
+puts "clock fanout: $split buffers"
+
+# CLOCK WIRES
+# A leaf buffer 250 um from its six registers gave them 205 ps of clock slew at typical (run 13b).
+repair_clock_nets -max_wire_length $clock_max_wire_length
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
@@ -53,21 +114,6 @@ proc tree_taps {} {
         }
     }
     return $taps
-}
-
-proc iterm_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc pin_location {iterm} {
-    global micron
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
 }
 
 set mean [lindex [register_arrivals clk slow] 0]
@@ -185,19 +231,22 @@ file mkdir $::env(OUT_DIR)/reports
 set report [open $::env(OUT_DIR)/reports/clock_tree.txt w]
 puts $report [format "%-8s %-6s %9s %9s %9s" clock corner mean_ns min_ns max_ns]
 foreach clock {clk cfg_clk} {
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         lassign [register_arrivals $clock $corner] mean_time low high
         dict set means $clock $corner $mean_time
         puts $report [format "%-8s %-6s %9.3f %9.3f %9.3f" $clock $corner $mean_time $low $high]
     }
 }
+foreach clock {clk cfg_clk} {
+    puts $report [format "%-8s worst clock pin slew %.0f ps at %s" $clock {*}[register_clock_slew $clock]]
+}
 puts $report ""
-puts $report [format "%-40s %9s %9s" sram lead_slow lead_fast]
+puts $report [format "%-40s %9s %9s %9s" sram lead_slow lead_fast lead_typ]
 foreach entry $sram_pins {
     lassign $entry inst pin
-    set leads [lmap corner {slow fast} {
+    set leads [lmap corner $corners {
         expr {[dict get $means clk $corner] - [clock_arrival [iterm_pin $pin] clk $corner]}}]
-    puts $report [format "%-40s %9.3f %9.3f" [$inst getName] {*}$leads]
+    puts $report [format "%-40s %9.3f %9.3f %9.3f" [$inst getName] {*}$leads]
 }
 close $report
 puts [exec cat $::env(OUT_DIR)/reports/clock_tree.txt]

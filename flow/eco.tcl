@@ -4,8 +4,20 @@
 proc routed_parasitics {database spef} {
     exec env ECO_DB=$database ECO_SPEF=$spef openroad -exit -no_init -no_splash $::env(FLOW_DIR)/eco_measure.tcl \
         > $::env(OUT_DIR)/logs/eco_measure_[file rootname $spef].log 2>@1
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(OUT_DIR)/reports/$spef
+    # Sign-off scales the extracted capacitance per corner by the header's unit, as rc.tcl does for estimates.
+    set source [open $::env(OUT_DIR)/reports/$spef]
+    set text [read $source]
+    close $source
+    foreach corner $::corners {
+        set scale [dict get $::corner_capacitance_scale $corner]
+        if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+            error "$spef has no capacitance unit of 1 PF"
+        }
+        set copy $::env(OUT_DIR)/reports/[file rootname $spef]_$corner.spef
+        set output [open $copy w]
+        puts -nonewline $output $scaled
+        close $output
+        read_spef -corner $corner $copy
     }
 }
 
@@ -14,7 +26,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/10_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 set_thread_count $route_thread_count
 routed_parasitics 10_route.odb routed.spef
@@ -24,7 +36,7 @@ routed_parasitics 10_route.odb routed.spef
 set setup_slack [sta::worst_slack -corner slow -max]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set hold_slack [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+set hold_slack [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -corner $corner -min}]]
 set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
@@ -57,7 +69,7 @@ if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
         repair_timing -setup -repair_tns 100
     }
     if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_allows_setup_loss ? "-allow_setup_violations" : ""}]
+        repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement
     foreach inst $locked {
@@ -125,4 +137,4 @@ routed_parasitics final/rac.odb final.spef
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 source $::env(FLOW_DIR)/stage_report.tcl
-stage_report final 0
+stage_report final

@@ -29,7 +29,7 @@ foreach line [split [read $track_file] \n] {
 }
 close $track_file
 
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # ABC's buffers go now, and repair adds what the placed wires need.
 remove_buffers

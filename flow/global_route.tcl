@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/8_timing_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
@@ -25,19 +25,63 @@ set congestion_report $::env(OUT_DIR)/reports/congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report \
     -verbose
-set overflowed 0
-if {[file exists $congestion_report]} {
-    set report_file [open $congestion_report]
-    set overflowed [regexp -all {violation type} [read $report_file]]
-    close $report_file
-}
-puts "global route: $overflowed overflowed gcells"
 
-# Overflow stops the flow ahead of antennas and detailed routing, with the database kept for a look, unless the
-# settings leave it to the detailed router.
-if {$overflowed && !$global_route_allow_overflow} {
-    write_db $::env(OUT_DIR)/9_global_route_overflow.odb
-    error "global routing overflowed, see $congestion_report"
+# Overflow stops the flow ahead of repair, antennas and detailed routing, with the database kept for a look.
+proc stop_on_overflow {report} {
+    set overflowed 0
+    if {[file exists $report]} {
+        set report_file [open $report]
+        set overflowed [regexp -all {violation type} [read $report_file]]
+        close $report_file
+    }
+    puts "global route: $overflowed overflowed gcells"
+    if {$overflowed} {
+        write_db $::env(OUT_DIR)/9_global_route_overflow.odb
+        error "global routing overflowed, see $report"
+    }
+}
+stop_on_overflow $congestion_report
+source $::env(FLOW_DIR)/stage_report.tcl
+estimate_parasitics -global_routing
+stage_report 9_global_route_before_repair
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Placement estimates missed the routed wires by 2 to 4 ns (run 13b), so slew, capacitance, setup and hold are
+# repaired again on the global routes. Hold covers both modes: scan_en and test_mode are live and the reset inputs
+# keep their hold checks, which only the func mode waives.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+reset_path -hold -from [get_ports {rst_n cfg_rst_n}]
+set_max_transition $repair_max_transition [current_design]
+estimate_parasitics -global_routing
+repair_design -max_wire_length $repair_max_wire_length
+global_route -start_incremental
+detailed_placement
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+stop_on_overflow $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
+detailed_placement
+optimize_mirroring
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+stop_on_overflow $congestion_report
+check_placement -verbose
+
+# Detailed routing starts only with setup nearly met on the global routes.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+stage_report 9_global_route_repaired
+set global_route_slack [sta::worst_slack -corner slow -max]
+puts [format "global route: setup %.3f ns at the slow corner" $global_route_slack]
+if {$global_route_slack < -$route_slack_gate} {
+    write_db $::env(OUT_DIR)/9_global_route_unmet.odb
+    error [format "setup misses by %.3f ns on global routes, more than %.2f" $global_route_slack $route_slack_gate]
 }
 
 # ANTENNAS
@@ -56,5 +100,4 @@ write_db $::env(OUT_DIR)/9_global_route.odb
 
 # REPORT
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/stage_report.tcl
-stage_report 9_global_route 0
+stage_report 9_global_route

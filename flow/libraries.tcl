@@ -4,11 +4,13 @@ set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 set_thread_count $thread_count
 
 # CORNERS
-# Setup is judged at the slow corner and hold at both, so every stage carries both views.
-define_corners slow fast
+# The corners are sign-off's. Setup binds at the slow corner, hold at the fast, and clock slew is judged at typical.
+set corners {slow fast typ}
+define_corners {*}$corners
 set corner_views {
     slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
     fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+    typ sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C
 }
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a pF library, which stops repair_design.

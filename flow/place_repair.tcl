@@ -3,7 +3,7 @@ read_db $::env(OUT_DIR)/6_detail_place.odb
 read_sdc $::env(SDC_FILE)
 set_max_transition $repair_max_transition [current_design]
 source $::env(FLOW_DIR)/latency.tcl
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 estimate_parasitics -placement
 
 # SETUP REPAIR

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/$::env(STAGE_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/latency.tcl
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 estimate_parasitics -placement
 
 set report $::env(OUT_DIR)/timing_[file rootname $::env(STAGE_DB)].txt

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(OUT_DIR)/9_global_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # DETAILED ROUTE
 set_thread_count $route_thread_count

@@ -27,6 +27,8 @@ set top_strap_pitch 75.6
 
 # PLACEMENT
 set place_density 0.66
+set tie_share_bin 20.0
+set tie_max_fanout 8
 # Flow-only limits for placement repair. The kit's default transition of 2.5 ns let a weak gate drive 800 um of wire
 # for up to 2 ns a stage (run 09), so repair works to tighter ones. Sign-off keeps the kit's and the SDC's.
 set repair_max_transition 0.75
@@ -38,15 +40,17 @@ set thread_count 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set clock_max_wire_length 250
 set bank_clock_lead 0.9
 set tag_clock_lead 0.35
 set clock_lead_tolerance 0.08
 set clock_balance_tolerance 0.06
 
 # POST-TREE REPAIR
-# Hold repair may cost setup slack, which the routed ECO then takes back.
+# Setup reads worse on the global routes than on placement estimates, so repair after the tree keeps a margin.
+# Hold repair may not spend setup slack.
 set setup_repair_passes 30
-set hold_allows_setup_loss 1
+set setup_margin 0.3
 set hold_margin 0.05
 
 # ROUTING
@@ -54,10 +58,11 @@ set hold_margin 0.05
 # of 0.65 and 0.5 on Metal2 and Metal3 overflowed around the tag stack and the east tower (run 11), and 0.3 and 0.1
 # still left 1,054 over the tag stack after 50 iterations (run 13).
 set global_route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
-# Overflow stops the flow ahead of detailed routing (run 12 routed over 1,647 and did not converge). Run 13 routes
-# over the 149 left at the ends of the tag stack, to learn whether the detailed router clears them.
-set global_route_allow_overflow 1
 set global_route_iterations 50
+# Repair on the global routes works to these margins, and detailed routing starts only within the gate.
+set route_setup_margin 0.1
+set route_hold_margin 0.05
+set route_slack_gate 0.2
 set antenna_iterations 2
 set min_routing_layer Metal2
 set max_routing_layer Metal5

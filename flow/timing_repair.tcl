@@ -4,27 +4,26 @@ read_db $::env(OUT_DIR)/7_cts.odb
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
-# Repair treats scan_en and test_mode as live, so that shift paths get hold repair too.
+# Repair treats scan_en and test_mode as live, so that shift paths get hold repair too, and the reset inputs keep the
+# hold checks that the shift mode makes (-0.035 ns on cfg_rst_n in run 13b).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+reset_path -hold -from [get_ports {rst_n cfg_rst_n}]
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
 # DESIGN RULES
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 
 # SETUP
 if {$setup_repair_passes > 0} {
-    repair_timing -setup -max_passes $setup_repair_passes -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns 100
 }
 
 # HOLD
-set hold_options [list -hold_margin $hold_margin]
-if {$hold_allows_setup_loss} {
-    lappend hold_options -allow_setup_violations
-}
-repair_timing -hold {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE
 detailed_placement

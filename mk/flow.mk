@@ -12,7 +12,7 @@ OPENROAD = openroad -exit -no_init -no_splash
 FLOW_ENV = FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(CURDIR)/$(FLOW_OUT) SDC_FILE=$(CURDIR)/$(FLOW_SDC) TMPDIR=/tmp
 FLOW_LOG = $(FLOW_OUT)/logs
 FLOW_STAMPS = $(FLOW_OUT)/stamps
-FLOW_COMMON = flow/libraries.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON = flow/libraries.tcl flow/rc.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan scan pdn global-place place check-place ci-place show-check-failures \
     cts timing-repair global-route route eco final gds pin-order check-layout signoff FORCE
@@ -20,10 +20,13 @@ FLOW_COMMON = flow/libraries.tcl flow/settings.tcl $(FLOW_SDC)
 # CONTENT STAMPS
 # A stage depends on the md5 of its input files, not on their dates, because a fresh checkout gets new dates while
 # build/ keeps the old databases. The stamp is rewritten only when the md5 changes, and a missing input fails here.
+# An OpenROAD stage also stamps the lines of flow/settings.tcl that its scripts read, so that a change of one
+# stage's settings reruns that stage and those after it.
 define content_stamp
 $(FLOW_STAMPS)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(sort $(2))"; md5sum $(sort $(2)); } | md5sum > $$@.new
+	@$(if $(3),$(3) > $$@.settings,true)
+	@{ echo "$(sort $(2))"; md5sum $(sort $(2)); $(if $(3),cat $$@.settings;) } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
@@ -40,9 +43,11 @@ $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.md5
 synth: $(FLOW_OUT)/synth.v
 
 # OPENROAD STAGES
+stage_settings = python3 scripts/stage_settings.py flow/settings.tcl $(filter %.tcl,$(1))
+
 # Each stage reads the database of the one before and writes its own: output, input, script, other scripts.
 define openroad_stage
-$(eval $(call content_stamp,$(3),flow/$(3).tcl $(FLOW_COMMON) $(4)))
+$(eval $(call content_stamp,$(3),flow/$(3).tcl $(FLOW_COMMON) $(4),$(call stage_settings,flow/$(3).tcl $(FLOW_COMMON) $(4))))
 $(FLOW_OUT)/$(1): $(2) $(FLOW_STAMPS)/$(3).md5
 	@mkdir -p $(FLOW_LOG)
 	$(FLOW_ENV) $(OPENROAD) flow/$(3).tcl > $(FLOW_LOG)/$(3).log 2>&1 || (tail -30 $(FLOW_LOG)/$(3).log; exit 1)
@@ -55,10 +60,10 @@ $(eval $(call openroad_stage,5_global_place.odb,$(FLOW_OUT)/4_pdn.odb,place_glob
 $(eval $(call openroad_stage,6_detail_place.odb,$(FLOW_OUT)/5_global_place.odb,place_detail))
 $(eval $(call openroad_stage,6_1_place_repair.odb,$(FLOW_OUT)/6_detail_place.odb,place_repair,flow/latency.tcl))
 $(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_1_place_repair.odb,cts,flow/clock_arrival.tcl))
-$(eval $(call openroad_stage,8_timing_repair.odb,$(FLOW_OUT)/7_cts.odb,timing_repair,flow/stage_report.tcl))
-$(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl))
+$(eval $(call openroad_stage,8_timing_repair.odb,$(FLOW_OUT)/7_cts.odb,timing_repair,flow/stage_report.tcl flow/clock_arrival.tcl))
+$(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl flow/clock_arrival.tcl))
 $(eval $(call openroad_stage,10_route.odb,$(FLOW_OUT)/9_global_route.odb,route))
-$(eval $(call openroad_stage,final/rac.odb,$(FLOW_OUT)/10_route.odb,eco,flow/stage_report.tcl flow/eco_measure.tcl))
+$(eval $(call openroad_stage,final/rac.odb,$(FLOW_OUT)/10_route.odb,eco,flow/stage_report.tcl flow/clock_arrival.tcl flow/eco_measure.tcl))
 
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan: $(FLOW_OUT)/3_scan.odb
@@ -81,7 +86,7 @@ $(FLOW_OUT)/final/rac.gds: $(FLOW_OUT)/final/rac.odb $(FLOW_STAMPS)/stream.md5
 gds: $(FLOW_OUT)/final/rac.gds
 
 # TIMING
-$(eval $(call content_stamp,report_timing,flow/report_timing.tcl flow/latency.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,report_timing,flow/report_timing.tcl flow/latency.tcl $(FLOW_COMMON),$(call stage_settings,flow/report_timing.tcl flow/latency.tcl flow/libraries.tcl)))
 
 $(FLOW_OUT)/timing_%.txt: $(FLOW_OUT)/%.odb $(FLOW_STAMPS)/report_timing.md5
 	$(FLOW_ENV) STAGE_DB=$*.odb $(OPENROAD) flow/report_timing.tcl > $(FLOW_LOG)/timing_$*.log 2>&1 \
