@@ -230,7 +230,7 @@ module rac_decide
     // ORDER
     // A replay issues only while no older entry of its line waits. A write to a word held by a read
     // slot waits for the entry, so that the read returns the value before the write.
-    assign order_wait = (replay_match & ~slot.replay) | (pending & slot.write & slot_held);
+    assign order_wait = (replay_match & ~slot.replay) | (slot.write & slot_held);
 
     // CASES
     // Each case is a product of early terms and one of the compares, so no decision waits for another.

@@ -138,7 +138,7 @@ module rac_tracker
     logic [5:0]          slot_id [ENTRIES][4];
     logic [3:0]          slot_first [ENTRIES];      // lowest valid slot
     logic [3:0]          slot_open [ENTRIES];       // lowest free slot
-    logic [3:0]          slot_word_match [ENTRIES]; // valid slots of the C2 word
+    logic [7:0]          slot_words [ENTRIES];      // words held by valid slots
     logic [3:0]          slot_fill_match [ENTRIES]; // valid slots of the beat's word
     logic [7:0]          written [ENTRIES];
     logic [3:0]          candidate_slot;
@@ -201,7 +201,7 @@ module rac_tracker
             c2_word_requested = c2_word_requested | (c2_match[i] & |(entry[i].requested & c2_word_bit));
             c2_word_waiting = c2_word_waiting | (c2_match[i] & |(entry[i].requested & ~entry[i].arrived & c2_word_bit));
             c2_slot_free = c2_slot_free | (c2_match[i] & ~&slot_valid[i]);
-            c2_slot_held = c2_slot_held | (c2_match[i] & |slot_word_match[i]);
+            c2_slot_held = c2_slot_held | (c2_match[i] & |(slot_words[i] & c2_word_bit));
             c2_lock = c2_lock | (c2_set_match[i] ? 4'b1 << entry[i].way : 4'd0);
         end
     end
@@ -266,10 +266,7 @@ module rac_tracker
     // cannot pass a writeback of its own line.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            lost[i] = '0;
-            for (int j = 0; j < 4; j++) begin
-                lost[i] = lost[i] | ((slot_valid[i][j] ? 8'b1 << slot_word[i][j] : 8'd0) & entry[i].arrived & ~written[i]);
-            end
+            lost[i] = slot_words[i] & entry[i].arrived & ~written[i];
             settled[i] = busy[i] & ~entry[i].tag_pending & (entry[i].requested == entry[i].arrived) & ~|entry[i].to_send;
             ready[i] = settled[i] & ~|lost[i];
             wants_tag[i] = busy[i] & entry[i].tag_pending;
@@ -508,8 +505,11 @@ module rac_tracker
                     slot_open[i] = 4'b1 << j;
                 end
             end
+            // The C2 word selects from the decoded slot words like from the entry's masks, so it
+            // drives no slot compare of its own.
+            slot_words[i] = '0;
             for (int j = 0; j < 4; j++) begin
-                slot_word_match[i][j] = slot_valid[i][j] & (slot_word[i][j] == c2_word);
+                slot_words[i] = slot_words[i] | (slot_valid[i][j] ? 8'b1 << slot_word[i][j] : 8'd0);
                 slot_fill_match[i][j] = slot_valid[i][j] & (slot_word[i][j] == fill_word);
             end
         end
@@ -527,13 +527,28 @@ module rac_tracker
             end
         end
 
+        // A slot's gate opens for every request in C2 while the slot is the one that the request
+        // would take, because the attach is decided too late for a gate enable. A free slot's ID and
+        // word are never used.
         for (genvar j = 0; j < 4; j++) begin : g_slot
-            always_ff @(posedge clk) begin
-                if (slot_load[j]) begin
-                    slot_id[i][j] <= attach_id;
-                    slot_word[i][j] <= attach_word;
-                end
+            logic       slot_clk;
+            logic [5:0] stored_id;
+            logic [2:0] stored_word;
+
+            rac_clock_gate u_slot_gate (
+                .clk       (clk),
+                .enable    (alloc_open & ((j == 0 && free_first[i]) | (c2_match[i] & slot_open[i][j]))),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always_ff @(posedge slot_clk) begin
+                stored_id <= attach_id;
+                stored_word <= attach_word;
             end
+
+            assign slot_id[i][j] = stored_id;
+            assign slot_word[i][j] = stored_word;
         end
 
         // CHECKS
