@@ -7,7 +7,7 @@
     "rtl/rac_clock_gate.sv",
     "rtl/rac_reset_sync.sv",
     "rtl/rac_bank.sv",
-    "rtl/rac_steer.sv",
+    "rtl/final/rac_steer.sv",
     "rtl/final/rac_rspq.sv",
     "rtl/final/rac_forward.sv",
     "rtl/rac_regs.sv",

@@ -327,6 +327,7 @@ module rac #(
     rac_steer u_steer (
         .bank_data (bank_read_data),
         .select    (response_bank),
+        .enable    (~response_write & ~response_error),
         .data      (response_data)
     );
 

@@ -20,7 +20,7 @@ module rac_decide
     input  logic         entry_requested,
     input  logic         entry_waiting,
     input  logic         slot_free,         // the entry has a free read slot
-    input  logic         slot_held,         // a valid slot holds the slot's word
+    input  logic         slot_held,         // a valid read slot of the entry holds the word
     input  logic [3:0]   lock,
     input  logic         tracker_free,
 

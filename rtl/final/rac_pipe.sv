@@ -188,7 +188,7 @@ module rac_pipe
     logic         s2_host;
     logic         s2_read;
     logic         light_ok;
-    logic         fill_clash;               // a waiting fill beat has the bank of the primary read
+    logic         fill_clash;               // a waiting fill beat has the bank of the slot to answer
     logic [1:0]   writers_c1;               // in C1 or in flight to the update queue
     logic         complete_read;
     logic [2:0]   complete_bank;
@@ -700,7 +700,7 @@ module rac_pipe
 
     // COMPLETION
     // The tracker entry picked at the last edge completes in a C2 cycle that carries no lookup: a tag
-    // write or an idle slot. One without a primary read may also take the C2 cycle of a read of
+    // write or an idle slot. One without a read slot may also take the C2 cycle of a read of
     // another line, which counted no update queue entry, so it leaves room for the writers in C1 and C0.
     assign s2_host = (s2_kind == OP_TAG_WRITE) || (s2_kind == OP_IDLE);
     assign s2_read = s2_request & ~s2.write;
@@ -855,7 +855,7 @@ module rac_pipe
     logic [7:0] look_select;
     logic [7:0] complete_banks;
     logic [7:0] fill_select;
-    logic [7:0] complete_near;              // bank of a picked completion with a primary read
+    logic [7:0] complete_near;              // bank of a picked completion with a read slot
     logic [7:0] fill_near;                  // bank of the held fill beat, good or not
 
     assign look_bank = s2.word ^ s2.line[2:0];

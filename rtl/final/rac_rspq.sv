@@ -93,11 +93,11 @@ module rac_rspq #(
         end
     end
 
-    // Write acknowledgments and errors carry no data.
+    // The steering gives write acknowledgments and errors zero data.
     assign push_entry.id = push_id;
     assign push_entry.write = push_write;
     assign push_entry.error = push_error;
-    assign push_entry.data = (push_write | push_error) ? 64'd0 : push_data;
+    assign push_entry.data = push_data;
 
     assign forward_entry.id = forward_id;
     assign forward_entry.write = 1'b0;

@@ -139,7 +139,8 @@ module rac_tracker
     logic [3:0]          slot_first [ENTRIES];      // lowest valid slot
     logic [3:0]          slot_open [ENTRIES];       // lowest free slot
     logic [7:0]          slot_words [ENTRIES];      // words held by valid slots
-    logic [3:0]          slot_fill_match [ENTRIES]; // valid slots of the beat's word
+    logic [3:0]          fill_slot_valid;           // slots of the beat's entry
+    logic [2:0]          fill_slot_word [4];
     logic [7:0]          written [ENTRIES];
     logic [3:0]          candidate_slot;
     logic                candidate_last;
@@ -243,16 +244,19 @@ module rac_tracker
 
     assign fill_good = fill_in_range & busy[fill_tag[INDEX_WIDTH-1:0]] & |(fill_bit & fill_entry.requested & ~fill_entry.arrived);
     assign fill_write = ~|(fill_bit & (fill_entry.local_write | fill_entry.invalidated));
-    // A beat with slots for its word waits until the forward register can take their IDs.
-    assign fill_slots = fill_in_range ? slot_fill_match[fill_tag[INDEX_WIDTH-1:0]] : 4'd0;
-    assign fill_request = fill_valid & fill_good & fill_write & (~|fill_slots | forward_free);
-
+    // A beat with slots for its word waits until the forward register can take their IDs. The
+    // slots of the beat's entry are selected by the tag before the word compare, so the fill
+    // word drives four compares only.
     always_comb begin
-        fill_slot_ids = '0;
+        fill_slot_valid = fill_in_range ? slot_valid[fill_tag[INDEX_WIDTH-1:0]] : 4'd0;
         for (int j = 0; j < 4; j++) begin
-            fill_slot_ids[6*j +: 6] = fill_in_range ? slot_id[fill_tag[INDEX_WIDTH-1:0]][j] : 6'd0;
+            fill_slot_word[j] = slot_word[fill_tag[INDEX_WIDTH-1:0]][j];
+            fill_slots[j] = fill_slot_valid[j] & (fill_slot_word[j] == fill_word);
+            fill_slot_ids[6*j +: 6] = slot_id[fill_tag[INDEX_WIDTH-1:0]][j];
         end
     end
+
+    assign fill_request = fill_valid & fill_good & fill_write & (~|fill_slots | forward_free);
     assign fill_bank = fill_word ^ fill_entry.line[2:0];
     assign fill_addr = {fill_entry.line[5:0], fill_entry.way};
     assign fill_done = fill_valid & (~fill_good | ~fill_write | fill_granted);
@@ -510,7 +514,6 @@ module rac_tracker
             slot_words[i] = '0;
             for (int j = 0; j < 4; j++) begin
                 slot_words[i] = slot_words[i] | (slot_valid[i][j] ? 8'b1 << slot_word[i][j] : 8'd0);
-                slot_fill_match[i][j] = slot_valid[i][j] & (slot_word[i][j] == fill_word);
             end
         end
 
@@ -562,7 +565,7 @@ module rac_tracker
                 end
                 assert (!fire || |(slot_valid[i] & complete_slot) || !complete_entry.primary)
                 else $error("rac_tracker: entry %0d fires a slot that is not valid", i);
-                assert (!forward || (fill_take & ~slot_fill_match[i]) == 4'd0)
+                assert (!forward || (fill_take & ~fill_slots) == 4'd0)
                 else $error("rac_tracker: entry %0d forwards a slot that does not want the beat", i);
                 assert (!(fire && forward && |fill_take))
                 else $error("rac_tracker: entry %0d answers a slot from the bank and the beat at one edge", i);
