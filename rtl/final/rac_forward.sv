@@ -70,11 +70,25 @@ module rac_forward (
         end
     end
 
-    // A grant with slots comes only when the last answer leaves, so the IDs it takes are its own.
+    // A grant with slots comes only when the last answer leaves, so the IDs it takes are its own,
+    // and every answer is pushed once. The pushed register only serves the check and has no load
+    // in synthesis.
+    logic [3:0] pushed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pushed <= '0;
+        end else begin
+            pushed <= next_push & ~(grant ? take : 4'd0);
+        end
+    end
+
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(grant && |take && !free))
             else $error("rac_forward: beat taken while answers of the last beat wait");
+            assert ((pushed & waiting) == 4'd0)
+            else $error("rac_forward: answer pushed twice");
         end
     end
 

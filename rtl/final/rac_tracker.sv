@@ -555,10 +555,23 @@ module rac_tracker
         end
 
         // CHECKS
-        // A write to a slot's word waits for the slot, and a second answer would need a slot that is
-        // still valid after its first.
+        // A write to a slot's word waits for the slot, and a slot answered at an edge, from the bank
+        // or by the forward register, is free after it. The answered register only serves the check
+        // and has no load in synthesis.
+        logic [3:0] answered;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                answered <= '0;
+            end else begin
+                answered <= (fire ? complete_slot : 4'd0) | (forward ? fill_take : 4'd0);
+            end
+        end
+
         always @(posedge clk) begin
             if (rst_n) begin
+                assert ((answered & slot_valid[i]) == 4'd0)
+                else $error("rac_tracker: entry %0d keeps a slot that was answered", i);
                 for (int j = 0; j < 4; j++) begin
                     assert (!slot_valid[i][j] || !stored.local_write[slot_word[i][j]])
                     else $error("rac_tracker: entry %0d slot %0d has a locally written word", i, j);
