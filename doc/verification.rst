@@ -35,6 +35,8 @@ Structure
      - clocks, resets, the design, the AXI4-Lite master, reset windows, helpers
    * - ``tb/rac_tb_tests.svh``
      - the runs
+   * - ``tb/rac_tb_forward.svh``
+     - the fill forwarding cases of the directed run
    * - ``tb/sram_models.sv``
      - simulation models of both SRAM macros and the parity injection package
        ``rac_fault_pkg``, used by sign-off in place of the PDK's models
@@ -63,6 +65,11 @@ Home holds one version of each word.
 - When an invalidation transfers, the model notes for each masked word the
   newest write that has already been answered. When its acknowledgment
   transfers, home must hold that version or a newer one.
+- Reads of one word return versions in acceptance order. When a home change
+  lets two outstanding reads each return the old or the new value, an older read
+  that returns the new value while a younger one returns the old value fails,
+  whatever the order of their responses. The model keeps the versions returned
+  by answered reads of a word while any read of that word is outstanding.
 - A core reset drops every outstanding request and cuts each history back to
   the version home holds, because cache contents are lost.
 
@@ -87,12 +94,17 @@ Engine model checks
   ascending order, and raises ``pe_wb_last`` on the last one only.
 - Acknowledgments come in the order in which invalidations were accepted, one
   for each.
-- A fill beat is accepted within 64 cycles, except while the bench holds
+- A fill beat is accepted within 64 cycles, except while the backpressure run holds
   ``pb_rsp_ready`` low.
 
 Fill data is the home value when the beat is offered. A tag becomes free when
 its last requested beat transfers. ``PROTO_ERR`` must read 0 at the end of every
 run that sends no bad beat.
+
+While ``fill_hold`` is set, the engine offers only the beats that a case lets go
+by word (``fill_release``), so a case can order the beats of a line and place a
+request at a chosen cycle around a beat. The engine records the transfer cycle
+of every good beat for the fill forwarding figures.
 
 Reset windows
 -------------
@@ -126,7 +138,9 @@ Runs
        invalidation of a resident line is queued every 50 cycles
      - prints ``FIGURE accepted_per_cycle`` over 20,000 requests after 3,960
        warm-up requests, and the hit rate from the four counters, from the bench's
-       plan and from the share answered in 6 cycles
+       plan and from the share answered in 6 cycles. Over the same window it
+       prints ``FIGURE forwarded_read_share`` and ``FIGURE fill_wait_cycles``
+       (see Fill forwarding figures)
    * - ``+test=peak``
      - 32 fully valid lines, then 1,024 back-to-back reads of them
      - ``FIGURE hits_per_cycle`` (the lower of the acceptance and response rates),
@@ -360,6 +374,170 @@ each way changes from set to set.
   evicts the lines that the first pass allocated with full-word writes, each
   dirty from its allocation and from the write hits that followed.
 
+Fill forwarding cases
+~~~~~~~~~~~~~~~~~~~~~
+
+The directed run also holds one case for each rule of the specification's
+section Final revision: fill forwarding, for each finding F1 to F5 of the design
+review and for each case that the review worked through without a fault. Every
+case must pass on both revisions. The base revision answers a read of a pending
+line at completion or by a replay, and the final revision answers it from the
+fill beat, so a check that only the final revision meets is printed as a figure
+(see Fill forwarding figures) and never judged in the run. Each case starts with
+its own ``rst_n``, holds the fills and lets beats go one word at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - check
+   * - four reads of one requested word
+     - four reads of word 2 of a line not present, the beat 20 cycles later
+     - one miss word, four read misses counted, every read returns the beat's
+       data. Prints the first and the fourth response time after the beat
+   * - a read of an unrequested word
+     - a read miss of word 0, then two reads of word 3, the beat of word 3 first
+     - two miss words under one tag
+   * - an unrequested word behind the line's writeback
+     - word 1 dirty, a word miss on word 5, an invalidation of word 1 with
+       ``pe_wb_ready`` low, then a read of word 6
+     - the read is not answered and no miss request is offered for 100 cycles,
+       two miss words in all
+   * - fifth read
+     - reads of words 0 to 4, a full-word write and a read of word 4, beats in
+       the order 4, 0, 2, 1, 3
+     - five miss words, the write waits for the fifth read, the fifth read is
+       answered after the last beat, the last read returns the write's data
+   * - write between attach and beat
+     - two reads of word 2, a full-word (then a partial) write and a read of
+       word 2, then the beat
+     - the write is not answered before the beat, the first two reads return the
+       beat's data and the later reads the write's data
+   * - beats in reverse and random order
+     - reads of all eight words of one line, the requested words' beats in
+       reverse order. Then four words of each of two lines, beats interleaved in
+       random order
+     - values
+   * - lost word asked after its beat (F1)
+     - reads of words 0 and 1, an invalidation of word 0 acknowledged, the beat of
+       word 1, then the dropped beat of word 0
+     - no second request of word 0 while its first beat is owed (the engine
+       model fails a word asked twice under one busy tag), three miss words,
+       ``PROTO_ERR`` 0. A read of word 0 after its dropped beat is not answered
+       before the word's new beat
+   * - write to the word of a lost slot
+     - as F1, then a full-word write and a read of word 0 after its beat was
+       dropped
+     - the write is not answered before the word's new beat, and the older read
+       never returns the write's data
+   * - invalidation between two beats
+     - two reads of each of words 0 and 1, the beat of word 0, an invalidation of
+       both words, the beat of word 1
+     - values and read order. The miss words are printed
+   * - response queue full at the beats (F3)
+     - two reads of each of words 0 and 1, then 4 to 8 read hits held in the
+       response queue by ``pb_rsp_ready`` low, both beats, an invalidation of
+       word 0
+     - the beats are taken within 64 cycles, the invalidation is acknowledged
+       with ``pb_rsp_ready`` low, exactly one response for each ID
+   * - ``pb_rsp_ready`` low across beats
+     - four reads on each of three lines, ``pb_rsp_ready`` low for 200 cycles,
+       an invalidation of a present line
+     - every beat taken and the invalidation acknowledged within the 200 cycles
+   * - protocol-error beats
+     - a slot left for the bank by a full response queue, then beats for its
+       word again, for a word written locally, for a word not requested and for
+       a free tag
+     - ``PROTO_ERR`` 4, no bad beat reaches a read
+   * - every ID attached
+     - 64 reads, two words of each of 16 lines not present. Then 63 such reads and
+       a read of a 17th line
+     - 16 tags busy, and no miss request for the 17th line while the others are
+       pending. Prints the reads accepted while the fills are held
+   * - ``rst_n`` with reads attached
+     - four reads of one word, ``rst_n`` 0 to 7 cycles after their beat, then a
+       read offered when the reset ends
+     - no response for the dropped reads, the read after the sweep is accepted
+       and answered
+   * - ``CTRL.ENABLE`` 0 with reads attached
+     - two reads of each of two words, eight hits held in the response queue,
+       ``ENABLE`` 0, both beats, ``pb_rsp_ready`` high again
+     - every attached read is answered within 200 cycles while ``ENABLE`` is 0,
+       and a later read is not accepted
+   * - ``cfg_rst_n`` alone with reads attached
+     - ``CTRL`` at 3, two reads of each of two words, ``cfg_rst_n`` for 8 cycles,
+       then both beats
+     - ``CTRL`` reads 7 and every attached read is answered
+   * - two reads of one word (F2)
+     - words 5 and 2 requested, a read R1 of word 2 accepted from 3 cycles after
+       to 4 cycles before the beat, a read R2 of word 2 after the beat, an
+       invalidation of word 2 with word 5 still held
+     - R1 never returns a newer version than R2. The engine changes the home
+       value at every acknowledgment of the sweep
+   * - forwarded beats back to back (F4)
+     - four reads of word 0 of one line and one of word 1 of another, the second
+       beat 2 to 4 cycles after the first, with different data
+     - values, one response for each ID
+   * - request again beside an attach (F5)
+     - as F1, with a read of word 2 accepted from 2 cycles before to 4 cycles
+       after the last beat
+     - four or five miss words, ``PROTO_ERR`` 0. Prints the largest number of
+       further requests of word 0
+   * - ten reads and two writes of one pending line (R7)
+     - six reads of word 0, reads of words 1 to 3, a partial write of word 0, a
+       full-word write of word 2 and a read of word 0
+     - an invalidation of another line is acknowledged while they wait, and all
+       complete
+
+The beat of a word written locally while it is requested cannot be made at the
+ports. A full-word write to a requested word that has not arrived waits, and so
+does a write to a word that a slot holds, so no requested word has a local write
+when its beat arrives. The protocol-error case sends that beat for a word written
+before any request, which the cache drops as not asked for.
+
+Fill forwarding figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench measures both figures of the specification at the ports, over the
+reads accepted in the measurement window of the workload. A read waited for a
+fill when the last good beat of its word before its response transferred after
+the read was accepted. Its wait is the number of cycles from that beat's
+transfer to its response.
+
+- ``FIGURE fill_wait_cycles`` is the mean wait of the reads that waited for a
+  fill.
+- ``FIGURE forwarded_read_share`` is the share of the window's accepted reads
+  that waited for a fill and were answered within 6 cycles of the beat.
+
+The directed run prints four figures from its forwarding cases. Sign-off reads
+each as ``bench_`` and its name. Their values on the base revision are under
+Results, and the final revision's goals follow from the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured in
+     - final revision's goal
+   * - ``attach_first_read_cycles``
+     - four reads of one requested word, beat transfer to the first response
+     - 3
+   * - ``attach_fourth_read_cycles``
+     - the same, to the last of the four responses
+     - 6
+   * - ``attached_reads_accepted``
+     - every ID attached, reads accepted while the fills are held
+     - 64
+   * - ``written_word_asked_again``
+     - response queue full at the beats, with 8 hits held, miss words beyond the
+       two of the case
+     - 0
+   * - ``lost_word_requests_again``
+     - request again beside an attach, the largest number of further requests of
+       the lost word over the sweep
+     - 1
+
 Parity injection
 ----------------
 
@@ -387,9 +565,10 @@ mutants on the same runs::
 A single run can be repeated with the command in the ``.cmd`` file beside its log.
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
-400,000 cycles. The 12 runs take about 6 to 7 s of simulation together, against
-the 40 s allowed (4.2 s on the frozen RTL). The directed run is the longest, at
-about 43,500 cycles, half of them in the dirty-victim case.
+400,000 cycles. The 12 runs take about 6 to 7 s of simulation together on the
+base revision, against the 40 s allowed. The directed run is the longest, at
+about 55,000 cycles, of which the forwarding cases take about 12,000 and the
+dirty-victim case about 23,000.
 
 Results
 -------
@@ -496,6 +675,64 @@ The branches not reached are the ``test_mode`` arm of the reset synchronizer
 whose word is requested and not arrived while no older request of that word
 waits. No run builds that state, and we have not shown that it can be reached.
 
+Fill forwarding on the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forwarding cases and figures were run on the base revision, the only RTL
+that exists so far, with::
+
+    signoff run signoff/rac.toml --only design,bench,coverage --out build/ftb_base -j 3
+
+All 12 runs pass, and coverage is unchanged at 100% of lines (895 of 895) and
+99.7% of branches (380 of 381). The figures show the base revision's stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - final revision's goal
+   * - ``accepted_per_cycle``
+     - 0.810
+     - at least 0.8
+   * - ``forwarded_read_share``
+     - 0.000
+     - at least 0.15
+   * - ``fill_wait_cycles``
+     - 28.16
+     - at most 5
+   * - ``attach_first_read_cycles``
+     - 7
+     - 3
+   * - ``attach_fourth_read_cycles``
+     - 16
+     - 6
+   * - ``attached_reads_accepted``
+     - 21
+     - 64
+   * - ``written_word_asked_again``
+     - 1
+     - 0
+   * - ``lost_word_requests_again``
+     - 2
+     - 1
+
+In the workload window 2,965 of 14,894 reads waited for a fill, none within 6
+cycles of the beat. The mean wait of 28 cycles is far above the 7 of an idle
+cache, because most of these reads replay after the whole line has arrived. The
+first attached read is the primary read, answered 7 cycles after its beat as the
+specification gives. With fills held, the base revision accepts 21 reads of 16
+pending lines (16 primary reads, 4 in the replay queue and one in the request
+skid). In the F2 sweep the second read was accepted from 3 cycles after to 4
+cycles before the beat, and the engine changed the home value at all 8
+acknowledgments, so the order check had two values to tell apart each time.
+
+The order check of the reference model was seen to fail on a made-up input
+outside the bench, where two reads of one word were answered across a home
+change with the older read holding the new value::
+
+    reads of 1234567890 out of acceptance order: ID 2 accepted at cycle 11 returned version 0, ID 1 accepted at cycle 10 returned version 1
+
 Surviving mutants
 -----------------
 
@@ -590,6 +827,25 @@ The interface counts it as a hit. From the log::
     BENCH FAIL cycle 396: writes to a present line: counter change read hit 0 miss 0, write hit 2 miss 3, expected 0 0 3 2
     BENCH FAIL cycle 536: writes to a pending line: counter change read hit 0 miss 1, write hit 1 miss 3, expected 0 1 2 2
 
+On the base revision a lost word can be asked for a third time, which is the
+fault of finding F5 in the base tracker. In the case request again beside an
+attach, the read of word 2 accepted at the edge of the last beat joins the
+request of the lost word 0. The new beat of word 0 is then dropped and the word
+is asked again, although the invalidation came before the request. Data stays
+right, and the interface's rule that such a beat writes its word is broken by
+one round trip. From the trace::
+
+    31293 fill tag 0 word 1 data 5422d6aff8d69482
+    31297 miss line 028000618 mask 05 tag 0
+    31355 fill tag 0 word 0 data 94ca8f4204c5d336
+    31357 fill tag 0 word 2 data 137b1e1cdaa239fa
+    31361 miss line 028000618 mask 01 tag 0
+    31405 fill tag 0 word 0 data 94ca8f4204c5d336
+
+The case accepts a second further request so that both revisions pass, and
+``lost_word_requests_again`` (2 on the base revision) holds the final revision to
+one.
+
 A request held in the request skid while ``CTRL.ENABLE`` goes to 0 is not
 tested. The ``ENABLE`` case of the errors run writes ``ENABLE`` 0 only after its
 request has entered the pipeline, so a skid that waited for ``ENABLE`` passes. A
@@ -624,5 +880,19 @@ Not tested
   queue timing could leave the case passing without reaching the flags. The
   sweeps of all 256 frames described under Results are the evidence for the RTL
   of ad27887 and for the frozen RTL.
-- The final revision's fill forwarding. The bench accepts it, because responses
-  may come in any order, but no run measures it.
+- Fill forwarding itself. No final RTL exists yet, so every forwarding case has
+  run only on the base revision, which never forwards.
+- Whether a read was forwarded or answered from the bank, the grant edge and the
+  forward register's free count. The ports show only values, response counts
+  and times, so the F2, F3 and F4 cases reach their timing by sweeps and
+  print the offsets that they reached.
+- The three extra cycles that ``pe_fill_ready`` may stay low while forwarded
+  answers leave. Only the 64-cycle limit of the engine model is checked.
+- The final revision's response times and counts of the forwarding cases, which
+  the runs print as figures. They are judged only once the final revision's
+  sign-off configuration gives goals for them.
+- A read of a set with a tag parity error after ``cfg_rst_n`` alone, where it
+  attached before the reset. The cfg_rst_n case checks only that attached reads
+  are kept.
+- The beat of a requested word with a local write, which the ports cannot
+  produce (see Fill forwarding cases).

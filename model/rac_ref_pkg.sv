@@ -61,8 +61,16 @@ package rac_ref_pkg;
     // WORD HISTORY
     // Versions are numbered from 0 in acceptance order. Home holds one of
     // them, and a writeback may only move home forward to a newer one.
+    typedef struct {
+        longint accept_cycle;
+        int     version;
+        int     id;
+    } read_record_t;
+
     class rac_word;
         logic [63:0] versions[$];
+        read_record_t answered_reads[$];        // kept while a read of the word is outstanding
+        int          reads_outstanding  = 0;
         int          first_version      = 0;
         int          home_version       = 0;
         int          done_write_version = -1;   // newest write that has responded
@@ -103,7 +111,9 @@ package rac_ref_pkg;
         logic [63:0] wdata;
         bit          error_expected;
         logic [63:0] allowed[$];
-        int          version     = -1;
+        int          allowed_version[$];
+        int          version     = -1;          // of a write, or the version a read returned
+        longint      fill_wait   = -1;          // beat transfer to response, for a read that waited for one
         longint      accept_cycle   = -1;
         longint      response_cycle = -1;
         bit          accepted;
@@ -192,6 +202,8 @@ package rac_ref_pkg;
                 w.last_write_event  = cycle;
             end else begin
                 request.allowed.push_back(w.current());
+                request.allowed_version.push_back(w.current_version());
+                w.reads_outstanding++;
             end
         endfunction
 
@@ -245,13 +257,42 @@ package rac_ref_pkg;
 
             value_ok = 0;
             foreach (request.allowed[i])
-                if (request.allowed[i] == rdata)
+                if (!value_ok && request.allowed[i] == rdata) begin
                     value_ok = 1;
+                    request.version = request.allowed_version[i];
+                end
+            w.reads_outstanding--;
             if (!value_ok) begin
                 failure = $sformatf("ID %0d read %h accepted at cycle %0d: data %h, expected %h%s",
                                     id, request.address, request.accept_cycle, rdata, request.allowed[0],
                                     request.allowed.size() > 1 ? $sformatf(" or %h", request.allowed[1]) : "");
                 return 0;
+            end
+            return read_order(w, request);
+        endfunction
+
+        // Reads of one word return versions in acceptance order, whatever the
+        // order of their responses. Two reads that may each return the old or
+        // the new value at a home change must not return them crossed.
+        function bit read_order(input rac_word w, input rac_request request);
+            read_record_t record;
+            foreach (w.answered_reads[i]) begin
+                read_record_t other = w.answered_reads[i];
+                if ((other.accept_cycle < request.accept_cycle && other.version > request.version)
+                    || (other.accept_cycle > request.accept_cycle && other.version < request.version)) begin
+                    failure = $sformatf("reads of %h out of acceptance order: ID %0d accepted at cycle %0d returned version %0d, ID %0d accepted at cycle %0d returned version %0d",
+                                        request.address, other.id, other.accept_cycle, other.version, request.id,
+                                        request.accept_cycle, request.version);
+                    return 0;
+                end
+            end
+            if (w.reads_outstanding == 0) begin
+                w.answered_reads.delete();
+            end else begin
+                record.accept_cycle = request.accept_cycle;
+                record.version      = request.version;
+                record.id           = request.id;
+                w.answered_reads.push_back(record);
             end
             return 1;
         endfunction
@@ -297,8 +338,10 @@ package rac_ref_pkg;
             changed = 1;
             foreach (outstanding[id])
                 if (!outstanding[id].write && !outstanding[id].error_expected && outstanding[id].key() == key
-                    && outstanding[id].accept_cycle > w.last_write_accept)
+                    && outstanding[id].accept_cycle > w.last_write_accept) begin
                     outstanding[id].allowed.push_back(new_value);
+                    outstanding[id].allowed_version.push_back(w.current_version());
+                end
             return 1;
         endfunction
 
@@ -312,6 +355,8 @@ package rac_ref_pkg;
                 while (w.current_version() > w.home_version)
                     void'(w.versions.pop_back());
                 w.writes_outstanding = 0;
+                w.reads_outstanding  = 0;
+                w.answered_reads.delete();
                 if (w.done_write_version > w.home_version)
                     w.done_write_version = w.home_version;
             end

@@ -31,6 +31,18 @@ module rac_bridge (
         return candidates[$urandom_range(candidates.size() - 1)];
     endfunction
 
+    // A read waited for a fill when the last good beat of its word before the
+    // response transferred after the read was accepted. The engine may record
+    // a beat of this same edge first, so only earlier beats count.
+    function automatic longint fill_wait(input word_key_t key, input longint accept_cycle);
+        longint beat = -1;
+        if (last_beat.exists(key) && last_beat[key] < cycle)
+            beat = last_beat[key];
+        else if (previous_beat.exists(key) && previous_beat[key] < cycle)
+            beat = previous_beat[key];
+        return beat > accept_cycle ? cycle - beat : -1;
+    endfunction
+
     initial begin
         pb_req_valid = 0;
         pb_req_write = 0;
@@ -60,6 +72,8 @@ module rac_bridge (
                 if (!model.respond(pb_rsp_id, pb_rsp_write, pb_rsp_error, pb_rsp_rdata, cycle))
                     fail(model.failure);
                 last_response_cycle = cycle;
+                if (request != null && !request.write)
+                    request.fill_wait = fill_wait(request.key(), request.accept_cycle);
                 if (request != null) begin
                     latency_sum += cycle - request.accept_cycle;
                     latency_count++;

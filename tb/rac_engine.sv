@@ -62,6 +62,7 @@ module rac_engine (
 
     // FILL AND INVALIDATION DRIVERS
     longint       last_request[word_key_t];   // last miss request of each word
+    logic [4:0]   last_request_tag[word_key_t];
     bit           fill_busy;
     bit           fill_raw;
     bit           raw_counted;
@@ -166,6 +167,7 @@ module rac_engine (
                 beat.due  = cycle + fill_min + $urandom_range(fill_max - fill_min);
                 beats.push_back(beat);
                 last_request[{pe_miss_line, w[2:0]}] = cycle;
+                last_request_tag[{pe_miss_line, w[2:0]}] = pe_miss_tag;
                 miss_words++;
                 beats_pending++;
             end
@@ -178,9 +180,14 @@ module rac_engine (
 
     function automatic void take_fill();
         int tag = pe_fill_tag;
+        word_key_t key;
         fill_busy = 0;
         if ((fill_raw && !raw_counted) || tag >= TAGS || !tag_busy[tag])
             return;
+        key = {tag_line[tag], pe_fill_word};
+        if (last_beat.exists(key))
+            previous_beat[key] = last_beat[key];
+        last_beat[key] = cycle;
         tag_words[tag][pe_fill_word] = 1'b0;
         fill_beats++;
         beats_pending--;
@@ -318,11 +325,12 @@ module rac_engine (
                 pe_fill_word  <= raw.word;
                 pe_fill_data  <= raw.data;
             end
-            if (!fill_busy && !fill_hold) begin
+            if (!fill_busy) begin
                 int due[$];
                 due.delete();
                 foreach (beats[i])
-                    if (beats[i].due <= cycle)
+                    if (fill_hold ? fill_release.exists({tag_line[beats[i].tag], beats[i].word})
+                                  : beats[i].due <= cycle)
                         due.push_back(i);
                 if (due.size() > 0) begin
                     int pick;

@@ -47,6 +47,9 @@ package rac_tb_pkg;
     bit            wb_hold;
     bit            ack_hold;
     bit            fill_hold;
+    bit            fill_release[word_key_t];   // beats that may go while fill_hold is set
+    longint        last_beat[word_key_t];      // transfer cycles of the last two good beats
+    longint        previous_beat[word_key_t];
     bit            fill_wait_check = 1;
     bit            home_changes_enabled = 1;
     int            fill_min = 20;

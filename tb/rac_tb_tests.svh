@@ -60,6 +60,7 @@ typedef struct {
 } busy_word_t;
 
 busy_word_t busy_words[$];
+rac_request workload_reads[$];
 
 function automatic logic [33:0] hot_line(input int index);
     return make_line(HOT_TAG + 28'(index % 4), 6'(index / 4));
@@ -70,7 +71,8 @@ function automatic rac_request workload_request(input logic [33:0] line, input i
         logic [7:0] enables = $urandom_range(9) == 0 ? 8'($urandom_range(1, 254)) : 8'hff;
         return write_at(line, word, enables);
     end
-    return read_at(line, word);
+    workload_reads.push_back(read_at(line, word));
+    return workload_reads[$];
 endfunction
 
 function automatic bit pick_hot(input word_state_e state, output int index, output int word);
@@ -157,6 +159,10 @@ task automatic test_workload();
     real         rate;
     real         counter_hits;
     real         counter_total;
+    longint      window_reads;
+    longint      waited_reads;
+    longint      forwarded_reads;
+    longint      wait_sum;
 
     miss_ready_pct = 90;
     wb_ready_pct   = 90;
@@ -217,6 +223,24 @@ task automatic test_workload();
              real'(fixed_latency_count - start_fixed) / real'(latency_count - start_latency_count),
              real'(miss_words - start_miss_words) / real'(end_accepted - start_accepted));
     $display("FIGURE accepted_per_cycle %0.3f", rate);
+
+    // reads that waited for a fill beat, and those answered within 6 cycles of it
+    foreach (workload_reads[n]) begin
+        rac_request read = workload_reads[n];
+        if (!read.accepted || read.accept_cycle <= start_cycle || read.accept_cycle > end_cycle)
+            continue;
+        window_reads++;
+        if (read.fill_wait >= 0) begin
+            waited_reads++;
+            wait_sum += read.fill_wait;
+            if (read.fill_wait <= 6)
+                forwarded_reads++;
+        end
+    end
+    $display("workload: %0d reads accepted in the window, %0d waited for a fill beat, %0d answered within 6 cycles of it",
+             window_reads, waited_reads, forwarded_reads);
+    $display("FIGURE forwarded_read_share %0.3f", real'(forwarded_reads) / real'(window_reads));
+    $display("FIGURE fill_wait_cycles %0.2f", waited_reads == 0 ? 0.0 : real'(wait_sum) / real'(waited_reads));
 endtask
 
 // PEAK READ HITS
@@ -1332,6 +1356,7 @@ task automatic test_directed();
                        requests[23].accept_cycle - requests[0].accept_cycle + 1));
     requests.delete();
 
+    forward_cases();
     frame_case();
 endtask
 
@@ -1477,3 +1502,5 @@ task automatic frame_case();
     wait_idle();
     $display("dirty victims in every frame: %0d words written and read back", frame_words.size());
 endtask
+
+`include "rac_tb_forward.svh"
