@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue and its write in flight, the registered tracker compare, the registered completion pick and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below.
+We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue and its write in flight, the registered tracker compare, the registered completion pick and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below. A third model (``model/murphi/rac_pipeline_final.m``) is the pipeline model of the final revision, with the read slots and the forward register of the plan's section Final revision: fill forwarding.
 
-Both run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 900 s limit and fails on an error trace, a time-out or a log without the verdict and state count. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
+All three run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 900 s limit and fails on an error trace, a time-out or a log without the verdict and state count. The same target runs the broken copy ``model/murphi/rac_pipeline_final_broken.m`` and fails unless it stops with an error trace on the check named in ``mk/model.mk``. A broken copy that passes or runs out of time fails the target. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
 
 Size
 ----
@@ -100,6 +100,59 @@ Besides the protocol model's data, order and writeback checks, the pipeline mode
 - a completion pick equals its entry in every cycle in which it is held, so it never completes from a stale copy,
 - the update queue takes at most one write in a cycle.
 
+Final revision model
+--------------------
+
+The final model is the pipeline model with the tracker entry, the C2 decision, the completion pick and the fill path of the final revision. Everything else, including the stages, the update queue and the invalidation path, is the pipeline model's. It adds the following:
+
+- Each entry holds read slots in place of the primary read. A read miss that allocates an entry takes slot 0.
+- A read of a pending line whose word is requested and has not arrived attaches to the lowest free slot. A read of a word that is not requested attaches and adds the word to the requested mask, unless the line's writeback is leaving. With no free slot the read waits, and the word is still added.
+- A read or write of a valid word is decided as in the base revision. A write of a word held by a valid slot waits in the replay queue.
+- A good beat loads the forward register with the IDs of its word's slots, lowest slot first, and clears those slots at its grant edge. The register pushes one answer at every later edge. A beat with a slot for its word takes its bank only when the register is empty or pushes its last answer at that edge.
+- The number of IDs that the register may take at a grant is chosen freely by the model, from none to all of them, which stands for the free entries of the response queue. Slots that are not taken stay in the entry.
+- A slot whose word was invalidated is lost. When every requested word has arrived, no miss request is left and the line's writeback has left, the lost words are asked for again under the same tag, and their ``arrived`` and ``invalidated`` bits are cleared.
+- The completion pick registers the lowest valid slot. A fire with a slot needs an idle C2, answers the slot with a bank read at C3 and clears it. The fire that clears the last slot, or a pick with no slot, completes the entry with its M update.
+
+The model keeps every check of the pipeline model. It adds these:
+
+- every read returns the value that its acceptance order requires, whether it is answered from the bank or from the forward register, and a forwarded answer carries its own line,
+- every outstanding request is held in exactly one place (a stage, the replay queue, a slot or the forward register), so it is answered exactly once and never lost,
+- a forwarded beat is the word that the cache holds after the grant edge, so a beat of an invalidated or locally written word is never forwarded,
+- a valid slot never sits on a locally written word,
+- an entry completes only when no slot is valid, and a slot is answered only from a valid word,
+- the forward register is loaded only when it is empty after the edge,
+- the completion pick equals its entry's lowest valid slot in every cycle in which it is held.
+
+Size
+~~~~
+
+The final model uses the pipeline model's size, with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - final model
+   * - read slots per entry
+     - 2
+   * - forward register
+     - 2 IDs, one word
+   * - response queue
+     - not modelled, the free entries at a grant are a free choice of 0 to 2
+   * - invalidations
+     - one word each
+
+Two slots are as many as the bridge IDs, so two reads can attach to one entry, be forwarded from one beat, and be split between the forward register and the bank. A fifth read, which finds every slot taken, does not occur at this size. It waits as every waiting read of the base revision does.
+
+The first versions did not finish. With invalidations of both words the model passed 52.8 million states in 500 s on 4 threads with a growing queue, and with one slot instead of two it passed 29.5 million states in 230 s at the same rate. Invalidations were therefore cut to one word, which the base pipeline model still covers with masks of both words.
+
+Rules found
+~~~~~~~~~~~
+
+- A full-word write to a word that was not requested sets its ``local`` bit. An invalidation then clears the word's valid bit and writes it back. A read of that word finds it neither valid nor requested and, by the slot table, attaches and asks for it. Its beat is then dropped because the word has a local write, so the slot is never answered. The model found this as a slot on a locally written word. A read of a word that is not valid and has its ``local`` bit set now waits for the entry to complete and then misses again, as a read of an arrived word that is not valid does.
+- The lost words are asked for again only when the lost word's own first beat has arrived too. Otherwise the second miss request repeats a word that is still outstanding under the tag, which D8 treats as an error.
+- Asking for a lost word again clears its ``arrived`` and ``invalidated`` bits, so the new beat is written and forwarded. The new request is younger than the invalidation.
+
 Results
 -------
 
@@ -121,10 +174,19 @@ Results
      - 58,362,198
      - 162,034,562
      - 431 s
+   * - final
+     - no error
+     - 57,104,949
+     - 170,275,217
+     - 639 s
 
 The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/model/*.log``) on the model of the frozen RTL's timing. The pipeline model peaks near 4.0 GB. It took 431 s on 4 threads, so the target's limit was raised from 300 s to 900 s. It has not been run on the target's 12 threads. Before the update queue write and the completion pick were registered, the pipeline model had 27,301,788 states and took 75 s on 12 threads. With two bridge writes that earlier model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
 
-Each new check was seen to fail once on a broken copy of the model. With a C1 view that leaves out the write in flight, C2 reads an M word that was never written after 4,142 states. With a pick that may take an entry that C2 looks up, the stale pick check fails after 120,172 states.
+The final model's figures come from ``make model`` for that model alone, with ``MODEL_THREADS=4``. It runs past five minutes on 4 threads, as the pipeline model does, and stays inside the 900 s limit. It has not been run on 12 threads.
+
+The broken copy of the final model forwards a beat whose word was invalidated while it was pending. It stops after 31,360 states, in less than a second, because the forwarded word is not the one the cache holds. A second broken copy, made by hand and not kept, lets a write pass a valid slot of its word. A grant that finds no free entry leaves the slot in the entry, the write takes the word, and the slot's bank read at completion returns the write's data. The reference value check stops it after 168,146 states.
+
+Each new check of the base pipeline model was seen to fail once on a broken copy of the model. With a C1 view that leaves out the write in flight, C2 reads an M word that was never written after 4,142 states. With a pick that may take an entry that C2 looks up, the stale pick check fails after 120,172 states.
 
 Counterexamples
 ---------------
@@ -181,7 +243,10 @@ What the models leave out
 
 - Liveness is not checked. A property that every state can drain to no outstanding request ran for more than five minutes in its proof phase on the protocol model and was removed. Only rumur's deadlock check remains, and the engine environment can always act, so it proves little about waiting requests.
 - Sets, more than one way, the tree PLRU and frame locks of other ways, parity, the registers, the counters, resets and error responses are not modelled.
-- The response queue and its reservations (R3), the throughput budget (R2) and the final revision's fill forwarding are not modelled.
+- The response queue and its reservations (R3) and the throughput budget (R2) are not modelled. The final model stands for the free entries by a free choice at each grant, so it does not check that a forwarded answer always finds its entry or that ``pb_req_ready`` falls when the queue, the stages and the forward register hold 8.
+- The final model applies a beat before the C2 decision of the same edge, so a read that attaches in the grant cycle of its word's beat is seen as a hit. In the RTL that slot is written at the grant edge, is not forwarded, and is answered from the bank at completion. The model reaches a slot on a valid word only through a grant with too few free entries.
+- A write that waits for a slot replays in the final model as soon as the slot is cleared, which can be before the entry completes. The RTL binds it to the entry and replays it after completion.
+- The final model has no writes from other nodes, so a forwarded beat of an invalidated word would still carry the right value. The check that a forwarded beat is the word the cache holds is what catches it.
 - The pipeline model has one tracker entry, one bridge write and one outstanding invalidation, so it does not check two writes to one word or acknowledgment order. The protocol model covers those at message level.
 - Miss requests and beats have no port timing in the protocol model, and the pipeline model collapses C4 and C5 into the response at C3.
 - The pipeline model's update queue is one merged entry with no space limit, so the free count (with the write in flight counted as a writer), the merge across entries and the dirty flags are left to the bench, which on the frozen RTL does not reach the flags (Limpopo-RAC verification, section Results). So are the clock-gate enables and the bank address and DIN selects.
