@@ -178,13 +178,43 @@ Results
      - no error
      - 57,104,949
      - 170,275,217
-     - 639 s
+     - 648 s
 
 The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/model/*.log``) on the model of the frozen RTL's timing. The pipeline model peaks near 4.0 GB. It took 431 s on 4 threads, so the target's limit was raised from 300 s to 900 s. It has not been run on the target's 12 threads. Before the update queue write and the completion pick were registered, the pipeline model had 27,301,788 states and took 75 s on 12 threads. With two bridge writes that earlier model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
 
-The final model's figures come from ``make model`` for that model alone, with ``MODEL_THREADS=4``. It runs past five minutes on 4 threads, as the pipeline model does, and stays inside the 900 s limit. It has not been run on 12 threads.
+The final model's figures come from ``make model`` for that model alone, with ``MODEL_THREADS=4``. Two runs gave the same counts in 639 s and 648 s. It runs past five minutes on 4 threads, as the pipeline model does, and stays inside the 900 s limit. It has not been run on 12 threads.
 
-The broken copy of the final model forwards a beat whose word was invalidated while it was pending. It stops after 31,360 states, in less than a second, because the forwarded word is not the one the cache holds. A second broken copy, made by hand and not kept, lets a write pass a valid slot of its word. A grant that finds no free entry leaves the slot in the entry, the write takes the word, and the slot's bank read at completion returns the write's data. The reference value check stops it after 168,146 states.
+The broken copy of the final model forwards a beat whose word was invalidated while it was pending. It stops in less than a second, after 31,360 and 37,113 states in two runs, because the forwarded word is not the one the cache holds. The other new checks were tried on copies made by hand and not kept, each run for at most 90 s on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule left out
+     - result
+     - states
+   * - a write waits for a valid slot of its word
+     - read returned a stale value, from a slot that no free entry let into the forward register
+     - 168,146
+   * - a forwarded slot is cleared
+     - request held twice
+     - 18,277
+   * - the entry completes with the last slot
+     - request lost
+     - 146,238
+   * - an entry with a lost slot is not ready
+     - slot answered from an invalid word
+     - 222,240
+   * - a read of a locally written, invalidated word waits
+     - slot on a locally written word
+     - 438,308
+   * - a beat with a slot waits for the forward register
+     - no error in 90 s
+     - 9.4 million, not finished
+   * - lost words are asked for again
+     - no error in 90 s
+     - 9.4 million, not finished
+
+The last two survive. At this size a beat forwards two answers only when both slots hold its word, and no slot is filled again before the register has emptied, so the wait for the register is never needed. A lost word that is never asked for again leaves its read without an answer, and only a liveness check would see that.
 
 Each new check of the base pipeline model was seen to fail once on a broken copy of the model. With a C1 view that leaves out the write in flight, C2 reads an M word that was never written after 4,142 states. With a pick that may take an entry that C2 looks up, the stale pick check fails after 120,172 states.
 
@@ -241,6 +271,7 @@ Protocol engine rules:
 What the models leave out
 -------------------------
 
+- The final model cannot reach a fifth read or a beat that waits for the forward register (see Results). A read that stays attached forever is not caught, because liveness is not checked.
 - Liveness is not checked. A property that every state can drain to no outstanding request ran for more than five minutes in its proof phase on the protocol model and was removed. Only rumur's deadlock check remains, and the engine environment can always act, so it proves little about waiting requests.
 - Sets, more than one way, the tree PLRU and frame locks of other ways, parity, the registers, the counters, resets and error responses are not modelled.
 - The response queue and its reservations (R3) and the throughput budget (R2) are not modelled. The final model stands for the free entries by a free choice at each grant, so it does not check that a forwarded answer always finds its entry or that ``pb_req_ready`` falls when the queue, the stages and the forward register hold 8.
