@@ -330,6 +330,14 @@ Directed cases
        with no gap
      - the 24 reads are accepted on 24 consecutive cycles, because a read hit
        needs no update queue entry
+   * - skid request with ``ENABLE`` 0
+     - two fully valid lines, ``pb_rsp_ready`` held low, then ten read hits
+       offered back to back. ``CTRL`` is written with ``ENABLE`` 0 and
+       ``pb_rsp_ready`` is released
+     - exactly nine reads are accepted while responses are held, which is the
+       8-entry response queue and one request in the skid. All nine are answered
+       within 100 cycles of the release while ``ENABLE`` is still 0, and the tenth
+       is not accepted until ``CTRL`` is restored
    * - dirty victims in every frame
      - in every set, four dirty lines, then four full-word write misses to new
        lines, one at a time, each right behind four full-word write hits in
@@ -387,9 +395,9 @@ mutants on the same runs::
 A single run can be repeated with the command in the ``.cmd`` file beside its log.
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
-400,000 cycles. The 12 runs take about 6 to 7 s of simulation together, against
+400,000 cycles. The 12 runs take about 6 s of simulation together, against
 the 40 s allowed (4.2 s on the frozen RTL). The directed run is the longest, at
-about 43,500 cycles, half of them in the dirty-victim case.
+about 44,000 cycles, half of them in the dirty-victim case.
 
 Results
 -------
@@ -442,17 +450,40 @@ The first two were measured before the dirty-victim case was added.
      - 20 of 20 caught
      - 20 of 20 caught
      - 20 of 20 caught
-     - 19 of 20 caught
+     - 20 of 20 caught
 
 The figures of the frozen RTL come from::
 
     signoff run signoff/rac.toml --only design,bench --out build/tbfix/bench -j 4
     signoff run signoff/rac.toml --only coverage,mutants --out build/tbfix/mut -j 4
 
-The figures with the request skid come from one run of the bench, coverage and
-mutant checks together (``--only lock,design,bench,coverage,mutants,goals -j 6``).
-Its draw holds no mutant of the skid's full flag or request mux, so we also ran
-hand-made mutants of them (see Surviving mutants).
+The figures with the request skid are those of the bench with the skid case,
+from one run of the design and bench checks and one of the bench, coverage and
+mutant checks (``--only bench,coverage,mutants -j 4``). Before the skid case was
+added, one run of all three gave the same figures except for the control draw,
+in which ``clear_set == s`` stuck at 1 survived (19 of 20). Sign-off proved that
+mutant equivalent in the later run. The draw holds no mutant of the skid's full
+flag or request mux, so we also ran hand-made mutants of them (see Surviving
+mutants).
+
+Before the skid case, no run held a request in the skid while ``CTRL.ENABLE``
+fell. The ``ENABLE`` case of the errors run writes ``ENABLE`` 0 only after its
+request has entered the pipeline. We ran the 12 runs on a copy of the RTL in
+which ``ctrl_enable`` is put back into ``bridge_ok``, the slot condition through
+which the skid issues. The directed run fails in the skid case and nowhere else,
+and the other 11 runs pass::
+
+    BENCH FAIL cycle 21226: read 9 of 10 accepted at cycle 21073 not answered 100 cycles after pb_rsp_ready returned with CTRL.ENABLE 0
+
+On the RTL as it is, the nine reads are accepted on nine consecutive cycles,
+the ninth is answered one cycle after the eighth once ``pb_rsp_ready`` returns,
+and the tenth is accepted only after ``CTRL`` is restored. The other two checks
+of the case were seen to fail on the directed run with two more copies of the
+RTL. With ``pb_req_ready`` blind to ``ENABLE``, the tenth read is accepted
+(``request accepted with CTRL.ENABLE 0 after the skid drained``). With a
+7-entry response queue, eight reads are accepted and the case reports that it
+did not reach the skid (``8 read hits accepted with pb_rsp_ready held low,
+expected 9``).
 
 On ad27887 we also ran the directed run 256 times on a copy of the RTL in which
 the dirty flag of one frame was held at 0, once for each frame. Every one of the
@@ -551,7 +582,8 @@ on any of the three revisions, and what happens to it now.
    * - ``rac_plru``: ``clear_set == s`` stuck at 1 (request skid, control draw)
      - none. A set is cleared in every cycle of the sweep instead of once. No
        touch is held during the sweep, so every set leaves it at zero either way
-     - survives
+     - survived the run before the skid case, proved equivalent by sign-off in
+       the run with it
    * - ``rac_pipe``: ``complete_bank == fill_bank`` stuck at 1 in ``fill_clash``
        (333342d)
      - a completion that answers a primary read waits while any fill beat waits,
@@ -563,7 +595,7 @@ on any of the three revisions, and what happens to it now.
      - a request held in the skid when ``ENABLE`` falls waits until ``ENABLE``
        returns to 1, so an accepted request does not complete while ``ENABLE``
        is 0
-     - survives all 12 runs, see Known misses
+     - caught by the skid case of the directed run, see Results
    * - ``rac_pipe``: the ID, the write data or the set index of a skid request
        taken from the port (hand-made, three mutants)
      - a held request issues with a field of the next request offered
@@ -589,14 +621,6 @@ The interface counts it as a hit. From the log::
 
     BENCH FAIL cycle 396: writes to a present line: counter change read hit 0 miss 0, write hit 2 miss 3, expected 0 0 3 2
     BENCH FAIL cycle 536: writes to a pending line: counter change read hit 0 miss 1, write hit 1 miss 3, expected 0 1 2 2
-
-A request held in the request skid while ``CTRL.ENABLE`` goes to 0 is not
-tested. The ``ENABLE`` case of the errors run writes ``ENABLE`` 0 only after its
-request has entered the pipeline, so a skid that waited for ``ENABLE`` passes. A
-case that catches it holds ``pb_rsp_ready`` low, offers ten read hits back to
-back, so that eight fill the response reservations and the ninth is held,
-writes ``ENABLE`` 0, releases ``pb_rsp_ready`` and requires all nine answers
-within 100 cycles while ``ENABLE`` is still 0, with the tenth not accepted.
 
 Not tested
 ----------

@@ -934,6 +934,9 @@ task automatic wait_cycles_until_miss(input longint count, input int limit = 500
     end
 endtask
 
+localparam int RESPONSE_ENTRIES  = 8;     // response queue of the specification
+localparam int SKID_DRAIN_CYCLES = 100;
+
 task automatic test_directed();
     rac_request  first;
     rac_request  second;
@@ -1330,6 +1333,43 @@ task automatic test_directed();
     if (requests[23].accept_cycle - requests[0].accept_cycle != 23)
         fail($sformatf("24 back-to-back read hits accepted over %0d cycles",
                        requests[23].accept_cycle - requests[0].accept_cycle + 1));
+    requests.delete();
+
+    // request held in the skid while ENABLE falls
+    // With pb_rsp_ready low from the start, eight read hits take every entry of
+    // the response queue, and the ninth is accepted with no room for its
+    // response, so it can only wait in the skid. It was accepted, so it must
+    // still complete after ENABLE is written to 0.
+    case_start("skid request completes with ENABLE 0");
+    line   = make_line(28'h09000f0, 6'd47);
+    victim = make_line(28'h09000f1, 6'd47);
+    for (int w = 0; w < 8; w++) begin
+        void'(write_at(line, w));
+        void'(write_at(victim, w));
+    end
+    wait_idle();
+    rsp_hold = 1;
+    repeat (2) @(posedge clk);
+    mark = accepted_count;
+    for (int n = 0; n < RESPONSE_ENTRIES + 2; n++)
+        requests.push_back(read_at(n % 2 ? victim : line, n / 2));
+    repeat (50) @(posedge clk);
+    if (accepted_count - mark != RESPONSE_ENTRIES + 1)
+        fail($sformatf("%0d read hits accepted with pb_rsp_ready held low, expected %0d", accepted_count - mark,
+                       RESPONSE_ENTRIES + 1));
+    reg_write(CTRL, 32'h6);
+    repeat (4) @(posedge clk);
+    mark = accepted_count;
+    rsp_hold = 0;
+    repeat (SKID_DRAIN_CYCLES) @(posedge clk);
+    foreach (requests[n])
+        if (requests[n].accepted && !requests[n].answered)
+            fail($sformatf("read %0d of %0d accepted at cycle %0d not answered %0d cycles after pb_rsp_ready returned with CTRL.ENABLE 0",
+                           n + 1, requests.size(), requests[n].accept_cycle, SKID_DRAIN_CYCLES));
+    if (accepted_count != mark)
+        fail("request accepted with CTRL.ENABLE 0 after the skid drained");
+    reg_write(CTRL, CTRL_RESET);
+    wait_idle();
     requests.delete();
 
     frame_case();
