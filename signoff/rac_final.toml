@@ -66,3 +66,20 @@ reason = "asynchronous register reset, asserted at once and released through the
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT[*]"]
 reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF, a limit no load meets"
+
+# FINAL REVISION GOALS (specification, Final revision: fill forwarding)
+[[goal]]
+figure = "bench_forwarded_read_share"    # reads answered from a fill beat, sustained workload
+min = 0.15
+
+[[goal]]
+figure = "bench_fill_wait_cycles"        # beat to response of a read that waited for a fill
+max = 5
+
+[[goal]]
+figure = "bench_attach_first_read_cycles"    # idle cache, first read attached to a pending line (base 7)
+max = 3
+
+[[goal]]
+figure = "bench_attach_fourth_read_cycles"   # idle cache, fourth read of the word (base 16)
+max = 6
