@@ -84,10 +84,73 @@ while {[llength $pending]} {
 }
 puts "clock fanout: $split buffers"
 
-# CLOCK WIRES
-# A leaf buffer 250 um from its six registers gave them 205 ps of clock slew at typical (run 13b).
-repair_clock_nets -max_wire_length $clock_max_wire_length
+# LEAF WIRES
+# A leaf buffer 250 um from its six registers gave them 205 ps of clock slew at typical (run 13b). Such a leaf gets a
+# buffer at its registers, so the long wire is driven by the tree buffer. repair_clock_nets at 250 um had put 491
+# buffers into the trunks instead and spread the register arrivals from 0.5 to 1.9 ns (run 14).
+set leaf_buffers 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] || ![llength $loads]} continue
+    if {[lsearch -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] sg13g2_buf_*] >= 0} continue
+    lassign [pin_location $driver] low_x low_y
+    set high_x $low_x
+    set high_y $low_y
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [pin_location $iterm] pin_x pin_y
+        set low_x [expr {min($low_x, $pin_x)}]
+        set high_x [expr {max($high_x, $pin_x)}]
+        set low_y [expr {min($low_y, $pin_y)}]
+        set high_y [expr {max($high_y, $pin_y)}]
+        set x [expr {$x + $pin_x / [llength $loads]}]
+        set y [expr {$y + $pin_y / [llength $loads]}]
+    }
+    if {$high_x - $low_x + $high_y - $low_y <= $clock_leaf_span} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $loads {iterm_pin $iterm}] \
+        -location [list $x $y] -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_${leaf_buffers}_net
+    incr leaf_buffers
+}
+puts "clock leaves: $leaf_buffers buffers"
 estimate_parasitics -placement
+
+# BANK COMMAND SKEW
+# The bank command registers take the C2 decision across half the die and drive only their SRAM, which had 3.2 ns of
+# setup slack after them in run 13b. Delay cells ahead of their clock pins, and ahead of the clock gates of the
+# address, byte-enable and write-data registers, move that slack to the decision.
+set skew_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_bank\\\[\d\\\]\.u_bank\.(read_issue|write_issue|u_access_gate\.u_gate|u_write_gate\.u_gate)} \
+            [$inst getName]]} {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL"} {
+            error "[$inst getName] has no CLK pin"
+        }
+        lappend skew_pins $pin
+    }
+}
+if {[llength $skew_pins] != 32} {
+    error "expected 32 bank command clock pins, found [llength $skew_pins]"
+}
+set skew_cells 0
+foreach pin $skew_pins {
+    for {set step 0} {$step < $bank_command_delay_cells} {incr step} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [iterm_pin $pin] \
+            -buffer_name bank_command_skew_$skew_cells -net_name bank_command_skew_${skew_cells}_net
+        incr skew_cells
+    }
+}
+estimate_parasitics -placement
+puts "bank command skew: $skew_cells delay cells"
 
 # SRAM CLOCK TAPS
 # Taps are the nets of the ungated clk tree whose drivers still have room under the fanout limit of 8.

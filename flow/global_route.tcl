@@ -51,7 +51,7 @@ stage_report 9_global_route_before_repair
 # keep their hold checks, which only the func mode waives.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-reset_path -hold -from [get_ports {rst_n cfg_rst_n}]
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -global_routing
 repair_design -max_wire_length $repair_max_wire_length

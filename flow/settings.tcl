@@ -40,7 +40,9 @@ set thread_count 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
-set clock_max_wire_length 250
+set clock_leaf_span 300
+# Delay cells ahead of each bank command register group (run 14).
+set bank_command_delay_cells 2
 set bank_clock_lead 0.9
 set tag_clock_lead 0.35
 set clock_lead_tolerance 0.08

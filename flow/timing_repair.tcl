@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/rc.tcl
 # hold checks that the shift mode makes (-0.035 ns on cfg_rst_n in run 13b).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-reset_path -hold -from [get_ports {rst_n cfg_rst_n}]
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
