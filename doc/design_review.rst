@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it. Each
 finding below was worked as a concrete case through the plan, and the plan was
-changed as stated. A second reading of the plan added the cases S1 to S3. The last
+changed as stated. A second reading of the plan added the cases S1 to S4. The last
 column names the test or run that covers each case. The bench runs are described
 in the testbench note.
 
@@ -126,6 +126,24 @@ Findings
        integration requirement, and added to the uncertainty between the two
        clocks in the block's constraints.
      - the func mode constraints (uncertainty between the clocks), the integration note; sign-off ``slack`` not run yet
+   * - S4
+     - The update queue and M could not sustain 0.8 requests per cycle. Per
+       accepted request of the sustained workload, M does about 1.22 operations
+       (lookup reads, completion and write-miss writes, dirty-bit writes,
+       invalidation clears and victim reads), which leaves a bound of about 0.82
+       with perfect packing. Bursts of M updates fill a 4-entry update queue, and
+       every full-word write that misses must read its victim's M bits in a free M
+       cycle or replay to do so. Both take M cycles that the count leaves out, and
+       the rate falls below 0.8.
+     - serious
+     - The update queue has 6 entries and keeps a dirty flag for each of the 256
+       frames. A clear flag means that neither M nor the queue holds a dirty word
+       of that frame, so a full-word write that misses takes a clean victim at once,
+       with no M read and no replay.
+     - ``FIGURE accepted_per_cycle`` of the bench run workload, 0.810 on the
+       current RTL. The specification (section Budgets, Throughput) records the
+       bench's earlier figures of 0.787 with 4 entries and 0.799 with 6 entries and
+       no flags
 
 Review of the dirty flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~

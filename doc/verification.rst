@@ -807,15 +807,22 @@ on any of the three revisions, and what happens to it now.
        reused
      - survives on ad27887, proved equivalent by sign-off on the frozen RTL
    * - ``rac_init``: bit 4 of the sweep set inverted (every revision)
-     - none. The sweep visits the 64 sets in another order, each once, and ends
-       at the same edge, before any port accepts a transfer
-     - survives
+     - none. The counter reads its own bit 4 inverted, so the sweep visits the
+       sets in the order 16, 1, 18, 3 and so on, each once, and still ends on set
+       63 at the same edge. T0, T1, M and the PLRU array take constant values at
+       the sweep set, so the order does not matter, and no port accepts a transfer
+       before the sweep ends
+     - survives, proved equivalent by ``make equiv-mutants``
    * - ``rac_plru``: the sweep clear of one set lost (cc50682, ad27887, frozen RTL,
        request skid)
-     - none. The PLRU bits of a set are read only when every open way is
-       present, and each present way was allocated, and so touched, after the
-       sweep. Touches of all four ways set all three bits
-     - survives
+     - none. The victim choice reads the PLRU bits only when every open way is
+       present, and then only the bits above an open way. A way becomes present
+       only by an allocation, which touches it in C2 after the sweep, and a touch
+       writes the pair select and the bit of its own pair. Each bit that the
+       choice reads has therefore been written since the sweep, whatever the lost
+       set held
+     - survives, proved equivalent by ``make equiv-mutants`` under the premise
+       that a present way was touched after the sweep
    * - ``rac_plru``: ``clear_set == s`` stuck at 1 (request skid, control draw)
      - none. A set is cleared in every cycle of the sweep instead of once. No
        touch is held during the sweep, so every set leaves it at zero either way
@@ -848,6 +855,60 @@ on any of the three revisions, and what happens to it now.
      - not drawn now. We ran the 12 runs once on a copy of the RTL with an
        assertion that no two busy entries hold one set. It never fired, and at
        most 3 entries were busy
+
+The two survivors of the init sweep, in ``rac_init`` and ``rac_plru``, are
+checked by ``make equiv-mutants``, which writes the mutated copy of each unit at run time and
+proves it against the original with sby. Each proof must finish within 120 s,
+and a time-out fails the target. A second mutant of each unit that does change
+the ports must fail the same proof, which shows that the check can fail.
+
+- The sweep check runs the original and the changed ``rac_init`` from the same
+  resets, at any time. It proves that both are active in exactly the same cycles
+  and that the changed sweep writes every set exactly once before it ends.
+- The PLRU check runs the original and the changed ``rac_plru`` behind the real
+  sweep, each feeding its own ``rac_victim``, with the touches, reads and resets
+  of the pipe left free. The lost set is free too, so one proof covers all 64.
+  It proves that both give the same victim for every C2 set read after the
+  sweep. Its premise, that every present way of the C2 set was touched since the
+  sweep last cleared that set, is assumed from the pipe and not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutated copy
+     - engine
+     - expected
+     - result
+     - time
+   * - ``rac_init``, bit 4 of the sweep set inverted
+     - abc pdr
+     - proof
+     - proved
+     - 37 s
+   * - ``rac_init``, bit 0 of the sweep set inverted
+     - abc pdr
+     - counterexample
+     - fails at step 33, where the original is still active and the changed
+       sweep, having visited only the odd sets, has ended
+     - 18 s
+   * - ``rac_plru``, the sweep clear of one set lost
+     - smtbmc yices, k-induction to depth 6
+     - proof
+     - proved
+     - 21 s
+   * - ``rac_plru``, the touch write of the left pair bit lost in one set
+     - smtbmc yices, k-induction to depth 6
+     - counterexample
+     - fails at step 3 on the invariant that the two arrays differ only in bits
+       not written since the sweep
+     - 22 s
+
+The four proofs run three at a time and take 40 s in all. The PLRU check closes
+by induction only because it also asserts that the copies differ only in the
+lost set, and there only in bits that no touch has written since the sweep. With
+those invariants taken out, abc pdr did not finish the lost clear within 120 s,
+and found the lost touch write as a different victim at step 66, the first C2
+slot read after the sweep.
 
 Known misses
 ------------
