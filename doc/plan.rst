@@ -476,6 +476,13 @@ most 0.45 ns, and their register-driven inputs get about 0.3 ns of hold delay at
 the slow corner. The ``clk`` and ``cfg_clk`` trees are balanced to each other for
 the timed crossings. The kit's fanout limit of 8 binds the trees too.
 
+The bank command registers (``read_issue``, ``write_issue``, and the address,
+byte-enable and DIN registers behind the access and write gates) are clocked two
+delay cells late, about 1.4 ns at the slow corner. They take the C2 decision from
+the center column and drive only their own macro, whose inputs had 3.2 ns of setup
+slack after them in run 13b, so the skew moves that slack to the decision. Their
+scan inputs then need hold delay from the registers beside them.
+
 Floorplan
 ---------
 
