@@ -171,6 +171,35 @@ Other causes seen
 - The repair of 4,765 capacitance misses on global-route parasitics had not
   finished its first round after 25 minutes.
 
+Final revision, first placement (14f)
+-------------------------------------
+
+The final revision's RTL (commit ``d85dfd9``) went through the flow of run 14b to
+placement repair in ``build/rac_final``, to answer the review's finding F7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (run 14)
+     - final revision (14f)
+   * - logic cells at synthesis
+     - 34,472
+     - 39,089 (+13.4%, against the plan's 8%)
+   * - flip-flops
+     - 7,567
+     - 8,272
+   * - utilization after detailed placement
+     - 50.9%
+     - 56.6% (goal about 55%)
+   * - center column after detailed placement
+     - 59.9%
+     - 62.9% (limit 65% on the final layout)
+
+The tree and the repairs added 11% of cell area from placement to the final
+layout in run 13b, so the center column of the final revision would end near 70%
+at the same rate. F7 stays open.
+
 Next
 ----
 

@@ -8,7 +8,9 @@ overflow. From run 07 on the clocks are propagated, hold is the worse of the slo
 and fast corners, and the figures come from ``build/rac/reports/STAGE.txt``.
 Overflow is then the global router's total. DRC is the ``check_placement`` count
 until a run is routed, and then the detailed router's violation count after its last round.
-Figures marked sign-off come from the whole ``signoff run`` of that run.
+Figures marked sign-off come from the whole ``signoff run`` of that run. From run
+14 on, the flow's figures use the wire model fitted to sign-off's extraction and
+all three corners, so they are not comparable with earlier rows.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,35 @@ Figures marked sign-off come from the whole ``signoff run`` of that run.
      - about 820
      -
      -
+   * - `14 <14-correlated-flow.rst>`_
+     - RTL of ``21ba7e0`` (request skid), fitted wire model, three corners, 64 fF
+       limit, shared ties
+     - timing repair (stopped, ``reset_path`` unknown)
+     - -1.82 (placement repair)
+     - -1,461
+     -
+     -
+     -
+     - 967,064 (placed)
+     - 50.9%
+   * - `14b <14-correlated-flow.rst>`_
+     - run 14's placement, leaf buffers, bank command skew
+     - global route, repair on global routes (stopped before detailed routing)
+     - -2.68 after the tree, -7.25 on global routes
+     - -2,860
+     - 0.028
+     - 0 (19 rounds of rip-up)
+     -
+     -
+     -
+   * - `14f <14-correlated-flow.rst>`_
+     - final revision, RTL of ``d85dfd9``, flow of run 14b
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - 1,075,495 (placed)
+     - 56.6%
+
