@@ -85,10 +85,13 @@ while {[llength $pending]} {
 puts "clock fanout: $split buffers"
 
 # LEAF WIRES
-# A leaf buffer 250 um from its six registers gave them 205 ps of clock slew at typical (run 13b). Such a leaf gets a
-# buffer at its registers, so the long wire is driven by the tree buffer. repair_clock_nets at 250 um had put 491
-# buffers into the trunks instead and spread the register arrivals from 0.5 to 1.9 ns (run 14).
+# A leaf buffer 250 um from its six registers gave them 205 ps of clock slew at typical (run 13b), and the gated
+# write-back clock of a bank reached four registers spread over 2,000 um (run 14). The registers of such a leaf are
+# binned in squares of half the span limit, and each bin gets a buffer at its registers, so the long wires are driven
+# by the tree buffer. repair_clock_nets at 250 um had put 491 buffers into the trunks instead and spread the register
+# arrivals from 0.5 to 1.9 ns (run 14).
 set leaf_buffers 0
+set bin_size [expr {$clock_leaf_span / 2.0}]
 foreach net [$block getNets] {
     set driver ""
     set loads {}
@@ -104,21 +107,28 @@ foreach net [$block getNets] {
     lassign [pin_location $driver] low_x low_y
     set high_x $low_x
     set high_y $low_y
-    set x 0.0
-    set y 0.0
+    set bins [dict create]
     foreach iterm $loads {
         lassign [pin_location $iterm] pin_x pin_y
         set low_x [expr {min($low_x, $pin_x)}]
         set high_x [expr {max($high_x, $pin_x)}]
         set low_y [expr {min($low_y, $pin_y)}]
         set high_y [expr {max($high_y, $pin_y)}]
-        set x [expr {$x + $pin_x / [llength $loads]}]
-        set y [expr {$y + $pin_y / [llength $loads]}]
+        dict lappend bins "[expr {int($pin_x / $bin_size)}] [expr {int($pin_y / $bin_size)}]" $iterm
     }
     if {$high_x - $low_x + $high_y - $low_y <= $clock_leaf_span} continue
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $loads {iterm_pin $iterm}] \
-        -location [list $x $y] -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_${leaf_buffers}_net
-    incr leaf_buffers
+    dict for {bin members} $bins {
+        set x 0.0
+        set y 0.0
+        foreach iterm $members {
+            lassign [pin_location $iterm] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $members]}]
+            set y [expr {$y + $pin_y / [llength $members]}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $members {iterm_pin $iterm}] \
+            -location [list $x $y] -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_${leaf_buffers}_net
+        incr leaf_buffers
+    }
 }
 puts "clock leaves: $leaf_buffers buffers"
 estimate_parasitics -placement
