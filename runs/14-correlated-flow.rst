@@ -171,6 +171,15 @@ Other causes seen
 - The repair of 4,765 capacitance misses on global-route parasitics had not
   finished its first round after 25 minutes.
 
+Bank fences (failed)
+--------------------
+
+A scratch copy of the placement stage put every register of a bank pair into an
+inclusive region over its channel (1,136 cells a pair). The global placer diverged
+three times: with timing-driven placement (GPL-0307), with ``-max_phi_coef 1.03``
+(GPL-0305), and without timing-driven placement (GPL-0307). Nothing of it is in
+the flow.
+
 Final revision, first placement (14f)
 -------------------------------------
 
@@ -195,10 +204,16 @@ placement repair in ``build/rac_final``, to answer the review's finding F7.
    * - center column after detailed placement
      - 59.9%
      - 62.9% (limit 65% on the final layout)
+   * - setup WNS after placement repair, ideal clocks (ns)
+     - -1.82
+     - -2.77
 
 The tree and the repairs added 11% of cell area from placement to the final
 layout in run 13b, so the center column of the final revision would end near 70%
-at the same rate. F7 stays open.
+at the same rate. F7 stays open. The worst paths of the final revision after
+placement repair end at the writeback bank pick (-2.88 ns), the update queue's
+write in flight and the mask macro's address, as in the base revision; the
+forwarding bypass is not among the 20 worst.
 
 Next
 ----
@@ -207,6 +222,7 @@ Next
   the tag macros turned by 90 degrees, so that they cross the center column on
   Metal5 and face it with their pins (their supply pins then need TopMetal1 straps
   across them), or the channel's logic moved below the stack.
-- Fence each bank's channel logic into its channel.
+- Keep each bank's registers in its channel by another means than inclusive
+  regions, for example by placing them after global placement.
 - Stitch the late bank command registers into chains of their own.
 - Then judge at global route again. Detailed routing waits for that.
