@@ -138,15 +138,15 @@ decision to tracker write) is the one-cycle hazard check on which the next
 lookup depends.
 
 - Writes use the same slots and return their acknowledgment at the same latency.
-- ``pb_req_ready`` is high while the request skid is empty, ``CTRL.ENABLE`` is 1
-  and the init sweep has ended, three registers through one gate. A request that
-  transfers in a cycle in which the arbiter gives the slot to other work, or in
-  which a queue has no room for it, is held in the skid. The skid takes the next
-  slot that the bridge would get, and ``pb_req_ready`` stays low while it is
-  full, so requests reach C0 in acceptance order. A request that finds the slot
-  free goes straight from the port to C0, so the hit latency from acceptance is
-  still 6 cycles. A request in the skid was accepted, so it issues with
-  ``CTRL.ENABLE`` at 0 too.
+- ``pb_req_ready`` is high while the request skid is empty, the core copy of
+  ``CTRL.ENABLE`` is 1 and the init sweep has ended, three ``clk`` registers
+  through one gate. A request that transfers in a cycle in which the arbiter
+  gives the slot to other work, or in which a queue has no room for it, is
+  held in the skid. The skid takes the next slot that the bridge would get,
+  and ``pb_req_ready`` stays low while it is full, so requests reach C0 in
+  acceptance order. A request that finds the slot free goes straight from the
+  port to C0, so the hit latency from acceptance is still 6 cycles. A request
+  in the skid was accepted, so it issues with ``CTRL.ENABLE`` at 0 too.
 - C2 compares the request with the tracker as registered at E1, and also with the
   entry and frame lock written at E1, so two requests to one line in consecutive
   cycles see each other.
@@ -351,6 +351,11 @@ Data banks and steering (``rac_bank``, ``rac_steer``)
 
 Registers (``rac_regs``, ``rac_stats``)
   The AXI4-Lite slave and the control register live in the ``cfg_clk`` domain.
+  Each ``CTRL`` bit is registered once more on ``clk`` beside the logic that uses
+  it (``ENABLE`` and ``PARITY_EN`` in ``rac_pipe``, ``COUNT_EN`` in ``rac_stats``),
+  because the control register sits in the west strip, far from the decide logic
+  and the north pins. A ``CTRL`` write therefore takes effect in the core one
+  ``clk`` cycle after the register changes.
   Counters, the parity status and the protocol error count live in the core
   domain, and the slave reads them directly. The parity clear crosses as a level
   request and acknowledgment, so a reset of either domain alone causes no

@@ -109,6 +109,22 @@ module rac_pipe
         .done   (init_done)
     );
 
+    // CTRL COPIES
+    // CTRL lives in the west strip on cfg_clk, too far for the decide logic and the ready output,
+    // so both take these core copies instead. The crossing is a timed path, since every cfg_clk edge is a clk edge.
+    logic        enable_copy;
+    logic        parity_enable_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_copy <= 1'b1;
+            parity_enable_copy <= 1'b1;
+        end else begin
+            enable_copy <= ctrl_enable;
+            parity_enable_copy <= ctrl_parity_en;
+        end
+    end
+
     // DECLARATIONS
     op_kind_t    s1_kind;
     op_kind_t    s2_kind;
@@ -345,7 +361,7 @@ module rac_pipe
     // pb_req_ready leaves from registers, because the arbiter above is too deep for the port budget.
     // A request taken in a cycle without a slot waits in the skid and issues ahead of the port.
     // The skid issues with CTRL.ENABLE at 0, since its request was already accepted.
-    assign pb_req_ready = init_done & ctrl_enable & ~skid_full;
+    assign pb_req_ready = init_done & enable_copy & ~skid_full;
     assign port_take = pb_req_valid & pb_req_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -622,7 +638,7 @@ module rac_pipe
         .queued_value    (queued_value),
         .queued_mask     (queued_mask),
         .dirty_ways      (queued_dirty_ways),
-        .parity_enable   (ctrl_parity_en),
+        .parity_enable   (parity_enable_copy),
         .pending         (t_pending),
         .entry           (t_entry),
         .entry_valid     (t_word_valid),

@@ -31,6 +31,16 @@ module rac_stats (
 );
 
     logic parity_clear;
+    logic count_enable;         // core copy of CTRL.COUNT_EN
+
+    // COUNT ENABLE COPY
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_enable <= 1'b1;
+        end else begin
+            count_enable <= count_en;
+        end
+    end
 
     // COUNTERS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -41,16 +51,16 @@ module rac_stats (
             write_miss_count <= 32'd0;
             proto_error_count <= 32'd0;
         end else begin
-            if (read_hit & count_en) begin
+            if (read_hit & count_enable) begin
                 read_hit_count <= read_hit_count + 32'd1;
             end
-            if (read_miss & count_en) begin
+            if (read_miss & count_enable) begin
                 read_miss_count <= read_miss_count + 32'd1;
             end
-            if (write_hit & count_en) begin
+            if (write_hit & count_enable) begin
                 write_hit_count <= write_hit_count + 32'd1;
             end
-            if (write_miss & count_en) begin
+            if (write_miss & count_enable) begin
                 write_miss_count <= write_miss_count + 32'd1;
             end
             if (proto_error) begin
