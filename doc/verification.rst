@@ -497,6 +497,13 @@ its own ``rst_n``, holds the fills and lets beats go one word at a time.
        full-word write of word 2 and a read of word 0
      - an invalidation of another line is acknowledged while they wait, and all
        complete
+   * - locally written word invalidated on a pending line
+     - a read miss of word 0, a full-word write of word 3, which was never
+       requested, an invalidation of word 3, a read of word 3, then the fills
+     - no miss request of word 3 before the invalidation, the read is not
+       answered in the 30 cycles before the beat of word 0, and it is answered
+       within 200 cycles of that beat with the home value set at the
+       acknowledgment. ``PROTO_ERR`` 0
 
 The beat of a word written locally while it is requested cannot be made at the
 ports. A full-word write to a requested word that has not arrived waits, and so
@@ -763,6 +770,49 @@ outside the bench, where two reads of one word were answered across a home
 change with the older read holding the new value::
 
     reads of 1234567890 out of acceptance order: ID 2 accepted at cycle 11 returned version 0, ID 1 accepted at cycle 10 returned version 1
+
+Locally written word invalidated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's pipeline model found a read that attaches to a word whose
+local-write bit outlived an invalidation. The word's beat is then dropped and the
+read is never answered (Protocol models, section Rules found). The case of that
+name drives the same sequence at the ports. It passes on both revisions, with
+the other 11 runs, in::
+
+    signoff run signoff/rac_final.toml --only design,bench -j 3
+    signoff run signoff/rac.toml --only design,bench -j 3
+
+Both revisions clear the local-write bit of a word when it is invalidated and
+when it is requested. The read therefore adds word 3 to the entry,
+which sends one more miss request under the line's tag, and the read is answered
+from that beat. The model keeps the bit and makes the read wait for the entry to
+complete and miss again. The ports allow either, so the case checks only the
+value and the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - miss request of word 3 after the read is accepted
+     - beat of word 0 to response
+     - beat of word 3 to response
+   * - base
+     - 4 cycles, same tag
+     - 28 cycles
+     - 10 cycles
+   * - final
+     - 4 cycles, same tag
+     - 18 cycles
+     - 3 cycles
+
+We ran the directed run on a copy of the final RTL in which the tracker keeps
+the local-write bit until the entry is freed. The tracker's assertion that no
+slot holds a locally written word stops the run in this case. With
+``+verilator+error+limit+100000`` the run goes on, the beat of word 3 is dropped
+and the word is asked for again after every beat, and the case fails::
+
+    BENCH FAIL cycle 30801: read of a locally written, invalidated word not answered 200 cycles after the line's beat
 
 Surviving mutants
 -----------------

@@ -748,6 +748,50 @@ task automatic forward_replay_full();
     wait_idle();
 endtask
 
+// LOCALLY WRITTEN WORD INVALIDATED ON A PENDING LINE
+// Word 3 is never requested, so the full-word write leaves a local-write bit
+// with no beat owed. Once the invalidation clears the word, a read that attached
+// and asked for it would have its beat dropped and never be answered.
+localparam int LOCAL_READ_BOUND = 200;    // beat of word 0 to the response, fill delay at most 60
+
+task automatic forward_local_invalidated();
+    logic [33:0] line = forward_line(29, 29);
+    rac_request  written;
+    rac_request  later;
+    longint      beat;
+    longint      changes;
+
+    forward_start("forward: read of a locally written word invalidated on a pending line");
+    fill_hold = 1;
+    void'(read_at(line, 0));
+    wait_request(line, 0, 0);
+    written = write_at(line, 3);
+    wait_answered(written);
+    if (engine.last_request.exists({line, 3'd3}))
+        fail("miss request for a word that a full-word write made valid");
+
+    changes = home_changes;
+    invalidate(line, 8'h08);
+    wait_acks();
+    later = read_at(line, 3);
+    repeat (30) @(posedge clk);
+    if (later.answered)
+        fail("read of an invalidated word answered with no beat of it");
+
+    release_beat(line, 0, beat);
+    fill_hold = 0;
+    while (!later.answered && cycle - beat < LOCAL_READ_BOUND)
+        @(posedge clk);
+    if (!later.answered)
+        fail($sformatf("read of a locally written, invalidated word not answered %0d cycles after the line's beat",
+                       LOCAL_READ_BOUND));
+    else
+        $display("forward: read of the invalidated word answered %0d cycles after the line's beat, %0d home change",
+                 later.response_cycle - beat, home_changes - changes);
+    wait_idle();
+    reg_expect(PROTO_ERR, 32'd0);
+endtask
+
 task automatic forward_cases();
     forward_attach();
     forward_added_word();
@@ -769,4 +813,5 @@ task automatic forward_cases();
     forward_back_to_back();
     forward_request_again();
     forward_replay_full();
+    forward_local_invalidated();
 endtask
