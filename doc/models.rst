@@ -149,7 +149,7 @@ The first versions did not finish. With invalidations of both words the model pa
 Rules found
 ~~~~~~~~~~~
 
-- A full-word write to a word that was not requested sets its ``local`` bit. An invalidation then clears the word's valid bit and writes it back. A read of that word finds it neither valid nor requested and, by the slot table, attaches and asks for it. Its beat is then dropped because the word has a local write, so the slot is never answered. The model found this as a slot on a locally written word. A read of a word that is not valid and has its ``local`` bit set now waits for the entry to complete and then misses again, as a read of an arrived word that is not valid does.
+- A full-word write to a word that was not requested sets its ``local`` bit. An invalidation then clears the word's valid bit and writes it back. A read of that word finds it neither valid nor requested and, by the slot table, attaches and asks for it. Its beat is then dropped because the word has a local write, so the slot is never answered. The model found this as a slot on a locally written word. A read of a word that is not valid and has its ``local`` bit set now waits for the entry to complete and then misses again, as a read of an arrived word that is not valid does. The RTL of both revisions takes the other way out: the tracker clears a word's ``local`` bit when the word is invalidated and again when it is requested, so the read attaches, the word is asked for again and its beat is written and forwarded. The bench case ``forward_local_invalidated`` checks the value and a bound at the ports, which allow either way.
 - The lost words are asked for again only when the lost word's own first beat has arrived too. Otherwise the second miss request repeats a word that is still outstanding under the tag, which D8 treats as an error.
 - Asking for a lost word again clears its ``arrived`` and ``invalidated`` bits, so the new beat is written and forwarded. The new request is younger than the invalidation.
 

@@ -1015,17 +1015,15 @@ Not tested
   queue timing could leave the case passing without reaching the flags. The
   sweeps of all 256 frames described under Results are the evidence for the RTL
   of ad27887 and for the frozen RTL.
-- Fill forwarding itself. No final RTL exists yet, so every forwarding case has
-  run only on the base revision, which never forwards.
 - Whether a read was forwarded or answered from the bank, the grant edge and the
   forward register's free count. The ports show only values, response counts
   and times, so the F2, F3 and F4 cases reach their timing by sweeps and
   print the offsets that they reached.
 - The three extra cycles that ``pe_fill_ready`` may stay low while forwarded
   answers leave. Only the 64-cycle limit of the engine model is checked.
-- The final revision's response times and counts of the forwarding cases, which
-  the runs print as figures. They are judged only once the final revision's
-  sign-off configuration gives goals for them.
+- The final revision's response times and counts of the forwarding cases other
+  than those that ``signoff/rac_final.toml`` holds as goals (share of forwarded
+  reads, fill wait, first and fourth attached read).
 - A read of a set with a tag parity error after ``cfg_rst_n`` alone, where it
   attached before the reset. The cfg_rst_n case checks only that attached reads
   are kept.
