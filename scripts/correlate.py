@@ -1,10 +1,3 @@
-"""Follow sign-off's worst setup endpoints through the flow's stage reports.
-
-usage: correlate.py SIGNOFF_STA_TSV COUNT STAGE=ENDPOINT_REPORT...
-
-The endpoint reports are the flow's report_checks -format end listings. Prints an RST table of slack in ns.
-"""
-
 import re
 import sys
 
@@ -40,7 +33,7 @@ def stage_slacks(path):
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit(__doc__)
+        sys.exit("usage: correlate.py SIGNOFF_STA_TSV COUNT STAGE=ENDPOINT_REPORT...")
     worst = signoff_worst(sys.argv[1], int(sys.argv[2]))
     stages = []
     for argument in sys.argv[3:]:

@@ -1,10 +1,3 @@
-"""Group failing setup endpoints of a flow endpoint report by class.
-
-usage: path_classes.py ENDPOINT_REPORT
-
-The report is the flow's report_checks -format end listing (reports/STAGE_endpoints.txt).
-"""
-
 import re
 import sys
 
@@ -26,7 +19,7 @@ CLASSES = [
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: path_classes.py ENDPOINT_REPORT")
     worst = {}
     with open(sys.argv[1]) as handle:
         for line in handle:

@@ -1,5 +1,3 @@
-"""Print the lines of the flow settings that the given stage scripts read, for the stage's content stamp."""
-
 import re
 import sys
 
