@@ -497,6 +497,18 @@ its own ``rst_n``, holds the fills and lets beats go one word at a time.
        full-word write of word 2 and a read of word 0
      - an invalidation of another line is acknowledged while they wait, and all
        complete
+   * - five reads of one word on every tag
+     - for each tag N from 0 to 15, N lines held pending, then five reads of
+       word 2 of one more line and its beat 20 cycles after the miss request
+     - the line is asked under tag N, and the five responses leave at the same
+       offsets after the beat as on tag 0
+
+The response time of an attached read on an idle cache depends on the revision
+and on the read's place among the reads of its word, but not on the tag, so the
+last case needs no knowledge of the revision. Tag 0 gives 3, 4, 5, 6 and 10
+cycles on the final revision and 7, 10, 13, 16 and 19 on the base revision. The
+earlier cases all place their lines in the lowest entries, so a fault in the
+slot logic of one high entry passed them (see Surviving mutants).
 
 The beat of a word written locally while it is requested cannot be made at the
 ports. A full-word write to a requested word that has not arrived waits, and so
@@ -574,9 +586,10 @@ A single run can be repeated with the command in the ``.cmd`` file beside its lo
 ``+trace`` prints every transfer, ``+max_failures=N`` raises the limit of 20
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
 400,000 cycles. The 12 runs take about 7 s of simulation together on the
-base revision, against the 40 s allowed. The directed run is the longest, at
-about 55,000 cycles, of which the forwarding cases take about 12,000 and the
-dirty-victim case about 23,000.
+base revision, against the 40 s allowed, and about 10.5 s on the final
+revision. The directed run is the longest, at about 55,000 cycles on the final
+revision and 58,000 on the base revision, of which the forwarding cases take
+about 15,000 and the dirty-victim case about 23,000.
 
 Results
 -------
@@ -855,6 +868,51 @@ on any of the three revisions, and what happens to it now.
      - not drawn now. We ran the 12 runs once on a copy of the RTL with an
        assertion that no two busy entries hold one set. It never fired, and at
        most 3 entries were busy
+   * - ``rac_tracker`` (final revision): ``~&slot_valid[i]`` stuck in the free
+       slot view of entry 7 (all draw)
+     - entry 7 never shows a free slot, so a read of its pending line waits for
+       the entry to complete instead of attaching, as on the base revision.
+       Values stay right, and the second to fifth reads of a word leave 10, 13,
+       16 and 19 cycles after the beat instead of 4, 5, 6 and 10
+     - caught by five reads of one word on every tag, on tag 7
+   * - ``rac_pipe`` (final revision): ``|fill_slots`` stuck at 1 in
+       ``forward_load`` (control draw)
+     - none, see below
+     - survives. The argument under Forward register load is checked only in
+       part, because its proof did not finish
+
+On the final revision we ran::
+
+    signoff run signoff/rac_final.toml --only design,bench,coverage,mutants --out build/mut2_final -j 4
+    signoff run signoff/rac.toml --only design,bench --out build/mut2_base -j 4
+
+All 12 runs pass on both revisions. Coverage of the final revision passes, with
+one branch not reached besides the ``test_mode`` arm (the out-of-range tag arm
+of ``fill_slot_valid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before the case on every tag
+     - with it
+   * - all modules
+     - 27 of 30, survivors ``rac_plru``, ``rac_init`` and the entry 7 slot
+     - 27 of 30, survivors ``rac_plru``, ``rac_init`` and ``replay_wait``
+   * - control logic
+     - 19 of 20, survivor ``forward_load``
+     - 19 of 20, survivor ``forward_load``
+
+The slot mutant is now caught by the directed run, with::
+
+    BENCH FAIL cycle 31660: five reads of one word on tag 7 answered 3 10 13 16 19 cycles after the beat, unlike tag 0
+
+The all-modules figure does not rise, because ``replay_wait`` stuck at 1, which
+sign-off proved equivalent in the run before, was left undecided within the
+time limit of its proof this time. Its argument is the row above. A copy of the
+RTL in which every entry always shows a free slot loses the fifth read of a word
+and hangs the directed run in the fifth read case, so that polarity was already
+caught.
 
 The two survivors of the init sweep, in ``rac_init`` and ``rac_plru``, are
 checked by ``make equiv-mutants``, which writes the mutated copy of each unit at run time and
@@ -909,6 +967,65 @@ lost set, and there only in bits that no touch has written since the sweep. With
 those invariants taken out, abc pdr did not finish the lost clear within 120 s,
 and found the lost touch write as a different victim at step 66, the first C2
 slot read after the sweep.
+
+Forward register load
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``|fill_slots`` stuck at 1, ``forward_load`` is ``fill_held & forward_free``,
+so the forward register also loads at an edge where a beat with no slot for its
+word is held and the register is free. Nothing at the ports changes:
+
+- ``forward_load`` opens only the clock gate of the data and ID registers. The
+  mask of answers still to push (``waiting``), and with it ``push``, ``held`` and
+  ``free``, follows ``grant`` and ``take`` alone, which the mutant leaves as
+  they are.
+- At an added load no slot wants the beat, so ``take`` is 0, and the register is
+  free, so nothing waits after that edge. The answer that may be pushed at that
+  edge still leaves with the data and ID from before it.
+- A grant that takes slots needs the fill request, which with slots needs
+  ``forward_free``. The real enable is therefore 1 at every such edge, and both
+  copies load the same data and IDs there. While any answer waits, the data and
+  IDs are those of the last such grant in both copies, so ``push_id`` and
+  ``push_data`` differ only while ``push`` is 0.
+- The response queue takes the forward entry while ``push`` is 0 only into the
+  free slot at its write pointer, when a C5 response goes straight to the head.
+  That slot is written again before it is read, and the head loads the forward
+  entry only with a forward push, so every ``pb_rsp_*`` output is the same in
+  every cycle.
+
+Sign-off did not settle the mutant within its time limit. We checked the
+argument with sby on a miter of two ``rac_forward`` and two ``rac_rspq``
+instances, one pair loaded by the real enable and one by the mutant's, with
+the same beats, C5 pushes and ``pb_rsp_ready``, every register starting at zero
+and the clock gates modelled as latches. The premises taken from the pipe are
+that ``take`` lies within ``fill_slots``, that a grant with a take comes with a
+held beat and a free register, and that the queue is never pushed beyond 8.
+The check asserts that all ``pb_rsp_*`` outputs, the queue count and ``held``
+and ``free`` agree in every cycle. A fault copy that loads whenever a beat is
+held, free or not, must fail the same check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - engine
+     - expected
+     - result
+     - time
+   * - ``forward_load`` without the slot term
+     - abc pdr
+     - proof
+     - not finished, stopped after 200 s
+     - over 200 s
+   * - ``forward_load`` without the slot term and the free term
+     - abc pdr
+     - counterexample
+     - fails at step 7 on ``pb_rsp_rdata``
+     - 5 s
+
+The fault copy shows that the miter can fail, but the proof of the mutant did
+not close, so the argument still rests on the reading above. The miter is not
+part of ``make equiv-mutants``, and no target repeats it.
 
 Known misses
 ------------

@@ -748,6 +748,55 @@ task automatic forward_replay_full();
     wait_idle();
 endtask
 
+// SLOTS OF EVERY ENTRY
+// The response time of an attached read on an idle cache is fixed by the
+// revision and by the read's place among the reads of its word, never by the
+// tag. The held lines ahead of the case's line push it to tag N, so every tag
+// must answer five reads of one word at the offsets of tag 0.
+task automatic forward_every_entry();
+    logic [33:0] line = forward_line(29, 29);
+    word_key_t   key  = {line, 3'd2};
+    rac_request  reads[$];
+    longint      beat;
+    longint      offsets[$];
+    longint      expected[$];
+    string       text;
+
+    for (int entry = 0; entry < 16; entry++) begin
+        forward_start($sformatf("forward: five reads of one word on tag %0d", entry));
+        fill_hold = 1;
+        for (int n = 0; n < entry; n++)
+            void'(read_at(forward_line(56 + n, 32 + n), 0));
+        reads.delete();
+        for (int n = 0; n < 5; n++)
+            reads.push_back(read_at(line, 2));
+        wait_request(line, 2, 0);
+        if (engine.last_request_tag[key] != 5'(entry))
+            fail($sformatf("line asked under tag %0d behind %0d held lines", engine.last_request_tag[key], entry));
+        repeat (20) @(posedge clk);
+        release_beat(line, 2, beat);
+        foreach (reads[n])
+            wait_answered(reads[n], 500);
+
+        offsets.delete();
+        text = "";
+        foreach (reads[n]) begin
+            offsets.push_back(reads[n].response_cycle - beat);
+            text = {text, $sformatf(" %0d", reads[n].response_cycle - beat)};
+        end
+        offsets.sort();
+        if (entry == 0) begin
+            expected = offsets;
+            $display("forward: five reads of one word answered%s cycles after the beat on tag 0", text);
+        end else if (offsets != expected) begin
+            fail($sformatf("five reads of one word on tag %0d answered%s cycles after the beat, unlike tag 0",
+                           entry, text));
+        end
+        fill_hold = 0;
+        wait_idle();
+    end
+endtask
+
 task automatic forward_cases();
     forward_attach();
     forward_added_word();
@@ -769,4 +818,5 @@ task automatic forward_cases();
     forward_back_to_back();
     forward_request_again();
     forward_replay_full();
+    forward_every_entry();
 endtask
