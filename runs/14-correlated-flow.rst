@@ -78,8 +78,9 @@ estimate on its routes read 4.6 ns worse than after the tree.
 Classes after the tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/path_classes.py`` on the 1,000 worst endpoints of run 14b after the tree
-(slack in ns, slow corner, wire model fitted):
+Burn-down of the failing endpoints of run 14b after the tree, from
+``scripts/path_classes.py`` on the 1,000 worst endpoints (slack in ns, slow
+corner, fitted wire model), with the worst path of each class read in the report.
 
 .. list-table::
    :header-rows: 1
@@ -87,39 +88,62 @@ Classes after the tree
    * - class
      - endpoints among the worst 1,000
      - worst
-     - worst endpoint
+     - cause in the worst path
+     - fix
+     - run and result
    * - writeback
      - 59
      - -2.68
-     - ``u_pipe.u_writeback.pe_wb_data[45]``
+     - ``bank_pick`` to ``pe_wb_data`` through the eight banks' write-back
+       registers, which lie up to 2,000 um apart outside their channels
+     - keep bank registers in their channels; inclusive regions failed
+     - open
    * - SRAM pins
      - 17
      - -2.44
-     - ``u_mask.u_sram/A_REN``
+     - ``u_updq.counted`` through the queue-space count and the slot arbiter to
+       the mask macro's enable, 42 stages with buffers, against a clock that leads
+       by 0.4 ns
+     - none yet
+     - open
    * - pipeline
      - 86
      - -2.21
-     - ``u_pipe.s1[2]``
+     - the same queue-space count into ``s1``
+     - none yet
+     - open
    * - tracker
      - 762
      - -2.20
-     - ``u_pipe.u_tracker.g_entry[9].stored[26]``
+     - ``u_regs.ctrl_parity_en`` in the west strip, 1.7 ns of buffers to the
+       center column, then the C2 decision
+     - core-clock copies of the CTRL bits (commit ``0b231fb``)
+     - not yet placed
    * - update queue
      - 12
      - -1.91
-     - ``u_pipe.u_updq.counted[1]``
+     - the free count of ``counted`` back into ``counted``, a chain of XNORs
+     - none yet
+     - open
    * - response path
      - 50
      - -1.80
-     - ``u_rspq.pb_rsp_rdata[5]``
+     - ``s5_bank`` to ``pb_rsp_rdata``, the gather of 64 bits from eight banks
+       across the die
+     - none yet
+     - open
    * - replay queue
      - 6
      - -1.58
-     - ``u_pipe.u_replayq.woken[0]``
+     - ``u_regs.ctrl_parity_en``, as for the tracker
+     - core-clock copies (commit ``0b231fb``)
+     - not yet placed
    * - bank commands
      - 8
      - -1.48
-     - ``g_bank[1].u_bank.addr_issue[5]``
+     - the C2 decision across half the die into the bank command registers
+     - registers clocked two delay cells late (run 14b)
+     - -4.54 at sign-off in run 13b, -1.48 after the tree in run 14b
 
 The bank commands were the worst class in run 13b (-4.54 ns at sign-off). With
 their registers clocked about 1.4 ns late they are now the least bad.
