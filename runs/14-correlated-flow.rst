@@ -204,6 +204,35 @@ three times: with timing-driven placement (GPL-0307), with ``-max_phi_coef 1.03`
 (GPL-0305), and without timing-driven placement (GPL-0307). Nothing of it is in
 the flow.
 
+Tag channel kept for the tag logic (no gain)
+--------------------------------------------
+
+After the tree the tag channel held 2,321 logic cells and 2,160 buffers, with 193
+registers of the update queue and 154 of the replay queue among them, which have
+no pins on T0 or T1. A scratch copy of the placement put a partial blockage of 30%
+over the channel for global placement and removed it before legalization (a
+partial blockage made the legalizer fail on three buffers, DPL-0036). Global
+routes from that placement, as in the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - after placement repair (ns)
+     - global route WNS (ns)
+     - global route TNS (ns)
+   * - run 14b
+     - -1.82
+     - -4.45
+     - -3,977
+   * - tag channel at 30% for global placement
+     - -1.78
+     - -4.18
+     - -7,136
+
+The worst path gained 0.27 ns and the total got worse, so the blockage is not in
+the flow.
+
 Final revision, first placement (14f)
 -------------------------------------
 
