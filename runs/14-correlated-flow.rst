@@ -192,8 +192,13 @@ Other causes seen
   the slow corner after the tree).
 - Hold repair after the skew took 1,332 buffers, mostly on the scan inputs of the
   late bank command registers from their early neighbours in the chain.
-- The repair of 4,765 capacitance misses on global-route parasitics had not
-  finished its first round after 25 minutes.
+- Repair on global-route parasitics is slow at this size. ``repair_design``
+  found 5,401 capacitance misses, 95 slew misses and 361 long wires and inserted
+  4,334 buffers in 5,436 nets (+3.2% area) in about 25 minutes. The incremental
+  global route of the changed nets after it (``-start_incremental`` and
+  ``-end_incremental`` around ``detailed_placement``) had written nothing more
+  after 80 minutes, and run 14b was stopped there. A full global route takes 2 to
+  4 minutes.
 
 Bank fences (failed)
 --------------------
