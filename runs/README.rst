@@ -218,7 +218,8 @@ all three corners, so they are not comparable with earlier rows.
      - 50.9%
    * - `14b <14-correlated-flow.rst>`_
      - run 14's placement, leaf buffers, bank command skew
-     - global route, repair on global routes (stopped before detailed routing)
+     - global route, repair on global routes (stopped: incremental reroute after
+       the repair still running after 80 minutes)
      - -2.68 after the tree, -7.25 on global routes
      - -2,860
      - 0.028
