@@ -886,11 +886,12 @@ on any of the three revisions, and what happens to it now.
        set held
      - survives, proved equivalent by ``make equiv-mutants`` under the premise
        that a present way was touched after the sweep
-   * - ``rac_plru``: ``clear_set == s`` stuck at 1 (request skid, control draw)
+   * - ``rac_plru``: ``clear_set == s`` stuck at 1 (request skid, control draw,
+       sign-off, base and final revision)
      - none. A set is cleared in every cycle of the sweep instead of once. No
        touch is held during the sweep, so every set leaves it at zero either way
-     - survived the run before the skid case, proved equivalent by sign-off in
-       the run with it
+     - survives, proved equivalent by ``make equiv-mutants`` under the premise
+       that no touch is decided while the sweep is active
    * - ``rac_pipe``: ``complete_bank == fill_bank`` stuck at 1 in ``fill_clash``
        (333342d)
      - a completion that answers a primary read waits while any fill beat waits,
@@ -964,11 +965,12 @@ RTL in which every entry always shows a free slot loses the fifth read of a word
 and hangs the directed run in the fifth read case, so that polarity was already
 caught.
 
-The two survivors of the init sweep, in ``rac_init`` and ``rac_plru``, are
-checked by ``make equiv-mutants``, which writes the mutated copy of each unit at run time and
-proves it against the original with sby. Each proof must finish within 120 s,
-and a time-out fails the target. A second mutant of each unit that does change
-the ports must fail the same proof, which shows that the check can fail.
+The three survivors of the init sweep, one in ``rac_init`` and two in
+``rac_plru``, are checked by ``make equiv-mutants``, which writes the mutated
+copy of each unit at run time and proves it against the original with sby. Each
+proof must finish within 120 s, and a time-out fails the target. For each proof
+a mutant of the same unit that does change the ports must fail the same check,
+which shows that the check can fail.
 
 - The sweep check runs the original and the changed ``rac_init`` from the same
   resets, at any time. It proves that both are active in exactly the same cycles
@@ -979,6 +981,12 @@ the ports must fail the same proof, which shows that the check can fail.
   It proves that both give the same victim for every C2 set read after the
   sweep. Its premise, that every present way of the C2 set was touched since the
   sweep last cleared that set, is assumed from the pipe and not proved.
+- The second PLRU check uses the same harness with ``CLEAR_EVERY_SET`` set,
+  against the copy that clears every set in every sweep cycle. It proves the same victim for every C2 set read after the sweep.
+  Its premise is that no touch is decided while the sweep is active, because the
+  pipe issues no lookup before ``init_done``. This is assumed and not proved.
+  Resets stay free, so a second sweep can start while the arrays hold touched
+  bits.
 
 .. list-table::
    :header-rows: 1
@@ -992,31 +1000,51 @@ the ports must fail the same proof, which shows that the check can fail.
      - abc pdr
      - proof
      - proved
-     - 37 s
+     - 54 s
    * - ``rac_init``, bit 0 of the sweep set inverted
      - abc pdr
      - counterexample
      - fails at step 33, where the original is still active and the changed
        sweep, having visited only the odd sets, has ended
-     - 18 s
+     - 34 s
    * - ``rac_plru``, the sweep clear of one set lost
      - smtbmc yices, k-induction to depth 6
      - proof
      - proved
-     - 21 s
+     - 32 s
    * - ``rac_plru``, the touch write of the left pair bit lost in one set
      - smtbmc yices, k-induction to depth 6
      - counterexample
      - fails at step 3 on the invariant that the two arrays differ only in bits
        not written since the sweep
-     - 22 s
+     - 33 s
+   * - ``rac_plru``, every set cleared in every sweep cycle
+     - smtbmc yices, k-induction to depth 6
+     - proof
+     - proved
+     - 27 s
+   * - ``rac_plru``, every set cleared in every sweep cycle and the touch write
+       of the left pair bit lost in one set
+     - smtbmc yices, BMC to depth 72
+     - counterexample
+     - fails at step 67, after a touch that follows the sweep, on the
+       invariant that both arrays hold the same bits outside the sweep
+     - 90 s
 
-The four proofs run three at a time and take 40 s in all. The PLRU check closes
-by induction only because it also asserts that the copies differ only in the
-lost set, and there only in bits that no touch has written since the sweep. With
-those invariants taken out, abc pdr did not finish the lost clear within 120 s,
-and found the lost touch write as a different victim at step 66, the first C2
-slot read after the sweep.
+The six checks run three at a time and take 93 s in all, so each time above
+includes the wait for a shared processor. The PLRU check closes by induction
+only because it also asserts that the copies differ only in the lost set, and
+there only in bits that no touch has written since the sweep. With those
+invariants taken out, abc pdr did not finish the lost clear within 120 s, and
+found the lost touch write as a different victim at step 66, the first C2 slot
+read after the sweep.
+
+The second PLRU check asserts instead that the copy is all zero after the first
+edge of a sweep, that the original is zero below the sweep set, and that both
+hold the same bits outside the sweep. Under its premise no touch is held during
+the sweep, so its fault copy cannot differ from the original before a touch
+after the sweep. That copy therefore runs as a BMC deep enough to pass the 64
+sweep cycles, and at 90 s it is the closest of the six to the time limit.
 
 Forward register load
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,9 @@
 # EQUIVALENT MUTANTS
-# Two survivors of the mutant draw change nothing at the ports. Each is proved on a copy of its unit
+# Three survivors of the mutant draw change nothing at the ports. Each is proved on a copy of its unit
 # that the script writes at run time, and a mutant of the same unit that does change the ports must
 # fail the same proof. sby fails the target on any other outcome, a time-out included.
 EQUIV_OUT ?= build/equiv_mutants
-EQUIV_MUTANTS := init_bit4 init_bit0 plru_clear plru_touch
+EQUIV_MUTANTS := init_bit4 init_bit0 plru_clear plru_sweep plru_touch plru_sweep_touch
 
 .PHONY: equiv-mutants
 

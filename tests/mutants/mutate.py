@@ -20,6 +20,14 @@ LOST_SET_CHANGES = [
      "    assign lost_set = lost_held ? lost_kept : lost_pick;\n"),
 ]
 
+CLEAR_EVERY_SET = ("if (clear && clear_set == 6'(s)) begin", "if (clear && 1'b1) begin")
+
+LOST_TOUCH_WRITE = (
+    "                    bits[s][1] <= ~touch_held_way[0];\n",
+    "                    if (6'(s) != lost_set) begin\n"
+    "                        bits[s][1] <= ~touch_held_way[0];\n"
+    "                    end\n")
+
 
 def sweep_bit_inverted(bit):
     return ("rtl/rac_init.sv", "rac_init", [
@@ -40,15 +48,21 @@ MUTANTS = {
         ("if (clear && clear_set == 6'(s)) begin",
          "if (clear && clear_set == 6'(s) && 6'(s) != lost_set) begin"),
     ]),
+    "plru_sweep": ("rtl/rac_plru.sv", "rac_plru", [
+        *LOST_SET_CHANGES,
+        CLEAR_EVERY_SET,
+    ]),
 
     # Mutants that change the ports, which the checks must reject
     "init_bit0": sweep_bit_inverted(0),
     "plru_touch": ("rtl/rac_plru.sv", "rac_plru", [
         *LOST_SET_CHANGES,
-        ("                    bits[s][1] <= ~touch_held_way[0];\n",
-         "                    if (6'(s) != lost_set) begin\n"
-         "                        bits[s][1] <= ~touch_held_way[0];\n"
-         "                    end\n"),
+        LOST_TOUCH_WRITE,
+    ]),
+    "plru_sweep_touch": ("rtl/rac_plru.sv", "rac_plru", [
+        *LOST_SET_CHANGES,
+        CLEAR_EVERY_SET,
+        LOST_TOUCH_WRITE,
     ]),
 }
 

@@ -1,5 +1,7 @@
 // Formal check that a changed PLRU array gives the same victims as the original.
-module rac_plru_check (
+module rac_plru_check #(
+    parameter bit CLEAR_EVERY_SET = 1'b0    // the mutant clears every set in each sweep cycle
+) (
     input  logic       clk,
     input  logic       rst_n,
     input  logic [5:0] read_set,
@@ -24,6 +26,7 @@ module rac_plru_check (
     logic [3:0]  touched [64];      // ways touched since the sweep cleared the set
     logic [3:0]  touched_now;
     logic [63:0] cleared = '0;      // sets cleared by a sweep at least once
+    logic        swept = 1'b0;      // the sweep was active at the last edge
     logic [5:0]  lost;
     logic [2:0]  read_bits;
     logic [2:0]  mutant_read_bits;
@@ -75,6 +78,10 @@ module rac_plru_check (
         if (active) begin
             cleared[set] <= 1'b1;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        swept <= active;
     end
 
     assign touched_now = touched[decide_set] | ((held && held_set == decide_set) ? (4'b1 << held_way) : 4'b0);
@@ -144,6 +151,14 @@ module rac_plru_check (
         end
     end
 
+    // A copy that clears every set in each sweep cycle also drops a touch held during the sweep.
+    // The pipe issues no lookup before the sweep ends, so no touch is decided while it runs.
+    always_comb begin
+        if (CLEAR_EVERY_SET && active) begin
+            assume (!touch);
+        end
+    end
+
     always_comb begin
         if (rst_n && done && decide_done) begin
             assert (mutant_found == found);
@@ -174,19 +189,43 @@ module rac_plru_check (
         if (done) begin
             assert (&cleared);
         end
-        for (int s = 0; s < 64; s++) begin
-            if (cleared[s] && 6'(s) != lost) begin
-                assert (u_mutant_plru.bits[s] == u_plru.bits[s]);
+        // A copy that clears every set is all zero after the first sweep edge, and the original
+        // is zero below the sweep set. Outside the sweep both hold the same bits in every set.
+        if (CLEAR_EVERY_SET) begin
+            if (active) begin
+                assert (!held);
             end
-        end
-        if (cleared[lost]) begin
-            assert (((u_mutant_plru.bits[lost] ^ u_plru.bits[lost]) & written(touched[lost])) == 3'd0);
-        end
-        if (rst_n && done && decide_done) begin
-            if (decide_set != lost) begin
+            if (active && set != 6'd0) begin
+                assert (swept);
+            end
+            for (int s = 0; s < 64; s++) begin
+                if (active && 6'(s) < set) begin
+                    assert (u_plru.bits[s] == 3'd0);
+                end
+                if (active && swept) begin
+                    assert (u_mutant_plru.bits[s] == 3'd0);
+                end else if (cleared[s]) begin
+                    assert (u_mutant_plru.bits[s] == u_plru.bits[s]);
+                end
+            end
+            if (rst_n && done && decide_done) begin
                 assert (u_mutant_plru.read_held == u_plru.read_held);
-            end else begin
-                assert (((u_mutant_plru.read_held ^ u_plru.read_held) & written(touched[lost])) == 3'd0);
+            end
+        end else begin
+            for (int s = 0; s < 64; s++) begin
+                if (cleared[s] && 6'(s) != lost) begin
+                    assert (u_mutant_plru.bits[s] == u_plru.bits[s]);
+                end
+            end
+            if (cleared[lost]) begin
+                assert (((u_mutant_plru.bits[lost] ^ u_plru.bits[lost]) & written(touched[lost])) == 3'd0);
+            end
+            if (rst_n && done && decide_done) begin
+                if (decide_set != lost) begin
+                    assert (u_mutant_plru.read_held == u_plru.read_held);
+                end else begin
+                    assert (((u_mutant_plru.read_held ^ u_plru.read_held) & written(touched[lost])) == 3'd0);
+                end
             end
         end
     end
