@@ -55,20 +55,20 @@ unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -global_routing
 repair_design -max_wire_length $repair_max_wire_length
-global_route -start_incremental
+# Each repair is followed by a full global route. The incremental route of the 4,334 buffers of run 14b had not
+# finished after 80 minutes, and a full route of the same database took 7 minutes with no overflow.
 detailed_placement
 file delete -force $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report
 stop_on_overflow $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
-global_route -start_incremental
 detailed_placement
 optimize_mirroring
 file delete -force $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report
 stop_on_overflow $congestion_report
 check_placement -verbose
 
