@@ -197,8 +197,9 @@ Other causes seen
   4,334 buffers in 5,436 nets (+3.2% area) in about 25 minutes. The incremental
   global route of the changed nets after it (``-start_incremental`` and
   ``-end_incremental`` around ``detailed_placement``) had written nothing more
-  after 80 minutes, and run 14b was stopped there. A full global route takes 2 to
-  4 minutes.
+  after 80 minutes, and run 14b was stopped there. A full global route of run
+  14b's database after the same repair took 7 minutes 18 seconds with no
+  overflow, so the stage now routes in full after each repair.
 
 Bank fences (failed)
 --------------------
