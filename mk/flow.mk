@@ -117,7 +117,7 @@ pin-order: $(FLOW_OUT)/final/rac.odb
 
 # LAYOUT CHECKS
 check-layout: $(FLOW_OUT)/final/rac.gds
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_OUT)/final/rac.odb flow/settings.tcl \
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_OUT)/final/rac.odb flow/settings.tcl --final \
 	    > $(FLOW_LOG)/check_floorplan_final.log 2>&1 || (cat $(FLOW_LOG)/check_floorplan_final.log; exit 1)
 	tail -1 $(FLOW_LOG)/check_floorplan_final.log
 	python3 scripts/check_gds_layers.py $(FLOW_OUT)/final/rac.gds

@@ -77,6 +77,7 @@ class Checker:
         self.settings = settings
         self.halo = settings["macro_halo"]
         self.failures = []
+        self.final = False
         self.core = box_of(self.block.getCoreArea(), self.micron)
         self.die = box_of(self.block.getDieArea(), self.micron)
         self.macros = [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
@@ -189,7 +190,7 @@ class Checker:
         print(f"{'cell area um2':<16}{cell_area:>10.0f}")
         print(f"{'free core um2':<16}{free_core:>10.0f}")
         print(f"{'utilization':<16}{100 * utilization:>9.1f}%")
-        if utilization > self.settings["max_utilization"]:
+        if utilization > self.settings["max_utilization"] and self.final:
             self.fail(f"utilization {100 * utilization:.1f}% is over {100 * self.settings['max_utilization']:.0f}%")
 
         regions, channels = self.regions(banks, tags)
@@ -210,7 +211,7 @@ class Checker:
                 continue
             density = used / free
             print(f"{name:<16}{free:>10.0f}{used:>11.0f}{100 * density:>8.1f}%")
-            if density > limit:
+            if density > limit and self.final:
                 self.fail(f"region {name} density {100 * density:.1f}% is over {100 * limit:.0f}%")
 
     def check_keepouts(self):
@@ -403,12 +404,16 @@ class Checker:
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: openroad -python -exit check_floorplan.py DESIGN.odb settings.tcl")
-    if not os.path.isfile(sys.argv[1]):
-        raise SystemExit(f"check_floorplan: {sys.argv[1]} is missing")
-    settings = read_settings(sys.argv[2])
-    checker = Checker(sys.argv[1], settings)
+    # The specification holds the final layout to the utilization and region limits, so a placed design only
+    # reports them.
+    arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
+    if len(arguments) != 2 or len(sys.argv) - 1 - len(arguments) > 1:
+        raise SystemExit("usage: openroad -python -exit check_floorplan.py DESIGN.odb settings.tcl [--final]")
+    if not os.path.isfile(arguments[0]):
+        raise SystemExit(f"check_floorplan: {arguments[0]} is missing")
+    settings = read_settings(arguments[1])
+    checker = Checker(arguments[0], settings)
+    checker.final = "--final" in sys.argv[1:]
     banks, tags = checker.find_macros()
     checker.check_macros(banks, tags)
     checker.check_density(banks, tags)

@@ -61,7 +61,7 @@ def main():
 
     # SETTINGS
     for case in sorted((CASES / "settings").glob("*.tcl")):
-        results.append((case,) + judged(run(check_floorplan + [str(placed), str(case)], env), expectation(case)))
+        results.append((case,) + judged(run(check_floorplan + [str(placed), str(case), "--final"], env), expectation(case)))
     missing = work / "missing.odb"
     results.append((missing,) + judged(run(check_floorplan + [str(missing), "flow/settings.tcl"], env), "is missing"))
 
