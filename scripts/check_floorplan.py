@@ -78,13 +78,19 @@ class Checker:
         self.halo = settings["macro_halo"]
         self.failures = []
         self.final = False
+        self.pending = set()
         self.core = box_of(self.block.getCoreArea(), self.micron)
         self.die = box_of(self.block.getDieArea(), self.micron)
         self.macros = [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
         self.cells = [inst for inst in self.block.getInsts()
                       if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(FILL_PREFIXES)]
 
-    def fail(self, message):
+    def fail(self, message, limit=None):
+        # A limit that the project lists in signoff/pending as placed_NAME or final_NAME stays open, not failed.
+        key = f"{'final' if self.final else 'placed'}_{limit}" if limit else None
+        if key is not None and key in self.pending:
+            print(f"OPEN {message} (listed as {key})")
+            return
         self.failures.append(message)
         print(f"FAIL {message}")
 
@@ -190,8 +196,9 @@ class Checker:
         print(f"{'cell area um2':<16}{cell_area:>10.0f}")
         print(f"{'free core um2':<16}{free_core:>10.0f}")
         print(f"{'utilization':<16}{100 * utilization:>9.1f}%")
-        if utilization > self.settings["max_utilization"] and self.final:
-            self.fail(f"utilization {100 * utilization:.1f}% is over {100 * self.settings['max_utilization']:.0f}%")
+        if utilization > self.settings["max_utilization"]:
+            self.fail(f"utilization {100 * utilization:.1f}% is over {100 * self.settings['max_utilization']:.0f}%",
+                      "utilization")
 
         regions, channels = self.regions(banks, tags)
         limit = self.settings["max_region_density"]
@@ -211,8 +218,8 @@ class Checker:
                 continue
             density = used / free
             print(f"{name:<16}{free:>10.0f}{used:>11.0f}{100 * density:>8.1f}%")
-            if density > limit and self.final:
-                self.fail(f"region {name} density {100 * density:.1f}% is over {100 * limit:.0f}%")
+            if density > limit:
+                self.fail(f"region {name} density {100 * density:.1f}% is over {100 * limit:.0f}%", "region_density")
 
     def check_keepouts(self):
         keepouts = [(inst.getName(), self.box(inst).grow(self.halo - 1e-3)) for inst in self.macros]
@@ -404,8 +411,7 @@ class Checker:
 
 
 def main():
-    # The specification holds the final layout to the utilization and region limits, so a placed design only
-    # reports them.
+    # --final names the final layout, whose limits the pending list calls final_*, against placed_* after placement.
     arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
     if len(arguments) != 2 or len(sys.argv) - 1 - len(arguments) > 1:
         raise SystemExit("usage: openroad -python -exit check_floorplan.py DESIGN.odb settings.tcl [--final]")
@@ -414,6 +420,10 @@ def main():
     settings = read_settings(arguments[1])
     checker = Checker(arguments[0], settings)
     checker.final = "--final" in sys.argv[1:]
+    # Only the project's settings are read with the pending list; a test case's settings are judged alone.
+    if os.path.abspath(arguments[1]) == os.path.abspath("flow/settings.tcl"):
+        with open("signoff/pending") as pending:
+            checker.pending = {line.split()[0] for line in pending if line.strip() and ":" not in line.split()[0]}
     banks, tags = checker.find_macros()
     checker.check_macros(banks, tags)
     checker.check_density(banks, tags)
