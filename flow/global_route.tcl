@@ -56,7 +56,8 @@ set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -global_routing
 repair_design -max_wire_length $repair_max_wire_length
 # Each repair is followed by a full global route. The incremental route of the 4,334 buffers of run 14b had not
-# finished after 80 minutes, and a full route of the same database took 7 minutes with no overflow.
+# finished after 80 minutes. A full route of the same database took 7 minutes and left 102 overflowed gcells,
+# where the stage stops.
 detailed_placement
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report

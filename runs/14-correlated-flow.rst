@@ -198,8 +198,10 @@ Other causes seen
   global route of the changed nets after it (``-start_incremental`` and
   ``-end_incremental`` around ``detailed_placement``) had written nothing more
   after 80 minutes, and run 14b was stopped there. A full global route of run
-  14b's database after the same repair took 7 minutes 18 seconds with no
-  overflow, so the stage now routes in full after each repair.
+  14b's database after the same repair took 7 minutes 18 seconds and left 102
+  overflowed gcells, so the stage stopped there, as it should. The stage now
+  routes in full after each repair, and the overflow that the repair's buffers
+  bring is the next thing to look at.
 
 Bank fences (failed)
 --------------------
