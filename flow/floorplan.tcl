@@ -100,29 +100,44 @@ dict for {index inst} $banks {
     put_macro $inst [lindex $tower_left $tower] [expr {$tower_bottom + [lindex $slot_offset $slot]}] [lindex $slot_orient $slot]
 }
 
-# Tag stack in the center column, T0 on top. "facing": T0 pins down and T1 pins up across the tag channel, then M pins
-# down. "split": T0 pins up into the north strip, T1 back to back below it with pins down into the tag channel, and M
-# below that with pins down, so that each macro's pins face a region of their own.
+# Tag macros in the center column. "facing": a stack at the north edge, T0 pins down and T1 pins up across the tag
+# channel, then M pins down. "turned": M alone at the north edge with pins down, and T0 and T1 upright near the towers
+# with pins facing the column, so that no logic sits behind a macro (run 15).
 set center_left [expr {[lindex $tower_left 0] + $macro_width + $macro_halo}]
 set center_right [expr {[lindex $tower_left 1] - $macro_halo}]
 set tag_left [expr {($center_left + $center_right - $macro_width) / 2}]
 set tag0_bottom [expr {$core_top - $north_strip_height - $macro_halo - $tag_height}]
+set open_left $center_left
+set open_right $center_right
 switch $tag_arrangement {
     facing {
         set tag1_bottom [expr {$tag0_bottom - $tag_channel - $tag_height}]
         set mask_bottom [expr {$tag1_bottom - 2 * $macro_halo - $tag_height}]
-        set tag_orient {R0 MX R0}
+        put_macro [dict get $tags u_tag0] $tag_left $tag0_bottom R0
+        put_macro [dict get $tags u_tag1] $tag_left $tag1_bottom MX
+        put_macro [dict get $tags u_mask] $tag_left $mask_bottom R0
     }
-    split {
-        set tag1_bottom [expr {$tag0_bottom - 2 * $macro_halo - $tag_height}]
-        set mask_bottom [expr {$tag1_bottom - $tag_channel - $tag_height}]
-        set tag_orient {MX R0 R0}
+    turned {
+        # Turned, the supply pins run across the macro on Metal4, and only TopMetal1 crosses them. Each upright macro
+        # is moved to take one VDD and one VSS strap of the core grid, which alternate every half pitch.
+        set strap_step [expr {$top_strap_pitch / 2}]
+        set strap_origin [expr {$core_left + $top_strap_pitch / 4}]
+        set strap_inset 12.0
+        set upright_bottom [expr {$core_top - $macro_halo - $macro_width}]
+        set west_x [expr {$center_left + $tag_side_gap + $macro_halo}]
+        set strap [expr {ceil(($west_x + $strap_inset - $strap_origin) / $strap_step)}]
+        set west_x [expr {$strap_origin + $strap * $strap_step - $strap_inset}]
+        set east_x [expr {$center_right - $tag_side_gap - $macro_halo - $tag_height}]
+        set strap [expr {floor(($east_x + $strap_inset - $strap_origin) / $strap_step)}]
+        set east_x [expr {$strap_origin + $strap * $strap_step - $strap_inset}]
+        put_macro [dict get $tags u_tag0] $west_x $upright_bottom R90
+        put_macro [dict get $tags u_tag1] $east_x $upright_bottom R270
+        put_macro [dict get $tags u_mask] $tag_left $tag0_bottom R0
+        set open_left [expr {$west_x + $tag_height + $macro_halo}]
+        set open_right [expr {$east_x - $macro_halo}]
     }
-    default { error "tag_arrangement $tag_arrangement is neither facing nor split" }
+    default { error "tag_arrangement $tag_arrangement is neither facing nor turned" }
 }
-put_macro [dict get $tags u_tag0] $tag_left $tag0_bottom [lindex $tag_orient 0]
-put_macro [dict get $tags u_tag1] $tag_left $tag1_bottom [lindex $tag_orient 1]
-put_macro [dict get $tags u_mask] $tag_left $mask_bottom [lindex $tag_orient 2]
 
 # HALOS
 # Rows under the macros and their halos are removed for legalization, and the blockages keep global placement out too.
@@ -140,13 +155,18 @@ foreach inst [concat [dict values $banks] [dict values $tags]] {
 set keepout [expr {round($pin_keepout * $micron)}]
 foreach inst [concat [dict values $banks] [dict values $tags]] {
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        set strip [list [$box yMax] [expr {[$box yMax] + $halo + $keepout}]]
-    } else {
-        set strip [list [expr {[$box yMin] - $halo - $keepout}] [$box yMin]]
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    switch [$inst getOrient] {
+        R0 { set top [$box yMin]; set bottom [expr {$bottom - $keepout}] }
+        MX { set bottom [$box yMax]; set top [expr {$top + $keepout}] }
+        R90 { set left [$box xMax]; set right [expr {$right + $keepout}] }
+        R270 { set right [$box xMin]; set left [expr {$left - $keepout}] }
+        default { error "macro [$inst getName] has orientation [$inst getOrient] with no pin edge here" }
     }
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [lindex $strip 0] \
-        [expr {[$box xMax] + $halo}] [lindex $strip 1]
+    odb::dbBlockage_create $block $left $bottom $right $top
 }
 
 # PINS
@@ -197,15 +217,15 @@ if {$unplaced != 0} {
 }
 # With the tag stack against the north edge, the north pins take the two spans beside it, west half first.
 if {$north_strip_height > 0} {
-    spread_pins $north $pin_layer_north_south north $center_left $center_right
+    spread_pins $north $pin_layer_north_south north $open_left $open_right
 } else {
     set half [expr {[llength $north] / 2}]
-    spread_pins [lrange $north 0 [expr {$half - 1}]] $pin_layer_north_south north $center_left \
+    spread_pins [lrange $north 0 [expr {$half - 1}]] $pin_layer_north_south north $open_left \
         [expr {$tag_left - $macro_halo - $pin_keepout}]
     spread_pins [lrange $north $half end] $pin_layer_north_south north \
-        [expr {$tag_left + $macro_width + $macro_halo + $pin_keepout}] $center_right
+        [expr {$tag_left + $macro_width + $macro_halo + $pin_keepout}] $open_right
 }
-spread_pins $south $pin_layer_north_south south $center_left $center_right
+spread_pins $south $pin_layer_north_south south $open_left $open_right
 # West pins are listed from the top down, AXI first.
 spread_pins [lreverse $west] $pin_layer_west west $core_bottom $core_top
 

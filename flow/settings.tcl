@@ -14,7 +14,11 @@ set bank_channel 166.0
 # T0 and T1 face each other across the tag channel, whose ends carry their pins' wires out. At 110 um global
 # routing overflowed at its west end (run 12), at 170 um it did not (run 13).
 set tag_channel 170.0
+# Nets between the tag channel and the core go round T1 and M, up to 392 um each way (run 14b). Turned upright near the
+# towers, T0 and T1 left only Metal5 for the 670 nets that cross each of them, and global routing overflowed in 2,943
+# gcells over them (run 15), so the stack stays facing. The gap applies to the turned arrangement.
 set tag_arrangement facing
+set tag_side_gap 100.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
 

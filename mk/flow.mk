@@ -56,7 +56,7 @@ endef
 $(eval $(call openroad_stage,2_floorplan.odb,$(FLOW_OUT)/synth.v,floorplan))
 $(eval $(call openroad_stage,3_scan.odb,$(FLOW_OUT)/2_floorplan.odb,scan))
 $(eval $(call openroad_stage,4_pdn.odb,$(FLOW_OUT)/3_scan.odb,pdn))
-$(eval $(call openroad_stage,5_global_place.odb,$(FLOW_OUT)/4_pdn.odb,place_global,flow/scan_stitch.tcl))
+$(eval $(call openroad_stage,5_global_place.odb,$(FLOW_OUT)/4_pdn.odb,place_global,flow/scan_stitch.tcl flow/bank_registers.tcl))
 $(eval $(call openroad_stage,6_detail_place.odb,$(FLOW_OUT)/5_global_place.odb,place_detail))
 $(eval $(call openroad_stage,6_1_place_repair.odb,$(FLOW_OUT)/6_detail_place.odb,place_repair,flow/latency.tcl))
 $(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_1_place_repair.odb,cts,flow/clock_arrival.tcl))

@@ -148,16 +148,24 @@ class Checker:
                     self.fail(f"bank {4 * tower + slot} is {inst.getOrient()}, expected {want}")
                 if slot and self.box(inst).top > self.box(column[slot - 1]).bottom:
                     self.fail(f"bank {4 * tower + slot} is not below bank {4 * tower + slot - 1}")
-        if self.box(banks[0]).right > self.box(tags["u_tag0"]).left or self.box(banks[4]).left < self.box(tags["u_tag0"]).right:
-            self.fail("tag stack is not between the towers")
-        orients = {"facing": ("R0", "MX", "R0"), "split": ("MX", "R0", "R0")}.get(self.settings["tag_arrangement"])
+        for role, inst in tags.items():
+            if self.box(banks[0]).right > self.box(inst).left or self.box(banks[4]).left < self.box(inst).right:
+                self.fail(f"{role} is not between the towers")
+        # Facing: a stack T0, T1, M from the top. Turned: T0 upright with pins east, M at the north edge with pins
+        # down, T1 upright with pins west, from the west.
+        arrangement = self.settings["tag_arrangement"]
+        orients = {"facing": ("R0", "MX", "R0"), "turned": ("R90", "R270", "R0")}.get(arrangement)
         if orients is None:
-            raise SystemExit(f"check_floorplan: unknown tag_arrangement {self.settings['tag_arrangement']}")
+            raise SystemExit(f"check_floorplan: unknown tag_arrangement {arrangement}")
         for role, want in zip(("u_tag0", "u_tag1", "u_mask"), orients):
             if tags[role].getOrient() != want:
                 self.fail(f"{role} is {tags[role].getOrient()}, expected {want}")
-        if not self.box(tags["u_tag0"]).bottom >= self.box(tags["u_tag1"]).top >= self.box(tags["u_mask"]).top:
+        tag0, tag1, mask = (self.box(tags[role]) for role in ("u_tag0", "u_tag1", "u_mask"))
+        if arrangement == "facing" and not tag0.bottom >= tag1.top >= mask.top:
             self.fail("tag stack is not ordered T0, T1, M from the top")
+        if arrangement == "turned" and not (tag0.right <= mask.left and mask.right <= tag1.left
+                                            and mask.top >= self.core.top - self.halo - 1e-3):
+            self.fail("tag macros are not ordered T0, M, T1 from the west with M at the north edge")
 
     # REGIONS
     def regions(self, banks, tags):
@@ -183,8 +191,6 @@ class Checker:
         }
         if self.settings["tag_arrangement"] == "facing":
             channels["tag channel"] = Box(tag0.left - halo, tag1.top + halo, tag0.right + halo, tag0.bottom - halo)
-        else:
-            channels["tag channel"] = Box(tag1.left - halo, mask.top + halo, tag1.right + halo, tag1.bottom - halo)
         return regions, channels
 
     def check_density(self, banks, tags):
