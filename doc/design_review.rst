@@ -238,9 +238,9 @@ The rules of the final revision (Limpopo-RAC specification, section Final
 revision: fill forwarding, and the final-revision text of the interface note) were
 read in the same way, against the requirements and the base rules, with cases
 worked at the limits and across mode changes. F1 to F5 changed rules, and the
-specification now states them as given in the fix column. F6 stays open until the
-protocol model covers the slots, which must happen before the RTL of the final
-revision is written, and F7 stays open until the first placement of that RTL. No
+specification now states them as given in the fix column. F6 is settled by the
+final protocol model (Protocol models, section Final protocol model), and F7 stays
+open until the first placement of the final RTL. No
 bench case of the final revision exists yet, so every case named below is still
 to be written.
 
@@ -355,15 +355,17 @@ to be written.
        exist to find. The read check of the models compares a read with writes
        only, so it would not see F2 either.
      - serious
-     - Open until the models show it. No rule change. Before the final RTL, the
-       protocol model gains two slots on an entry, the ``written`` mask, the
-       lost-slot request and the write that waits for a slot, with a check that
-       reads of one word never return values in the reverse of their acceptance
-       order. The pipeline model already takes 431 s of its 900 s, so the
-       grant-edge timing of F2 to F4 is left to the bench unless a reduced
-       pipeline model fits.
-     - protocol model (``make model``), seen to fail on F1 and F2 before their
-       fixes
+     - Settled. No rule change. The final protocol model has two slots on an
+       entry, the ``written`` mask, the lost-slot request and the write that
+       waits for a slot, with a check that reads of one word never return values
+       in the reverse of their acceptance order. It passes with the present
+       rules, and its copies with the rules before F1 and before F2 each stop on
+       their own check. It decides at message level with one word per
+       invalidation, so the grant-edge timing of F2 to F4 is left to the bench.
+     - ``make model MODEL_THREADS=3``: ``rac_protocol_final`` passes (13,240,665
+       states, 236 s), ``rac_protocol_final_broken_f1`` stops on "miss request
+       repeats a word" and ``rac_protocol_final_broken_f2`` on "reads of one
+       word returned out of order"
    * - F7
      - After the clock tree, run 13 measured the base revision's center column at
        61.5% against its 60% limit, which the specification derives as the final

@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue and its write in flight, the registered tracker compare, the registered completion pick and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below. A third model (``model/murphi/rac_pipeline_final.m``) is the pipeline model of the final revision, with the read slots and the forward register of the plan's section Final revision: fill forwarding.
+We check the cache's protocol with two Murphi models before the pipeline and tracker RTL is final. The protocol model (``model/murphi/rac_protocol.m``) follows the messages between the cache and the protocol engine, one decision at a time. The pipeline model (``model/murphi/rac_pipeline.m``) follows the same rules cycle by cycle through C0 to C3, with the update queue and its write in flight, the registered tracker compare, the registered completion pick and the bank ports. Both models implement the plan's sections Pipeline and Units, review findings R1, R4, R5, R7 and R9, and decisions D1, D2, D7 and D8, plus the rules listed under Rules for the specification below. Two further models cover the final revision of the plan's section Final revision: fill forwarding. The final model (``model/murphi/rac_pipeline_final.m``) is the pipeline model with the read slots and the forward register. The final protocol model (``model/murphi/rac_protocol_final.m``) is the protocol model with the read slots, the ``written`` mask, the lost-slot request and the writes that wait for a slot.
 
-All three run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 900 s limit and fails on an error trace, a time-out or a log without the verdict and state count. The same target runs the broken copy ``model/murphi/rac_pipeline_final_broken.m`` and fails unless it stops with an error trace on the check named in ``mk/model.mk``. A broken copy that passes or runs out of time fails the target. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
+All four run with ``make model``. The target generates C with rumur, compiles it with ``cc -O2 -mcx16``, runs each verifier with 12 threads under a 900 s limit and fails on an error trace, a time-out or a log without the verdict and state count. The same target runs the broken copies ``rac_pipeline_final_broken.m``, ``rac_protocol_final_broken_f1.m`` and ``rac_protocol_final_broken_f2.m`` and fails unless each stops with an error trace on the check named for it in ``mk/model.mk``. A broken copy that passes or runs out of time fails the target. ``MODEL_THREADS`` and ``MODEL_SECONDS`` can be set on the make command line. Files go to ``build/model/``.
 
 Size
 ----
@@ -153,6 +153,75 @@ Rules found
 - The lost words are asked for again only when the lost word's own first beat has arrived too. Otherwise the second miss request repeats a word that is still outstanding under the tag, which D8 treats as an error.
 - Asking for a lost word again clears its ``arrived`` and ``invalidated`` bits, so the new beat is written and forwarded. The new request is younger than the invalidation.
 
+Final protocol model
+--------------------
+
+The final protocol model is the protocol model with the tracker rules of the final revision. Requests are decided atomically at acceptance and again at replay, and the engine, invalidation and writeback rules and every check of the protocol model are kept. Read slots replace the primary read, and the model adds the following:
+
+- Each entry holds two read slots and a ``written`` mask. A read miss that allocates an entry takes slot 0, and the mask is cleared at allocation.
+- A read of a pending line follows the slot table of the specification. A read of a requested word that has not arrived attaches to the lowest free slot. A read of a word that is not requested attaches and adds the word, unless the line's writeback is leaving. With no free slot, or when its word has arrived and is not valid, the read waits for the entry to complete.
+- A write, full or partial, to a word held by a valid slot waits for the entry to complete. Requests that wait for the entry are bound to it and replay only after it completes. Every other waiting request replays as soon as its condition clears.
+- A beat that writes its bank sets its word in ``written`` and answers the slots of its word, lowest slot first. How many it answers is a free choice from none to all, which stands for the free entries of the response queue. Slots left over are answered from the bank.
+- A slot whose word has arrived and is not in ``written`` is lost. Once ``arrived`` equals ``requested``, no miss request is left to send and no writeback of the line is leaving, the lost words are asked for again under the same tag and their ``arrived`` and ``invalidated`` bits are cleared.
+- A ready entry that holds slots answers its lowest slot with a bank read at each completion step, and completes with the last one. A slot of a written word is answered from the bank after an invalidation of its word too, so the model keeps the bank word for it. An entry without slots completes with its last beat, as in the protocol model.
+
+Two rules are taken from the final tracker RTL, because the specification does not state them. An invalidation clears the local-write bit of its words, and a word added to ``requested`` clears its ``invalidated`` bit, since that invalidation is older than the new request.
+
+The model adds these checks:
+
+- reads of one word never return values in the reverse of their acceptance order. A read records the outstanding reads of its word that were accepted before it. When a read is answered, no older read may later return a newer value and no younger read an older one,
+- a slot is answered from the bank only for a word that its beat wrote,
+- a valid slot never sits on a locally written word,
+- every outstanding request waits in exactly one place, the replay queue or one slot, so it is answered exactly once.
+
+The size is the protocol model's, with two read slots per entry and one word per invalidation. Two slots are as many as the bridge IDs, so a read that finds every slot taken does not occur.
+
+The first version did not finish. With invalidations of both words and a separate completion step for every entry, it was stopped after 11.7 million states in 205 s on 3 threads, with 2.6 million states in the queue. Each of two cuts alone still ran past 290 s, at 15.6 million states: invalidations of one word, and entries without slots completing at their last beat, as in the protocol model. The model keeps both cuts. The protocol model still covers invalidations of both words. Entries that hold slots keep their separate completion steps, because the F2 case needs a ready entry with a slot that waits while other requests and an invalidation go by.
+
+The model found no fault in the rules of the final revision at this size.
+
+Broken copies
+~~~~~~~~~~~~~
+
+Two copies restore the rules as they stood before findings F1 and F2 of the design review (Design review, section Review of fill forwarding). ``make model`` runs both and requires each to stop on its own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - rule restored
+     - stops on
+     - trace
+   * - ``rac_protocol_final_broken_f1.m``
+     - a slot is lost as soon as its word is invalidated, and the lost words are asked for again once every other requested word has arrived
+     - miss request repeats a word
+     - a read of word 1 misses and the engine takes its request. An invalidation of word 1 is accepted before the beat, the lost word is asked for again at once, and the engine takes a second request for word 1 under the same tag while the first beat is still owed.
+   * - ``rac_protocol_final_broken_f2.m``
+     - no ``written`` mask, so a slot of an invalidated word is lost even when its beat wrote the bank
+     - reads of one word returned out of order
+     - a full-word write of word 1 allocates the line. Read R1 of word 0 misses and its beat is written with no room to forward. Read R2 of word 0 hits and returns the beat's value. An invalidation of word 0 makes R1's slot lost, the word is asked for again, the acknowledgment is taken and another node writes the word. The new beat forwards the newer value to R1, which is older than R2.
+
+The other new checks were each seen to fail on a copy made by hand and not kept, run for at most 120 s on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule left out
+     - result
+     - states
+   * - an entry with a lost slot is not ready
+     - slot answered from a word that its beat did not write
+     - 26,829
+   * - an invalidation clears the local-write bit
+     - slot on a locally written word
+     - 15,055
+   * - a forwarded slot is cleared
+     - request lost or held twice
+     - 307
+   * - a write waits for a valid slot of its word
+     - read returned a value outside its window, with the write's data from the bank
+     - 6,376
+
 Results
 -------
 
@@ -164,21 +233,33 @@ Results
      - states
      - rules fired
      - time (4 threads)
+     - time (3 threads)
    * - protocol
      - no error
      - 5,149,760
      - 18,536,657
      - 62 s
+     - 69 s
+   * - final protocol
+     - no error
+     - 13,240,665
+     - 47,301,270
+     - not run
+     - 236 s
    * - pipeline
      - no error
      - 58,362,198
      - 162,034,562
      - 431 s
+     - 531 s
    * - final
      - no error
      - 57,104,949
      - 170,275,217
      - 648 s
+     - 773 s
+
+The 3-thread figures come from one run of ``make model MODEL_THREADS=3``, which passed every model and every broken copy in 29 minutes and peaked near 4.2 GB. The broken copies stopped after 26,302 states (F1), 782,465 states (F2) and 611 states (the final model's copy). The final protocol model stays inside five minutes on 3 threads. The two pipeline models run past five minutes, and the 900 s limit of the target stands for them as described below.
 
 The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/model/*.log``) on the model of the frozen RTL's timing. The pipeline model peaks near 4.0 GB. It took 431 s on 4 threads, so the target's limit was raised from 300 s to 900 s. It has not been run on the target's 12 threads. Before the update queue write and the completion pick were registered, the pipeline model had 27,301,788 states and took 75 s on 12 threads. With two bridge writes that earlier model explored 34.7 million states in 220 s without an error and did not finish, so it was cut to one write.
 
@@ -271,6 +352,8 @@ Protocol engine rules:
 What the models leave out
 -------------------------
 
+- The final protocol model decides at message level, so the grant-edge timing of findings F2 to F4, the forward register and its wait, the pick register and the response queue are not in it. Its free choice of answers at a beat stands for the queue. Invalidations cover one word, every entry without slots completes at its last beat, and a read that finds every slot taken cannot occur with two IDs.
+- No check of the final protocol model depends on binding a waiting request to its entry. A copy that replays bound requests as soon as their condition clears ran 120 s (6.9 million states) without an error and did not finish.
 - The final model cannot reach a fifth read or a beat that waits for the forward register (see Results). A read that stays attached forever is not caught, because liveness is not checked.
 - Liveness is not checked. A property that every state can drain to no outstanding request ran for more than five minutes in its proof phase on the protocol model and was removed. Only rumur's deadlock check remains, and the engine environment can always act, so it proves little about waiting requests.
 - Sets, more than one way, the tree PLRU and frame locks of other ways, parity, the registers, the counters, resets and error responses are not modelled.

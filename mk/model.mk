@@ -1,9 +1,11 @@
 # MODEL CHECKING
 
 MODEL_BUILD := build/model
-MODEL_NAMES := rac_protocol rac_pipeline rac_pipeline_final
-# Each copy leaves out one rule and must stop on the check named here with an error trace.
-MODEL_BROKEN := rac_pipeline_final_broken
+MODEL_NAMES := rac_protocol rac_protocol_final rac_pipeline rac_pipeline_final
+# Each copy leaves out or reverts one rule and must stop on the check named here with an error trace.
+MODEL_BROKEN := rac_protocol_final_broken_f1 rac_protocol_final_broken_f2 rac_pipeline_final_broken
+rac_protocol_final_broken_f1_ERROR := miss request repeats a word
+rac_protocol_final_broken_f2_ERROR := reads of one word returned out of order
 rac_pipeline_final_broken_ERROR := forwarded a beat that the cache does not hold
 
 MODEL_THREADS := 12
