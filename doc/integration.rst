@@ -119,3 +119,77 @@ pin-order``, and ``make check-layout`` compares the final layout with it.
 The pins are those of the routed base revision (run 13b). The tag stack sits
 against the north edge, so no north pin faces it. A change is announced with a
 new file.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``views/`` of the build
+folder. Each corner's model and each mode's constraints come from an OpenROAD
+session of its own, so ``make -j4 views`` runs them side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rac.gds``
+     - the streamed layout
+   * - ``rac.v``
+     - gate-level netlist without fill, decap and antenna diodes (tie cells
+       stay, because they drive logic)
+   * - ``rac_physical.v``
+     - every cell, with the supply connections
+   * - ``rac.lef``
+     - abstract with the signal pins, Metal1 to Metal5 obstructed over the
+       whole block, and ``VDD`` and ``VSS`` as the TopMetal1 straps
+   * - ``rac_slow.spef``, ``rac_typ.spef``, ``rac_fast.spef``
+     - one OpenRCX extraction, its capacitance scaled by 1.12, 1.0 and 0.88
+       as in sign-off
+   * - ``rac_func.sdc``, ``rac_shift.sdc``
+     - the constraints of each mode as read on the layout with all three
+       corners, so every port budget names its reference register
+   * - ``rac_slow.lib``, ``rac_typ.lib``, ``rac_fast.lib``
+     - timing model of the functional mode at each corner
+
+Flat timing of the chip should read ``rac_physical.v``. The logical netlist has
+no antenna diodes, so their pin loads drop out of the SPEF when it is read
+with ``rac.v``, and paths that carry a diode read a few ps fast.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written by ``write_timing_model`` with one corner loaded,
+because with several corners every model gets the slow clock-to-output. Their
+SDC is the functional one without the driving cell on ``clk`` and ``cfg_clk``
+and without the output load. The tool counts the clock driver into every arc
+(about 50 ps at the slow corner) and adds the SDC's load below every load
+index of the output tables, while the chip drives the clock pins from its
+own tree and loads the outputs itself.
+
+The models leave out some of what sign-off times, and the chip must cover it:
+
+- They hold no clock uncertainty and no derate. The chip applies its own
+  uncertainty, and its late derate scales the clock-to-output arcs as flat
+  timing would. Setup and hold arcs are constraints and keep their value, so
+  the 5% OCV of the paths inside the block is missing there. The chip must add
+  that share as margin at the block's inputs, or time those ports flat.
+- Each output has one clock-to-output table for each edge, from its latest
+  path. A hold check at the chip's receivers against it is optimistic where
+  the earliest path to the same output is shorter.
+- ``rst_n`` and ``cfg_rst_n`` get the plain setup arc of the first
+  synchronizer stage. Their bound of one period from the port, which ignores
+  clock latency, is not in the model, so the chip's SDC must keep it.
+
+``make check-views`` compares each model with flat timing of
+``rac_physical.v`` and the corner's SPEF in OpenSTA, under the conditions the
+model was written in (``rac_func.sdc`` without the clock ports' driving cell,
+derates off). Every setup and hold arc and every clock-to-output at the SDC's
+20 fF load must agree within 2% of the flat figure or 10 ps, whichever is
+larger. Netlist, parasitics and constraints are the same on both sides, so
+only the interpolation of the output tables between their load points
+separates them. The bound sits well below the 50 ps that a clock driver adds
+to every arc. The check also prints, for each corner, how much the derates
+add to the setup and hold arcs, and how far the earliest output arrival lies
+below the model's clock-to-output. ``make check-views-fault`` runs it on a copy
+whose slow model has one setup arc made 0.1 ns later, and on a copy without
+that model, and expects both to fail.

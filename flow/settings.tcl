@@ -87,3 +87,7 @@ set eco_setup_window 0.5
 # The final revision adds about 8% of logic, so the base revision's limits are those of the final divided by 1.08.
 set max_utilization 0.51
 set max_region_density 0.60
+
+# HAND-OFF VIEWS
+# Every views session runs on one thread, so that make -j4 views runs four sessions on four threads.
+set views_thread_count 1

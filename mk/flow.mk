@@ -15,7 +15,8 @@ FLOW_STAMPS = $(FLOW_OUT)/stamps
 FLOW_COMMON = flow/libraries.tcl flow/rc.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan scan pdn global-place place check-place ci-place show-check-failures \
-    cts timing-repair global-route route eco final gds pin-order check-layout signoff FORCE
+    cts timing-repair global-route route eco final gds views check-views check-views-fault pin-order check-layout \
+    signoff FORCE
 
 # CONTENT STAMPS
 # A stage depends on the md5 of its input files, not on their dates, because a fresh checkout gets new dates while
@@ -84,6 +85,45 @@ $(FLOW_OUT)/final/rac.gds: $(FLOW_OUT)/final/rac.odb $(FLOW_STAMPS)/stream.md5
 	@test -s $@ || (cat $(FLOW_LOG)/stream.log; exit 1)
 
 gds: $(FLOW_OUT)/final/rac.gds
+
+# HAND-OFF VIEWS
+# Written from the final layout: the extraction and the netlists first, then the SDC of each mode and a timing
+# model for each corner, each in its own session. OUT_DIR is absolute here, so FLOW_OUT may be either.
+VIEWS_DIR = $(FLOW_OUT)/views
+VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(abspath $(FLOW_OUT)) TMPDIR=/tmp
+VIEWS_CORNERS = slow typ fast
+VIEWS_SCRIPTS = flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/eco_measure.tcl
+
+$(eval $(call content_stamp,views,$(VIEWS_SCRIPTS) $(FLOW_COMMON) $(FLOW_SHIFT_SDC),$(call stage_settings,$(VIEWS_SCRIPTS) flow/libraries.tcl)))
+
+$(VIEWS_DIR)/rac.gds: $(FLOW_OUT)/final/rac.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/rac.v $(VIEWS_DIR)/rac_physical.v $(VIEWS_DIR)/rac.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rac_%.spef) &: \
+    $(FLOW_OUT)/final/rac.odb $(FLOW_STAMPS)/views.md5
+	@mkdir -p $(FLOW_LOG) $(FLOW_OUT)/reports $(VIEWS_DIR)
+	$(VIEWS_ENV) ECO_DB=final/rac.odb ECO_SPEF=views.spef $(OPENROAD) flow/eco_measure.tcl \
+	    > $(FLOW_LOG)/views_extract.log 2>&1 || (tail -30 $(FLOW_LOG)/views_extract.log; exit 1)
+	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl > $(FLOW_LOG)/views.log 2>&1 || (tail -30 $(FLOW_LOG)/views.log; exit 1)
+
+$(VIEWS_DIR)/rac_func.sdc $(VIEWS_DIR)/rac_shift.sdc: $(VIEWS_DIR)/rac_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rac_%.spef)
+	$(VIEWS_ENV) SDC_FILE=$(CURDIR)/$(if $(filter func,$*),$(FLOW_SDC),$(FLOW_SHIFT_SDC)) VIEW_SDC=$(abspath $@) \
+	    $(OPENROAD) flow/views_sdc.tcl > $(FLOW_LOG)/views_sdc_$*.log 2>&1 || (tail -30 $(FLOW_LOG)/views_sdc_$*.log; exit 1)
+
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/rac_%.lib): $(VIEWS_DIR)/rac_%.lib: $(VIEWS_DIR)/rac_%.spef
+	$(VIEWS_ENV) SDC_FILE=$(CURDIR)/$(FLOW_SDC) VIEW_CORNER=$* $(OPENROAD) flow/views_model.tcl \
+	    > $(FLOW_LOG)/views_model_$*.log 2>&1 || (tail -30 $(FLOW_LOG)/views_model_$*.log; exit 1)
+	@test -s $@ || (echo "$@ was not written"; exit 1)
+
+views: $(VIEWS_DIR)/rac.gds $(VIEWS_DIR)/rac_func.sdc $(VIEWS_DIR)/rac_shift.sdc $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rac_%.lib)
+
+# The models must agree with flat timing of the same netlist and SPEF, and the check must fail on a changed arc.
+check-views: views
+	python3 scripts/check_views.py $(VIEWS_DIR) $(FLOW_OUT)/lib $(VIEWS_CORNERS)
+
+check-views-fault: views
+	python3 scripts/run_views_cases.py $(VIEWS_DIR) $(FLOW_OUT)/lib $(FLOW_OUT)/cases/views
 
 # TIMING
 $(eval $(call content_stamp,report_timing,flow/report_timing.tcl flow/latency.tcl $(FLOW_COMMON),$(call stage_settings,flow/report_timing.tcl flow/latency.tcl flow/libraries.tcl)))
