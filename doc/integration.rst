@@ -153,7 +153,8 @@ session of its own, so ``make -j4 views`` runs them side by side.
 
 Flat timing of the chip should read ``rac_physical.v``. The logical netlist has
 no antenna diodes, so their pin loads drop out of the SPEF when it is read
-with ``rac.v``, and paths that carry a diode read a few ps fast.
+with ``rac.v``. Paths that carry a diode then read fast, by up to 10 ps on
+a setup arc at the slow corner.
 
 Timing models
 ~~~~~~~~~~~~~
