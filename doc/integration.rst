@@ -185,12 +185,14 @@ The models leave out some of what sign-off times, and the chip must cover it:
 ``rac_physical.v`` and the corner's SPEF in OpenSTA, under the conditions the
 model was written in (``rac_func.sdc`` without the clock ports' driving cell,
 derates off). Every setup and hold arc and every clock-to-output at the SDC's
-20 fF load must agree within 2% of the flat figure or 10 ps, whichever is
+20 fF load must agree within 1% of the flat figure or 10 ps, whichever is
 larger. Netlist, parasitics and constraints are the same on both sides, so
 only the interpolation of the output tables between their load points
-separates them. The bound sits well below the 50 ps that a clock driver adds
-to every arc. The check also prints, for each corner, how much the derates
+separates them, by up to 0.6%. A clock driver counted into the model adds
+about 50 ps to every arc, 1.5% of a 3.5 ns clock-to-output, which the bound
+rejects. The check also prints, for each corner, how much the derates
 add to the setup and hold arcs, and how far the earliest output arrival lies
-below the model's clock-to-output. ``make check-views-fault`` runs it on a copy
-whose slow model has one setup arc made 0.1 ns later, and on a copy without
-that model, and expects both to fail.
+below the model's clock-to-output. ``make check-views-fault`` runs it on copies
+whose slow model has one setup arc made 0.1 ns later, or every arc moved as
+a clock driver moves it, and on a copy without that model, and expects each
+to fail.

@@ -17,11 +17,12 @@ CORNER_VIEWS = {
 MACROS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 CLOCK_PORTS = ("clk", "cfg_clk")
 
-# A model figure may differ from the flat one by 2% of the flat figure or by 10 ps, whichever is larger. Both come
+# A model figure may differ from the flat one by 1% of the flat figure or by 10 ps, whichever is larger. Both come
 # from the same netlist, SPEF and constraints, so setup and hold agree to the model's five digits, and the only step
-# between them is the linear interpolation of clock-to-output between the load points of 1 and 23.4 fF, which stays
-# under 1%. The bound is well below the 52 ps that a driving cell on the clock port adds to every arc at slow.
-RELATIVE_TOLERANCE = 0.02
+# between them is the linear interpolation of clock-to-output between the load points of 1 and 23.4 fF, which stayed
+# within 0.6%. A driving cell on the clock port adds 52 ps to every arc at slow, 1.5% of a 3.5 ns clock-to-output,
+# and must fail.
+RELATIVE_TOLERANCE = 0.01
 ABSOLUTE_TOLERANCE = 0.010
 
 TIMING_TYPES = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "latest"}
