@@ -237,4 +237,25 @@ all three corners, so they are not comparable with earlier rows.
      -
      - 1,075,495 (placed)
      - 56.6%
-
+   * - `15 <15-turned-tags-and-bank-registers.rst>`_
+     - RTL of ``dc54cbe``, tag macros turned upright, bank pin registers set at
+       their pins
+     - global route from placement, ideal clocks (failed: 2,943 overflowed gcells
+       over the turned macros)
+     - -1.10 (placement repair), -6.73 on global routes
+     - -420
+     -
+     - 2,943
+     -
+     - about 980,000 (placed)
+     - 51.6%
+   * - `15b <15-turned-tags-and-bank-registers.rst>`_
+     - run 15 with only the bank output registers set at their pins
+     - placement repair
+     - -1.60
+     - -690
+     -
+     -
+     -
+     -
+     -
