@@ -185,10 +185,13 @@ lookup depends.
   in the skid, or the slot goes to the update queue, while the free entries of a
   queue are no more than the lookups in C0 to C2. A request in the skid holds no
   queue entry and no response reservation until it issues. The update queue
-  takes an entry off its free count only when a write enters, so the write registered at the last edge is
-  counted as a writer beside C1 and C2. A completion beside a read in C2 fires
-  only while the free entries exceed the writers in C1 and the write in flight by
-  more than one, which keeps an entry for the slot in C0.
+  takes an entry off its free count only when a write enters, so the write
+  registered at the last edge is counted as a writer beside C1 and C2. Each
+  queue holds its free count in registers as a thermometer (one flip-flop for
+  each threshold), and the space check selects one of its bits by the number of
+  lookups in flight. A completion beside a read in C2 fires only while the free
+  entries exceed the writers in C1 and the write in flight by more than one,
+  which keeps an entry for the slot in C0.
 
 Order of requests to one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

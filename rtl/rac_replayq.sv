@@ -31,7 +31,7 @@ module rac_replayq
     input  logic        c2_again,           // C2 has the line and word of the last C2 slot
     output logic        c2_match,
 
-    output logic [3:0]  free_count
+    output logic [REPLAY_DEPTH-1:0] free_above     // bit j: more than j entries free
 );
 
     replay_t                  entry [REPLAY_DEPTH];
@@ -51,6 +51,7 @@ module rac_replayq
     logic [REPLAY_DEPTH-1:0]  in_c2;        // decided in this cycle
     logic                     match;
     logic                     pushed_last;
+    logic [REPLAY_DEPTH-1:0]  done_above;   // free entries once the replay in C2 leaves
 
     assign push_roused = push_tagged ? (wake_tagged & (wake_tag == push_tag)) : wake;
 
@@ -172,10 +173,37 @@ module rac_replayq
         end
     end
 
-    always_comb begin
-        free_count = '0;
+    // FREE COUNT
+    // The count is held as a thermometer for the slot arbiter. The count after the C2 replay leaves
+    // is formed from registers, so the late push and done decisions only select. A push into a full
+    // queue shifts an all-zero count and leaves it unchanged.
+    function automatic logic [REPLAY_DEPTH-1:0] thermometer(input logic [REPLAY_DEPTH-1:0] entries);
+        int free;
+        free = 0;
         for (int i = 0; i < REPLAY_DEPTH; i++) begin
-            free_count = free_count + {3'd0, ~busy[i]};
+            free = free + int'(!entries[i]);
+        end
+        for (int j = 0; j < REPLAY_DEPTH; j++) begin
+            thermometer[j] = (free > j);
+        end
+    endfunction
+
+    assign done_above = thermometer(busy & ~in_c2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_above <= '1;
+        end else if (replay_done) begin
+            free_above <= done_above;
+        end else if (push) begin
+            free_above <= free_above >> 1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (free_above == thermometer(busy))
+            else $error("rac_replayq: free count differs from the busy entries");
         end
     end
 

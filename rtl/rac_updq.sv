@@ -25,12 +25,11 @@ module rac_updq
     output logic [63:0] c2_mask,
     output logic [3:0]  c2_dirty_ways,     // ways of the C2 set that may hold a dirty word
 
-    output logic [2:0]  free_count,         // the write in flight is not taken off
+    output logic [UPDATE_DEPTH-1:0] free_above,    // bit j: more than j entries free, the write in flight not taken off
     output logic        write_flight
 );
 
     logic [UPDATE_DEPTH-1:0] busy;
-    logic [UPDATE_DEPTH-1:0] counted;
     logic [5:0]              set [UPDATE_DEPTH];
     logic [63:0]             value [UPDATE_DEPTH];
     logic [63:0]             mask [UPDATE_DEPTH];
@@ -51,6 +50,8 @@ module rac_updq
     logic [3:0]              c1_dirty_ways;
     logic [3:0]              seen_dirty_ways;
     logic [5:0]              written_set;
+    logic                    taken;         // a write allocates an entry at this edge
+    logic                    leaving;       // the draining entry is freed if the drain is taken
 
     // PICKS
     always_comb begin
@@ -104,7 +105,6 @@ module rac_updq
         assign value[i] = stored_value;
         assign mask[i] = stored_mask;
 
-        (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 busy[i] <= 1'b0;
@@ -112,19 +112,6 @@ module rac_updq
                 busy[i] <= 1'b1;
             end else if (drain_take && drain_pick[i]) begin
                 busy[i] <= 1'b0;
-            end
-        end
-
-        // Copy of busy for the free count, which the slot arbiter and the completion need early. Both
-        // copies are kept, or synthesis merges them.
-        (* keep *)
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                counted[i] <= 1'b0;
-            end else if (allocate[i] || merge[i]) begin
-                counted[i] <= 1'b1;
-            end else if (drain_take && drain_pick[i]) begin
-                counted[i] <= 1'b0;
             end
         end
 
@@ -150,10 +137,38 @@ module rac_updq
         end
     end
 
-    always_comb begin
-        free_count = '0;
+    // FREE COUNT
+    // The count is held as a thermometer, so the slot arbiter and the completion read their space
+    // checks from single flip-flops. A write takes one entry and the drain frees one, so the count
+    // moves by one at most. An entry that a write merges into at the edge it drains stays busy.
+    assign taken = written & ~|same_set & ~&busy;
+    assign leaving = |busy & ~(written & |(same_set & drain_pick));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_above <= '1;
+        end else if (taken && !(drain_take && leaving)) begin
+            free_above <= free_above >> 1;
+        end else if (!taken && drain_take && leaving) begin
+            free_above <= {free_above[UPDATE_DEPTH-2:0], 1'b1};
+        end
+    end
+
+    function automatic logic [UPDATE_DEPTH-1:0] thermometer(input logic [UPDATE_DEPTH-1:0] entries);
+        int free;
+        free = 0;
         for (int i = 0; i < UPDATE_DEPTH; i++) begin
-            free_count = free_count + {2'd0, ~counted[i]};
+            free = free + int'(!entries[i]);
+        end
+        for (int j = 0; j < UPDATE_DEPTH; j++) begin
+            thermometer[j] = (free > j);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (free_above == thermometer(busy))
+            else $error("rac_updq: free count differs from the busy entries");
         end
     end
 

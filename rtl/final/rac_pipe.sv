@@ -227,7 +227,7 @@ module rac_pipe
     logic [63:0]  queued_value;
     logic [63:0]  queued_mask;
     logic [3:0]   queued_dirty_ways;
-    logic [2:0]   update_free;
+    logic [UPDATE_DEPTH-1:0] update_free_above;    // bit j: more than j entries free
     logic         update_flight;            // registered at E2, enters the queue at E3
     logic         update_write;
     logic         update_by_lookup;
@@ -239,7 +239,7 @@ module rac_pipe
     logic         replay_ready;
     replay_t      replay_pick;
     logic         replay_match;
-    logic [3:0]   replay_free;
+    logic [REPLAY_DEPTH-1:0] replay_free_above;
     logic         replay_push;
     replay_t      replay_entry;
     logic         replay_wake;
@@ -344,8 +344,8 @@ module rac_pipe
         reserved_count = response_count + {3'd0, s1_reserved} + {3'd0, s2_reserved} + {3'd0, s3_valid} + {3'd0, s4_valid} + {3'd0, s5_valid} + {1'b0, forward_held};
     end
 
-    assign update_ok = (update_free > {1'b0, writers});
-    assign replay_ok = (replay_free > {2'b0, pushers});
+    assign update_ok = update_free_above[writers];
+    assign replay_ok = replay_free_above[pushers];
     assign response_ok = (reserved_count < 4'(RESPONSE_DEPTH));
 
     // COMPLETION HOSTS
@@ -720,7 +720,7 @@ module rac_pipe
     // another line, which counted no update queue entry, so it leaves room for the writers in C1 and C0.
     assign s2_host = (s2_kind == OP_TAG_WRITE) || (s2_kind == OP_IDLE);
     assign s2_read = s2_request & ~s2.write;
-    assign light_ok = (update_free > {1'b0, writers_c1} + 3'd1);
+    assign light_ok = update_free_above[{1'b0, writers_c1} + 3'd1];
     assign complete_read = complete_entry.primary;
     assign complete_light = s2_read & ~complete_read & ~complete_same_line & light_ok;
     assign complete_fire = complete_ready & (s2_host | complete_light) & (complete_read ? s2_reserved & ~fill_clash : 1'b1);
@@ -756,7 +756,7 @@ module rac_pipe
         .c2_value     (queued_value),
         .c2_mask      (queued_mask),
         .c2_dirty_ways (queued_dirty_ways),
-        .free_count   (update_free),
+        .free_above   (update_free_above),
         .write_flight (update_flight)
     );
 
@@ -798,7 +798,7 @@ module rac_pipe
         .c1_word      (s1.word),
         .c2_again     (line_again & word_again),
         .c2_match     (replay_match),
-        .free_count   (replay_free)
+        .free_above   (replay_free_above)
     );
 
     // INVALIDATIONS
