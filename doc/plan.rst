@@ -543,12 +543,17 @@ logic reaches about 55%.
 - A strip of 10 um in front of every macro's pin edge, beyond the 5 um halo, is
   kept free of cells, so that the 345 pins of each macro leave on Metal2 and
   Metal3 (run 12). Each channel holds the DIN, command, output and writeback registers of its
-  two banks, and opens toward the center column.
+  two banks, and opens toward the center column. The flow sets the 210 registers on each bank's
+  pins in the seven rows at its pin edge before global placement, because the placer had left
+  them up to 2,000 um away (runs 14b and 15).
 - The tag stack in the middle of the center column, against the north edge: T0
   with pins down and T1 mirrored, facing one 170 um channel that holds all four
   ways' tag registers, then M below T1, facing the decide logic. Nothing is
   placed above T0, because nets between cells there and the tag channel cross
-  T0, where global routing has no capacity (run 13).
+  T0, where global routing has no capacity (run 13). Nets between the tag
+  channel and the core go round T1 and M. T0 and T1 turned upright beside the
+  towers removed that detour, but the 670 nets that then cross each of them on
+  Metal5 overflowed global routing (run 15), so the stack stays.
 - Pins sit on the center column's north (``pb_*``) and south (``pe_*``) edges,
   facing their registers. The north pins take the two spans beside the tag
   stack, requests first. The AXI, clock, reset and test pins sit on the west
