@@ -930,8 +930,11 @@ number of cycles from that beat's transfer to the read's response over the
 measurement window. ``forwarded_read_share`` is the share of the window's
 accepted reads that wait for a fill and are answered within 6 cycles of the beat,
 which the base revision never achieves. About 20% of reads miss in the workload and
-nearly all of them attach, so we expect about 0.19. The goal leaves room for reads
-that wait behind a write or a full entry.
+nearly all of them attach. A beat whose slots find no free response queue entry
+leaves them to be answered from the bank at completion. The workload does that for
+about 15% of the waiting reads (Limpopo-RAC verification, section Fill wait of the
+final revision), so the share is about 0.17 rather than 0.19, and no read waited
+behind a write or a full entry.
 
 Forwarded reads no longer replay, which spares a lookup and an M read for each
 read that the base revision replays. The sustained rate should therefore not fall,

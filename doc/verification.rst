@@ -37,6 +37,8 @@ Structure
      - the runs
    * - ``tb/rac_tb_forward.svh``
      - the fill forwarding cases of the directed run
+   * - ``tb/rac_tb_probe.svh``
+     - the fill wait probe, built only with ``FILL_PROBE`` defined
    * - ``tb/sram_models.sv``
      - simulation models of both SRAM macros and the parity injection package
        ``rac_fault_pkg``, used by sign-off in place of the PDK's models
@@ -564,6 +566,129 @@ Results, and the final revision's goals follow from the specification.
      - request again beside an attach, the largest number of further requests of
        the lost word over the sweep
      - 1
+
+Fill wait of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit ea76a84 the workload gives ``fill_wait_cycles`` 8.11
+against the goal of 5, with ``forwarded_read_share`` 0.166. We split that
+wait with a probe that is compiled only when ``FILL_PROBE`` is defined. It
+watches the fill grant, the forward register, the completion fire and the C2
+answer inside the design, takes each read's wait exactly as the bench does, and
+only prints. The sign-off runs never define it. The probe build gives the same
+figures as the sign-off run, which was::
+
+    signoff run signoff/rac_final.toml --only design,bench --out build/fillwait -j 3
+
+The probe build is the bench build with ``-DFILL_PROBE`` added to the Verilator
+command, run with ``+test=workload``. In the window, 2,960 of the 15,076
+accepted reads waited for a fill beat. ``pb_rsp_ready`` never held a response,
+and no waiting read was replayed or answered by its own lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - answer
+     - reads
+     - share
+     - mean wait
+     - median
+     - 90th percentile
+     - max
+     - share of the summed wait
+   * - forwarded from the beat
+     - 2,512
+     - 0.849
+     - 4.00
+     - 4
+     - 5
+     - 8
+     - 0.42
+   * - from the bank at completion
+     - 448
+     - 0.151
+     - 31.15
+     - 24
+     - 60
+     - 201
+     - 0.58
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait (cycles)
+     - 3 or less
+     - 4
+     - 5
+     - 6
+     - 7 to 20
+     - over 20
+   * - forwarded
+     - 560
+     - 1,475
+     - 405
+     - 62
+     - 10
+     - 0
+   * - from the bank
+     - 0
+     - 0
+     - 0
+     - 0
+     - 181
+     - 267
+
+The mean cycles of each step, from the beat's transfer to the read's response
+transfer, are below. For a forwarded read the middle step ends at the push into
+the response queue, and for a bank answer at the completion fire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - forwarded
+     - from the bank
+   * - beat transfer to grant
+     - 1.17
+     - 1.10
+   * - grant to push or fire
+     - 1.00
+     - 25.76
+   * - push or fire to response
+     - 1.83
+     - 4.28
+   * - total
+     - 4.00
+     - 31.15
+
+- A forwarded read takes 3 cycles at best. The grant waited for its bank in 368
+  cases, behind a C2 lookup or a victim read, and never for the forward
+  register. 1,678 of the 2,512 pushes came at the edge of a C5 response, which
+  the queue places first, so the answer left one cycle later. That makes 4
+  cycles the usual case.
+- Every bank answer was a slot that the forward register left at the grant for
+  want of a free response queue entry. In all 448 grants the queue had exactly
+  one free entry before C0, and C0 reserved it at the same edge (428 lookups,
+  10 tag writes and 10 idle slots). The slot then waited about 26 cycles for a
+  completion host, a tag write slot or the idle slot taken after 7 cycles
+  without one.
+- Seeds 2 and 3 give 7.93 and 7.74, with 14.7% and 13.7% of the waiting reads
+  answered from the bank and the same steps.
+
+The figure is therefore set by the bank answers, 15% of the waiting reads and
+58% of the wait. They alone add 0.151 times 31.15, or 4.7 cycles, to the mean,
+so the goal of 5 cannot be met with this RTL on this workload, even if every
+forwarded read took the best case of 3 cycles. The goal can be reached if C0
+leaves the last free entries to a held beat with slots, that is if
+``response_ok`` counts the slots of a held beat as reserved while the forward
+register is free. The grant then finds room whenever ``pb_rsp_ready`` is high.
+With ``pb_rsp_ready`` low the queue still fills and the slots go to the bank as
+now, so the beat never waits for the port. With the 448 reads forwarded at the
+4 cycles of the others, the mean would be about 4.0. This was not built or run.
+It costs C0 a slot at those grants (448 in 24,417 cycles) and saves the idle
+host slots of the bank answers, so we expect the rate of 0.819 to stay above
+0.8, but only the bench can show it. It also puts a count of the beat's slots
+into the arbiter's queue space term, which must be checked for timing.
 
 Parity injection
 ----------------

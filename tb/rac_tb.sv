@@ -544,6 +544,10 @@ module rac_tb;
         $finish;
     endtask
 
+`ifdef FILL_PROBE
+    `include "rac_tb_probe.svh"
+`endif
+
     // TESTS
     `include "rac_tb_tests.svh"
 

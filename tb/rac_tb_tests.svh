@@ -241,6 +241,9 @@ task automatic test_workload();
              window_reads, waited_reads, forwarded_reads);
     $display("FIGURE forwarded_read_share %0.3f", real'(forwarded_reads) / real'(window_reads));
     $display("FIGURE fill_wait_cycles %0.2f", waited_reads == 0 ? 0.0 : real'(wait_sum) / real'(waited_reads));
+`ifdef FILL_PROBE
+    probe_report(start_cycle, end_cycle);
+`endif
 endtask
 
 // PEAK READ HITS
