@@ -1399,6 +1399,7 @@ task automatic test_directed();
     requests.delete();
 
     frame_case();
+    update_queue_case();
 endtask
 
 // DIRTY VICTIMS IN EVERY FRAME
@@ -1542,6 +1543,101 @@ task automatic frame_case();
         void'(read_at(frame_words[n][36:3], frame_words[n][2:0]));
     wait_idle();
     $display("dirty victims in every frame: %0d words written and read back", frame_words.size());
+endtask
+
+// UPDATE QUEUE AT ITS SPACE LIMIT
+// A partial write hit to a clean word and an invalidation of a valid word each
+// leave one M update, which takes an entry unless its set is queued already.
+// The queue drains into M only in a slot with no lookup or with a full-word
+// write, so read hits between the updates keep every slot busy and leave room
+// in the queue to the space check alone. With no misses and no engine traffic
+// that check is the only reason for pb_req_ready to fall, so a low cycle in the
+// first stream shows that the queue reached its limit.
+localparam logic [27:0] UPDATE_TAG  = 28'h0900f00;
+localparam int          UPDATE_SETS = 16;          // sets written, and as many invalidated
+
+function automatic logic [33:0] update_line(input int set);
+    return make_line(UPDATE_TAG, 6'(set));
+endfunction
+
+task automatic update_queue_case();
+    rac_request  stream[$];
+    counters_t   baseline;
+    int          refused;
+    int          waited;
+
+    case_start("update queue at its space limit");
+    fill_min = 2;
+    fill_max = 10;
+
+    // words 0 to 3 valid and clean
+    for (int set = 0; set < 2 * UPDATE_SETS; set++)
+        for (int word = 0; word < 4; word++)
+            void'(read_at(update_line(set), word));
+    wait_idle();
+
+    // partial writes to new sets between read hits
+    for (int set = 0; set < UPDATE_SETS; set++) begin
+        stream.push_back(write_at(update_line(set), 0, 8'h0f));
+        stream.push_back(read_at(update_line((set + 5) % UPDATE_SETS), 1));
+    end
+    refused = 0;
+    waited  = 0;
+    while (!stream[stream.size() - 1].accepted && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+        if (pb_req_valid && !pb_req_ready)
+            refused++;
+    end
+    wait_idle();
+    $display("update queue: pb_req_ready low on %0d cycles of a stream of %0d requests", refused, stream.size());
+    if (refused == 0)
+        fail($sformatf("update queue: %0d partial writes to new sets between read hits accepted with no cycle of pb_req_ready low, so the queue never reached its space limit",
+                       UPDATE_SETS));
+
+    // invalidations and partial writes to new sets together
+    for (int set = UPDATE_SETS; set < 2 * UPDATE_SETS; set++)
+        invalidate(update_line(set), 8'h04);
+    for (int set = 0; set < UPDATE_SETS; set++) begin
+        void'(write_at(update_line(set), 2, 8'hf0));
+        void'(read_at(update_line(UPDATE_SETS + set), 3));
+    end
+    wait_idle();
+
+    // written words hit, invalidated words miss
+    read_counters(baseline);
+    for (int set = 0; set < UPDATE_SETS; set++) begin
+        void'(read_at(update_line(set), 0));
+        void'(read_at(update_line(set), 2));
+        void'(read_at(update_line(UPDATE_SETS + set), 2));
+    end
+    wait_idle();
+    expect_counter_delta(baseline, 2 * UPDATE_SETS, UPDATE_SETS, 0, 0,
+                         "update queue: reads of the written and the invalidated words");
+
+    // dirty words written back, and only those
+    // The model fails an acknowledgment that comes before the written-back
+    // data and a writeback of a clean word.
+    home_changes_enabled = 0;
+    for (int set = 0; set < UPDATE_SETS; set++)
+        invalidate(update_line(set), 8'hff);
+    wait_idle();
+    home_changes_enabled = 1;
+    for (int set = 0; set < UPDATE_SETS; set++)
+        for (int word = 0; word < 4; word++) begin
+            word_key_t key = {update_line(set), 3'(word)};
+            if (model.home_value(key) != model.current_value(key))
+                fail($sformatf("update queue: line %h word %0d holds %h at home, last written %h", key[36:3], word,
+                               model.home_value(key), model.current_value(key)));
+        end
+
+    // every word invalid after the invalidations
+    read_counters(baseline);
+    for (int set = 0; set < UPDATE_SETS; set++)
+        for (int word = 0; word < 4; word++)
+            void'(read_at(update_line(set), word));
+    wait_idle();
+    expect_counter_delta(baseline, 0, 4 * UPDATE_SETS, 0, 0, "update queue: reads after the invalidation of the written lines");
 endtask
 
 `include "rac_tb_forward.svh"
