@@ -359,6 +359,17 @@ Directed cases
        partial write misses. Every written word is then read back
      - home holds the last write of every word of each replaced line, no clean
        word is written back, and every read returns the last write
+   * - update queue at its space limit
+     - words 0 to 3 of one line in each of sets 0 to 31 valid and clean. Partial
+       writes of word 0 in sets 0 to 15 offered back to back, each followed by a
+       read hit. Then invalidations of word 2 in sets 16 to 31 together with
+       partial writes of word 2 in sets 0 to 15 and read hits. Then reads of
+       every written and invalidated word, invalidations of the written lines and
+       reads of words 0 to 3 of them
+     - ``pb_req_ready`` is low on at least one cycle of the first stream. The
+       written words hit and the invalidated words miss (exact counter changes),
+       each dirty word is written back before its acknowledgment and no clean
+       word is, and every word misses after the invalidations
 
 The dirty-victim case is aimed at the dirty flag that the update queue keeps for
 each frame. A full-word write that is looked up while an M update is queued reads
@@ -381,6 +392,26 @@ each way changes from set to set.
 - The first pass evicts lines made dirty by the four kinds of write. The second
   evicts the lines that the first pass allocated with full-word writes, each
   dirty from its allocation and from the write hits that followed.
+
+The update queue case is aimed at the space check of the 6-entry update queue.
+A partial write hit to a clean word and an invalidation of a valid word each
+leave an M update, and every update of this case has a set of its own, so each
+takes an entry. The queue drains into M only in a slot with no lookup or with a
+full-word write, and the read hits keep every slot a lookup, so only the space
+check makes room. In the first stream there are no misses and no engine
+traffic, so a cycle with ``pb_req_ready`` low can only come from that check. The
+case fails if there is none, because it would then pass without having reached
+the limit.
+
+- A write that the queue dropped would lose its dirty bit, and the
+  invalidations at the end would be acknowledged without the written-back data.
+- A dropped invalidation would leave its word valid, and the read that follows
+  would count as a hit and could return the value from before the home change.
+- The check cannot see how many entries were busy. The space check keeps room
+  for the three writers in C1, C2 and flight beside the busy entries, and a
+  stalled slot drains one, so at most five entries are ever busy at an edge. A
+  copy of the RTL with a probe on the busy bits showed five in this case and in
+  the workload run, and never six.
 
 Fill forwarding cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -594,8 +625,8 @@ A single run can be repeated with the command in the ``.cmd`` file beside its lo
 failures after which a run stops, and ``+cycles=N`` moves the watchdog from
 400,000 cycles. The 12 runs take about 7 s of simulation together on the
 base revision, against the 40 s allowed, and about 10.5 s on the final
-revision. The directed run is the longest, at about 55,000 cycles on the final
-revision and 58,000 on the base revision, of which the forwarding cases take
+revision. The directed run is the longest, at about 56,000 cycles on the final
+revision and 60,000 on the base revision, of which the forwarding cases take
 about 15,000 and the dirty-victim case about 23,000.
 
 Results
@@ -919,6 +950,22 @@ on any of the three revisions, and what happens to it now.
      - not drawn now. We ran the 12 runs once on a copy of the RTL with an
        assertion that no two busy entries hold one set. It never fired, and at
        most 3 entries were busy
+   * - ``rac_updq``: ``~&busy`` forced to 1 in ``taken`` (control draw, frozen
+       RTL with the request skid, reported as stuck at 0)
+     - none. The term matters only when a write that allocates meets six busy
+       entries, and the space check never lets a sixth entry fill while a write
+       is in flight (see the update queue case)
+     - survives. The update queue case reaches the space limit but cannot reach
+       six busy entries. A copy with ``taken`` held at 0, so that the free count
+       never falls, is caught by the dirty-victim case and, on its own, by the
+       update queue case
+   * - ``rac_pipe``: the write in flight left out of ``writers_c1``, and
+       ``light_ok`` read one threshold lower (hand-made, two mutants)
+     - the space check leaves less room for writers. With the first, six entries
+       were busy in the workload run and in the update queue case, and no write
+       was dropped, because the slot that stalls on the full queue drains an
+       entry before the next write is decided
+     - both survive all 12 runs
    * - ``rac_tracker`` (final revision): ``~&slot_valid[i]`` stuck in the free
        slot view of entry 7 (all draw)
      - entry 7 never shows a free slot, so a read of its pending line waits for
