@@ -12,6 +12,12 @@ synth = "build/rac_final/synth.v"
 odb = "build/rac_final/final/rac.odb"
 gds = "build/rac_final/final/rac.gds"
 
+# Both revisions share one outline and one pin placement, so the final layout is held to the base revision's.
+[frozen]
+start = "build/rac/final/rac.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final RTL drop is absorbed in the base revision's outline, ports and pin placement, which both neighbours were given at RTL freeze"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
