@@ -4,6 +4,7 @@ FLOW_OUT ?= build/rac
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+SIGNOFF_CONFIG ?= signoff/rac.toml
 SIGNOFF_OUT ?= build/signoff/rac
 # For example --record -j 12.
 SIGNOFF_ARGS ?=
@@ -16,7 +17,7 @@ FLOW_COMMON = flow/libraries.tcl flow/rc.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan scan pdn global-place place check-place ci-place show-check-failures \
     cts timing-repair global-route route eco final gds views check-views check-views-fault pin-order check-layout \
-    signoff FORCE
+    signoff signoff-final FORCE
 
 # CONTENT STAMPS
 # A stage depends on the md5 of its input files, not on their dates, because a fresh checkout gets new dates while
@@ -169,7 +170,7 @@ check-layout: $(FLOW_OUT)/final/rac.gds
 # OPEN passes here as it does for the command, because every item that fails is then listed in signoff/pending.
 signoff: $(FLOW_OUT)/final/rac.gds
 	@rm -f $(FLOW_LOG)/check_layout.pass $(FLOW_LOG)/xcheck.pass $(FLOW_LOG)/scan_flush.pass
-	-signoff run signoff/rac.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_LOG)/signoff.log 2>&1
+	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_LOG)/signoff.log 2>&1
 	-$(MAKE) --no-print-directory check-layout && touch $(FLOW_LOG)/check_layout.pass
 	-$(MAKE) --no-print-directory xcheck xcheck-fault && touch $(FLOW_LOG)/xcheck.pass
 	-$(MAKE) --no-print-directory SCAN_DB=$(FLOW_OUT)/final/rac.odb scan-flush scan-flush-fault && touch $(FLOW_LOG)/scan_flush.pass
@@ -178,3 +179,8 @@ signoff: $(FLOW_OUT)/final/rac.gds
 	test -f $(FLOW_LOG)/check_layout.pass
 	test -f $(FLOW_LOG)/xcheck.pass
 	test -f $(FLOW_LOG)/scan_flush.pass
+
+# The final revision is laid out by the same flow, and its sign-off holds it to the base revision's final layout.
+signoff-final: $(FLOW_OUT)/final/rac.odb
+	$(MAKE) --no-print-directory signoff FLOW_DESIGN=designs/rac_final.json FLOW_OUT=build/rac_final \
+	    SIGNOFF_CONFIG=signoff/rac_final.toml SIGNOFF_OUT=build/signoff/rac_final
