@@ -64,7 +64,13 @@ global_route -allow_congestion -congestion_iterations $global_route_iterations -
 stop_on_overflow $congestion_report
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -repair_tns 100
+# Setup repair of 10,017 failing endpoints on global-route parasitics had made no reported progress after 20 minutes
+# (run 16), so it runs only where setup is within the gate.
+if {[sta::worst_slack -corner slow -max] > -$route_setup_repair_window} {
+    repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -repair_tns 100
+} else {
+    puts "global route: setup repair skipped, setup is worse than -$route_setup_repair_window ns"
+}
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 optimize_mirroring

@@ -67,6 +67,7 @@ set global_route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
 set global_route_iterations 50
 # Repair on the global routes works to these margins, and detailed routing starts only within the gate.
 set route_setup_margin 0.1
+set route_setup_repair_window 1.0
 set route_hold_margin 0.05
 # Setup has stayed short through three well-founded attempts (runs 13c, 14b, 15) and is listed as open, and the
 # specification lets hand-off go on from the best routed database, so from run 16 the gate is held open. The stage
