@@ -259,3 +259,26 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `16 <16-bank-registers-and-queue-space.rst>`_
+     - RTL of ``ea76a84`` (registered queue space), facing stack, bank pin
+       registers
+     - global route, setup repair on global routes (not finished)
+     - -3.35 after the tree, -4.10 on global routes, -6.70 after
+       ``repair_design`` and reroute
+     - -4,531 (tree)
+     - 0.018
+     - 0
+     -
+     - 969,354 (placed)
+     - 51.0% (placed), 59.0% after the tree
+   * - `16f <16-bank-registers-and-queue-space.rst>`_
+     - final revision, RTL of ``ea76a84``, flow of run 16
+     - global route (stopped: 2,749 overflowed gcells after ``repair_design``)
+     - -3.03 after the tree, -5.32 on global routes
+     - -4,923 (tree)
+     - -0.025
+     - 2,749
+     -
+     -
+     - 56.7% (placed)
+
