@@ -375,11 +375,12 @@ to be written.
        66% there. The statement that the floorplan leaves room for this logic does
        not hold on the present figures.
      - serious
-     - Open until the first placement shows it. No rule change. The
-       specification no longer claims room for this logic and defers to the
-       figure of the first placement of the final RTL. The outline and pins are
-       fixed, so the room must come from the base revision's own density, which
-       already misses its limit.
+     - Open, and shown. No rule change. The final RTL places at 63.7% in the
+       center column (run 16f), where the base revision places at 59.0% and
+       reaches 65.7% after the tree, and its global routes overflowed in 2,749
+       gcells of the center column after the repair's buffers. The outline and
+       pins are fixed, so the room must come from the base revision's own
+       density, which already misses its limit.
      - project floorplan check (``make ci-place``) on the final RTL, and the
        region densities after the tree
 
