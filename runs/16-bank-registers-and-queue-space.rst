@@ -102,6 +102,41 @@ repair on them had reported no progress after 20 minutes, so the stage now
 repairs setup only within 1 ns, and run 16b takes the same database from the
 tree with that rule.
 
+Run 16b took run 16's database after the tree through the stage with that
+rule. The repair's buffers did not clear the capacitance misses on the new
+routes, and setup got worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 16b, global routes
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold (ns)
+     - capacitance misses
+   * - before repair
+     - -4.10
+     - -6,639
+     - -0.198
+     - 4,919
+   * - after ``repair_design``, hold repair and reroute
+     - -6.65
+     - -9,857
+     - -0.008
+     - 4,312
+   * - after diodes and fill (stage end)
+     - -6.80
+     - -10,095
+     - +0.013
+     - 4,869
+
+Hold repair took 622 endpoints from -0.30 ns to met. The reroute after each
+repair had no overflow. A net that ``repair_design`` splits is routed again
+from scratch, and its new route can go round as far as the old one, so the
+capacitance misses come back with the same count. Repair on global routes is
+therefore no gain at this size, and detailed routing of run 16b started at
+-6.80 ns.
+
 In the final revision the same repair inserted 6,025 buffers, and the reroute
 overflowed in 2,749 gcells, all in the center column between x = 1,400 and
 1,800 um, below and around the tag stack. The stage stopped there.

@@ -281,4 +281,15 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      - 56.7% (placed)
+   * - `16b <16-bank-registers-and-queue-space.rst>`_
+     - run 16's database after the tree, setup repair on global routes only
+       within 1 ns
+     - detailed routing (running when this table was written)
+     - -6.80 on global routes after repair
+     - -10,095
+     - 0.013
+     - 0
+     -
+     -
+     -
 
