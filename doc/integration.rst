@@ -5,6 +5,12 @@ The cache is a flat hard block with one outline and one pin placement for both
 revisions. This note lists what the chip must provide and what it can rely on.
 Ports and their behaviour are in the Limpopo-RAC interface note.
 
+Two revisions are delivered. The base revision stalls a read of a pending line
+until the fill completes. The final revision answers up to four such reads from
+the matching fill beat, and waits on the protocol engine owners' approval of
+fill-beat ordering. Until that approval the chip integrates the base revision;
+the final revision drops into the same outline, pins and timing budgets.
+
 Clocks
 ------
 
