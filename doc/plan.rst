@@ -887,10 +887,12 @@ resolves in C2 in one cycle, and no stage is added to the hit path.
 
 The added storage is 48 slots of 10 bits, 16 ``written`` masks of 8 bits and the
 forward register of 91 bits, about 700 flip-flops, with the slot compares, the
-forward load and the second queue write port. Whether the center column has room
-for it is known only from the first placement of the final RTL (Design review,
-finding F7). The protocol models do not cover slots or the forward register (Protocol
-models, section What the models leave out).
+forward load and the second queue write port. The first placement of the final
+RTL puts the center column at 63.7%, and the global routes overflowed there
+after repair (run 16f, Design review, finding F7). The final protocol model
+covers two slots an entry, the ``written`` mask, lost slots and writes that wait
+for a slot, but not the forward register's timing (Protocol models, section What
+the models leave out).
 
 Goals
 ~~~~~
