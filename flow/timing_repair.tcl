@@ -22,6 +22,26 @@ if {$setup_repair_passes > 0} {
     repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes -repair_tns 100
 }
 
+# REBUFFER CHAINS
+# Setup repair strung up to 60 rebuffer cells in a row on side paths of the C2 decision, 5.5 ns on one path (run 16).
+# A rebuffer that drives only another rebuffer goes. An empty list would strip every buffer, the tree's too.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isOutputSignal] ? [continue] : [[$load getInst] getName]}}]
+        if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+            lappend chained [$inst getName]
+        }
+    }
+}
+puts "rebuffer chains: [llength $chained] cells removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+}
+
 # HOLD
 repair_timing -hold -hold_margin $hold_margin
 

@@ -169,3 +169,41 @@ Area
 The 64 fF limit on every net, 1,954 repair buffers and 1,931 hold buffers after
 the tree take 8 points of utilization. Every figure past placement misses its
 limit.
+
+Rebuffer chains
+---------------
+
+The worst path after run 16's tree, ``u_pipe.line_again`` to
+``u_pipe.u_replayq.woken[3]`` at -3.35 ns, runs through 60 ``rebuffer`` cells in
+a row, ``sg13g2_buf_1`` and ``buf_2`` of 0.1 ns each, 5.5 ns in all::
+
+     1    0.004    0.122    6.694 ^ rebuffer55006/X (sg13g2_buf_1)
+     1    0.008    0.123    6.817 ^ rebuffer55005/X (sg13g2_buf_1)
+     ...
+     1    0.010    0.147   12.197 ^ rebuffer54959/X (sg13g2_buf_2)
+
+Setup repair strings such chains on side paths and then fails on them. On run
+16's database after the tree, removing every ``rebuffer`` cell that drives only
+another one (157 of 306) and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 16 after the tree, slow corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold (ns)
+   * - as built
+     - -3.35
+     - -4,531
+     - +0.018
+   * - rebuffer chains removed
+     - -2.63
+     - -3,460
+     - +0.018
+
+The timing repair stage now removes them after setup repair (commit following
+this record). No run has used that stage yet, and run 16b was routed with the
+chains in place. The worst class after the removal is the C2 decision into
+``read_hit``, ``write_miss`` and the writeback bank pick (-2.63 to -2.45 ns).
+
