@@ -202,8 +202,9 @@ another one (157 of 306) and nothing else:
      - -3,460
      - +0.018
 
-The timing repair stage now removes them after setup repair (commit following
-this record). No run has used that stage yet, and run 16b was routed with the
-chains in place. The worst class after the removal is the C2 decision into
+The timing repair stage now removes them after setup repair. Run 17
+(``build/rac17``) took run 16's tree through that stage and measured -2.63 ns
+and -3,457 ns of TNS with hold at +0.018 ns, as the experiment did. Run 16b was
+routed with the chains in place. The worst class after the removal is the C2 decision into
 ``read_hit``, ``write_miss`` and the writeback bank pick (-2.63 to -2.45 ns).
 

@@ -292,4 +292,14 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `17 <16-bank-registers-and-queue-space.rst>`_
+     - run 16's tree, timing repair that removes rebuffer chains
+     - timing repair after the tree
+     - -2.63 after the tree
+     - -3,457
+     - 0.018
+     -
+     -
+     -
+     -
 
