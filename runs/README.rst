@@ -284,12 +284,12 @@ all three corners, so they are not comparable with earlier rows.
    * - `16b <16-bank-registers-and-queue-space.rst>`_
      - run 16's database after the tree, setup repair on global routes only
        within 1 ns
-     - detailed routing (running when this table was written)
+     - detailed routing, six rounds
      - -6.80 on global routes after repair
      - -10,095
      - 0.013
      - 0
-     -
+     - 61 (10 antenna pins)
      -
      -
    * - `17 <16-bank-registers-and-queue-space.rst>`_
