@@ -208,3 +208,40 @@ and -3,457 ns of TNS with hold at +0.018 ns, as the experiment did. Run 16b was
 routed with the chains in place. The worst class after the removal is the C2 decision into
 ``read_hit``, ``write_miss`` and the writeback bank pick (-2.63 to -2.45 ns).
 
+Run 16b routed
+--------------
+
+Run 16b's detailed routing ended its six rounds with 61 violations and 10
+antenna pins. The ECO stage, without repairs, put in diodes and routed again,
+and ended with no violation and no antenna miss. The flow's figures on the final
+layout, extracted once and scaled per corner as sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16b, final layout
+   * - setup WNS, slow (ns)
+     - -6.725
+   * - setup TNS, slow (ns)
+     - -9,416
+   * - setup WNS, typical (ns)
+     - -1.357
+   * - hold WNS, fast (ns)
+     - +0.004
+   * - capacitance misses
+     - 6,373
+   * - worst clock-pin slew, slow (ps)
+     - 378
+   * - detailed-route violations
+     - 0
+   * - utilization
+     - 63.1%
+   * - center column, tag channel
+     - 69.5%, 74.7%
+
+Run 16b's routed database comes from the flow of commit ``2e99074``. Its
+database after the tree was later overwritten when make reran the timing repair
+stage after that stage changed, so ``make`` at a later commit rebuilds run 17's
+tree, not run 16b's.
+

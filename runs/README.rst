@@ -284,14 +284,14 @@ all three corners, so they are not comparable with earlier rows.
    * - `16b <16-bank-registers-and-queue-space.rst>`_
      - run 16's database after the tree, setup repair on global routes only
        within 1 ns
-     - detailed routing, six rounds
-     - -6.80 on global routes after repair
-     - -10,095
-     - 0.013
+     - final layout and GDS (ECO without repairs)
+     - -6.73 on the final layout
+     - -9,416
+     - 0.004
      - 0
-     - 61 (10 antenna pins)
+     - 0 (61 after six rounds, mended by the ECO's routing)
      -
-     -
+     - 63.1% (final layout)
    * - `17 <16-bank-registers-and-queue-space.rst>`_
      - run 16's tree, timing repair that removes rebuffer chains
      - timing repair after the tree
