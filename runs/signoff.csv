@@ -1,17 +1,24 @@
 name,figure,value
-rac,bench_accepted_per_cycle,0.808
+rac,bench_accepted_per_cycle,0.81
+rac,bench_attach_first_read_cycles,7
+rac,bench_attach_fourth_read_cycles,16
+rac,bench_attached_reads_accepted,21
+rac,bench_fill_wait_cycles,28.16
+rac,bench_forwarded_read_share,0
 rac,bench_hit_latency_cycles,6
 rac,bench_hits_per_cycle,1
-rac,cell_area_um2,1.00116e+06
+rac,bench_lost_word_requests_again,2
+rac,bench_written_word_asked_again,1
+rac,cell_area_um2,1.19914e+06
 rac,core_area_um2,2.89361e+06
 rac,die_area_um2,2.96167e+06
 rac,excepted_endpoints,8
 rac,exceptions,8
-rac,hold_slack_ns,-0.034926
+rac,hold_slack_ns,0.004041
 rac,max_delays_ns,21.42
 rac,period_ns,7.14
-rac,power_mw,77.1307
-rac,setup_slack_ns,-4.54282
-rac,synth_cells,38734
-rac,timed_endpoints,36882
-rac,wire_length_um,4.96008e+06
+rac,power_mw,86.9606
+rac,setup_slack_ns,-6.72543
+rac,synth_cells,39081
+rac,timed_endpoints,37392
+rac,wire_length_um,5.57683e+06
