@@ -70,7 +70,9 @@ and the parity status. Cache contents are lost. When the reset ends, an init
 sweep writes all 64 sets as invalid, which takes 64 cycles. ``pb_req_ready``,
 ``pe_fill_ready`` and ``pe_inv_ready`` stay low from the edge at which the reset
 takes effect until the sweep ends, and ``pb_rsp_valid``, ``pe_miss_valid``,
-``pe_wb_valid`` and ``pe_ack_valid`` are low over the same time. The protocol
+``pe_wb_valid`` and ``pe_ack_valid`` are low over the same time.
+``pe_inv_ready`` rises one cycle after the sweep ends, since it comes from a
+register at the invalidation port. The protocol
 engine must drop every transaction with the cache when ``rst_n`` is asserted,
 because tracker tags are reused after it. The configuration registers keep their
 values, and the AXI4-Lite slave keeps answering. It reads the core's counters and

@@ -32,6 +32,7 @@ module rac_invq
     localparam int POINTER_WIDTH = $clog2(ACK_DEPTH);
 
     logic                     held;
+    logic                     enable_held;  // enable, one cycle later
     logic                     in_flight;
     logic                     blocked;      // waits for the writeback buffer
     logic [33:0]              ack_line [ACK_DEPTH];
@@ -45,9 +46,11 @@ module rac_invq
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held <= 1'b0;
+            enable_held <= 1'b0;
             in_flight <= 1'b0;
             blocked <= 1'b0;
         end else begin
+            enable_held <= enable;
             if (pe_inv_valid && pe_inv_ready) begin
                 held <= 1'b1;
             end else if (done) begin
@@ -73,7 +76,10 @@ module rac_invq
         end
     end
 
-    assign pe_inv_ready = enable & ~held;
+    // The ready output comes from two registers of this unit through one gate. Taken from the init sweep's own
+    // register it crossed the die and missed its output budget by 1.61 ns at sign-off (run 16b), so the port opens
+    // one cycle after the sweep ends.
+    assign pe_inv_ready = enable_held & ~held;
     assign inv_ready = held & ~in_flight & ~blocked & ~ack_busy[tail_pointer];
 
     // ACKNOWLEDGMENT QUEUE
