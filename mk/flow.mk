@@ -161,6 +161,9 @@ check-layout: $(FLOW_OUT)/final/rac.gds
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_OUT)/final/rac.odb flow/settings.tcl --final \
 	    > $(FLOW_LOG)/check_floorplan_final.log 2>&1 || (cat $(FLOW_LOG)/check_floorplan_final.log; exit 1)
 	tail -1 $(FLOW_LOG)/check_floorplan_final.log
+	FLOW_DIR=$(CURDIR)/flow OUT_DIR=$(abspath $(FLOW_OUT)) TMPDIR=/tmp $(OPENROAD) scripts/check_sram_loads.tcl \
+	    > $(FLOW_LOG)/check_sram_loads.log 2>&1 || (grep -v '^\[INFO' $(FLOW_LOG)/check_sram_loads.log; exit 1)
+	grep -v '^\[INFO' $(FLOW_LOG)/check_sram_loads.log
 	python3 scripts/check_gds_layers.py $(FLOW_OUT)/final/rac.gds
 	openroad -python -no_splash -exit scripts/pin_order.py check $(FLOW_OUT)/final/rac.odb doc/pin_order.csv
 	python3 scripts/run_layout_cases.py $(FLOW_OUT)/final/rac.odb $(FLOW_OUT)/final/rac.gds $(FLOW_OUT)/cases

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import pathlib
 import subprocess
 import sys
@@ -10,6 +11,8 @@ OPENROAD = ["openroad", "-exit", "-no_init", "-no_splash"]
 GDS_CHECK = [sys.executable, "scripts/check_gds_layers.py"]
 PIN_CHECK = ["openroad", "-python", "-no_splash", "-exit", "scripts/pin_order.py", "check"]
 PIN_ORDER = "doc/pin_order.csv"
+LOAD_CHECK = OPENROAD + ["scripts/check_sram_loads.tcl"]
+LOAD_CORNERS = ("slow", "typ", "fast")
 
 
 def expectation(path):
@@ -19,9 +22,27 @@ def expectation(path):
     return first[len("# expect: "):]
 
 
-def run(command):
-    result = subprocess.run(command, capture_output=True, text=True)
+def run(command, env=None):
+    result = subprocess.run(command, capture_output=True, text=True, env=env)
     return result.returncode, result.stdout + result.stderr
+
+
+def load_check(out_dir):
+    env = dict(os.environ, FLOW_DIR=str(pathlib.Path("flow").resolve()), OUT_DIR=str(out_dir), TMPDIR="/tmp")
+    return run(LOAD_CHECK, env)
+
+
+def load_case_dir(work, name, database, spefs):
+    case_dir = work / name
+    for folder in ("final", "reports"):
+        (case_dir / folder).mkdir(parents=True, exist_ok=True)
+        for link in (case_dir / folder).iterdir():
+            link.unlink()
+    if database:
+        (case_dir / "final" / "rac.odb").symlink_to(database)
+    for spef in spefs:
+        (case_dir / "reports" / spef.name).symlink_to(spef)
+    return case_dir
 
 
 def judged(outcome, expected):
@@ -72,6 +93,21 @@ def main():
         results.append((case,) + judged(run(PIN_CHECK + [str(damaged), PIN_ORDER]), expectation(case)))
     missing = work / "missing.csv"
     results.append((missing,) + judged(run(PIN_CHECK + [str(final_odb), str(missing)]), "is missing"))
+
+    # LOAD FAULTS
+    # Each case edits the slow extraction, and the other corners keep the final layout's own.
+    reports = final_odb.parent.parent / "reports"
+    spefs = {corner: reports / f"final_{corner}.spef" for corner in LOAD_CORNERS}
+    for case in sorted((CASES / "loads").glob("*.py")):
+        case_dir = load_case_dir(work, f"loads_{case.stem}", final_odb, [spefs["typ"], spefs["fast"]])
+        lines = spefs["slow"].read_text().splitlines()
+        exec(case.read_text(), {"lines": lines})
+        (case_dir / "reports" / "final_slow.spef").write_text("\n".join(lines) + "\n")
+        results.append((case,) + judged(load_check(case_dir), expectation(case)))
+    case_dir = load_case_dir(work, "loads_missing_spef", final_odb, [spefs["slow"], spefs["typ"]])
+    results.append((pathlib.Path("missing_spef"),) + judged(load_check(case_dir), "final_fast.spef is missing"))
+    case_dir = load_case_dir(work, "loads_missing_db", None, spefs.values())
+    results.append((pathlib.Path("missing_db"),) + judged(load_check(case_dir), "rac.odb is missing"))
 
     failed = 0
     for case, ok, note in results:
