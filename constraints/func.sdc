@@ -32,9 +32,11 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ELECTRICAL
-# The SRAM output tables end at 64 fF, and their Liberty states that limit in the wrong unit. Sign-off holds the listed
-# A_DOUT pins to the design's limit, which therefore is 64 fF for every driver.
-set_max_capacitance 0.064 [current_design]
+# The SRAM views state the A_DOUT limit in the wrong unit, so sign-off holds those listed pins to the design's limit.
+# That is the library's default of 0.3 pF, and every standard cell keeps its own limit. The flow holds A_DOUT to
+# 64 fF, where the output tables end, and make check-layout measures that on the final layout. A design limit of
+# 64 fF on every driver cost about 9,000 buffers and 12 points of utilization (runs 14 and 16b).
+set_max_capacitance 0.3 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

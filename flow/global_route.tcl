@@ -54,7 +54,7 @@ unset_case_analysis [get_ports test_mode]
 unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -global_routing
-repair_design -max_wire_length $repair_max_wire_length
+repair_design -max_wire_length $repair_max_wire_length -cap_margin $repair_cap_margin
 # Each repair is followed by a full global route. The incremental route of the 4,334 buffers of run 14b had not
 # finished after 80 minutes. A full route of the same database took 7 minutes and left 102 overflowed gcells,
 # where the stage stops.

@@ -53,6 +53,9 @@ set clock_lead_tolerance 0.08
 set clock_balance_tolerance 0.06
 
 # POST-TREE REPAIR
+# The SRAM outputs are held to 64 fF by the flow alone. Loads repaired to exactly that on placement estimates reached
+# 76 fF on the routed tag outputs of run 16b, so repair after the tree and on the global routes keeps 20% in hand.
+set repair_cap_margin 20
 # Setup reads worse on the global routes than on placement estimates, so repair after the tree keeps a margin.
 # Hold repair may not spend setup slack.
 set setup_repair_passes 30

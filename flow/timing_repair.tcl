@@ -15,7 +15,7 @@ set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 
 # DESIGN RULES
-repair_design -max_wire_length $repair_max_wire_length
+repair_design -max_wire_length $repair_max_wire_length -cap_margin $repair_cap_margin
 
 # SETUP
 if {$setup_repair_passes > 0} {
