@@ -133,6 +133,124 @@ foreach net [$block getNets] {
 puts "clock leaves: $leaf_buffers buffers"
 estimate_parasitics -placement
 
+# LONG CLOCK WIRES
+# A tree buffer drove two leaf buffers 490 and 1,450 um away, and a clock gate's root buffer two gates 480 um away, which
+# gave 450 fF and 291 ps of clock slew at typical (run 16b). Every load of a tree buffer or clock gate that lies more
+# than the span limit away gets buffers along the way, one for each span.
+set wire_buffers 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf_|clock_leaf_|clock_fanout_)} [$inst getName]]
+            && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    lassign [pin_location $driver] driver_x driver_y
+    foreach iterm $loads {
+        lassign [pin_location $iterm] load_x load_y
+        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        set segments [expr {int(ceil($distance / $clock_leaf_span))}]
+        for {set step 1} {$step < $segments} {incr step} {
+            set x [expr {$driver_x + ($load_x - $driver_x) * $step / double($segments)}]
+            set y [expr {$driver_y + ($load_y - $driver_y) * $step / double($segments)}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] -location [list $x $y] \
+                -buffer_name clock_wire_$wire_buffers -net_name clock_wire_${wire_buffers}_net
+            incr wire_buffers
+        }
+    }
+}
+puts "long clock wires: $wire_buffers buffers"
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder gives each clock gate's registers a shallower tree of their own, which clocked them 0.35 ns ahead of
+# the ungated registers at the slow corner (3.55 against 3.90 ns, run 18), and the worst setup paths ran from ungated
+# registers into gated tracker entries. Buffers ahead of each gate's clock pin bring its registers to the mean of the
+# ungated ones. The bank command gates are left alone, since they are clocked late on purpose below.
+proc clock_sinks {net} {
+    set sinks {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend todo $output
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [list $inst $iterm]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set times [lmap iterm $iterms {clock_arrival [iterm_pin $iterm] clk slow}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set gates {}
+set ungated {}
+foreach sink [clock_sinks [[$block findBTerm clk] getNet]] {
+    lassign $sink inst iterm
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        if {![regexp {u_bank\.u_(access|write)_gate} [$inst getName]]} {
+            lappend gates $inst
+        }
+    } else {
+        lappend ungated $iterm
+    }
+}
+set target [mean_arrival $ungated]
+set gate_registers [dict create]
+foreach gate $gates {
+    set registers [lmap sink [clock_sinks [[$gate findITerm GCLK] getNet]] {lindex $sink 1}]
+    if {[llength $registers]} {
+        dict set gate_registers [$gate getName] [list $gate $registers]
+    }
+}
+set balance_buffers 0
+set step_delay 0.09
+for {set round 0} {$round < 5} {incr round} {
+    set added 0
+    dict for {name entry} $gate_registers {
+        lassign $entry gate registers
+        set gap [expr {$target - [mean_arrival $registers]}]
+        if {$gap < $clock_balance_tolerance} continue
+        set count [expr {max(1, int(round($gap / $step_delay)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [iterm_pin [$gate findITerm CLK]] \
+                -buffer_name gate_balance_$balance_buffers -net_name gate_balance_${balance_buffers}_net
+            incr balance_buffers
+            incr added
+        }
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+set late 0.0
+set early 0.0
+dict for {name entry} $gate_registers {
+    lassign $entry gate registers
+    set gap [expr {[mean_arrival $registers] - $target}]
+    set late [expr {max($late, $gap)}]
+    set early [expr {min($early, $gap)}]
+}
+puts [format "gated branches: %d buffers, %d gates from %.3f to %+.3f ns of the ungated mean %.3f ns" \
+    $balance_buffers [dict size $gate_registers] $early $late $target]
+
 # BANK COMMAND SKEW
 # The bank command registers take the C2 decision across half the die and drive only their SRAM, which had 3.2 ns of
 # setup slack after them in run 13b. Delay cells ahead of their clock pins, and ahead of the clock gates of the
@@ -162,7 +280,7 @@ foreach pin $skew_pins {
 estimate_parasitics -placement
 puts "bank command skew: $skew_cells delay cells"
 
-# SRAM CLOCK TAPS
+# CLOCK TAPS
 # Taps are the nets of the ungated clk tree whose drivers still have room under the fanout limit of 8.
 proc tree_taps {} {
     set taps {}
@@ -192,31 +310,25 @@ proc tree_taps {} {
 set mean [lindex [register_arrivals clk slow] 0]
 set taps [tree_taps]
 set tap_times [dict create]
-foreach tap $taps {
-    lassign $tap net driver
-    dict set tap_times [$net getName] [clock_arrival [iterm_pin $driver] clk slow]
-}
-
-# One buffer sits at the tap's driver and one beside the SRAM pin, so that the long wire between them neither loads the
-# tap nor slows the pin's edge. Each SRAM is moved to an earlier or a later tap until its lead is within tolerance. The
-# delay from tap to pin is that of the buffers and a delay per um of wire, which is refitted after every try.
-set tap_buffer sg13g2_buf_8
-set buffer_delay 0.25
-set rounds 8
 set tap_loads [dict create]
 foreach tap $taps {
     lassign $tap net driver
+    dict set tap_times [$net getName] [clock_arrival [iterm_pin $driver] clk slow]
     dict set tap_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
 }
-foreach entry $sram_pins {
-    lassign $entry inst pin lead
-    set name [$inst getName]
-    set target [expr {$mean - $lead}]
+
+# One buffer sits at the tap's driver and one beside the pin, so that the long wire between them neither loads the
+# tap nor slows the pin's edge. The pin is moved to an earlier or a later tap until it is clocked within tolerance of
+# its target. The delay from tap to pin is that of the buffers and a delay per um of wire, which is refitted after
+# every try. The pin must be unconnected, and the proc returns its arrival less the target.
+set tap_buffer sg13g2_buf_8
+set buffer_delay 0.25
+proc hang_from_tap {pin target buffer_name} {
+    global block micron taps tap_times tap_loads tap_buffer buffer_delay clock_lead_tolerance
     lassign [pin_location $pin] pin_x pin_y
     set wire_delay 0.0003
     set tried {}
-    set buffer_name "sram_clock_[regsub -all {[^A-Za-z0-9]+} $name _]"
-    for {set round 0} {$round < $rounds} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set best ""
         foreach tap $taps {
             lassign $tap net driver
@@ -231,7 +343,7 @@ foreach entry $sram_pins {
             }
         }
         if {$best eq ""} {
-            error "no clock tap left for $name"
+            error "no clock tap left for $buffer_name"
         }
         lassign $best error net driver distance
         lappend tried [$net getName]
@@ -262,12 +374,83 @@ foreach entry $sram_pins {
         set arrival [clock_arrival [iterm_pin $pin] clk slow]
         set tap_time [dict get $tap_times [$net getName]]
         set wire_delay [expr {max(0.0001, ($arrival - $tap_time - $buffer_delay) / max($distance, 50.0))}]
-        set actual [expr {$mean - $arrival}]
-        puts [format "%-40s tap %-26s at %.3f ns, %4.0f um away, lead %.3f ns" $name [$net getName] $tap_time $distance $actual]
-        if {abs($actual - $lead) <= $clock_lead_tolerance} break
+        set miss [expr {$arrival - $target}]
+        puts [format "%-40s tap %-26s at %.3f ns, %4.0f um away, %+.3f ns from target" \
+            $buffer_name [$net getName] $tap_time $distance $miss]
+        if {abs($miss) <= $clock_lead_tolerance} break
     }
-    if {abs($actual - $lead) > $clock_lead_tolerance} {
-        error [format "%s leads by %.3f ns, not %.2f" $name $actual $lead]
+    return $miss
+}
+
+# LATE LEAVES
+# Leaves far from the tree's last level came after the mean by up to 0.8 ns through their long-wire buffers, the reset
+# synchronizers and the statistics counters at the west edge among them (run 18). The buffer of each ungated leaf
+# whose registers are later than the tolerance is hung from a tap that clocks them at the mean.
+set leaf_nets {}
+set todo [list [[$block findBTerm clk] getNet]]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend todo $output
+            }
+            incr others
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*lgcp* $master]} {
+            lappend registers $iterm
+        } else {
+            incr others
+        }
+    }
+    if {[llength $registers] && !$others} {
+        lappend leaf_nets [list $net $registers]
+    }
+}
+set late_leaves 0
+foreach entry $leaf_nets {
+    lassign $entry net registers
+    set late [expr {[mean_arrival $registers] - $mean}]
+    if {$late <= $clock_late_tolerance} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set input [$driver findITerm A]
+    set leaf_delay [expr {$late + $mean - [clock_arrival [iterm_pin $input] clk slow]}]
+    set upstream [$input getNet]
+    $input disconnect
+    # Buffers that drove only this leaf go.
+    while {[llength [$upstream getITerms]] == 1 && ![llength [$upstream getBTerms]]} {
+        set dead [[lindex [$upstream getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$dead getMaster] getName]]} break
+        set next [[$dead findITerm A] getNet]
+        set taps [lmap tap $taps {expr {[lindex $tap 0] eq $upstream ? [continue] : $tap}}]
+        odb::dbInst_destroy $dead
+        odb::dbNet_destroy $upstream
+        set upstream $next
+    }
+    set miss [hang_from_tap $input [expr {$mean - $leaf_delay}] late_leaf_$late_leaves]
+    puts [format "%-40s %d registers %.3f ns late, now %+.3f" [$net getName] [llength $registers] $late $miss]
+    incr late_leaves
+}
+puts "late leaves: $late_leaves hung from taps"
+
+# SRAM CLOCK TAPS
+foreach entry $sram_pins {
+    lassign $entry inst pin lead
+    set name [$inst getName]
+    set miss [hang_from_tap $pin [expr {$mean - $lead}] "sram_clock_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+    if {abs($miss) > $clock_lead_tolerance} {
+        error [format "%s leads by %.3f ns, not %.2f" $name [expr {$lead - $miss}] $lead]
     }
 }
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/rebuffer.tcl
 read_db $::env(OUT_DIR)/8_timing_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -68,6 +69,9 @@ estimate_parasitics -global_routing
 # (run 16), so it runs only where setup is within the gate.
 if {[sta::worst_slack -corner slow -max] > -$route_setup_repair_window} {
     repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -repair_tns 100
+    if {[remove_rebuffer_chains]} {
+        estimate_parasitics -global_routing
+    }
 } else {
     puts "global route: setup repair skipped, setup is worse than -$route_setup_repair_window ns"
 }

@@ -51,6 +51,8 @@ set bank_clock_lead 0.9
 set tag_clock_lead 0.35
 set clock_lead_tolerance 0.08
 set clock_balance_tolerance 0.06
+# Ungated leaves later than this after the mean are hung from an earlier tap (run 18: up to 0.8 ns late).
+set clock_late_tolerance 0.2
 
 # POST-TREE REPAIR
 # The SRAM outputs are held to 64 fF by the flow alone. Loads repaired to exactly that on placement estimates reached
@@ -70,7 +72,9 @@ set global_route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
 set global_route_iterations 50
 # Repair on the global routes works to these margins, and detailed routing starts only within the gate.
 set route_setup_margin 0.1
-set route_setup_repair_window 1.0
+# Run 16's 10,017 failing endpoints made no progress in 35 minutes, while run 18 has about 1,000 at -2.4 ns after
+# repair_design, so setup is repaired on the global routes within 3 ns (from run 18b).
+set route_setup_repair_window 3.0
 set route_hold_margin 0.05
 # Setup has stayed short through three well-founded attempts (runs 13c, 14b, 15) and is listed as open, and the
 # specification lets hand-off go on from the best routed database, so from run 16 the gate is held open. The stage
