@@ -93,9 +93,9 @@ set route_thread_count 14
 set antenna_repair_after_route 0
 
 # ECO
-# With setup listed, the routed database of run 16b still holds thousands of capacitance misses, which an ECO reroute
-# did not converge on (run 13c), so the ECO stage writes the final views without repairs.
-set eco_repairs 0
+# The ECO repairs slew, capacitance and hold on the routed database. It was off while the routed databases held
+# thousands of capacitance misses, whose reroute did not converge (run 13c). Run 18's holds 58 and two hold misses.
+set eco_repairs 1
 # Setup is repaired only once the worst path is within this many ns. Repairs of a 3.7 ns miss on the routed
 # database touched 2,271 nets, whose reroute did not converge (run 13c).
 set eco_setup_window 0.5
