@@ -136,7 +136,64 @@ estimate_parasitics -placement
 # LONG CLOCK WIRES
 # A tree buffer drove two leaf buffers 490 and 1,450 um away, and a clock gate's root buffer two gates 480 um away, which
 # gave 450 fF and 291 ps of clock slew at typical (run 16b). Every load of a tree buffer or clock gate that lies more
-# than the span limit away gets buffers along the way, one for each span.
+# than the span limit away gets buffers along the way, one for each span. Macros block Metal1 to Metal4, so a wire
+# between the two sides of the tag stack goes round its nearer end, where a tree buffer below the stack drove two
+# registers in the tag channel over about 1,000 um and gave them 533 ps at the slow corner (run 18).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {$value / double($micron)}}]
+    }
+}
+
+proc clock_wire_path {x0 y0 x1 y1} {
+    global macro_boxes
+    set left ""
+    set right ""
+    foreach box $macro_boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_y0 > min($y0, $y1) && $box_y1 < max($y0, $y1) && $box_x0 < min($x0, $x1) && $box_x1 > max($x0, $x1)} {
+            set left [expr {$left eq "" ? $box_x0 : min($left, $box_x0)}]
+            set right [expr {$right eq "" ? $box_x1 : max($right, $box_x1)}]
+        }
+    }
+    if {$left eq ""} {
+        return [list [list $x0 $y0] [list $x1 $y1]]
+    }
+    if {abs($x0 - $left) + abs($x1 - $left) < abs($x0 - $right) + abs($x1 - $right)} {
+        set edge [expr {$left - 10.0}]
+    } else {
+        set edge [expr {$right + 10.0}]
+    }
+    return [list [list $x0 $y0] [list $edge $y0] [list $edge $y1] [list $x1 $y1]]
+}
+
+proc path_length {path} {
+    set length 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+proc path_point {path distance} {
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length} {
+            set fraction [expr {$length > 0 ? $distance / $length : 0.0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lindex $path end]
+}
+
 set wire_buffers 0
 foreach net [$block getNets] {
     set driver ""
@@ -154,13 +211,12 @@ foreach net [$block getNets] {
             && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
     lassign [pin_location $driver] driver_x driver_y
     foreach iterm $loads {
-        lassign [pin_location $iterm] load_x load_y
-        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        set path [clock_wire_path $driver_x $driver_y {*}[pin_location $iterm]]
+        set distance [path_length $path]
         set segments [expr {int(ceil($distance / $clock_leaf_span))}]
         for {set step 1} {$step < $segments} {incr step} {
-            set x [expr {$driver_x + ($load_x - $driver_x) * $step / double($segments)}]
-            set y [expr {$driver_y + ($load_y - $driver_y) * $step / double($segments)}]
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] -location [list $x $y] \
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] \
+                -location [path_point $path [expr {$distance * $step / $segments}]] \
                 -buffer_name clock_wire_$wire_buffers -net_name clock_wire_${wire_buffers}_net
             incr wire_buffers
         }
