@@ -303,3 +303,25 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
 
+   * - `18 <18-capacitance-limit-and-clock-balance.rst>`_
+     - RTL of ``c22798b``, the library's capacitance limit in place of 64 fF,
+       long clock wires buffered
+     - final layout and GDS (ECO without repairs), whole sign-off run
+     - -0.59 after the tree, -2.39 on global routes, -2.27 on the final
+       layout (sign-off)
+     - -2,516
+     - -0.048 (fast)
+     - 0
+     - 0
+     - 1,039,207 (final)
+     - 46.5% (placed), 53.4% after the tree, 54.7% (final)
+   * - `18c <18-capacitance-limit-and-clock-balance.rst>`_
+     - run 18's placement, gated branches and late leaves of the tree balanced
+     - global route
+     - -0.59 after the tree, -2.16 on global routes
+     - -2,178
+     - -0.333 (``rst_n`` hold)
+     - 0
+     -
+     -
+     -

@@ -9,16 +9,16 @@ rac,bench_hit_latency_cycles,6
 rac,bench_hits_per_cycle,1
 rac,bench_lost_word_requests_again,2
 rac,bench_written_word_asked_again,1
-rac,cell_area_um2,1.19914e+06
+rac,cell_area_um2,1.03921e+06
 rac,core_area_um2,2.89361e+06
 rac,die_area_um2,2.96167e+06
 rac,excepted_endpoints,8
 rac,exceptions,8
-rac,hold_slack_ns,0.004041
+rac,hold_slack_ns,-0.591228
 rac,max_delays_ns,21.42
 rac,period_ns,7.14
-rac,power_mw,86.9606
-rac,setup_slack_ns,-6.72543
-rac,synth_cells,39081
-rac,timed_endpoints,37392
-rac,wire_length_um,5.57683e+06
+rac,power_mw,84.2419
+rac,setup_slack_ns,-2.26851
+rac,synth_cells,39269
+rac,timed_endpoints,37398
+rac,wire_length_um,5.38385e+06

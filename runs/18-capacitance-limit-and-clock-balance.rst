@@ -1,0 +1,154 @@
+Capacitance limit and clock balance
+===================================
+
+Run 18 is the first run with the library's capacitance limits in place of 64 fF
+on every driver, on the RTL of ``c22798b`` (``pe_inv_ready`` from registers of
+the invalidation queue). It went from synthesis to GDS in two hours and is the
+best routed database of the base revision so far. Runs 18c and 18d take its
+placement through a rebalanced clock tree.
+
+Capacitance limit
+-----------------
+
+The SRAM views give ``A_DOUT`` a ``max_capacitance`` of 6.4e-14 in a pF library.
+Sign-off holds listed macro pins to the SDC's limit, and OpenSTA takes
+``set_max_capacitance`` only on the design or on ports, so the SDC had set 64 fF on
+the design, where the SRAM output tables end. Every driver then had to stay under
+64 fF, five times below the smallest cell's own limit, and detailed placement
+added 9,162 buffers for it in run 14b. Long nets became chains of ``buf_4``
+segments of about 0.25 ns each, which made up about half of the worst path of
+run 17.
+
+The SDC now sets 0.3 pF, the library's default, which no standard cell's own
+limit undercuts. The flow holds the SRAM outputs to 64 fF through its run-time
+copy of the views, with 20% in hand after the tree and on the global routes
+(``repair_cap_margin``), since run 16b's tag outputs, repaired to exactly 64 fF on
+placement estimates, reached 76 fF after routing. ``make check-layout`` measures
+all 704 ``A_DOUT`` loads on the final layout at each corner
+(``scripts/check_sram_loads.tcl``). On run 16b it reports::
+
+   slow: 704 pins, worst 76.07 fF at u_tag1.u_sram/A_DOUT[61], 11 over 64 fF
+   typ: 704 pins, worst 68.38 fF at u_tag1.u_sram/A_DOUT[61], 6 over 64 fF
+   fast: 704 pins, worst 60.72 fF at u_tag1.u_sram/A_DOUT[61], 0 over 64 fF
+   SRAM LOADS FAIL
+
+Its fault cases (a bank output's load raised in the slow SPEF, a missing SPEF, a
+missing database) fail as they should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - run 16 (64 fF)
+     - run 18 (0.3 pF)
+   * - buffers added at detailed placement
+     - 9,162 (run 14b)
+     - 2,991
+   * - setup WNS after placement repair (ns)
+     - -2.17
+     - +0.003
+   * - utilization after placement
+     - 51.0%
+     - 46.5%
+   * - setup WNS after the tree and repair (ns)
+     - -3.35 (-2.63 in run 17)
+     - -0.59
+   * - utilization after the tree, center column, tag channel
+     - 59.0%, 65.7%, 67.3%
+     - 53.4%, 59.8%, 60.2%
+   * - setup WNS on global routes, before repair (ns)
+     - -4.10
+     - -4.18
+   * - setup WNS on global routes after ``repair_design`` (ns)
+     - -6.70 (4,844 buffers)
+     - -2.33 (854 buffers)
+   * - detailed route violations after each round
+     - 61 after six rounds (run 16b)
+     - 39,616, 18,541, 17,231, 525, 6, 0
+   * - final layout: setup, hold (ns), flow's extraction
+     - -6.73, +0.004 (run 16b)
+     - -2.27, -0.048 (fast)
+   * - final layout: utilization, center column, tag channel
+     - 63.1%, 69.5%, 74.7% (run 16b)
+     - 54.7%, 60.9%, 63.4%
+
+The typical corner meets setup on run 18's final layout (+0.51 ns).
+
+Loss on the global routes
+-------------------------
+
+Setup reads 3.6 ns worse on the global routes than after the tree. The worst path
+ends at ``u_mask.u_sram/A_ADDR[5]``, whose driver, an ``o21ai_1`` in the tag
+channel, sits 180 um above the mask macro's pins. The global route takes the net
+out to the east end of the stack at x = 2,167 um and back, about 1,000 um::
+
+   placement:     1    0.043    0.676    0.307   10.512 ^ _32007_/Y (sg13g2_o21ai_1)
+   global route:  1    0.264    3.885    3.058   14.397 ^ _32007_/Y (sg13g2_o21ai_1)
+
+T1 and M lie one above the other across the center column, and macros block
+Metal1 to Metal4, so no vertical wire crosses the stack. Every net between the
+tag channel and the core below goes round one of its ends, up to 400 um each way.
+A count of global-route guides per gcell shows Metal4 saturated in strips at both
+ends of the stack, and Metal5 full over it. Placement estimates see none of this.
+``repair_design`` on the global routes buffers such nets, and took setup back to
+-2.33 ns. The remaining worst paths are the C2 decision into the tracker
+(984 endpoints, -2.39 ns).
+
+Clock tree
+----------
+
+Two faults of run 16b's tree were mended before run 18:
+
+- A tree buffer drove leaf buffers up to 1,450 um away (450 fF, 291 ps of clock
+  slew at typical). Every load of a tree buffer or clock gate further than 300 um
+  from it now gets ``buf_8`` buffers along the way, 206 in run 18.
+- ``pe_inv_ready`` came from the init sweep's flag across the die (-1.61 ns at
+  sign-off). It now comes from two registers of the invalidation queue through one
+  gate, and opens one cycle after the sweep ends (``c22798b``; bench, coverage,
+  mutants and both models were run again on both revisions and pass).
+
+Run 18's tree then showed two new faults. Register arrivals at the slow corner
+(bank command registers aside, which are late on purpose):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run 18
+     - run 18c
+   * - mean (ns)
+     - 3.736
+     - 3.941
+   * - 1st to 99th percentile (ns)
+     - 3.465 to 4.305
+     - 3.749 to 4.163
+   * - registers more than 0.2 ns early
+     - 657
+     - 63
+   * - registers more than 0.2 ns late
+     - 715
+     - 154
+
+- The tree builder gives each clock gate's registers a shallower tree, which
+  clocked them 0.35 ns ahead of the ungated ones. The worst path after the tree
+  ran from ``u_pipe.set_again`` at 4.19 ns into a tracker entry at 3.56 ns. Each
+  gate's clock pin now gets ``buf_2`` cells until its registers are at the ungated
+  mean: 163 buffers, 51 gates within -0.03 to +0.21 ns.
+- The long-wire buffers made leaves at the west edge late, up to 0.8 ns for the
+  reset synchronizer ``u_core_reset.meta``. Its ``rst_n`` input then missed shift
+  hold by 0.47 ns on the global routes, which hold repair could not mend because
+  the path keeps only 0.52 ns of setup. Each ungated leaf more than 0.2 ns late is
+  now hung from a tap of the tree that clocks it at the mean, by the procedure
+  that places the SRAM clock taps: 15 leaves in run 18c.
+
+Run 18c reads -0.59 ns after the tree, as run 18 did, with hold at -0.32 ns
+against -0.54. Its worst path is run 18's: both ends are ungated leaves, 0.24 ns
+apart on the mean arrivals, and the 5% derates on about 2 ns of tree below the
+point where the two branches part take another 0.4 ns. Only a shorter tree or a
+shorter decision removes that.
+
+Run 18's final layout still has 533 ps of clock slew at the slow corner on
+``u_pipe.s2_data[119]``: a tree buffer below the stack drives two registers in the
+tag channel, 270 um away as the crow flies and about 1,000 um round the stack.
+The long-wire step now measures such loads round the stack's nearer end and puts
+its buffers on that path (run 18d).
