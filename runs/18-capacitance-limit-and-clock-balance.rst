@@ -152,3 +152,84 @@ Run 18's final layout still has 533 ps of clock slew at the slow corner on
 tag channel, 270 um away as the crow flies and about 1,000 um round the stack.
 The long-wire step now measures such loads round the stack's nearer end and puts
 its buffers on that path (run 18d).
+
+Sign-off of run 18
+------------------
+
+``signoff run signoff/rac.toml --record`` on run 18's final layout (ECO without
+repairs) took 56 minutes, most of it DRC. SIGNOFF FAIL, 26 checks passed, DRC,
+LVS, routing, antenna, IR drop, equivalence, bench, gate simulation and goals
+among them:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.2685 ns (at least 0), u_pipe.s2[16]$_DFF_P_/Q to
+        u_pipe.u_tracker.g_entry[3].stored[24]$_DFFE_PN0P_/D; 2038 of 16738 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.047656 ns (at least 0), u_pipe.u_init.set[0]$_DFFE_PN0P_/Q
+        to u_tag0.u_sram/A_ADDR[0]; 3 of 16734 endpoints miss
+   fail removal/shift/slow_1p08V_125C: -0.59123 ns (at least 0), rst_n to
+        g_bank[3].u_bank.read_issue$_DFF_PN0_/RESET_B; 4 of 1646 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.48271 ns (at least 0), rst_n to u_core_reset.meta$_DFF_P_/D
+   fail slew/func/slow_1p08V_125C: 18 pins over; worst u_tag1.u_sram/A_DIN[24] 1.219 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 40 pins over; worst wire39411/X 528.3 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 417.37 ps (at most 150), u_pipe.s2_data[119]$_DFF_P_/CLK; 4 of 7575 pins over
+   fail port_skew/func/slow_1p08V_125C/clk: 1.0289 ns (at most 0.5), g_bank[0].u_bank.din_issue[59]$_DFF_P_/CLK
+
+Setup at the typical corner, the output budget of ``pe_inv_ready`` and recovery
+in the functional mode now pass, so their pending rows were removed. The hold
+miss at the tag macro is one the ECO's hold repair would have taken, and the
+slew and capacitance misses are nets whose detailed routes go further round the
+stack than their global routes; the ECO stage repairs both again (run 18e). The
+shift-mode misses come from the late leaf of the reset synchronizer, which run
+18c mends, and from the bank command registers, which are clocked late on
+purpose and which ``rst_n`` reaches directly in that mode.
+
+Run 18d
+-------
+
+Run 18d takes run 18's placement through the tree with the long clock wires
+measured round the stack. On the global routes before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes, before repair
+     - run 18
+     - run 18c
+     - run 18d
+   * - setup WNS (ns)
+     - -4.18
+     - -4.17
+     - -3.52
+   * - setup TNS (ns)
+     - -3,548
+     - -2,172
+     - -2,200
+   * - hold (ns)
+     - -0.134
+     - -0.102
+     - +0.002
+   * - worst clock-pin slew, slow corner (ps)
+     - 418
+     - 361
+     - 159
+
+On the global routes the clock-pin slew fell to 159 ps, but ``repair_design``'s
+buffers and the reroute then left 28 overflowed gcells, all at the two ends of
+the stack (x = 1,382 to 1,433 and 2,131 to 2,146 um, y = 600 to 800 um), where the
+new clock buffers and their wires join the data nets that already go round it.
+The stage stopped there. The next tree hangs ungated loads across the stack from
+a tap on their own side, with tap distances measured round the stack, and
+buffers only gated clock wires round it (run 18f).
+
+ECO with repairs
+----------------
+
+Run 18e took run 18's routed database through the ECO stage with repairs on.
+On the routed parasitics ``repair_design`` found 7 slew, 6 fanout and 37
+capacitance misses and inserted 7 buffers, hold repair inserted 78 buffers for
+92 endpoints, and the 166 touched nets routed with no violation after four
+rounds. The diodes that followed took three rounds of routing, and the third
+had spent 20 minutes at 73 violations in one part of the die when the run was
+stopped to free the machine for run 18c's routing, which goes through the same
+stage.

@@ -325,3 +325,23 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `18d <18-capacitance-limit-and-clock-balance.rst>`_
+     - run 18c's tree with clock wires buffered round the tag stack
+     - global route (stopped: 28 overflowed gcells after ``repair_design``)
+     - -0.59 after the tree, -3.52 on global routes before repair
+     - -2,200
+     - +0.002
+     - 28
+     -
+     -
+     -
+   * - `18e <18-capacitance-limit-and-clock-balance.rst>`_
+     - run 18's routed database through the ECO stage with repairs
+     - ECO (stopped in the third antenna round's routing)
+     -
+     -
+     -
+     -
+     - 0 after the repair's routing
+     -
+     -
