@@ -194,6 +194,25 @@ proc path_point {path distance} {
     return [lindex $path end]
 }
 
+# Loads of the ungated tree across the stack are hung from a tap on their own side further down, where the taps are
+# known. Behind a clock gate they are buffered round the stack.
+set ungated_nets [dict create]
+set todo [list [[$block findBTerm clk] getNet]]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    dict set ungated_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend todo $output
+            }
+        }
+    }
+}
+set stack_loads {}
 set wire_buffers 0
 foreach net [$block getNets] {
     set driver ""
@@ -212,6 +231,10 @@ foreach net [$block getNets] {
     lassign [pin_location $driver] driver_x driver_y
     foreach iterm $loads {
         set path [clock_wire_path $driver_x $driver_y {*}[pin_location $iterm]]
+        if {[llength $path] > 2 && [dict exists $ungated_nets [$net getName]]} {
+            lappend stack_loads $iterm
+            continue
+        }
         set distance [path_length $path]
         set segments [expr {int(ceil($distance / $clock_leaf_span))}]
         for {set step 1} {$step < $segments} {incr step} {
@@ -391,7 +414,7 @@ proc hang_from_tap {pin target buffer_name} {
             set tap_name [$net getName]
             if {$tap_name in $tried || [dict get $tap_loads $tap_name] >= 8} continue
             lassign [pin_location $driver] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set distance [path_length [clock_wire_path $x $y $pin_x $pin_y]]
             set error [expr {abs([dict get $tap_times $tap_name] + $buffer_delay + $wire_delay * $distance - $target)
                 + 0.0001 * $distance}]
             if {$best eq "" || $error < [lindex $best 0]} {
@@ -468,6 +491,23 @@ while {[llength $todo]} {
         lappend leaf_nets [list $net $registers]
     }
 }
+# A pin leaves its net, and buffers that drove only that pin go.
+proc unhang {iterm} {
+    global taps
+    set upstream [$iterm getNet]
+    $iterm disconnect
+    while {[llength [$upstream getITerms]] == 1 && ![llength [$upstream getBTerms]]} {
+        set dead [[lindex [$upstream getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$dead getMaster] getName]]} break
+        set next [[$dead findITerm A] getNet]
+        set taps [lmap tap $taps {expr {[lindex $tap 0] eq $upstream ? [continue] : $tap}}]
+        odb::dbInst_destroy $dead
+        odb::dbNet_destroy $upstream
+        set upstream $next
+    }
+}
+
+set rehung [dict create]
 set late_leaves 0
 foreach entry $leaf_nets {
     lassign $entry net registers
@@ -482,23 +522,24 @@ foreach entry $leaf_nets {
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
     set input [$driver findITerm A]
     set leaf_delay [expr {$late + $mean - [clock_arrival [iterm_pin $input] clk slow]}]
-    set upstream [$input getNet]
-    $input disconnect
-    # Buffers that drove only this leaf go.
-    while {[llength [$upstream getITerms]] == 1 && ![llength [$upstream getBTerms]]} {
-        set dead [[lindex [$upstream getITerms] 0] getInst]
-        if {![string match sg13g2_buf_* [[$dead getMaster] getName]]} break
-        set next [[$dead findITerm A] getNet]
-        set taps [lmap tap $taps {expr {[lindex $tap 0] eq $upstream ? [continue] : $tap}}]
-        odb::dbInst_destroy $dead
-        odb::dbNet_destroy $upstream
-        set upstream $next
-    }
+    unhang $input
+    dict set rehung "[$driver getName]/A" 1
     set miss [hang_from_tap $input [expr {$mean - $leaf_delay}] late_leaf_$late_leaves]
     puts [format "%-40s %d registers %.3f ns late, now %+.3f" [$net getName] [llength $registers] $late $miss]
     incr late_leaves
 }
 puts "late leaves: $late_leaves hung from taps"
+
+# ACROSS THE STACK
+set stack_hung 0
+foreach iterm $stack_loads {
+    if {[dict exists $rehung "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
+    set arrival [clock_arrival [iterm_pin $iterm] clk slow]
+    unhang $iterm
+    set miss [hang_from_tap $iterm $arrival stack_load_$stack_hung]
+    incr stack_hung
+}
+puts "loads across the tag stack: $stack_hung hung from taps on their own side"
 
 # SRAM CLOCK TAPS
 foreach entry $sram_pins {
