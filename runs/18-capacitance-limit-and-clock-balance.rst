@@ -222,6 +222,14 @@ The stage stopped there. The next tree hangs ungated loads across the stack from
 a tap on their own side, with tap distances measured round the stack, and
 buffers only gated clock wires round it (run 18f).
 
+Run 18f hangs the ungated loads across the stack from taps on their own side
+(nine loads) and buffers only the gated clock wires round it. Its worst clock-pin
+slew on the global routes before repair is 159 ps, with setup at -4.32 ns and
+hold met, but the reroute after ``repair_design`` again left 25 overflowed gcells
+at the two ends of the stack, and the stage stopped. The gated clock wires and
+the data nets that go round the stack fill those ends between them. Run 18c,
+whose tree leaves these clock wires unbuffered, routed with none.
+
 ECO with repairs
 ----------------
 
@@ -233,3 +241,60 @@ rounds. The diodes that followed took three rounds of routing, and the third
 had spent 20 minutes at 73 violations in one part of the die when the run was
 stopped to free the machine for run 18c's routing, which goes through the same
 stage.
+
+Run 18c, routed
+---------------
+
+Run 18c's global routes had no overflow, so it was routed (four rounds to no
+violation) and taken through the ECO stage with repairs. On the routed
+parasitics ``repair_design`` found 8 slew, 8 fanout and 39 capacitance misses
+and inserted 12 buffers, hold repair inserted 153 buffers for 184 endpoints, and
+the 324 touched nets and two rounds of diodes routed with no violation. Its
+whole sign-off run (``build/signoff/rac18c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - run 18
+     - run 18c
+   * - setup, slow corner (ns)
+     - -2.27 (2,038 endpoints)
+     - -2.64 (1,953), ``u_pipe.u_updq.written`` to ``u_mask.u_sram/A_ADDR[5]``
+   * - hold in the functional mode
+     - -0.048 at the fast corner
+     - met at every corner
+   * - shift mode, ``rst_n`` hold at the synchronizer (ns)
+     - -0.48
+     - -0.28
+   * - shift mode, ``rst_n`` removal at the bank command registers (ns)
+     - -0.59
+     - -0.24
+   * - port skew, slow corner (ns)
+     - 1.03
+     - 0.87
+   * - clock-pin slew, typical corner (ps)
+     - 417
+     - 362
+   * - SRAM input slew misses, slow corner
+     - 18
+     - 29
+   * - pins over 300 fF, slow corner
+     - 40
+     - 45, the ``clk`` port among them at typical (396 fF)
+
+The ECO's hold repair closed the functional hold, and the tree of run 18c
+halved the shift-mode reset misses, but setup is 0.37 ns worse on the detailed
+routes, the worst path now the mask macro's address round the stack. Run 18
+stays the best database for setup, and ``runs/signoff.csv`` keeps its record.
+
+Final revision
+--------------
+
+Run f18 takes the final revision (38,891 logic cells at synthesis) through the
+flow of run 18c from a checkout of its own. After placement repair it reads
+-0.25 ns on ideal clocks with 52.0% utilization and a 58.2% center column;
+after the tree and repair -0.93 ns, hold -0.26 ns, 60.2% utilization, and 65.4%
+in the center column and 65.9% in the tag channel, against its targets of about
+55% and 65%. Run 16f had read -3.03 ns after the tree and overflowed on the
+global routes.

@@ -345,3 +345,34 @@ all three corners, so they are not comparable with earlier rows.
      - 0 after the repair's routing
      -
      -
+   * - `18f <18-capacitance-limit-and-clock-balance.rst>`_
+     - run 18's placement, ungated loads across the stack hung from taps on
+       their own side
+     - global route (stopped: 25 overflowed gcells after ``repair_design``)
+     - -4.32 on global routes before repair
+     - -2,294
+     - +0.005
+     - 25
+     -
+     -
+     -
+   * - `18c routed <18-capacitance-limit-and-clock-balance.rst>`_
+     - run 18c routed, ECO with repairs, whole sign-off run
+     - final layout and GDS
+     - -2.64 on the final layout (sign-off)
+     - -2,041
+     - +0.032 (met in the functional mode)
+     - 0
+     - 0
+     -
+     -
+   * - `f18 <18-capacitance-limit-and-clock-balance.rst>`_
+     - final revision, RTL of ``c22798b``, flow of run 18c
+     - timing repair after the tree
+     - -0.93 after the tree
+     - -555
+     - -0.262
+     -
+     -
+     -
+     - 52.0% (placed), 60.2% after the tree
