@@ -136,83 +136,7 @@ estimate_parasitics -placement
 # LONG CLOCK WIRES
 # A tree buffer drove two leaf buffers 490 and 1,450 um away, and a clock gate's root buffer two gates 480 um away, which
 # gave 450 fF and 291 ps of clock slew at typical (run 16b). Every load of a tree buffer or clock gate that lies more
-# than the span limit away gets buffers along the way, one for each span. Macros block Metal1 to Metal4, so a wire
-# between the two sides of the tag stack goes round its nearer end, where a tree buffer below the stack drove two
-# registers in the tag channel over about 1,000 um and gave them 533 ps at the slow corner (run 18).
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-            expr {$value / double($micron)}}]
-    }
-}
-
-proc clock_wire_path {x0 y0 x1 y1} {
-    global macro_boxes
-    set left ""
-    set right ""
-    foreach box $macro_boxes {
-        lassign $box box_x0 box_y0 box_x1 box_y1
-        if {$box_y0 > min($y0, $y1) && $box_y1 < max($y0, $y1) && $box_x0 < min($x0, $x1) && $box_x1 > max($x0, $x1)} {
-            set left [expr {$left eq "" ? $box_x0 : min($left, $box_x0)}]
-            set right [expr {$right eq "" ? $box_x1 : max($right, $box_x1)}]
-        }
-    }
-    if {$left eq ""} {
-        return [list [list $x0 $y0] [list $x1 $y1]]
-    }
-    if {abs($x0 - $left) + abs($x1 - $left) < abs($x0 - $right) + abs($x1 - $right)} {
-        set edge [expr {$left - 10.0}]
-    } else {
-        set edge [expr {$right + 10.0}]
-    }
-    return [list [list $x0 $y0] [list $edge $y0] [list $edge $y1] [list $x1 $y1]]
-}
-
-proc path_length {path} {
-    set length 0.0
-    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-        lassign $from x0 y0
-        lassign $to x1 y1
-        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    return $length
-}
-
-proc path_point {path distance} {
-    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-        lassign $from x0 y0
-        lassign $to x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$distance <= $length} {
-            set fraction [expr {$length > 0 ? $distance / $length : 0.0}]
-            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
-        }
-        set distance [expr {$distance - $length}]
-    }
-    return [lindex $path end]
-}
-
-# Loads of the ungated tree across the stack are hung from a tap on their own side further down, where the taps are
-# known. Behind a clock gate they are buffered round the stack.
-set ungated_nets [dict create]
-set todo [list [[$block findBTerm clk] getNet]]
-while {[llength $todo]} {
-    set todo [lassign $todo net]
-    dict set ungated_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend todo $output
-            }
-        }
-    }
-}
-set stack_loads {}
+# than the span limit away gets buffers along the way, one for each span.
 set wire_buffers 0
 foreach net [$block getNets] {
     set driver ""
@@ -230,16 +154,13 @@ foreach net [$block getNets] {
             && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
     lassign [pin_location $driver] driver_x driver_y
     foreach iterm $loads {
-        set path [clock_wire_path $driver_x $driver_y {*}[pin_location $iterm]]
-        if {[llength $path] > 2 && [dict exists $ungated_nets [$net getName]]} {
-            lappend stack_loads $iterm
-            continue
-        }
-        set distance [path_length $path]
+        lassign [pin_location $iterm] load_x load_y
+        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
         set segments [expr {int(ceil($distance / $clock_leaf_span))}]
         for {set step 1} {$step < $segments} {incr step} {
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] \
-                -location [path_point $path [expr {$distance * $step / $segments}]] \
+            set x [expr {$driver_x + ($load_x - $driver_x) * $step / double($segments)}]
+            set y [expr {$driver_y + ($load_y - $driver_y) * $step / double($segments)}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] -location [list $x $y] \
                 -buffer_name clock_wire_$wire_buffers -net_name clock_wire_${wire_buffers}_net
             incr wire_buffers
         }
@@ -414,7 +335,7 @@ proc hang_from_tap {pin target buffer_name} {
             set tap_name [$net getName]
             if {$tap_name in $tried || [dict get $tap_loads $tap_name] >= 8} continue
             lassign [pin_location $driver] x y
-            set distance [path_length [clock_wire_path $x $y $pin_x $pin_y]]
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set error [expr {abs([dict get $tap_times $tap_name] + $buffer_delay + $wire_delay * $distance - $target)
                 + 0.0001 * $distance}]
             if {$best eq "" || $error < [lindex $best 0]} {
@@ -491,23 +412,6 @@ while {[llength $todo]} {
         lappend leaf_nets [list $net $registers]
     }
 }
-# A pin leaves its net, and buffers that drove only that pin go.
-proc unhang {iterm} {
-    global taps
-    set upstream [$iterm getNet]
-    $iterm disconnect
-    while {[llength [$upstream getITerms]] == 1 && ![llength [$upstream getBTerms]]} {
-        set dead [[lindex [$upstream getITerms] 0] getInst]
-        if {![string match sg13g2_buf_* [[$dead getMaster] getName]]} break
-        set next [[$dead findITerm A] getNet]
-        set taps [lmap tap $taps {expr {[lindex $tap 0] eq $upstream ? [continue] : $tap}}]
-        odb::dbInst_destroy $dead
-        odb::dbNet_destroy $upstream
-        set upstream $next
-    }
-}
-
-set rehung [dict create]
 set late_leaves 0
 foreach entry $leaf_nets {
     lassign $entry net registers
@@ -522,24 +426,23 @@ foreach entry $leaf_nets {
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
     set input [$driver findITerm A]
     set leaf_delay [expr {$late + $mean - [clock_arrival [iterm_pin $input] clk slow]}]
-    unhang $input
-    dict set rehung "[$driver getName]/A" 1
+    set upstream [$input getNet]
+    $input disconnect
+    # Buffers that drove only this leaf go.
+    while {[llength [$upstream getITerms]] == 1 && ![llength [$upstream getBTerms]]} {
+        set dead [[lindex [$upstream getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$dead getMaster] getName]]} break
+        set next [[$dead findITerm A] getNet]
+        set taps [lmap tap $taps {expr {[lindex $tap 0] eq $upstream ? [continue] : $tap}}]
+        odb::dbInst_destroy $dead
+        odb::dbNet_destroy $upstream
+        set upstream $next
+    }
     set miss [hang_from_tap $input [expr {$mean - $leaf_delay}] late_leaf_$late_leaves]
     puts [format "%-40s %d registers %.3f ns late, now %+.3f" [$net getName] [llength $registers] $late $miss]
     incr late_leaves
 }
 puts "late leaves: $late_leaves hung from taps"
-
-# ACROSS THE STACK
-set stack_hung 0
-foreach iterm $stack_loads {
-    if {[dict exists $rehung "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
-    set arrival [clock_arrival [iterm_pin $iterm] clk slow]
-    unhang $iterm
-    set miss [hang_from_tap $iterm $arrival stack_load_$stack_hung]
-    incr stack_hung
-}
-puts "loads across the tag stack: $stack_hung hung from taps on their own side"
 
 # SRAM CLOCK TAPS
 foreach entry $sram_pins {
