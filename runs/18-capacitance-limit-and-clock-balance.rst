@@ -228,7 +228,9 @@ slew on the global routes before repair is 159 ps, with setup at -4.32 ns and
 hold met, but the reroute after ``repair_design`` again left 25 overflowed gcells
 at the two ends of the stack, and the stage stopped. The gated clock wires and
 the data nets that go round the stack fill those ends between them. Run 18c,
-whose tree leaves these clock wires unbuffered, routed with none.
+whose tree leaves these clock wires unbuffered, routed with none, so the flow
+keeps run 18c's tree (commit ``5bbdda3``), and the clock slew of the tag
+channel's registers stays listed.
 
 ECO with repairs
 ----------------
