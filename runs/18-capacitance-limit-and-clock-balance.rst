@@ -300,3 +300,10 @@ after the tree and repair -0.93 ns, hold -0.26 ns, 60.2% utilization, and 65.4%
 in the center column and 65.9% in the tag channel, against its targets of about
 55% and 65%. Run 16f had read -3.03 ns after the tree and overflowed on the
 global routes.
+
+The first global route of run f18 overflowed in 989 gcells, before any repair,
+and the stage stopped. The overflow is horizontal, in the tag channel
+(y = 600 to 860 um) and along the stack at y = 500 um, between x = 1,400 and
+1,900 um: the forwarding logic sits in the tag channel, which is at 65.9%, and
+every net between it and the core goes round the stack. The final revision
+needs room in or beside the tag channel, or a stack that nets can cross.

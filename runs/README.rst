@@ -368,11 +368,11 @@ all three corners, so they are not comparable with earlier rows.
      -
    * - `f18 <18-capacitance-limit-and-clock-balance.rst>`_
      - final revision, RTL of ``c22798b``, flow of run 18c
-     - timing repair after the tree
+     - global route (stopped: 989 overflowed gcells before repair)
      - -0.93 after the tree
      - -555
      - -0.262
-     -
+     - 989
      -
      -
      - 52.0% (placed), 60.2% after the tree
