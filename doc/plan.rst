@@ -491,6 +491,14 @@ the center column and drive only their own macro, whose inputs had 3.2 ns of set
 slack after them in run 13b, so the skew moves that slack to the decision. Their
 scan inputs then need hold delay from the registers beside them.
 
+The tree builder leaves three kinds of imbalance that the tree stage mends after
+it. A clock gate's registers get a shallower tree of their own, so buffers ahead
+of each gate bring them to the mean of the ungated registers. A load further
+than 300 um from its tree buffer gets buffers along the wire. An ungated leaf
+that those buffers make more than 0.2 ns late is hung from an earlier point of
+the tree, as the SRAM clock pins are. Clock wires that cross the tag stack are
+left unbuffered, since buffering them round the stack overflowed its ends.
+
 Floorplan
 ---------
 
