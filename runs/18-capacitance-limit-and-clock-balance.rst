@@ -252,7 +252,9 @@ violation) and taken through the ECO stage with repairs. On the routed
 parasitics ``repair_design`` found 8 slew, 8 fanout and 39 capacitance misses
 and inserted 12 buffers, hold repair inserted 153 buffers for 184 endpoints, and
 the 324 touched nets and two rounds of diodes routed with no violation. Its
-whole sign-off run (``build/signoff/rac18c``):
+whole sign-off run (``build/signoff/rac18c``, 49 minutes of DRC) ended in
+SIGNOFF FAIL with 26 checks passing, DRC and LVS among them, and the same
+failing classes as run 18:
 
 .. list-table::
    :header-rows: 1
