@@ -102,7 +102,9 @@ dict for {index inst} $banks {
 
 # Tag macros in the center column. "facing": a stack at the north edge, T0 pins down and T1 pins up across the tag
 # channel, then M pins down. "turned": M alone at the north edge with pins down, and T0 and T1 upright near the towers
-# with pins facing the column, so that no logic sits behind a macro (run 15).
+# with pins facing the column, so that no logic sits behind a macro (run 15). "edges": T0 and T1 side by side under
+# the north pin strip with pins down, and M at the south edge with pins up, so that every tag and mask pin faces the
+# core and no net goes round a macro (run 19).
 set center_left [expr {[lindex $tower_left 0] + $macro_width + $macro_halo}]
 set center_right [expr {[lindex $tower_left 1] - $macro_halo}]
 set tag_left [expr {($center_left + $center_right - $macro_width) / 2}]
@@ -136,7 +138,16 @@ switch $tag_arrangement {
         set open_left [expr {$west_x + $tag_height + $macro_halo}]
         set open_right [expr {$east_x - $macro_halo}]
     }
-    default { error "tag_arrangement $tag_arrangement is neither facing nor turned" }
+    edges {
+        # Half a site more keeps the two halos apart after snapping.
+        set tag0_left [expr {($center_left + $center_right) / 2 - $macro_width - $macro_halo}]
+        put_macro [dict get $tags u_tag0] $tag0_left $tag0_bottom R0
+        set tag0_left [expr {[lindex [[dict get $tags u_tag0] getLocation] 0] / double($micron)}]
+        set tag1_left [expr {$tag0_left + $macro_width + 2 * $macro_halo + $site_width / 2}]
+        put_macro [dict get $tags u_tag1] $tag1_left $tag0_bottom R0
+        put_macro [dict get $tags u_mask] $tag_left [expr {$core_bottom + $macro_halo}] MX
+    }
+    default { error "tag_arrangement $tag_arrangement is neither facing, turned nor edges" }
 }
 
 # HALOS
@@ -167,6 +178,15 @@ foreach inst [concat [dict values $banks] [dict values $tags]] {
         default { error "macro [$inst getName] has orientation [$inst getOrient] with no pin edge here" }
     }
     odb::dbBlockage_create $block $left $bottom $right $top
+}
+
+# NORTH PIN STRIP
+# Above the tag row only wires run, from the north pins to the ends of the row. Cells there would pull the port
+# logic away from the core, across the tags (run 13).
+if {$north_strip_height > 0} {
+    set strip_bottom [expr {round(($tag0_bottom + $tag_height + $macro_halo) * $micron)}]
+    odb::dbBlockage_create $block [expr {round($center_left * $micron)}] $strip_bottom \
+        [expr {round($center_right * $micron)}] [expr {round($core_top * $micron)}]
 }
 
 # PINS
@@ -215,17 +235,21 @@ set unplaced [expr {[llength [$block getBTerms]] - [llength $placed_ports]}]
 if {$unplaced != 0} {
     error "$unplaced ports match no edge"
 }
-# With the tag stack against the north edge, the north pins take the two spans beside it, west half first.
-if {$north_strip_height > 0} {
-    spread_pins $north $pin_layer_north_south north $open_left $open_right
-} else {
-    set half [expr {[llength $north] / 2}]
-    spread_pins [lrange $north 0 [expr {$half - 1}]] $pin_layer_north_south north $open_left \
-        [expr {$tag_left - $macro_halo - $pin_keepout}]
-    spread_pins [lrange $north $half end] $pin_layer_north_south north \
-        [expr {$tag_left + $macro_width + $macro_halo + $pin_keepout}] $open_right
+# The north pins take the two spans beside the middle of the column, west half first, as they did with T0 there.
+# With M at the south edge, the south pins do the same.
+proc spread_pin_pair {ports layer edge} {
+    global open_left open_right tag_left macro_width macro_halo pin_keepout
+    set half [expr {[llength $ports] / 2}]
+    spread_pins [lrange $ports 0 [expr {$half - 1}]] $layer $edge $open_left [expr {$tag_left - $macro_halo - $pin_keepout}]
+    spread_pins [lrange $ports $half end] $layer $edge [expr {$tag_left + $macro_width + $macro_halo + $pin_keepout}] \
+        $open_right
 }
-spread_pins $south $pin_layer_north_south south $open_left $open_right
+spread_pin_pair $north $pin_layer_north_south north
+if {$tag_arrangement eq "edges"} {
+    spread_pin_pair $south $pin_layer_north_south south
+} else {
+    spread_pins $south $pin_layer_north_south south $open_left $open_right
+}
 # West pins are listed from the top down, AXI first.
 spread_pins [lreverse $west] $pin_layer_west west $core_bottom $core_top
 

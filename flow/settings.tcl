@@ -4,9 +4,10 @@ set core_height 850.5
 set core_margin_x 9.6
 set core_margin_y 7.56
 set west_strip_width 120.0
-# The tag stack sits against the north edge. With 150 um of cells above it, nets between those cells and the tag
-# channel crossed T0, and global routing overflowed by 294 after placement, against none with the stack at the edge (run 13).
-set north_strip_height 0.0
+# A strip of wires only runs above the tag row, from the 97 north pins on each side to the ends of the row, on
+# 71 tracks each of Metal3 and Metal5. With 150 um of cells above the tag stack, nets between those cells and the tag
+# channel crossed T0, and global routing overflowed by 294 after placement (run 13).
+set north_strip_height 30.0
 set macro_halo 5.0
 set pin_keepout 10.0
 # The facing pins of two banks and all their words leave the tower along this channel (run 10).
@@ -14,10 +15,12 @@ set bank_channel 166.0
 # T0 and T1 face each other across the tag channel, whose ends carry their pins' wires out. At 110 um global
 # routing overflowed at its west end (run 12), at 170 um it did not (run 13).
 set tag_channel 170.0
-# Nets between the tag channel and the core go round T1 and M, up to 392 um each way (run 14b). Turned upright near the
-# towers, T0 and T1 left only Metal5 for the 670 nets that cross each of them, and global routing overflowed in 2,943
-# gcells over them (run 15), so the stack stays facing. The gap applies to the turned arrangement.
-set tag_arrangement facing
+# Facing, nets between the tag channel and the core went round T1 and M, up to 1,000 um for a 180 um hop, and took
+# setup to -4.18 ns on run 18's global routes. Turned upright near the towers, T0 and T1 left only Metal5 for the 670
+# nets that cross each of them, and global routing overflowed in 2,943 gcells over them (run 15). Along the edges,
+# every tag and mask pin faces the core (run 19). The channel applies to the facing arrangement, the gap to the
+# turned one.
+set tag_arrangement edges
 set tag_side_gap 100.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3

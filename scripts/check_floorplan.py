@@ -152,9 +152,11 @@ class Checker:
             if self.box(banks[0]).right > self.box(inst).left or self.box(banks[4]).left < self.box(inst).right:
                 self.fail(f"{role} is not between the towers")
         # Facing: a stack T0, T1, M from the top. Turned: T0 upright with pins east, M at the north edge with pins
-        # down, T1 upright with pins west, from the west.
+        # down, T1 upright with pins west, from the west. Edges: T0 and T1 from the west in one row with pins down,
+        # M at the south edge with pins up.
         arrangement = self.settings["tag_arrangement"]
-        orients = {"facing": ("R0", "MX", "R0"), "turned": ("R90", "R270", "R0")}.get(arrangement)
+        orients = {"facing": ("R0", "MX", "R0"), "turned": ("R90", "R270", "R0"),
+                   "edges": ("R0", "R0", "MX")}.get(arrangement)
         if orients is None:
             raise SystemExit(f"check_floorplan: unknown tag_arrangement {arrangement}")
         for role, want in zip(("u_tag0", "u_tag1", "u_mask"), orients):
@@ -166,6 +168,10 @@ class Checker:
         if arrangement == "turned" and not (tag0.right <= mask.left and mask.right <= tag1.left
                                             and mask.top >= self.core.top - self.halo - 1e-3):
             self.fail("tag macros are not ordered T0, M, T1 from the west with M at the north edge")
+        if arrangement == "edges" and not (tag0.right <= tag1.left and abs(tag0.bottom - tag1.bottom) < 1e-3
+                                           and mask.bottom <= self.core.bottom + self.halo + 1e-3
+                                           and tag0.bottom > self.core.top / 2):
+            self.fail("tag macros are not T0 and T1 in one row from the west above M at the south edge")
 
     # REGIONS
     def regions(self, banks, tags):
