@@ -537,9 +537,10 @@ logic reaches about 55%.
      - banks B0 to B3 in two facing pairs
    * - center column
      - 1,694
-     - the tag stack against the north edge, with the request skid and response
-       queue beside it along the north pins, the decide logic and tracker, and the
-       fill, invalidation, miss and writeback registers along the south pins
+     - T0 and T1 side by side under a strip of wires at the north edge, the
+       request skid and response queue at the ends of that row, the decide logic
+       and tracker below it, M at the south edge, and the fill, invalidation,
+       miss and writeback registers along the south pins beside M
    * - east tower
      - 794
      - banks B4 to B7 in two facing pairs
@@ -554,18 +555,23 @@ logic reaches about 55%.
   two banks, and opens toward the center column. The flow sets the 210 registers on each bank's
   pins in the seven rows at its pin edge before global placement, because the placer had left
   them up to 2,000 um away (runs 14b and 15).
-- The tag stack in the middle of the center column, against the north edge: T0
-  with pins down and T1 mirrored, facing one 170 um channel that holds all four
-  ways' tag registers, then M below T1, facing the decide logic. Nothing is
-  placed above T0, because nets between cells there and the tag channel cross
-  T0, where global routing has no capacity (run 13). Nets between the tag
-  channel and the core go round T1 and M. T0 and T1 turned upright beside the
-  towers removed that detour, but the 670 nets that then cross each of them on
-  Metal5 overflowed global routing (run 15), so the stack stays.
+- T0 and T1 side by side in one row across the middle of the center column,
+  pins down, with a 30 um strip above them that holds no cells, and M at the
+  south edge with pins up. Every tag and mask pin then faces the core. The
+  earlier stack (T0 at the north edge, T1 mirrored below it across a 170 um tag
+  channel, then M) sent the nets between the tag channel and the core round T1
+  and M, up to 1,000 um for a 180 um hop, which took setup to -4.18 ns on the
+  global routes of run 18. T0 and T1 turned upright beside the towers removed
+  that detour, but the 670 nets that then cross each of them on Metal5
+  overflowed global routing (run 15). Cells above the stack had overflowed it
+  too (run 13), so the strip above the row carries wires only.
 - Pins sit on the center column's north (``pb_*``) and south (``pe_*``) edges,
-  facing their registers. The north pins take the two spans beside the tag
-  stack, requests first. The AXI, clock, reset and test pins sit on the west
-  edge. No port path crosses a macro.
+  facing their registers. Each edge takes its pins in two spans beside the
+  middle of the column, requests first. The north pins reach the core through
+  the strip and the 57 um gaps at the ends of the tag row, where 97 nets on
+  each side have 71 tracks each of Metal3 and Metal5 along the strip. The AXI,
+  clock, reset and test pins sit on the west edge. No port path crosses a
+  macro.
 - The 51% is a global figure. Every cell that serves one bank is placed in its
   channel, and no region may exceed 65% of its free area in the final revision.
   The region limit of the base revision is that figure divided by 1.08, so 60%.

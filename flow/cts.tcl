@@ -167,6 +167,27 @@ foreach net [$block getNets] {
     }
 }
 puts "long clock wires: $wire_buffers buffers"
+
+# CLOCK PORT
+# The clk port at the west edge reached the tree's root buffer over about 1,700 um of wire, 0.4 pF and 1.5 ns of
+# slew (run 18), so that wire gets buffers along the way too.
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+set port_buffers 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    lassign [pin_location $iterm] load_x load_y
+    set distance [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
+    set segments [expr {int(ceil($distance / $clock_leaf_span))}]
+    for {set step 1} {$step < $segments} {incr step} {
+        set x [expr {$port_x + 10 + ($load_x - $port_x - 10) * $step / double($segments)}]
+        set y [expr {$port_y + ($load_y - $port_y) * $step / double($segments)}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] -location [list $x $y] \
+            -buffer_name clock_port_$port_buffers -net_name clock_port_${port_buffers}_net
+        incr port_buffers
+    }
+}
+puts "clock port: $port_buffers buffers"
 estimate_parasitics -placement
 
 # GATED BRANCHES
