@@ -201,6 +201,11 @@ class Checker:
 
     def check_density(self, banks, tags):
         keepouts = [self.box(inst).grow(self.halo) for inst in self.macros]
+        # The strip of wires above the tag row holds no cells, so it is no free area either.
+        if self.settings["tag_arrangement"] == "edges" and self.settings.get("north_strip_height", 0.0) > 0:
+            tag0, tag1 = self.box(tags["u_tag0"]), self.box(tags["u_tag1"])
+            keepouts.append(Box(self.box(banks[0]).right + self.halo, tag0.top + self.halo,
+                                self.box(banks[4]).left - self.halo, self.core.top))
         free_core = self.core.area() - sum(keepout.overlap(self.core) for keepout in keepouts)
         cell_area = sum(self.box(inst).area() for inst in self.cells)
         utilization = cell_area / free_core
