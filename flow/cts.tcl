@@ -175,7 +175,8 @@ set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
 set port_buffers 0
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+set port_loads [[[$block findBTerm clk] getNet] getITerms]
+foreach iterm $port_loads {
     lassign [pin_location $iterm] load_x load_y
     set distance [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
     set segments [expr {int(ceil($distance / $clock_leaf_span))}]
@@ -187,8 +188,33 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
         incr port_buffers
     }
 }
-puts "clock port: $port_buffers buffers"
 estimate_parasitics -placement
+
+# The tree builder balanced the port's loads on one net. Its own delay buffers start at the port, so the far root
+# got six more buffers than they did and clocked its branch 1 ns later (run 19). Each earlier load gets buffers beside
+# it until it is within tolerance of the latest.
+set latest [tcl::mathfunc::max {*}[lmap iterm $port_loads {clock_arrival [iterm_pin $iterm] clk slow}]]
+set balance_buffers 0
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $micron}]
+foreach iterm $port_loads {
+    lassign [pin_location $iterm] load_x load_y
+    set direction [expr {$load_x < $die_middle ? 5.76 : -5.76}]
+    set step 0
+    while 1 {
+        set gap [expr {$latest - [clock_arrival [iterm_pin $iterm] clk slow]}]
+        if {$gap < $clock_balance_tolerance} break
+        if {$step >= 40} {
+            error [format "%s is still %.3f ns ahead of the latest port load" [[$iterm getInst] getName] $gap]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] \
+            -location [list [expr {$load_x + $direction * ($step + 1)}] $load_y] \
+            -buffer_name clock_port_balance_$balance_buffers -net_name clock_port_balance_${balance_buffers}_net
+        estimate_parasitics -placement
+        incr balance_buffers
+        incr step
+    }
+}
+puts "clock port: $port_buffers buffers along the wire, $balance_buffers to balance the loads"
 
 # GATED BRANCHES
 # The tree builder gives each clock gate's registers a shallower tree of their own, which clocked them 0.35 ns ahead of
@@ -298,8 +324,22 @@ foreach pin $skew_pins {
         incr skew_cells
     }
 }
+
+# The read and write issue registers take their reset as late as their clock, or rst_n, which reaches them directly
+# in the shift mode, misses removal (-0.24 ns on run 18c's banks 2 and 3, next to the reset pin).
+set reset_cells 0
+foreach pin $skew_pins {
+    set reset_pin [[$pin getInst] findITerm RESET_B]
+    if {$reset_pin eq "NULL"} continue
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [iterm_pin $reset_pin] \
+        -buffer_name bank_reset_delay_$reset_cells -net_name bank_reset_delay_${reset_cells}_net
+    incr reset_cells
+}
+if {$reset_cells != 16} {
+    error "expected 16 bank command reset pins, found $reset_cells"
+}
 estimate_parasitics -placement
-puts "bank command skew: $skew_cells delay cells"
+puts "bank command skew: $skew_cells delay cells, $reset_cells on resets"
 
 # CLOCK TAPS
 # Taps are the nets of the ungated clk tree whose drivers still have room under the fanout limit of 8.
