@@ -489,15 +489,20 @@ byte-enable and DIN registers behind the access and write gates) are clocked two
 delay cells late, about 1.4 ns at the slow corner. They take the C2 decision from
 the center column and drive only their own macro, whose inputs had 3.2 ns of setup
 slack after them in run 13b, so the skew moves that slack to the decision. Their
-scan inputs then need hold delay from the registers beside them.
+scan inputs then need hold delay from the registers beside them. The issue
+registers take their reset through a delay cell too, because in the shift mode
+``rst_n`` reaches them directly and would otherwise miss removal against their
+late clock.
 
 The tree builder leaves three kinds of imbalance that the tree stage mends after
 it. A clock gate's registers get a shallower tree of their own, so buffers ahead
 of each gate bring them to the mean of the ungated registers. A load further
 than 300 um from its tree buffer gets buffers along the wire. An ungated leaf
 that those buffers make more than 0.2 ns late is hung from an earlier point of
-the tree, as the SRAM clock pins are. Clock wires that cross the tag stack are
-left unbuffered, since buffering them round the stack overflowed its ends.
+the tree, as the SRAM clock pins are. The ``clk`` port at the west edge drives
+the tree's roots over up to 1,700 um, so that wire gets a buffer every 300 um,
+and the nearer roots get buffers beside them until all roots are clocked within
+60 ps of each other.
 
 Floorplan
 ---------

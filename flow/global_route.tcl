@@ -69,9 +69,6 @@ estimate_parasitics -global_routing
 # (run 16), so it runs only where setup is within the gate.
 if {[sta::worst_slack -corner slow -max] > -$route_setup_repair_window} {
     repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_repair_passes -repair_tns 100
-    if {[remove_rebuffer_chains]} {
-        estimate_parasitics -global_routing
-    }
 } else {
     puts "global route: setup repair skipped, setup is worse than -$route_setup_repair_window ns"
 }
@@ -81,6 +78,15 @@ optimize_mirroring
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report
 stop_on_overflow $congestion_report
+
+# Rebuffer chains go once the router knows every net. Removed before, on nets that repair had made since the last
+# route, they crashed the router's net removal (run 19).
+if {[remove_rebuffer_chains]} {
+    file delete -force $congestion_report
+    global_route -allow_congestion -congestion_iterations $global_route_iterations \
+        -congestion_report_file $congestion_report
+    stop_on_overflow $congestion_report
+}
 check_placement -verbose
 
 # Detailed routing starts only with setup nearly met on the global routes.
