@@ -111,20 +111,23 @@ pin-order``, and ``make check-layout`` compares the final layout with it.
    * - north
      - 195 (``pb_*``)
      - Metal4
-     - the center column beside the tag stack, 926 to 1,361 and 2,180 to
-       2,615, in one order over both spans
+     - the center column, 926 to 1,361 and 2,180 to 2,615, in one order
+       over both spans
    * - south
      - 315 (``pe_*``)
      - Metal4
-     - the center column, 927 to 2,615
+     - the center column beside M, 925 to 1,362 and 2,179 to 2,616, in one
+       order over both spans
    * - west
      - 128 (AXI4-Lite, clocks, resets, test)
      - Metal3
      - the core height
 
-The pins are those of the routed base revision (run 13b). The tag stack sits
-against the north edge, so no north pin faces it. A change is announced with a
-new file.
+The pins are those of the routed base revision (run 19b). The north pins reach
+the core through a strip of wires above T0 and T1, and M sits at the south edge
+between the two spans of south pins. Run 19b moved the south pins into those
+spans and kept the order of every edge and the place of every north and west
+pin. A change is announced with a new file.
 
 Hand-off views
 --------------

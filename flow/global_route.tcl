@@ -1,15 +1,10 @@
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(FLOW_DIR)/rebuffer.tcl
 read_db $::env(OUT_DIR)/8_timing_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/rc.tcl
 
-# LAYERS
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
-dict for {layer adjustment} $global_route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_DIR)/global_route_setup.tcl
 
 # CLOCK RULES
 # The tree builder gives its upper nets double spacing. Global routing then drops that rule one net at a time, with a
@@ -27,20 +22,6 @@ file delete -force $congestion_report
 global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report \
     -verbose
 
-# Overflow stops the flow ahead of repair, antennas and detailed routing, with the database kept for a look.
-proc stop_on_overflow {report} {
-    set overflowed 0
-    if {[file exists $report]} {
-        set report_file [open $report]
-        set overflowed [regexp -all {violation type} [read $report_file]]
-        close $report_file
-    }
-    puts "global route: $overflowed overflowed gcells"
-    if {$overflowed} {
-        write_db $::env(OUT_DIR)/9_global_route_overflow.odb
-        error "global routing overflowed, see $report"
-    }
-}
 stop_on_overflow $congestion_report
 source $::env(FLOW_DIR)/stage_report.tcl
 estimate_parasitics -global_routing
@@ -75,46 +56,7 @@ if {[sta::worst_slack -corner slow -max] > -$route_setup_repair_window} {
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 optimize_mirroring
-file delete -force $congestion_report
-global_route -allow_congestion -congestion_iterations $global_route_iterations -congestion_report_file $congestion_report
-stop_on_overflow $congestion_report
 
-# Rebuffer chains go once the router knows every net. Removed before, on nets that repair had made since the last
-# route, they crashed the router's net removal (run 19).
-if {[remove_rebuffer_chains]} {
-    file delete -force $congestion_report
-    global_route -allow_congestion -congestion_iterations $global_route_iterations \
-        -congestion_report_file $congestion_report
-    stop_on_overflow $congestion_report
-}
-check_placement -verbose
-
-# Detailed routing starts only with setup nearly met on the global routes.
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-stage_report 9_global_route_repaired
-set global_route_slack [sta::worst_slack -corner slow -max]
-puts [format "global route: setup %.3f ns at the slow corner" $global_route_slack]
-if {$global_route_slack < -$route_slack_gate} {
-    write_db $::env(OUT_DIR)/9_global_route_unmet.odb
-    error [format "setup misses by %.3f ns on global routes, more than %.2f" $global_route_slack $route_slack_gate]
-}
-
-# ANTENNAS
-if {$antenna_iterations > 0} {
-    repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-}
-check_antennas -report_file $::env(OUT_DIR)/reports/antenna_global_route.rpt
-
-# FILL
-# Fill cells go in before detailed routing and only plain fill, because the decap cells break M1.b.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-write_db $::env(OUT_DIR)/9_global_route.odb
-
-# REPORT
-estimate_parasitics -global_routing
-stage_report 9_global_route
+# The rebuffer chains go in a session of its own, because removing them where the router had routed crashed it
+# (run 19).
+write_db $::env(OUT_DIR)/9_global_route_repair.odb

@@ -63,7 +63,8 @@ $(eval $(call openroad_stage,6_detail_place.odb,$(FLOW_OUT)/5_global_place.odb,p
 $(eval $(call openroad_stage,6_1_place_repair.odb,$(FLOW_OUT)/6_detail_place.odb,place_repair,flow/latency.tcl))
 $(eval $(call openroad_stage,7_cts.odb,$(FLOW_OUT)/6_1_place_repair.odb,cts,flow/clock_arrival.tcl))
 $(eval $(call openroad_stage,8_timing_repair.odb,$(FLOW_OUT)/7_cts.odb,timing_repair,flow/stage_report.tcl flow/clock_arrival.tcl flow/rebuffer.tcl))
-$(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl flow/clock_arrival.tcl flow/rebuffer.tcl))
+$(eval $(call openroad_stage,9_global_route_repair.odb,$(FLOW_OUT)/8_timing_repair.odb,global_route,flow/stage_report.tcl flow/clock_arrival.tcl flow/global_route_setup.tcl))
+$(eval $(call openroad_stage,9_global_route.odb,$(FLOW_OUT)/9_global_route_repair.odb,global_route_final,flow/stage_report.tcl flow/rebuffer.tcl flow/global_route_setup.tcl))
 $(eval $(call openroad_stage,10_route.odb,$(FLOW_OUT)/9_global_route.odb,route))
 $(eval $(call openroad_stage,final/rac.odb,$(FLOW_OUT)/10_route.odb,eco,flow/stage_report.tcl flow/clock_arrival.tcl flow/eco_measure.tcl))
 
