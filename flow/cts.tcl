@@ -538,8 +538,39 @@ while 1 {
 }
 puts [format "cfg_clk: %d balance buffers, %.3f ns from clk" $step $gap]
 
+# CLOCK GATE PLACEMENT
+# A clock gate of the final revision's response queue sat in one bank channel and the root buffer of its tree in the
+# next, so its clock wires went round the banks between, and its registers came 1.7 ns late on the global routes
+# (run f19). A gate further than the reach from its root buffer is moved beside it ahead of legalization. In the base
+# revision every gate lies within 50 um of its root.
+proc move_far_gates {} {
+    global block micron clock_gate_reach
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        set roots {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend roots [$iterm getInst]
+            }
+        }
+        if {[llength $roots] != 1} continue
+        lassign [[lindex $roots 0] getLocation] root_x root_y
+        lassign [$inst getLocation] gate_x gate_y
+        if {abs($root_x - $gate_x) + abs($root_y - $gate_y) <= $clock_gate_reach * $micron} continue
+        $inst setLocation $root_x $root_y
+        incr moved
+    }
+    puts "clock gates: $moved moved beside their root buffers"
+    return $moved
+}
+move_far_gates
+
 # LEGALIZE
 detailed_placement
+if {[move_far_gates]} {
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 

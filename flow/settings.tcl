@@ -47,6 +47,7 @@ set thread_count 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set clock_gate_reach 150
 set clock_leaf_span 300
 # Delay cells ahead of each bank command register group (run 14).
 set bank_command_delay_cells 2
