@@ -9,16 +9,16 @@ rac,bench_hit_latency_cycles,6
 rac,bench_hits_per_cycle,1
 rac,bench_lost_word_requests_again,2
 rac,bench_written_word_asked_again,1
-rac,cell_area_um2,1.03921e+06
+rac,cell_area_um2,1.04939e+06
 rac,core_area_um2,2.89361e+06
 rac,die_area_um2,2.96167e+06
 rac,excepted_endpoints,8
 rac,exceptions,8
-rac,hold_slack_ns,-0.591228
+rac,hold_slack_ns,-0.267506
 rac,max_delays_ns,21.42
 rac,period_ns,7.14
-rac,power_mw,84.2419
-rac,setup_slack_ns,-2.26851
+rac,power_mw,84.2005
+rac,setup_slack_ns,-1.13544
 rac,synth_cells,39269
 rac,timed_endpoints,37398
-rac,wire_length_um,5.38385e+06
+rac,wire_length_um,5.2859e+06
