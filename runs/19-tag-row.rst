@@ -90,9 +90,46 @@ Results
      - 53.4%, 59.8%
      -
      - 55.4%, 61.2%
+   * - setup WNS on the routed layout, flow's extraction (ns)
+     - -2.64
+     -
+     - -1.13 before the ECO, -1.14 after
+   * - setup WNS and failing endpoints at sign-off (ns)
+     - -2.64 (run 18: -2.27, 2,038)
+     -
+     - -1.14, 1,496
+   * - shift-mode hold and removal from ``rst_n`` at sign-off (ns)
+     - -0.28 and -0.24
+     -
+     - -0.27 and met
+   * - SRAM input slews and pins over 300 fF at sign-off
+     - 29 and 45
+     -
+     - 4 and 5
+   * - final utilization, center column
+     - 54.7%, 60.9% (run 18)
+     -
+     - 56.7%, 62.5%
 
 The utilization figures of run 19b leave the strip out of the free area; with
 it counted as free they would be about 1.3 points lower.
+
+Run 19b routed to no violation in five rounds, and its ECO added 107 hold
+buffers and 71 diodes and routed clean again. Its whole sign-off run
+(``build/signoff/rac19b``) gives SIGNOFF FAIL with 26 checks passing, DRC, LVS, routing, antenna, grid, power, IR drop, equivalence, crossings, bench, gate simulation and the outline goals among them. ``slack`` and ``clocks`` failed rather than stayed open also because three pending rows no longer matched a failure (functional hold, shift-mode removal and clock-pin slew at typical, which now pass), and those rows have been removed. Functional hold, the shift
+mode's removal and the clock-pin slew at typical, which failed on run 18, pass.
+The worst setup path at sign-off::
+
+   Startpoint: u_pipe.tag_words[2]$_DFF_P_
+   Endpoint: u_pipe.u_writeback.bank_pick[7]$_DFF_PN0_
+      4.0336 ^ u_pipe.tag_words[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+     11.3775   data arrival time
+     10.8253 ^ u_pipe.u_writeback.bank_pick[7]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+     -1.1354   slack (VIOLATED)
+
+It is 6.9 ns of logic from the tag registers through the hit and victim
+choice to the bank pick, launched 0.04 ns after the mean and captured 0.31 ns
+before it. No net on it goes round a macro.
 
 Not adopted
 -----------
@@ -120,3 +157,16 @@ so the gate's input and output clock wires both went round B5 and B6. The run
 was stopped during hold repair. The tree stage now moves a clock gate that lies
 more than 150 um from its root buffer beside it, before and after legalization
 (run f19c). No gate of the base revision lies further than 50 um from its root.
+
+Run f19c moves each clock gate that lies more than 150 um from its root buffer
+beside it. Two gates moved, both after legalization had pushed them away. On
+its global routes the worst hold miss fell from -1.67 to -0.77 ns, on the
+registers of another slot (``u_rspq.g_slot[1]``), whose gated tree itself spans
+the column and both east channels. Setup read -2.52 ns before repair, and worse
+than -3 ns after ``repair_design``, so the stage skipped setup repair and hold
+repair started at -1.30 ns on 324 endpoints. The response queue's slot
+registers need to stay in the column, or their trees need buffers on the
+column's side of each bank, before the final revision can close.
+At the end of its global routing, after hold repair, run f19c read -1.62 ns of
+setup and -0.18 ns of hold at the slow corner, with no overflow and 62.4%
+utilization.

@@ -376,3 +376,46 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      - 52.0% (placed), 60.2% after the tree
+   * - `19 <19-tag-row.rst>`_
+     - run 18's synthesis, T0 and T1 in one row under a north strip of wires,
+       M at the south edge, clk port wire buffered
+     - global route (router crashed removing rebuffer chains)
+     - -1.33 after the tree, -2.68 on global routes before repair
+     - -2,160
+     - +0.031
+     - 0
+     -
+     -
+     - 47.9% (placed)
+   * - `19b <19-tag-row.rst>`_
+     - run 19's placement, port loads balanced after the port chain
+     - final layout and GDS, whole sign-off run (SIGNOFF FAIL, 26 checks
+       passing)
+     - -0.80 after the tree, -2.42 on global routes before repair, -1.38 at
+       the end of global routing, -1.14 on the final layout (sign-off)
+     - -718 (sign-off)
+     - -0.268 (shift-mode ``rst_n`` hold, sign-off)
+     - 0
+     - 0
+     - 1,049,385 (final)
+     - 47.9% (placed), 55.4% after the tree, 56.7% (final)
+   * - `f19 <19-tag-row.rst>`_
+     - final revision, run 19b's flow
+     - global route (stopped in hold repair: a slot's clock 1.7 ns late)
+     - -1.00 after the tree, -2.63 on global routes before repair
+     - -1,482
+     - -1.673
+     - 0
+     -
+     -
+     - 61.0% after the tree
+   * - `f19c <19-tag-row.rst>`_
+     - final revision, clock gates moved beside their roots
+     - global route (-1.62 setup, -0.18 hold at the end of the stage)
+     - -1.00 after the tree, -2.52 on global routes before repair
+     - -1,493
+     - -0.772 (a slot's clock still late)
+     - 0
+     -
+     -
+     - 61.0% after the tree
