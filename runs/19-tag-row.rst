@@ -116,8 +116,15 @@ it counted as free they would be about 1.3 points lower.
 
 Run 19b routed to no violation in five rounds, and its ECO added 107 hold
 buffers and 71 diodes and routed clean again. Its whole sign-off run
-(``build/signoff/rac19b``) gives SIGNOFF FAIL with 26 checks passing, DRC, LVS, routing, antenna, grid, power, IR drop, equivalence, crossings, bench, gate simulation and the outline goals among them. ``slack`` and ``clocks`` failed rather than stayed open also because three pending rows no longer matched a failure (functional hold, shift-mode removal and clock-pin slew at typical, which now pass), and those rows have been removed. Functional hold, the shift
-mode's removal and the clock-pin slew at typical, which failed on run 18, pass.
+(``build/signoff/rac19b``) gives SIGNOFF FAIL with 26 checks passing, DRC
+and LVS among them. Functional hold, the shift mode's removal and the clock-pin
+slew at typical, which failed on run 18, pass. Their pending rows then matched
+no failure, which failed ``slack`` and ``clocks`` on top of the listed misses,
+and they have been removed. The ECO stage repaired hold at 138 endpoints.
+Shift-mode hold from ``rst_n`` at the reset synchronizer still misses by
+0.27 ns, and 4 SRAM input slews and 5 pins over 300 fF remain (18 and 40 on
+run 18).
+
 The worst setup path at sign-off::
 
    Startpoint: u_pipe.tag_words[2]$_DFF_P_
