@@ -141,6 +141,15 @@ before it. No net on it goes round a macro.
 Not adopted
 -----------
 
+The ECO stage takes hold with ``scan_en`` and ``test_mode`` live but keeps the
+functional mode's false hold paths from ``rst_n`` and ``cfg_rst_n``, so its hold
+repair did not see the shift mode's miss at the reset synchronizer. A trial
+ECO on run 19b's routed database with those paths restored saw it (-0.31 ns on
+``u_core_reset.meta``, against -0.10 ns for the worst other endpoint), but
+``repair_timing -hold`` left it (RSZ-0064, unable to repair all hold checks
+within margin). The trial was stopped and the stage left as it was, since the
+reason for RSZ-0064 on that path was not found.
+
 Leaves more than 0.15 ns before the mean were given buffers ahead of their
 leaf buffer on run 19b's tree, in a trial outside the flow. It took 449
 buffers for 170 leaves and brought the registers more than 0.2 ns early only
