@@ -502,7 +502,9 @@ that those buffers make more than 0.2 ns late is hung from an earlier point of
 the tree, as the SRAM clock pins are. The ``clk`` port at the west edge drives
 the tree's roots over up to 1,700 um, so that wire gets a buffer every 300 um,
 and the nearer roots get buffers beside them until all roots are clocked within
-60 ps of each other.
+60 ps of each other. A clock gate more than 150 um from the root buffer of its
+own tree is moved beside it, so that neither of its clock wires goes round a
+bank.
 
 Floorplan
 ---------
