@@ -596,8 +596,12 @@ column at 56.1% and the tag channel at 53.3% (run 13). The bank channels were
 widened from 90 to 166 um because the towers overflowed in global routing with
 90 um channels (run 08), and the tag channel from 110 to 170 um and the tag
 stack moved to the north edge because the tag stack overflowed (runs 12 and 13).
-The clock tree and hold repair add about 12% of cell area after placement, which
-these channels and the 60% region limit leave room for.
+With T0 and T1 in one row and M at the south edge (run 19b), the strip of wires
+above the row leaves no tag channel, and the same RTL places 47.9% with the
+center column at 54.6%, the strip counted as no free area. The clock tree and
+hold repair add about 9 points after placement (56.7% on the final layout), more
+than the 60% region limit leaves room for, so the final utilization and region
+density are listed as open.
 
 Power grid
 ----------
@@ -628,7 +632,7 @@ Ports
 
 Macro paths
   At the slow corner with 5% derate, from ``A_DOUT`` to its register there are
-  about 2.2 ns at a bank (0.9 ns lead) and 1.6 ns at the tag stack (0.45 ns lead),
+  about 2.2 ns at a bank (0.9 ns lead) and 1.6 ns at a tag macro (0.45 ns lead),
   and about 5 ns into a bank's ``A_MEN`` and ``A_WEN``.
 
 Steering
