@@ -411,11 +411,12 @@ all three corners, so they are not comparable with earlier rows.
      - 61.0% after the tree
    * - `f19c <19-tag-row.rst>`_
      - final revision, clock gates moved beside their roots
-     - global route (-1.62 setup, -0.18 hold at the end of the stage)
-     - -1.00 after the tree, -2.52 on global routes before repair
-     - -1,493
-     - -0.772 (a slot's clock still late)
+     - detailed routing (stopped in its sixth round at 79 violations)
+     - -1.00 after the tree, -2.52 on global routes before repair, -1.62 at
+       the end of global routing
+     - -1,494
+     - -0.180 (-0.772 before repair, a slot's clock still late)
      - 0
+     - 79 (stopped)
      -
-     -
-     - 61.0% after the tree
+     - 61.0% after the tree, 62.4% after global routing
