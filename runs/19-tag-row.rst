@@ -186,5 +186,5 @@ column's side of each bank, before the final revision can close.
 At the end of its global routing, after hold repair, run f19c read -1.62 ns of
 setup and -0.18 ns of hold at the slow corner, with no overflow and 62.4%
 utilization. Detailed routing came down to 79 violations after five rounds and
-was stopped in the sixth, which had made no progress for 15 minutes, for want
-of time in the session; it is the final revision's first detailed route.
+was stopped in the sixth, which had made no progress for 15 minutes. It is the
+final revision's first detailed route.
