@@ -193,15 +193,20 @@ The models leave out some of what sign-off times, and the chip must cover it:
 ``make check-views`` compares each model with flat timing of
 ``rac_physical.v`` and the corner's SPEF in OpenSTA, under the conditions the
 model was written in (``rac_func.sdc`` without the clock ports' driving cell,
-derates off). Every setup and hold arc and every clock-to-output at the SDC's
-20 fF load must agree within 1% of the flat figure or 10 ps, whichever is
-larger. Netlist, parasitics and constraints are the same on both sides, so
-only the interpolation of the output tables between their load points
-separates them, by up to 0.6%. A clock driver counted into the model adds
+derates off). Every setup and hold arc and every clock-to-output must agree
+within 1% of the flat figure or 10 ps, whichever is larger. A clock-to-output
+is read from the model's table at the SDC's 20 fF load plus the output pin's
+own capacitance, because the model states the wire from the output's driver
+to the pin as that capacitance and the chip's timer adds it to the load, as
+OpenSTA does. The north outputs' wires run along the strip above the tag row,
+up to 122 fF: on run 19b's slow model ``pb_rsp_rdata[21]`` reads 4.561 ns
+against 4.580 ns flat, and 4.046 ns at the SDC's load alone. Netlist,
+parasitics and constraints are the same on both sides, so only the
+interpolation of the output tables between their load points separates them. A clock driver counted into the model adds
 about 50 ps to every arc, 1.5% of a 3.5 ns clock-to-output, which the bound
 rejects. The check also prints, for each corner, how much the derates
 add to the setup and hold arcs, and how far the earliest output arrival lies
 below the model's clock-to-output. ``make check-views-fault`` runs it on copies
-whose slow model has one setup arc made 0.1 ns later, or every arc moved as
-a clock driver moves it, and on a copy without that model, and expects each
-to fail.
+whose slow model has one setup arc made 0.1 ns later, every arc moved as a
+clock driver moves it, or one output's pin capacitance taken out, and on a
+copy without that model, and expects each to fail.

@@ -118,6 +118,10 @@ def model_figures(path, loads):
         pins += children(bus[2], "pin")
     figures = {}
     for _, (port,), body in pins:
+        # The model states the wire from an output's driver to its pin as the pin's capacitance, and the parent's
+        # timer adds it to the load (OpenSTA does: on run 19b's slow model pb_rsp_rdata[21] then reads 4.561 ns
+        # against 4.580 flat, and 4.046 at the SDC's load alone).
+        own = attribute(body, "capacitance")
         for _, _, timing in children(body, "timing"):
             timing_type = attribute(timing, "timing_type")
             if timing_type in IGNORED_TYPES:
@@ -133,7 +137,9 @@ def model_figures(path, loads):
                         continue
                     if port not in loads:
                         fail(f"{port} has a clock-to-output arc in {path.name} but no load in the SDC")
-                    value = interpolated(table[0][2], loads[port])
+                    if own is None:
+                        fail(f"{port} has a clock-to-output arc in {path.name} but no capacitance")
+                    value = interpolated(table[0][2], loads[port] + float(own))
                 else:
                     table = children(timing, f"{transition}_constraint")
                     if not table:
