@@ -26,6 +26,32 @@ proc first_stage {inst} {
     return 0
 }
 
+# A chain's first flop takes its scan_in port and its last one drives its scan_out port, so both count as port
+# registers and must be clocked near the tree's mean. The bank command registers are clocked about 1.2 ns late on
+# purpose (flow stage cts, bank command skew), and run 19b's chain 0 ended on g_bank[0].u_bank.din_issue[50], whose
+# port skew was 0.80 ns against 0.5. The nearest flop in the walk that may end a chain takes the end instead.
+proc chain_end_ok {inst end} {
+    # Database names escape their brackets.
+    if {[regexp {^g_bank\[\d\]\.u_bank\.\w+_issue} [string map {\\ {}} [$inst getName]]]} {
+        return 0
+    }
+    return [expr {$end eq "first" || ![first_stage $inst]}]
+}
+
+proc chain_ends {order} {
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        if {[chain_end_ok [lindex $order $last] last]} break
+    }
+    if {$last < 0} {
+        error "no flop of the chain may end it"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    for {set first 0} {$first < [llength $order] - 1} {incr first} {
+        if {[chain_end_ok [lindex $order $first] first]} break
+    }
+    return [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+}
+
 proc serpentine {insts band_height} {
     global micron
     set rows {}
@@ -75,9 +101,7 @@ dict for {clock chains} $domains {
             lappend band [lindex $entry 1]
         }
         set order [serpentine $band 40.0]
-        if {[first_stage [lindex $order end]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-        }
+        set order [chain_ends $order]
 
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
