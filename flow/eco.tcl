@@ -21,35 +21,77 @@ proc routed_parasitics {database spef} {
     }
 }
 
-file mkdir $::env(OUT_DIR)/reports
-source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(OUT_DIR)/10_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/rc.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
-set_thread_count $route_thread_count
-routed_parasitics 10_route.odb routed.spef
 
 # ROUTED SLACK
-# Setup is the func mode's. Hold is taken with scan_en and test_mode live, so that shift paths count too.
-set setup_slack [sta::worst_slack -corner slow -max]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set hold_slack [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -corner $corner -min}]]
-set rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup_slack $hold_slack $rule_misses]
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
-    > $::env(OUT_DIR)/reports/routed_paths.txt
+# Setup is the func mode's. Hold is taken with scan_en and test_mode live, so that shift paths count too. The shift
+# mode times the reset inputs as data into the synchronizers' first stages, so their hold paths count here as well,
+# which the func mode's false paths would hide (run 19b: -0.27 ns at sign-off from rst_n in the shift mode).
+proc routed_slack {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set ::setup_slack [sta::worst_slack -corner slow -max]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
+    set ::hold_slack [tcl::mathfunc::min {*}[lmap corner $::corners {sta::worst_slack -corner $corner -min}]]
+    set ::rule_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+        $::setup_slack $::hold_slack $::rule_misses]
+}
 
-set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$eco_setup_window}]
-if {$setup_slack <= -$eco_setup_window} {
-    puts "setup misses by more than $eco_setup_window ns and is left to the RTL"
+# HOLD DELAY CELLS
+# repair_timing -hold can leave an endpoint in every round (RSZ-0064, on the reset synchronizer of run 19b). Such an
+# endpoint gets the smallest delay cell that covers its miss ahead of its pin, one pass at a time while it misses,
+# as long as its setup slack exceeds the cell's delay by the room. An endpoint without that setup slack is reported.
+proc hold_delay_cells {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inserted 0
+    for {set pass 0} {$pass < $::eco_hold_delay_passes} {incr pass} {
+        set names {}
+        foreach corner $::corners {
+            set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 50 \
+                -endpoint_path_count 1]
+            lappend names {*}[lmap path $paths {get_full_name [get_property $path endpoint]}]
+        }
+        set names [lsort -unique $names]
+        set placed 0
+        foreach name $names {
+            set pin [get_pins $name]
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            set cell ""
+            foreach {master delay} $::eco_hold_delay_cells {
+                set cell $master
+                set cell_delay $delay
+                if {$delay >= $::hold_margin - $hold} break
+            }
+            if {$setup < $cell_delay + $::eco_hold_delay_setup_room} {
+                puts [format "hold %.3f ns at %s left: setup slack %.3f ns" $hold $name $setup]
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name eco_hold_delay_$::eco_delay_count -net_name eco_hold_delay_net_$::eco_delay_count \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr ::eco_delay_count
+            incr placed
+            puts [format "hold %.3f ns at %s: %s (setup slack %.3f ns)" $hold $name $cell $setup]
+        }
+        incr inserted $placed
+        if {$placed == 0} break
+    }
+    return $inserted
 }
 
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
-if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
+# Slew and capacitance are repaired to margins, because sign-off's extraction reads up to 23% more capacitance on
+# long nets than the flow's (run 19b: 368 fF at sign-off on a net the flow held under 300 fF). A cell that a round
+# inserts has no extracted wire in that round, so a second round repairs it on its routed wires (run 19b: a fanout
+# buffer of the first round drove 450 um at 1.29 ns of slew into two tag macro inputs).
+proc eco_round {round} {
     set block [ord::get_db_block]
     remove_fillers
     set locked {}
@@ -62,14 +104,17 @@ if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
         }
     }
     global_route -start_incremental
-    if {$rule_misses > 0} {
-        repair_design
-    }
-    if {$repair_setup} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+    if {$::setup_slack < 0 && $::setup_slack > -$::eco_setup_window} {
         repair_timing -setup -repair_tns 100
     }
-    if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin $hold_margin
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    if {$::hold_slack < 0} {
+        repair_timing -hold -hold_margin $::hold_margin
+        puts "round $round: [hold_delay_cells] hold delay cells"
     }
     detailed_placement
     foreach inst $locked {
@@ -93,12 +138,44 @@ if {$eco_repairs && ($repair_setup || $hold_slack < 0 || $rule_misses > 0)} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO touched [dict size $touched] nets"
+    puts "ECO round $round touched [dict size $touched] nets"
     global_route -end_incremental
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route \
-        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $::droute_end_iter -verbose 1
+    return [dict size $touched]
+}
+
+file mkdir $::env(OUT_DIR)/reports
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(OUT_DIR)/10_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/rc.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+set_thread_count $route_thread_count
+set eco_delay_count 0
+routed_parasitics 10_route.odb routed.spef
+routed_slack
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $::env(OUT_DIR)/reports/routed_paths.txt
+if {$setup_slack <= -$eco_setup_window} {
+    puts "setup misses by more than $eco_setup_window ns and is left to the RTL"
+}
+
+# The first round repairs to margins whatever the routed slack shows. A second round runs on the first round's
+# routed wires only where a miss is left.
+if {$eco_repairs} {
+    eco_round 1
+    for {set round 2} {$round <= $eco_rounds} {incr round} {
+        write_db $::env(OUT_DIR)/reports/eco_round.odb
+        routed_parasitics reports/eco_round.odb eco_round.spef
+        routed_slack
+        if {$hold_slack >= 0 && $rule_misses == 0} break
+        eco_round $round
+    }
+    file delete $::env(OUT_DIR)/reports/eco_round.odb
     check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt
 }
 

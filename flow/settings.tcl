@@ -103,6 +103,21 @@ set eco_repairs 1
 # Setup is repaired only once the worst path is within this many ns. Repairs of a 3.7 ns miss on the routed
 # database touched 2,271 nets, whose reroute did not converge (run 13c).
 set eco_setup_window 0.5
+# The ECO repairs slew and capacitance to these margins (percent), in up to two rounds. Its repair_design sees the
+# routed nets' extraction and estimates a net that it makes with wire load models (EST-0027): with margins of 20 and
+# 25 it buffered 426 nets, and setup fell from -1.13 to -2.03 ns on run 20's first round. A buffer that the first
+# round inserts has no extracted wire in that round (run 19b: one drove 450 um at 1.29 ns of slew into two tag macro
+# inputs), and a second round repairs it on its routed wires.
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_rounds 2
+# A hold miss that repair_timing leaves gets a delay cell ahead of its pin, in up to this many passes: the smallest
+# whose delay at the slow corner covers the miss and the hold margin, and only while the pin's setup slack exceeds
+# that delay by the room (run 19b: rst_n at the reset synchronizer, -0.31 ns, 0.70 ns of setup slack). The delays
+# are the library's at a light load, dlygate4sd2_1's as a trial ECO on run 19b measured it.
+set eco_hold_delay_cells {sg13g2_dlygate4sd1_1 0.20 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd3_1 0.55}
+set eco_hold_delay_setup_room 0.1
+set eco_hold_delay_passes 3
 
 # CHECKS
 # The final revision adds about 8% of logic, so the base revision's limits are those of the final divided by 1.08.
