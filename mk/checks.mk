@@ -1,5 +1,8 @@
 # PROJECT CHECKS OUTSIDE SIGN-OFF
-XCHECK_OUT := build/xcheck
+# Each build folder keeps its own check outputs. With one shared folder, the final revision's scan flush took the
+# base revision's scan netlist, which was newer than the final database, and failed on 906 bits.
+FLOW_OUT ?= build/rac
+XCHECK_OUT := $(FLOW_OUT)/xcheck
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -28,7 +31,7 @@ xcheck-fault: $(XCHECK_OUT)/xcheck.vvp
 
 # SCAN SHIFT SIMULATION
 # Every chain is flushed with a pseudo-random sequence in Icarus on the stitched netlist.
-SCAN_OUT := build/scan
+SCAN_OUT := $(FLOW_OUT)/scan
 SCAN_DB ?= $(FLOW_OUT)/6_detail_place.odb
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SCAN_LENGTHS = $(shell awk '$$1 == "chain" {printf "+length%s=%s ", $$2, $$4}' $(SCAN_CHAINS))
