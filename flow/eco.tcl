@@ -85,6 +85,41 @@ proc hold_delay_cells {} {
     return $inserted
 }
 
+# ANTENNA DIODES AND FANOUT
+# Sign-off counts fanout without antenna diodes, and repair_design counts them. Every net over the fanout limit on
+# run f20's routed database was over only by its diodes (5 of 5), and the ECO split each with a buf_1 whose new net
+# it judged without wires: one drove 207 fF at 1.3 ns of slew on the worst path, which fell from -1.22 to -1.78 ns.
+# Diodes that alone take a net over the limit are taken off it while repair_design runs and put back after.
+proc park_diodes {} {
+    set parked {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes $iterm
+            }
+        }
+        if {$loads > $::eco_max_fanout && $loads - [llength $diodes] <= $::eco_max_fanout} {
+            foreach iterm $diodes {
+                $iterm disconnect
+                lappend parked [list $iterm $net]
+            }
+        }
+    }
+    return $parked
+}
+
+proc unpark_diodes {parked} {
+    foreach entry $parked {
+        lassign $entry iterm net
+        $iterm connect $net
+    }
+}
+
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
 # Slew and capacitance are repaired to margins, because sign-off's extraction reads up to 23% more capacitance on
@@ -106,7 +141,10 @@ proc eco_round {round} {
     global_route -start_incremental
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+    set parked [park_diodes]
+    puts "round $round: [llength $parked] antenna diodes off their nets during repair_design"
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+    unpark_diodes $parked
     if {$::setup_slack < 0 && $::setup_slack > -$::eco_setup_window} {
         repair_timing -setup -repair_tns 100
     }

@@ -109,6 +109,8 @@ set eco_setup_window 0.5
 # round inserts has no extracted wire in that round (run 19b: one drove 450 um at 1.29 ns of slew into two tag macro
 # inputs), and a second round repairs it on its routed wires.
 set eco_slew_margin 0
+# The kit's fanout limit, which the ECO holds without counting antenna diodes, as sign-off does.
+set eco_max_fanout 8
 set eco_cap_margin 0
 set eco_rounds 2
 # A hold miss that repair_timing leaves gets a delay cell ahead of its pin, in up to this many passes: the smallest
