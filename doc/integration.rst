@@ -123,7 +123,7 @@ pin-order``, and ``make check-layout`` compares the final layout with it.
      - Metal3
      - the core height
 
-The pins are those of the routed base revision (run 19b). The north pins reach
+The pins are those of the routed base revision (run 19b, and run 20, its ECO). The north pins reach
 the core through a strip of wires above T0 and T1, and M sits at the south edge
 between the two spans of south pins. Run 19b moved the south pins into those
 spans and kept the order of every edge and the place of every north and west
@@ -135,6 +135,16 @@ Hand-off views
 ``make views`` writes the views of the final layout into ``views/`` of the build
 folder. Each corner's model and each mode's constraints come from an OpenROAD
 session of its own, so ``make -j4 views`` runs them side by side.
+
+The LEF abstract and the three timing models of each revision are committed in
+``views/rac/`` (base, from run 20's layout) and ``views/rac_final/`` (final
+revision, from run f20's layout). Sign-off's ``rebuilt`` check compares them
+with the ones that ``make views`` writes from the layout it judges. Neither
+layout is signed off: the models state the timing of layouts that still miss
+setup at the slow corner (see the README), and they will be written again from
+the layouts that sign off. Netlists, GDS and SPEF are built by ``make views``
+and are not committed. The two abstracts differ only in the obstruction
+rectangles of the routing.
 
 .. list-table::
    :header-rows: 1

@@ -170,9 +170,10 @@ check-layout: $(FLOW_OUT)/final/rac.gds
 	python3 scripts/run_layout_cases.py $(FLOW_OUT)/final/rac.odb $(FLOW_OUT)/final/rac.gds $(FLOW_OUT)/cases
 
 # SIGN-OFF
-# The sign-off run and the project's own checks all run, and the target fails at the end if any of them failed.
+# The sign-off run and the project's own checks all run, and the target fails at the end if any of them failed. The
+# views come first, since sign-off compares the committed LEF and timing models with the ones just built.
 # OPEN passes here as it does for the command, because every item that fails is then listed in signoff/pending.
-signoff: $(FLOW_OUT)/final/rac.gds
+signoff: $(FLOW_OUT)/final/rac.gds views
 	@rm -f $(FLOW_LOG)/check_layout.pass $(FLOW_LOG)/xcheck.pass $(FLOW_LOG)/scan_flush.pass
 	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(FLOW_LOG)/signoff.log 2>&1
 	-$(MAKE) --no-print-directory check-layout && touch $(FLOW_LOG)/check_layout.pass

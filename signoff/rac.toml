@@ -64,3 +64,13 @@ reason = "asynchronous register reset, asserted at once and released through the
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT[*]"]
 reason = "the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF, a limit no load meets"
+
+# The LEF abstract and the timing models are committed for the chip; make views writes them again from the final
+# layout, and they must equal the committed ones.
+[[rebuilt]]
+committed = "views/rac/rac.lef"
+built = "build/rac/views/rac.lef"
+
+[[rebuilt]]
+committed = "views/rac/*.lib"
+built = "build/rac/views/*.lib"

@@ -89,3 +89,13 @@ max = 3
 [[goal]]
 figure = "bench_attach_fourth_read_cycles"   # idle cache, fourth read of the word (base 16)
 max = 6
+
+# The LEF abstract and the timing models are committed for the chip; make views writes them again from the final
+# layout, and they must equal the committed ones.
+[[rebuilt]]
+committed = "views/rac_final/rac.lef"
+built = "build/rac_final/views/rac.lef"
+
+[[rebuilt]]
+committed = "views/rac_final/*.lib"
+built = "build/rac_final/views/*.lib"
