@@ -9,16 +9,39 @@ rac,bench_hit_latency_cycles,6
 rac,bench_hits_per_cycle,1
 rac,bench_lost_word_requests_again,2
 rac,bench_written_word_asked_again,1
-rac,cell_area_um2,1.04939e+06
+rac,cell_area_um2,1.04946e+06
 rac,core_area_um2,2.89361e+06
 rac,die_area_um2,2.96167e+06
 rac,excepted_endpoints,8
 rac,exceptions,8
-rac,hold_slack_ns,-0.267506
+rac,hold_slack_ns,0.010048
 rac,max_delays_ns,21.42
 rac,period_ns,7.14
-rac,power_mw,84.2005
-rac,setup_slack_ns,-1.13544
+rac,power_mw,84.2035
+rac,setup_slack_ns,-1.13498
 rac,synth_cells,39269
 rac,timed_endpoints,37398
-rac,wire_length_um,5.2859e+06
+rac,wire_length_um,5.28584e+06
+rac-final,bench_accepted_per_cycle,0.819
+rac-final,bench_attach_first_read_cycles,3
+rac-final,bench_attach_fourth_read_cycles,6
+rac-final,bench_attached_reads_accepted,64
+rac-final,bench_fill_wait_cycles,8.11
+rac-final,bench_forwarded_read_share,0.166
+rac-final,bench_hit_latency_cycles,6
+rac-final,bench_hits_per_cycle,1
+rac-final,bench_lost_word_requests_again,1
+rac-final,bench_written_word_asked_again,0
+rac-final,cell_area_um2,1.16106e+06
+rac-final,core_area_um2,2.89361e+06
+rac-final,die_area_um2,2.96167e+06
+rac-final,excepted_endpoints,8
+rac-final,exceptions,8
+rac-final,hold_slack_ns,-0.046598
+rac-final,max_delays_ns,21.42
+rac-final,period_ns,7.14
+rac-final,power_mw,98.0739
+rac-final,setup_slack_ns,-1.7701
+rac-final,synth_cells,44532
+rac-final,timed_endpoints,40708
+rac-final,wire_length_um,5.65335e+06
