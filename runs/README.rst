@@ -420,3 +420,27 @@ all three corners, so they are not comparable with earlier rows.
      - 79 (stopped)
      -
      - 61.0% after the tree, 62.4% after global routing
+   * - `20 <20-eco-rounds.rst>`_
+     - run 19b's routed database through the ECO stage in two rounds, with the
+       reset inputs' hold and a delay cell where hold repair stops
+     - final layout and GDS, whole sign-off runs (``rac20``: SIGNOFF FAIL, 27
+       checks passing, on a stale pending row; ``rac20b``: SIGNOFF OPEN, 27
+       checks passing)
+     - -1.135 on the final layout (sign-off), as run 19b
+     - -717 (sign-off)
+     - +0.010 (shift mode, fast corner, sign-off)
+     - 0
+     - 0
+     - 1,049,460 (final)
+     - 56.7% (final)
+   * - `f20 <20-eco-rounds.rst>`_
+     - final revision, run f19c's global routes routed, then the ECO of run 20
+     - final layout and GDS, whole sign-off run (SIGNOFF FAIL, 27 checks
+       passing)
+     - -1.22 routed, -1.77 on the final layout (sign-off)
+     - -1,859 (sign-off)
+     - -0.047 (shift-mode ``rst_n`` hold, sign-off)
+     - 0
+     - 6 after routing, 0 at sign-off
+     - 1,161,056 (final)
+     - 62.8% (final)
