@@ -218,7 +218,11 @@ net of 11 loads, 3 of them antenna diodes: it drives 207 fF at 1.31 ns of slew
 for 1.04 ns. All five nets over the fanout limit on the routed database were
 over only by their diodes, which sign-off leaves out of fanout. The ECO stage
 now takes such diodes off their nets while ``repair_design`` runs (commit
-``db4ae0a``); run f20b repeats the ECO with it.
+``db4ae0a``). Run f20b repeats the ECO with it on the same routed database:
+20 diodes came off their nets, the first round inserted 4 buffers in 23 nets
+where run f20's inserted 11 in 28, and setup on the first round's routes reads
+-1.217 ns against run f20's -1.784 ns (flow extraction, slow corner). Its
+second round, GDS and sign-off were not finished in this session.
 
 Floorplan check on run f20's final layout: utilization 62.8% (about 55% is the
 final revision's goal), center column 65.6%, channel B0-B1 68.5%, B2-B3 65.4%.
