@@ -210,7 +210,9 @@ own capacitance, because the model states the wire from the output's driver
 to the pin as that capacitance and the chip's timer adds it to the load, as
 OpenSTA does. The north outputs' wires run along the strip above the tag row,
 up to 122 fF: on run 19b's slow model ``pb_rsp_rdata[21]`` reads 4.561 ns
-against 4.580 ns flat, and 4.046 ns at the SDC's load alone. Netlist,
+against 4.580 ns flat, and 4.046 ns at the SDC's load alone. A timer that does
+not add a block output's own pin capacitance to its load reads those outputs
+up to 0.5 ns early at the slow corner. Netlist,
 parasitics and constraints are the same on both sides, so only the
 interpolation of the output tables between their load points separates them. A clock driver counted into the model adds
 about 50 ps to every arc, 1.5% of a 3.5 ns clock-to-output, which the bound
