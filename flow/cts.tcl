@@ -515,6 +515,28 @@ foreach entry $sram_pins {
     }
 }
 
+# RESET SYNCHRONIZER LEAD
+# rst_n is the data of the core reset synchronizer's first stage, timed from the mean clock arrival with no minimum
+# delay in the shift mode. The stage was clocked after the mean, and its hold missed by 0.047 ns at the fast corner
+# once the ECO had used the path's setup slack (run f20). It is clocked ahead of the mean instead, and hold repair
+# pads the short path to the second stage.
+set meta_pins {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {[string match {u_core_reset.meta*} [$inst getName]] && $pin ne "NULL"} {
+        lappend meta_pins $pin
+    }
+}
+if {[llength $meta_pins] != 1} {
+    error "expected one first stage of u_core_reset, found [llength $meta_pins]"
+}
+set meta_pin [lindex $meta_pins 0]
+$meta_pin disconnect
+set miss [hang_from_tap $meta_pin [expr {$mean - $reset_sync_lead}] reset_sync_clock]
+if {abs($miss) > $clock_lead_tolerance} {
+    error [format "u_core_reset first stage leads by %.3f ns, not %.2f" [expr {$reset_sync_lead - $miss}] $reset_sync_lead]
+}
+
 # CFG_CLK BALANCE
 # A chain of small buffers ahead of the cfg_clk tree brings its registers to the mean of clk, so the crossings see no
 # tree skew. Buffers follow the tree across corners, where delay cells would leave cfg_clk early at the fast corner.

@@ -53,6 +53,8 @@ set clock_leaf_span 300
 set bank_command_delay_cells 2
 set bank_clock_lead 0.9
 set tag_clock_lead 0.35
+# First stage of the core reset synchronizer, ahead of the mean (run 21).
+set reset_sync_lead 0.3
 set clock_lead_tolerance 0.08
 set clock_balance_tolerance 0.06
 # Ungated leaves later than this after the mean are hung from an earlier tap (run 18: up to 0.8 ns late).
