@@ -231,6 +231,23 @@ while {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt] > 0
     incr antenna_rounds
 }
 
+# ROUTER REPAIR
+# The last reroute can stop at its iteration limit with violations left (run f20c: 296 after the antenna rounds,
+# with shorts that LVS saw), so the router runs again on its own wires until none are left.
+proc router_violations {} {
+    set report [open $::env(OUT_DIR)/reports/eco_drc.rpt]
+    set count [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $count
+}
+set repair_rounds 0
+while {[router_violations] > 0 && $repair_rounds < $eco_router_rounds} {
+    puts "router repair round [incr repair_rounds]: [router_violations] violations"
+    detailed_route \
+        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+}
+puts "router violations left: [router_violations]"
+
 # NET NAMES
 # Databases from before the tree's fix named each SRAM clock tap net after its buffer, which the Verilog netlist
 # can't hold. Such nets take a suffix.

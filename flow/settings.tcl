@@ -115,6 +115,8 @@ set eco_slew_margin 0
 set eco_max_fanout 8
 set eco_cap_margin 0
 set eco_rounds 2
+# Reroutes after the last round while the router reports violations (run f20c).
+set eco_router_rounds 3
 # A hold miss that repair_timing leaves gets a delay cell ahead of its pin, in up to this many passes: the smallest
 # whose delay at the slow corner covers the miss and the hold margin, and only while the pin's setup slack exceeds
 # that delay by the room (run 19b: rst_n at the reset synchronizer, -0.31 ns, 0.70 ns of setup slack). The delays
