@@ -506,6 +506,12 @@ and the nearer roots get buffers beside them until all roots are clocked within
 own tree is moved beside it, so that neither of its clock wires goes round a
 bank.
 
+The first stage of the core reset synchronizer is hung from a point 0.3 ns ahead
+of the mean. In the shift mode ``rst_n`` is its data, timed from the mean with no
+minimum delay, so a stage clocked after the mean needs hold delay on the reset
+input, which also carries the input's setup limit. The short path to the second
+stage takes the hold delay instead.
+
 Floorplan
 ---------
 
