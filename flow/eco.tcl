@@ -233,20 +233,38 @@ while {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt] > 0
 
 # ROUTER REPAIR
 # The last reroute can stop at its iteration limit with violations left (run f20c: 296 after the antenna rounds,
-# with shorts that LVS saw), so the router runs again on its own wires until none are left.
+# with shorts that LVS saw), so the router runs again until none are left. Run f20d kept one Metal4 short through
+# three such rounds, so the nets of each violation lose their wires first and are routed again from their guides.
 proc router_violations {} {
     set report [open $::env(OUT_DIR)/reports/eco_drc.rpt]
-    set count [regexp -all -line {^violation type:} [read $report]]
+    set text [read $report]
     close $report
-    return $count
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+            lappend nets [string map {\\ {}} $name]
+        }
+    }
+    return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets]]
 }
+set block [ord::get_db_block]
 set repair_rounds 0
-while {[router_violations] > 0 && $repair_rounds < $eco_router_rounds} {
-    puts "router repair round [incr repair_rounds]: [router_violations] violations"
+lassign [router_violations] count nets
+while {$count > 0 && $repair_rounds < $eco_router_rounds} {
+    set ripped 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    puts "router repair round [incr repair_rounds]: $count violations, $ripped nets routed again"
     detailed_route \
         -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+    lassign [router_violations] count nets
 }
-puts "router violations left: [router_violations]"
+puts "router violations left: $count"
 
 # NET NAMES
 # Databases from before the tree's fix named each SRAM clock tap net after its buffer, which the Verilog netlist
