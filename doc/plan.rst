@@ -270,6 +270,14 @@ Fill tracker (``rac_tracker``)
   an invalidation clears both for its words. At completion one M update writes all
   16 bits of the way from the entry.
 
+  The allocation is decided late in C2, so it sets only the busy bit of the first
+  free entry. That entry loads the request's masks, flags and primary read at
+  every edge while it is free, and its line and way in every cycle with a request
+  in C2 (see Clock gates). The other free entries hold their fields. Every reader
+  of an entry (the C2 view, the fill check, the completion and tag write picks
+  and the miss requests) is qualified by its busy bit, so the fields of a free
+  entry are never used.
+
   An entry is ready when every requested word has arrived, every miss request
   has left and its tag is written, unless its primary word was lost to an
   invalidation (see Fill path). The tracker picks the lowest ready entry one
@@ -715,6 +723,10 @@ base revision, so a read miss that allocates an entry is placed in slot 0.
 Each entry also gains a ``written`` mask of 8 bits. A word's bit is set at the
 edge at which its beat writes its bank, and the mask is cleared when the entry is
 allocated.
+
+Unlike the masks of the entry, the valid bits of the slots still load on the
+allocation itself, because the beat's slot view reads them without the entry's
+busy bit.
 
 A slot holds no response queue entry. Holding one for the whole fill time would
 cap the rate near 0.62 (Design review, finding R3), so an entry is claimed only

@@ -398,6 +398,8 @@ module rac_tracker
             stored_way <= alloc_entry.way;
         end
 
+        // The first free entry loads the allocation at every edge, because the decision comes too late
+        // to select every bit of every entry. Only busy waits for it, and every reader checks busy.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 stored.requested <= '0;
@@ -409,7 +411,7 @@ module rac_tracker
                 stored.to_send <= '0;
                 stored.tag_pending <= 1'b0;
                 stored.primary <= 1'b0;
-            end else if (allocate) begin
+            end else if (free_first[i]) begin
                 stored.requested <= alloc_entry.requested;
                 stored.arrived <= '0;
                 stored.local_write <= alloc_entry.local_write;
@@ -443,7 +445,7 @@ module rac_tracker
         end
 
         always_ff @(posedge clk) begin
-            if (allocate) begin
+            if (free_first[i]) begin
                 stored_id <= alloc_entry.primary_id;
                 stored_word <= alloc_entry.primary_word;
             end else if (change && add_primary) begin

@@ -454,6 +454,8 @@ module rac_tracker
             stored_way <= alloc_entry.way;
         end
 
+        // The first free entry loads the allocation at every edge, because the decision comes too late
+        // to select every bit of every entry. Only busy waits for it, and every reader checks busy.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 stored.requested <= '0;
@@ -465,7 +467,7 @@ module rac_tracker
                 stored.to_send <= '0;
                 stored.tag_pending <= 1'b0;
                 written[i] <= '0;
-            end else if (allocate) begin
+            end else if (free_first[i]) begin
                 stored.requested <= alloc_entry.requested;
                 stored.arrived <= '0;
                 stored.local_write <= alloc_entry.local_write;
@@ -522,6 +524,8 @@ module rac_tracker
         assign slot_load = allocate ? {3'd0, alloc_entry.primary} : ((attach & c2_match[i]) ? slot_open[i] : 4'd0);
         assign slot_clear = (fire ? complete_slot : 4'd0) | (forward ? fill_take : 4'd0);
 
+        // The valid bits still wait for the allocation, because the beat's slot view and the checks
+        // read them without busy.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 slot_valid[i] <= '0;
