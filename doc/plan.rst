@@ -30,6 +30,13 @@ was the slot arbiter's whole decision. It now comes from registers through one
 gate, and a one-entry request skid holds a request that is accepted in a cycle
 without a slot (see Pipeline).
 
+Another followed the sign-off of the routed base layout, which missed setup by up
+to 1.14 ns on paths from the tag words registered at E1 through the C2 decision
+into the tracker entries and the writeback buffer. The allocation no longer selects
+the masks of every tracker entry, and the victim read no longer selects the line,
+mask and next beat of the writeback buffer (see Fill tracker and Victim and
+writeback).
+
 Sizes
 -----
 
@@ -340,6 +347,14 @@ Victim and writeback (``rac_victim``, ``rac_writeback``)
   the miss request leaves, so no fill beat can overwrite them. Beats go out on
   ``pe_wb_*`` with the dirty mask. The buffer holds one line, and a second dirty
   victim waits.
+
+  A victim read is decided only while the buffer is idle. It sets the buffer busy
+  with its dirty mask, and the first beat waits two cycles for the bank words.
+  While the buffer is idle, its line and mask registers sample the C2 victim at
+  every edge, and they are read only while it is busy. The word and bank of the
+  next beat are registered from the buffer's own state, because no beat can start
+  in the two cycles after a load, and by then the buffer holds the loaded line
+  and mask.
 
 Invalidation
   A lookup op. It clears the masked valid and dirty bits. Dirty words are written

@@ -32,7 +32,6 @@ module rac_writeback (
     logic [7:0]  bank_pick;                 // one-hot bank of the next beat
     logic [7:0]  remaining_next;
     logic [2:0]  word_next;
-    logic [2:0]  line_low_next;
     logic        advance;
     logic [63:0] picked_word;
 
@@ -59,8 +58,10 @@ module rac_writeback (
         end
     end
 
+    // The idle buffer samples the C2 victim at every edge, because the load is decided too late for
+    // an enable. Its line and mask are read only while busy.
     always_ff @(posedge clk) begin
-        if (load) begin
+        if (!busy) begin
             line <= load_line;
             mask <= load_mask;
         end
@@ -68,9 +69,9 @@ module rac_writeback (
 
     // NEXT BEAT
     // The word and its bank are registered a cycle ahead, because the bank words sit in both towers and the select
-    // must not add the priority pick to the wires across the die.
-    assign remaining_next = load ? load_mask : advance ? remaining & ~word_bit : remaining;
-    assign line_low_next = load ? load_line[2:0] : line[2:0];
+    // must not add the priority pick to the wires across the die. They come from the buffer state alone. A load
+    // holds the first beat back for two edges, and by then they follow the loaded mask and line.
+    assign remaining_next = advance ? remaining & ~word_bit : remaining;
 
     always_comb begin
         word_next = '0;
@@ -87,7 +88,7 @@ module rac_writeback (
             bank_pick <= '0;
         end else begin
             word <= word_next;
-            bank_pick <= 8'b1 << (word_next ^ line_low_next);
+            bank_pick <= 8'b1 << (word_next ^ line[2:0]);
         end
     end
 
@@ -121,6 +122,14 @@ module rac_writeback (
             pe_wb_word <= word;
             pe_wb_data <= picked_word;
             pe_wb_last <= (remaining == word_bit);
+        end
+    end
+
+    // CHECKS
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(load && busy))
+            else $error("rac_writeback: victim read while the buffer is busy");
         end
     end
 
