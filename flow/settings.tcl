@@ -93,8 +93,8 @@ set antenna_ratio_margin 20
 # The detailed router stops after this many rounds and writes what it has. Run 12 levelled off after five rounds
 # of 5 to 45 minutes each, so later rounds go to the ECO stage's own routing (six from run 16).
 set droute_end_iter 6
-# Detailed routing takes the whole machine, since nothing else runs beside it.
-set route_thread_count 14
+# Detailed routing and the ECO take eight threads, so that a second run fits beside them (run 21).
+set route_thread_count 8
 # A second round of diodes after detailed routing costs another whole detailed route, so the first pass skips it.
 set antenna_repair_after_route 0
 
