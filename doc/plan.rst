@@ -30,6 +30,13 @@ was the slot arbiter's whole decision. It now comes from registers through one
 gate, and a one-entry request skid holds a request that is accepted in a cycle
 without a slot (see Pipeline).
 
+Another followed the sign-off of the routed base layout, which missed setup by up
+to 1.14 ns on paths from the tag words registered at E1 through the C2 decision
+into the tracker entries and the writeback buffer. The allocation no longer selects
+the masks of every tracker entry, and the victim read no longer selects the line,
+mask and next beat of the writeback buffer (see Fill tracker and Victim and
+writeback).
+
 Sizes
 -----
 
@@ -270,6 +277,14 @@ Fill tracker (``rac_tracker``)
   an invalidation clears both for its words. At completion one M update writes all
   16 bits of the way from the entry.
 
+  The allocation is decided late in C2, so it sets only the busy bit of the first
+  free entry. That entry loads the request's masks, flags and primary read at
+  every edge while it is free, and its line and way in every cycle with a request
+  in C2 (see Clock gates). The other free entries hold their fields. Every reader
+  of an entry (the C2 view, the fill check, the completion and tag write picks
+  and the miss requests) is qualified by its busy bit, so the fields of a free
+  entry are never used.
+
   An entry is ready when every requested word has arrived, every miss request
   has left and its tag is written, unless its primary word was lost to an
   invalidation (see Fill path). The tracker picks the lowest ready entry one
@@ -332,6 +347,14 @@ Victim and writeback (``rac_victim``, ``rac_writeback``)
   the miss request leaves, so no fill beat can overwrite them. Beats go out on
   ``pe_wb_*`` with the dirty mask. The buffer holds one line, and a second dirty
   victim waits.
+
+  A victim read is decided only while the buffer is idle. It sets the buffer busy
+  with its dirty mask, and the first beat waits two cycles for the bank words.
+  While the buffer is idle, its line and mask registers sample the C2 victim at
+  every edge, and they are read only while it is busy. The word and bank of the
+  next beat are registered from the buffer's own state, because no beat can start
+  in the two cycles after a load, and by then the buffer holds the loaded line
+  and mask.
 
 Invalidation
   A lookup op. It clears the masked valid and dirty bits. Dirty words are written
@@ -721,6 +744,10 @@ base revision, so a read miss that allocates an entry is placed in slot 0.
 Each entry also gains a ``written`` mask of 8 bits. A word's bit is set at the
 edge at which its beat writes its bank, and the mask is cleared when the entry is
 allocated.
+
+Unlike the masks of the entry, the valid bits of the slots still load on the
+allocation itself, because the beat's slot view reads them without the entry's
+busy bit.
 
 A slot holds no response queue entry. Holding one for the whole fill time would
 cap the rate near 0.62 (Design review, finding R3), so an entry is claimed only
