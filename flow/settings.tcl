@@ -114,7 +114,10 @@ set eco_slew_margin 0
 # The kit's fanout limit, which the ECO holds without counting antenna diodes, as sign-off does.
 set eco_max_fanout 8
 set eco_cap_margin 0
-set eco_rounds 2
+# One round: run 21's second round stopped in repair_design with RSZ-0074, a net whose global route, made by the
+# first round, no longer matched its pins once its antenna diode was off the net. Run f20c ran that second round
+# as a first round in a session of its own.
+set eco_rounds 1
 # Reroutes after the last round while the router reports violations (run f20c).
 set eco_router_rounds 3
 # A hold miss that repair_timing leaves gets a delay cell ahead of its pin, in up to this many passes: the smallest
