@@ -222,7 +222,7 @@ now takes such diodes off their nets while ``repair_design`` runs (commit
 20 diodes came off their nets, the first round inserted 4 buffers in 23 nets
 where run f20's inserted 11 in 28, and setup on the first round's routes reads
 -1.217 ns against run f20's -1.784 ns (flow extraction, slow corner). Its
-second round, GDS and sign-off were not finished in this session.
+second round was cut off with the session.
 
 Floorplan check on run f20's final layout: utilization 62.8% (about 55% is the
 final revision's goal), center column 65.6%, channel B0-B1 68.5%, B2-B3 65.4%.
@@ -251,3 +251,44 @@ pass. Failing:
 - the fill-wait goal, 8.11 cycles against 5, open on its pending row.
 
 The items other than the goal had no pending rows when it ran; they have now.
+
+Runs f20c and f20d: the second round and the router
+----------------------------------------------------
+
+Run f20c is run f20b's second round, run as a one-round ECO on the database
+that f20b's first round wrote (``reports/eco_round.odb``), with the ECO stage
+of ``db4ae0a`` on 6 threads. It touched 34 nets and added 13 hold buffers.
+Hold at ``u_core_reset.meta`` stayed at -0.047 ns, with 0.115 ns of setup
+slack on the path, less than a delay cell and the room. The reroute of the
+round started at 1,355 violations and stopped at its iteration limit with 96,
+and the antenna rounds ended with 296. The stage wrote its final layout all
+the same.
+
+Flow figures of f20c's final layout at the slow corner: setup -1.215 ns
+(TNS -740 ns), hold -0.047 ns (fast corner), 2 slew and 22 capacitance misses.
+
+Sign-off of run f20c (``build/signoff/rac_final20c``, ``--record``): SIGNOFF
+FAIL with 24 checks passing. Routing (82 router-rule items: shorts and
+spacing on Metal2 to Metal5, most of them round ``g_bank[5]``'s pins at
+2,620 x 557 um), DRC (15: M2.b, M3.b, M4.b) and LVS (4 shorts among the
+response queue's slot clock nets and signal nets there) failed, where run f20
+passed all three. Setup -1.215 ns on 1,795 endpoints, now worst from
+``u_pipe.s1[121]`` to ``u_mask.u_sram/A_WEN``, against -1.770 ns on run f20.
+Hold, port skew, typical clock slew and electrical are as in run f20 (hold
+-0.049 ns, port skew 2.40 ns, 174 ps, 2 SRAM input slews with
+``u_tag0.u_sram/A_DIN[45]`` at 0.633 ns, 22 pins over 300 fF).
+
+The ECO stage now runs the router again on its own wires while it reports
+violations, up to three times (``7d66b66``). Run f20d is f20c's final database
+through the ECO stage with its repairs off, so that only the router repair,
+the net names and the final views run (6 threads). The router went from 296
+to 1 violation in its first repair and kept that one, a Metal4 short between
+``_21227_`` and ``net27919`` at 1,022 x 580 um, through the second and third.
+Before each repair the stage now takes the wires off the nets of every
+violation left, so that the router routes them again from their guides
+(``e167ccf``). Run f20e is f20d's final database through that stage: the two
+nets were routed again, the router went from 22 violations to none, and the
+flow figures are f20c's (setup -1.215 ns, hold -0.047 ns at the fast corner, 2
+slew and 22 capacitance misses, 13 nets over a fanout of 8).
+
+Its whole sign-off was under way when this was written.

@@ -444,3 +444,49 @@ all three corners, so they are not comparable with earlier rows.
      - 6 after routing, 0 at sign-off
      - 1,161,056 (final)
      - 62.8% (final)
+   * - `f20c <20-eco-rounds.rst>`_
+     - run f20b's second round as a one-round ECO on the database of its
+       first
+     - final layout and GDS, whole sign-off run (SIGNOFF FAIL, 24 checks
+       passing: routing, DRC and LVS failed on router violations left)
+     - -1.215 on the final layout (sign-off)
+     - -737 (sign-off)
+     - -0.049 (shift-mode ``rst_n`` hold, sign-off)
+     - 0
+     - 296 after the antenna rounds
+     -
+     -
+   * - `f20d <20-eco-rounds.rst>`_
+     - run f20c's final database through the router repair on its own wires
+     - final layout
+     - -1.215
+     - -741
+     - -0.047
+     - 0
+     - 1 (a Metal4 short, three repairs)
+     -
+     -
+   * - `f20e <20-eco-rounds.rst>`_
+     - run f20d's final database, the violation's nets routed again from their
+       guides
+     - final layout and GDS, views, whole sign-off run (under way)
+     - -1.215
+     - -741
+     - -0.047
+     - 0
+     - 0
+     -
+     -
+   * - `21 <21-free-entry-writes.rst>`_
+     - RTL with free entry writes and the writeback pick from its own state,
+       the reset synchronizer's lead, the new scan stitch; the whole flow from
+       synthesis
+     - detailed routing, ECO under way
+     - -0.696 after the tree, -1.295 at the end of global routing, -1.095
+       routed
+     - -895 (global routes)
+     - -0.035 routed
+     - 0
+     - 0 after detailed routing
+     -
+     - 47.6% (placed)

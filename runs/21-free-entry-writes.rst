@@ -1,0 +1,144 @@
+Free entry writes and the writeback pick
+========================================
+
+Run 20's classes at sign-off put 912 endpoints of the tracker entry masks at
+-1.04 ns and the writeback bank pick at -1.14 ns, and in both the C2 decision
+reached the registers through a late select: ``alloc`` chose the next value of
+all 58 bits of every entry, and the victim read chose the next word of the
+writeback buffer. Run 21 is the RTL of commit ``1d2aa6c`` through the whole
+flow of commit ``d98456f`` from synthesis, on a new build folder.
+
+Changes
+-------
+
+- Tracker, both revisions: the first free entry loads the allocation's masks,
+  flags and primary read at every edge while it is free, and only ``busy`` and
+  ``alloc_last`` wait for ``alloc``. Every reader of an entry's fields is
+  qualified by its busy bit, as it already was for the line. The final
+  revision's slot valid bits still load on the allocation, because the beat's
+  slot view reads them without ``busy``.
+- Writeback: the next word and its bank are registered from the buffer's own
+  state. A load holds the first beat back for two edges, so the pick never
+  needs the load. The idle buffer samples the victim's line and mask at every
+  edge.
+- Tree stage: the core reset synchronizer's first stage hangs from a tap
+  0.3 ns ahead of the clk mean, for the shift-mode hold that run f20 missed at
+  that register.
+- The scan stitch of ``4442c46`` (no chain ends on a bank command register)
+  takes effect here for the first time.
+
+Both revisions' benches, coverage and mutants give the figures of the RTL
+before the change (base 0.81 accepted per cycle, final 0.819), and no mutant on
+the changed lines survives. A copy of the RTL that loads inverted fields into
+every free entry that is not the first, and inverted line and mask into the
+idle writeback buffer, passed all 12 bench runs of both revisions, so no bench
+run reads those fields. The four-state reset check passes and fails on its
+fault case as before.
+
+Synthesis gives 1,358 more logic cells (35,625 against 34,267) and 0.9% more
+cell area. The two changes alone give +44 and +801 cells, so most of it is the
+delay mapping taking another shape, not new logic. The global placer's
+utilization rose from 54.9% to 56.0%.
+
+Results
+-------
+
+Flow figures at the slow corner, against run 19b, which had the same floorplan
+and the flow of ``0c331ae``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 19b WNS (ns)
+     - run 21 WNS (ns)
+     - run 19b TNS (ns)
+     - run 21 TNS (ns)
+   * - placement repair, before and after
+     - -1.90, -0.33
+     - -1.02, -0.01
+     - -2.0 (after)
+     - -0.01 (after)
+   * - after the tree and repair
+     - -0.801
+     - -0.696
+     - -404
+     - -171
+   * - global routes, before repair
+     - -2.42
+     - -3.06
+     -
+     - -979
+   * - end of global routing
+     - -1.383
+     - -1.295
+     - -1,244
+     - -895
+
+No gcell overflowed. The bank pick improved by 0.5 ns on the global routes
+(-0.87 against -1.38 ns) and still fails, now from ``pe_wb_ready`` through the
+advance into the pick. The worst endpoints are still tracker entry bits, but
+other ones: the ``valid`` and ``arrived`` masks.
+
+Why the valid masks did not move
+--------------------------------
+
+We synthesized the RTL with the decision and the tracker kept as modules and
+timed it without wires, to see which output of the decision reaches the entry
+masks last. To ``g_entry[9].stored[32]`` (``valid[5]``) the worst path through
+``alloc`` has +1.40 ns, through ``modify`` +0.49 ns, and through
+``victim_read`` -0.29 ns. The victim read stops a fill beat in the pipe
+(``fill_go = |fill_select & ~d_victim_read``), the grant makes the tracker's
+``arrive``, and ``arrive`` selects the ``valid`` and ``arrived`` bits of the
+beat's entry. So the allocation was never the last select of these bits. The
+change removed the allocation from the other 40 bits of each entry, which is
+where the TNS went.
+
+Two further causes show in the placed path (``tag_words[103]`` to
+``g_entry[9].stored[32]``, -0.696 ns):
+
+- The launch clock arrives at 4.19 ns and the capture clock at 3.47 ns. About
+  0.39 ns of that is the 5% derate on two clock paths of about 3.9 ns that share
+  nothing but the ``clk`` port: the register tree and the gated trees hang from
+  two chains of buffers from the port, so there is no reconvergence credit.
+- The look gate's registers spread from 3.87 to 4.21 ns, and the late ones
+  launch the worst paths.
+
+We tried the first of these in the RTL, without a layout. A held fill beat
+took priority over the victim read: the beat's grant came from registers alone,
+a dirty miss that met a granted beat waited and replayed, and a dirty
+invalidation retried, as both already do for a busy writeback buffer. Both
+revisions' benches passed, coverage and mutants kept their figures, and the
+pipeline models passed with the new priority (the final model needed 1,153 s on
+2 threads, over the 900 s limit). But the base revision's throughput fell from
+0.810 to 0.796 accepted per cycle, under the specification's 0.8: about 250
+more lookups (102 yielded misses, 89 retried invalidations and their replays)
+in a pipeline whose mask array is busy almost every cycle. The final revision
+went from 0.819 to 0.810 and its fill wait from 8.11 to 7.58 cycles. The change
+was not taken. A narrower form, in which the victim read leaves only the beat's
+bank and yields only when that bank holds a dirty word of the victim, would
+yield far less often and is the next RTL attempt.
+
+Next, each in its own run: that narrower yield, one trunk from the ``clk``
+port for both the register tree and the gated trees, and the look gate's late
+leaves.
+
+Run 21 was routed although the end of global routing is not near met, because
+it is better than run 19b on every figure and the attempts at this class are
+listed in the setup row of the pending file. The detailed router ended with no
+violation on 8 threads. Routed, the flow's extraction reads -1.095 ns against
+run 19b's -1.127 ns, and hold -0.035 ns before the ECO.
+
+The ECO's first round touched 307 nets and took hold to +0.034 ns. Its second
+round stopped in ``repair_design``::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'place24259/X' and net 'net24259' at grid (1918800, 514800): found route to
+    1 pins, expected 2
+
+In the second round the resizer builds its trees from the global routes that
+the first round's incremental routing made, and a net whose antenna diode had
+been taken off for the repair no longer matched its route. Run f20c had run
+the same second round as a first round in a session of its own without the
+error. The ECO stage now runs one round (``8670054``), and run 21's ECO was
+run again that way.
