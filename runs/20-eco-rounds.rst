@@ -291,4 +291,17 @@ nets were routed again, the router went from 22 violations to none, and the
 flow figures are f20c's (setup -1.215 ns, hold -0.047 ns at the fast corner, 2
 slew and 22 capacitance misses, 13 nets over a fanout of 8).
 
-Its whole sign-off was under way when this was written.
+Sign-off of run f20e (``build/signoff/rac_final20e``, ``--record``, from a
+checkout of ``e167ccf``): SIGNOFF FAIL with 27 checks passing. Routing, DRC and
+LVS pass again, as do antenna, IR, power (98.1 mW), equivalence, bench, gate
+simulation, the frozen outline, ports and pins, and ``rebuilt`` on the views
+built from it (now in ``views/rac_final``; the LEF is unchanged). Open on their
+rows: setup -1.215 ns on 1,795 endpoints (-1.770 ns on run f20), worst from
+``u_pipe.s1[121]`` to ``u_mask.u_sram/A_WEN``; shift-mode hold -0.048 ns at
+``u_core_reset.meta``; port skew 2.40 ns; typical clock slew 174 ps; 2 SRAM
+input slews and 22 pins over 300 fF; the fill-wait goal. The one item without
+a row, and so the FAIL, is a functional hold miss of 0.3 ps at typical only, at
+the scan data input of ``u_rspq.g_slot[0].stored[32]``. It met on run f20c, and
+the router repairs rerouted wires there after the ECO's hold repair had run. It
+has a pending row now. The ECO stage should time hold again after its router
+repair.

@@ -469,7 +469,8 @@ all three corners, so they are not comparable with earlier rows.
    * - `f20e <20-eco-rounds.rst>`_
      - run f20d's final database, the violation's nets routed again from their
        guides
-     - final layout and GDS, views, whole sign-off run (under way)
+     - final layout and GDS, views, whole sign-off run (SIGNOFF FAIL, 27 checks
+       passing: a 0.3 ps hold miss at typical without a pending row)
      - -1.215
      - -741
      - -0.047

@@ -32,16 +32,16 @@ rac-final,bench_hit_latency_cycles,6
 rac-final,bench_hits_per_cycle,1
 rac-final,bench_lost_word_requests_again,1
 rac-final,bench_written_word_asked_again,0
-rac-final,cell_area_um2,1.16106e+06
+rac-final,cell_area_um2,1.16103e+06
 rac-final,core_area_um2,2.89361e+06
 rac-final,die_area_um2,2.96167e+06
 rac-final,excepted_endpoints,8
 rac-final,exceptions,8
-rac-final,hold_slack_ns,-0.046598
+rac-final,hold_slack_ns,-0.04847
 rac-final,max_delays_ns,21.42
 rac-final,period_ns,7.14
-rac-final,power_mw,98.0739
-rac-final,setup_slack_ns,-1.7701
+rac-final,power_mw,98.0529
+rac-final,setup_slack_ns,-1.21487
 rac-final,synth_cells,44532
 rac-final,timed_endpoints,40708
-rac-final,wire_length_um,5.65335e+06
+rac-final,wire_length_um,5.65242e+06
