@@ -141,4 +141,26 @@ the first round's incremental routing made, and a net whose antenna diode had
 been taken off for the repair no longer matched its route. Run f20c had run
 the same second round as a first round in a session of its own without the
 error. The ECO stage now runs one round (``8670054``), and run 21's ECO was
-run again that way.
+run again that way, on 8 threads: 307 nets touched, 10 hold buffers, two
+antenna rounds, and no router violation left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final layout, flow extraction
+     - run 20
+     - run 21
+   * - setup WNS (ns)
+     - -1.135
+     - -1.086
+   * - setup TNS (ns)
+     - -717 (sign-off)
+     - -552
+   * - hold (ns)
+     - +0.049
+     - +0.040
+   * - slew and capacitance misses
+     - 7
+     - 3
+
+Its whole sign-off was started after this record was written.

@@ -482,11 +482,11 @@ all three corners, so they are not comparable with earlier rows.
      - RTL with free entry writes and the writeback pick from its own state,
        the reset synchronizer's lead, the new scan stitch; the whole flow from
        synthesis
-     - detailed routing, ECO under way
+     - final layout and GDS (sign-off started)
      - -0.696 after the tree, -1.295 at the end of global routing, -1.095
-       routed
-     - -895 (global routes)
-     - -0.035 routed
+       routed, -1.086 on the final layout
+     - -895 (global routes), -552 (final)
+     - +0.040 (final)
      - 0
      - 0 after detailed routing
      -
