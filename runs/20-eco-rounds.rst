@@ -295,7 +295,8 @@ Sign-off of run f20e (``build/signoff/rac_final20e``, ``--record``, from a
 checkout of ``e167ccf``): SIGNOFF FAIL with 27 checks passing. Routing, DRC and
 LVS pass again, as do antenna, IR, power (98.1 mW), equivalence, bench, gate
 simulation, the frozen outline, ports and pins, and ``rebuilt`` on the views
-built from it (now in ``views/rac_final``; the LEF is unchanged). Open on their
+built from it (now in ``views/rac_final``; the LEF is unchanged; ``make
+check-views`` passes on them). Open on their
 rows: setup -1.215 ns on 1,795 endpoints (-1.770 ns on run f20), worst from
 ``u_pipe.s1[121]`` to ``u_mask.u_sram/A_WEN``; shift-mode hold -0.048 ns at
 ``u_core_reset.meta``; port skew 2.40 ns; typical clock slew 174 ps; 2 SRAM
