@@ -163,4 +163,19 @@ antenna rounds, and no router violation left.
      - 7
      - 3
 
-Its whole sign-off was started after this record was written.
+Sign-off of run 21 (``build/signoff/rac21``, ``signoff run --record``):
+
+- setup -1.086 ns on 1,424 endpoints (run 20: -1.135 ns on 1,495), worst
+  ``u_pipe.tag_words[103]`` to ``g_entry[9].stored[34]``, a valid bit, as the
+  flow showed;
+- hold met in both modes at every corner, the shift mode's ``rst_n`` at the
+  reset synchronizer included;
+- port skew met in both modes: no scan chain ends on a bank command register
+  now, and the bank issue register's 30 ps in the shift mode went with the new
+  tree. The pending row for it made ``clocks`` fail as stale, and it is gone;
+- electrical: 1 SRAM input slew (``u_tag0.u_sram/A_DIN[34]``, 0.637 ns against
+  0.595) and 2 pins over 300 fF (318 and 302 fF), against 2 and 5 on run 20;
+- the views built from it (``views/rac``) pass ``rebuilt`` and ``make
+  check-views``.
+
+R21_REST
