@@ -178,4 +178,4 @@ Sign-off of run 21 (``build/signoff/rac21``, ``signoff run --record``):
 - the views built from it (``views/rac``) pass ``rebuilt`` and ``make
   check-views``.
 
-R21_REST
+DRC and LVS of this run had not finished when this was written.

@@ -482,11 +482,12 @@ all three corners, so they are not comparable with earlier rows.
      - RTL with free entry writes and the writeback pick from its own state,
        the reset synchronizer's lead, the new scan stitch; the whole flow from
        synthesis
-     - final layout and GDS (sign-off started)
+     - final layout and GDS, whole sign-off run (``clocks`` failed on a stale
+       pending row; DRC and LVS not finished when recorded)
      - -0.696 after the tree, -1.295 at the end of global routing, -1.095
-       routed, -1.086 on the final layout
+       routed, -1.086 on the final layout (sign-off)
      - -895 (global routes), -552 (final)
-     - +0.040 (final)
+     - met in both modes (sign-off)
      - 0
      - 0 after detailed routing
      -
