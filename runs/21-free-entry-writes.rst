@@ -178,4 +178,9 @@ Sign-off of run 21 (``build/signoff/rac21``, ``signoff run --record``):
 - the views built from it (``views/rac``) pass ``rebuilt`` and ``make
   check-views``.
 
-DRC and LVS of this run had not finished when this was written.
+DRC, LVS, routing, antenna, IR, power (86.3 mW), equivalence, bench, gate
+simulation and the outline goals pass. The verdict is SIGNOFF FAIL with 27
+checks passing, only because of the stale port-skew row; without it the run
+would be SIGNOFF OPEN. On the final layout the cell area is 1,033,910 um2
+(run 20: 1,049,460), utilization 55.9% (56.7%), and the center column 61.2%
+(62.5%), with the channel of B0 and B1 now at 54.5% (60.5%).

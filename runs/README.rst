@@ -482,13 +482,13 @@ all three corners, so they are not comparable with earlier rows.
      - RTL with free entry writes and the writeback pick from its own state,
        the reset synchronizer's lead, the new scan stitch; the whole flow from
        synthesis
-     - final layout and GDS, whole sign-off run (``clocks`` failed on a stale
-       pending row; DRC and LVS not finished when recorded)
+     - final layout and GDS, whole sign-off run (SIGNOFF FAIL, 27 checks
+       passing, on a stale pending row)
      - -0.696 after the tree, -1.295 at the end of global routing, -1.095
        routed, -1.086 on the final layout (sign-off)
      - -895 (global routes), -552 (final)
      - met in both modes (sign-off)
      - 0
-     - 0 after detailed routing
-     -
-     - 47.6% (placed)
+     - 0 after detailed routing, 0 at sign-off
+     - 1,033,910 (final)
+     - 47.6% (placed), 55.9% (final)
