@@ -170,24 +170,59 @@ puts "long clock wires: $wire_buffers buffers"
 
 # CLOCK PORT
 # The clk port at the west edge reached the tree's root buffer over about 1,700 um of wire, 0.4 pF and 1.5 ns of
-# slew (run 18), so that wire gets buffers along the way too.
+# slew (run 18), so that wire gets buffers along the way too. The register tree and the gated trees had a chain each
+# from the port, so their paths shared only the port and the derate on about 1 ns of chain was never credited back
+# (run 21). One trunk now runs from the port to the tree root nearest it, and the tree builder's delay buffers ahead
+# of each root move to the trunk's end.
+proc chain_root {iterm} {
+    set chain {}
+    set inst [$iterm getInst]
+    while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set loads {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} break
+        lappend chain $inst
+        set inst [[lindex $loads 0] getInst]
+    }
+    return [list $chain $inst]
+}
+
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
-set port_buffers 0
 set port_loads [[[$block findBTerm clk] getNet] getITerms]
+set trunk_end ""
 foreach iterm $port_loads {
-    lassign [pin_location $iterm] load_x load_y
-    set distance [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
-    set segments [expr {int(ceil($distance / $clock_leaf_span))}]
-    for {set step 1} {$step < $segments} {incr step} {
-        set x [expr {$port_x + 10 + ($load_x - $port_x - 10) * $step / double($segments)}]
-        set y [expr {$port_y + ($load_y - $port_y) * $step / double($segments)}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [iterm_pin $iterm] -location [list $x $y] \
-            -buffer_name clock_port_$port_buffers -net_name clock_port_${port_buffers}_net
-        incr port_buffers
+    lassign [chain_root $iterm] chain root
+    lassign [$root getLocation] x y
+    set distance [expr {abs($x / double($micron) - $port_x) + abs($y / double($micron) - $port_y)}]
+    if {$trunk_end eq "" || $distance < [lindex $trunk_end 0]} {
+        set trunk_end [list $distance [expr {$x / double($micron) - 20}] [expr {$y / double($micron)}]]
     }
 }
+lassign $trunk_end distance trunk_x trunk_y
+set moved 0
+foreach iterm $port_loads {
+    foreach inst [lindex [chain_root $iterm] 0] {
+        $inst setLocation [expr {round(($trunk_x - 10 - 8 * $moved) * $micron)}] [expr {round($trunk_y * $micron)}]
+        incr moved
+    }
+}
+set segments [expr {int(ceil($distance / $clock_leaf_span))}]
+set port_buffers 0
+for {set step 1} {$step <= $segments} {incr step} {
+    set x [expr {$port_x + 10 + ($trunk_x - $port_x - 10) * $step / double($segments)}]
+    set y [expr {$port_y + ($trunk_y - $port_y) * $step / double($segments)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $port_loads {iterm_pin $iterm}] -location [list $x $y] \
+        -buffer_name clock_port_$port_buffers -net_name clock_port_${port_buffers}_net
+    incr port_buffers
+}
+puts [format "clock port: trunk of %d buffers to (%.0f, %.0f), %d delay buffers moved to its end" \
+    $port_buffers $trunk_x $trunk_y $moved]
 estimate_parasitics -placement
 
 # The tree builder balanced the port's loads on one net. Its own delay buffers start at the port, so the far root
@@ -214,7 +249,7 @@ foreach iterm $port_loads {
         incr step
     }
 }
-puts "clock port: $port_buffers buffers along the wire, $balance_buffers to balance the loads"
+puts "clock port: $balance_buffers buffers to balance the loads"
 
 # GATED BRANCHES
 # The tree builder gives each clock gate's registers a shallower tree of their own, which clocked them 0.35 ns ahead of
@@ -504,6 +539,98 @@ foreach entry $leaf_nets {
     incr late_leaves
 }
 puts "late leaves: $late_leaves hung from taps"
+
+# USEFUL SKEW
+# The tracker entries' valid and arrived masks missed setup by up to 1.09 ns on run 21's final layout, while the paths
+# that they launch had 1.0 to 1.4 ns in hand and their hold 0.25 ns. Delay cells ahead of such a leaf's buffer clock
+# its registers later, one cell a round, while the leaf's worst launch slack stays above its worst capture slack
+# after the step, and hold at its D pins keeps the margin at every corner.
+proc leaf_slacks {registers} {
+    set capture 1e9
+    set launch 1e9
+    set hold 1e9
+    foreach iterm $registers {
+        set inst [[$iterm getInst] getName]
+        foreach {pin property} {D slack_max Q slack_max D slack_min} {
+            set slack [get_property [get_pins -quiet "$inst/$pin"] $property]
+            if {$slack eq "" || $slack eq "INF"} continue
+            switch $pin$property {
+                Dslack_max {set capture [expr {min($capture, $slack)}]}
+                Qslack_max {set launch [expr {min($launch, $slack)}]}
+                Dslack_min {set hold [expr {min($hold, $slack)}]}
+            }
+        }
+    }
+    return [list $capture $launch $hold]
+}
+
+set skew_leaves [dict create]
+set skew_cells 0
+for {set round 0} {$round < $useful_skew_steps} {incr round} {
+    set added {}
+    foreach entry $leaf_nets {
+        lassign $entry net registers
+        set name [$net getName]
+        if {[dict exists $skew_leaves $name] && [lindex [dict get $skew_leaves $name] 1]} continue
+        lassign [leaf_slacks $registers] capture launch hold
+        if {$capture >= 0 || $launch - $useful_skew_step < $capture + $useful_skew_step} continue
+        if {$hold < 2 * $hold_margin} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        insert_buffer -buffer_cell $useful_skew_cell -load_pins [iterm_pin [$driver findITerm A]] \
+            -buffer_name useful_skew_$skew_cells -net_name useful_skew_${skew_cells}_net
+        set cells [expr {[dict exists $skew_leaves $name] ? [lindex [dict get $skew_leaves $name] 0] : 0}]
+        dict set skew_leaves $name [list [incr cells] 0 $registers $driver]
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend added [list $name [$iterm getInst]]
+            }
+        }
+        incr skew_cells
+    }
+    if {![llength $added]} break
+    estimate_parasitics -placement
+
+    # A step that takes hold at a D pin under the margin at any corner is undone, and the leaf keeps its cells.
+    set undone 0
+    foreach entry $added {
+        lassign $entry name cell
+        lassign [dict get $skew_leaves $name] cells frozen registers driver
+        set hold [lindex [leaf_slacks $registers] 2]
+        if {$hold >= $hold_margin} continue
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        [$driver findITerm A] connect $input
+        dict set skew_leaves $name [list [expr {$cells - 1}] 1 $registers $driver]
+        incr undone
+    }
+    if {$undone} {
+        estimate_parasitics -placement
+    }
+    puts "useful skew round $round: [llength $added] cells, $undone undone for hold"
+}
+set skewed 0
+set skew_total 0
+dict for {name entry} $skew_leaves {
+    set cells [lindex $entry 0]
+    if {!$cells} continue
+    incr skewed
+    incr skew_total $cells
+    lassign [leaf_slacks [lindex $entry 2]] capture launch hold
+    puts [format "useful skew %-32s %d cells, capture %+.3f launch %+.3f hold %+.3f ns" $name $cells $capture $launch $hold]
+}
+# Skewed leaves are no taps for the SRAMs and the reset synchronizer.
+set taps [lmap tap $taps {expr {[dict exists $skew_leaves [[lindex $tap 0] getName]] ? [continue] : $tap}}]
+puts [format "useful skew: %d cells on %d leaves, register mean %.3f ns, was %.3f" \
+    $skew_total $skewed [lindex [register_arrivals clk slow] 0] $mean]
 
 # SRAM CLOCK TAPS
 foreach entry $sram_pins {

@@ -59,6 +59,10 @@ set clock_lead_tolerance 0.08
 set clock_balance_tolerance 0.06
 # Ungated leaves later than this after the mean are hung from an earlier tap (run 18: up to 0.8 ns late).
 set clock_late_tolerance 0.2
+# Useful skew on ungated leaves that miss setup at capture with launch slack in hand (run 22).
+set useful_skew_cell sg13g2_dlygate4sd1_1
+set useful_skew_step 0.2
+set useful_skew_steps 3
 
 # POST-TREE REPAIR
 # The SRAM outputs are held to 64 fF by the flow alone. Loads repaired to exactly that on placement estimates reached
