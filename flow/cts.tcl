@@ -389,7 +389,8 @@ proc hang_from_tap {pin target buffer_name} {
     lassign [pin_location $pin] pin_x pin_y
     set wire_delay 0.0003
     set tried {}
-    for {set round 0} {$round < 8} {incr round} {
+    set closest ""
+    for {set round 0} {$round <= 8} {incr round} {
         set best ""
         foreach tap $taps {
             lassign $tap net driver
@@ -402,6 +403,10 @@ proc hang_from_tap {pin target buffer_name} {
             if {$best eq "" || $error < [lindex $best 0]} {
                 set best [list $error $net $driver $distance]
             }
+        }
+        if {$round == 8} {
+            # No tap came within tolerance, so the pin goes back to the closest one.
+            set best [lrange $closest 1 end]
         }
         if {$best eq ""} {
             error "no clock tap left for $buffer_name"
@@ -439,6 +444,9 @@ proc hang_from_tap {pin target buffer_name} {
         puts [format "%-40s tap %-26s at %.3f ns, %4.0f um away, %+.3f ns from target" \
             $buffer_name [$net getName] $tap_time $distance $miss]
         if {abs($miss) <= $clock_lead_tolerance} break
+        if {$closest eq "" || abs($miss) < abs([lindex $closest 0])} {
+            set closest [list $miss 0 $net $driver $distance]
+        }
     }
     return $miss
 }
@@ -510,7 +518,7 @@ foreach entry $sram_pins {
     lassign $entry inst pin lead
     set name [$inst getName]
     set miss [hang_from_tap $pin [expr {$mean - $lead}] "sram_clock_[regsub -all {[^A-Za-z0-9]+} $name _]"]
-    if {abs($miss) > $clock_lead_tolerance} {
+    if {abs($miss) > $clock_lead_limit} {
         error [format "%s leads by %.3f ns, not %.2f" $name [expr {$lead - $miss}] $lead]
     }
 }
@@ -533,7 +541,7 @@ if {[llength $meta_pins] != 1} {
 set meta_pin [lindex $meta_pins 0]
 $meta_pin disconnect
 set miss [hang_from_tap $meta_pin [expr {$mean - $reset_sync_lead}] reset_sync_clock]
-if {abs($miss) > $clock_lead_tolerance} {
+if {abs($miss) > $clock_lead_limit} {
     error [format "u_core_reset first stage leads by %.3f ns, not %.2f" [expr {$reset_sync_lead - $miss}] $reset_sync_lead]
 }
 

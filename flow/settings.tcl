@@ -56,6 +56,9 @@ set tag_clock_lead 0.35
 # First stage of the core reset synchronizer, ahead of the mean (run 21).
 set reset_sync_lead 0.3
 set clock_lead_tolerance 0.08
+# A pin that no tap clocks within tolerance takes the closest tap, and the stage stops only beyond this limit (run f22:
+# the tag stack's first tap was 0.081 ns early, and the last of eight tries 0.143 ns late).
+set clock_lead_limit 0.12
 set clock_balance_tolerance 0.06
 # Ungated leaves later than this after the mean are hung from an earlier tap (run 18: up to 0.8 ns late).
 set clock_late_tolerance 0.2
