@@ -30,6 +30,8 @@ module rac_decide
     input  logic         wb_busy,
     input  logic [33:0]  wb_line,
     input  logic         miss_same_line,    // pe_miss holds a request of this line
+    input  logic         fill_grant,        // a held fill beat takes its bank in this cycle
+    input  logic [2:0]   fill_bank,
 
     // RESPONSE
     output logic         respond,
@@ -102,6 +104,8 @@ module rac_decide
     logic [3:0]  word_known_of;
     logic [3:0]  dirty_of;
     logic [3:0]  unknown_of;
+    logic [7:0]  fill_word_bit;             // word of the set in the beat's bank, if the beat is granted
+    logic [3:0]  fill_dirty_of;
     logic        valid_bit;
     logic        dirty_bit;
     logic        word_known;
@@ -135,6 +139,8 @@ module rac_decide
     logic        hit_read;
     logic        hit_write;
     logic        hit_alloc;
+    logic        miss_held;
+    logic        miss_yield;
     logic        miss_blocked;
     logic        miss_unknown;
     logic        miss_alloc;
@@ -151,6 +157,7 @@ module rac_decide
     assign lookup = request | inv;
     assign partial = slot.write & ~full;
     assign read = ~slot.write;
+    assign fill_word_bit = fill_grant ? 8'b1 << (fill_bank ^ set[2:0]) : 8'd0;
 
     // TAG COMPARE AND PARITY
     always_comb begin
@@ -193,6 +200,7 @@ module rac_decide
             word_known_of[w] = |(mask_known[16*w +: 8] & word_bit);
             dirty_of[w] = present[w] & |(mask_merged[16*w +: 8] & mask_merged[16*w + 8 +: 8]);
             unknown_of[w] = present[w] & dirty_ways[w] & ~&mask_known[16*w +: 16];
+            fill_dirty_of[w] = present[w] & |(mask_merged[16*w +: 8] & mask_merged[16*w + 8 +: 8] & fill_word_bit);
         end
         way_valid = '0;
         way_dirty = '0;
@@ -257,15 +265,19 @@ module rac_decide
     assign hit_alloc = ~full & ~valid_bit & tracker_free & ~wb_same_line;
 
     // LINE NOT HELD
-    assign miss_blocked = ~victim_found | ~tracker_free | wb_same_line | (victim_dirty_any & wb_busy);
+    // The victim read skips the bank of a granted fill beat. A victim whose dirty word sits in that
+    // bank replays at once, because the grant must not wait for the victim choice, which resolves last.
+    assign miss_held = ~victim_found | ~tracker_free | wb_same_line | (victim_dirty_any & wb_busy);
+    assign miss_yield = |(victim_select & fill_dirty_of);
+    assign miss_blocked = miss_held | miss_yield;
     assign miss_unknown = full & victim_unknown;
     assign miss_alloc = ~miss_blocked & ~miss_unknown;
 
     // INVALIDATION
     assign inv_pending_mask = entry.dirty & slot.be;
     assign inv_hit_mask = way_dirty & slot.be;
-    assign inv_pending_retry = |inv_pending_mask & (wb_busy | miss_same_line);
-    assign inv_hit_retry = |inv_hit_mask & wb_busy;
+    assign inv_pending_retry = (|inv_pending_mask & (wb_busy | miss_same_line)) | |(inv_pending_mask & fill_word_bit);
+    assign inv_hit_retry = (|inv_hit_mask & wb_busy) | |(inv_hit_mask & fill_word_bit);
     assign inv_pending_done = inv_pending & ~inv_pending_retry;
     assign inv_hit_done = inv_hit & ~inv_hit_retry;
 
@@ -288,7 +300,8 @@ module rac_decide
                   | (hit_case & ~full & ~valid_bit & (slot.write | ~tracker_free | wb_same_line))
                   | (miss_case & (miss_blocked | partial | (full & (victim_unknown | victim_dirty_any))));
     assign wait_replay = waited;
-    assign wait_woken = miss_case & ~miss_blocked & full & (victim_unknown | victim_dirty_any);
+    assign wait_woken = (miss_case & ~miss_blocked & full & (victim_unknown | victim_dirty_any))
+                      | (miss_case & ~miss_held & miss_yield);
     assign wait_entry = (order_case & ~(replay_match & ~slot.replay))
                       | (pending_case & ~wb_same_line)
                       | (hit_case & partial & hit_alloc)

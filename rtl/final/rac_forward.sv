@@ -26,8 +26,9 @@ module rac_forward (
     logic [23:0] ids;
     logic        data_clk;
 
-    // The data and IDs load whenever a grant could happen, because the grant is decided late in C2
-    // and the beat must cross the center column in the same cycle. Only the waiting mask waits for it.
+    // The data and IDs load whenever a grant could happen, because the grant depends on the bank of
+    // the lookup in C2 and the beat must cross the center column in the same cycle. Only the waiting
+    // mask waits for it.
     rac_clock_gate u_data_gate (
         .clk       (clk),
         .enable    (load),

@@ -676,6 +676,8 @@ module rac_pipe
         .wb_busy         (wb_busy),
         .wb_line         (wb_line),
         .miss_same_line  (pe_miss_valid & (pe_miss_line == s2.line)),
+        .fill_grant      (fill_go),
+        .fill_bank       (fill_bank),
         .respond         (d_respond),
         .respond_error   (d_respond_error),
         .finished        (d_finished),
@@ -865,12 +867,14 @@ module rac_pipe
 
     // BANK COMMANDS
     // A fill beat takes its bank only when the request in C2 has another bank, whatever that request
-    // decides, so the DIN select and byte enables of every bank are known early. A victim read takes
-    // every bank and still stops the beat.
+    // decides, so the DIN select and byte enables of every bank are known early. A victim read skips
+    // the granted beat's bank, and the decision gives up the victim read when that bank holds one of
+    // its dirty words.
     logic [2:0] look_bank;
     logic [7:0] look_select;
     logic [7:0] complete_banks;
     logic [7:0] fill_select;
+    logic [7:0] victim_banks;
     logic [7:0] complete_near;              // bank of a picked completion with a read slot
     logic [7:0] fill_near;                  // bank of the held fill beat, good or not
 
@@ -878,16 +882,17 @@ module rac_pipe
     assign look_select = s2_request ? 8'b1 << look_bank : 8'd0;
     assign complete_banks = (complete_fire & complete_read) ? 8'b1 << complete_bank : 8'd0;
     assign fill_select = (fill_request & ~look_select[fill_bank]) ? 8'b1 << fill_bank : 8'd0;
-    assign fill_go = |fill_select & ~d_victim_read;
+    assign fill_go = |fill_select;
+    assign victim_banks = d_victim_read ? ~fill_select : 8'd0;
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin
-            bank_read[b] = (look_select[b] & d_bank_read) | d_victim_read | complete_banks[b];
-            bank_write[b] = (look_select[b] & d_bank_write) | (fill_select[b] & ~d_victim_read);
+            bank_read[b] = (look_select[b] & d_bank_read) | victim_banks[b] | complete_banks[b];
+            bank_write[b] = (look_select[b] & d_bank_write) | fill_select[b];
             // DIN and byte enables need only be right for a bank that is written, by the lookup or the beat.
             bank_fill[b] = fill_near[b] & ~look_select[b];
             // The victim read is decided last, so it takes the final mux.
-            if (d_victim_read) begin
+            if (victim_banks[b]) begin
                 bank_addr[8*b +: 8] = {s2_data.line[5:0], d_frame_way};
             end else if (look_select[b]) begin
                 bank_addr[8*b +: 8] = {s2_data.line[5:0], d_frame_way};
@@ -987,5 +992,14 @@ module rac_pipe
         parity_way <= d_parity_way;
     end
 
+    // CHECKS
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(fill_go && |(bank_read & fill_select)))
+            else $error("rac_pipe: bank read beside a granted fill beat");
+            assert (!(d_wb_load && fill_go && d_wb_load_mask[fill_bank ^ s2.line[2:0]]))
+            else $error("rac_pipe: victim read skips a word that its writeback sends");
+        end
+    end
 
 endmodule
