@@ -556,6 +556,8 @@ var
   fire: boolean;
   keep: boolean;
   next_pick: pick_t;
+  beat_written: boolean;
+  beat_word: word_t;
 begin
   undefine flight_in;
   flight_in.tag_busy := false;
@@ -565,6 +567,8 @@ begin
   -- Taken from the state before this edge. The pick completes in a C2 cycle without a lookup, or
   -- with no primary read beside a read of another line, and is dropped when C2 looks up its line.
   fire := false;
+  beat_written := false;
+  undefine beat_word;
   if pick.busy then
     assert entry[pick.tag].busy
            & forall w: word_t do entry[pick.tag].valid[w] = pick.valid[w]
@@ -630,8 +634,7 @@ begin
   -- FILL BEAT
   -- The beat is judged with the tracker bits registered at the start of the cycle in which it writes its bank.
   if fill_port_busy then
-    if stage3.op = READ_LINE
-       | ((stage3.op = READ_WORD | stage3.op = WRITE_WORD) & stage3.word = fill_port_word) then
+    if (stage3.op = READ_WORD | stage3.op = WRITE_WORD) & stage3.word = fill_port_word then
       -- bank taken by the pipeline, pe_fill_ready low
     else
       t := fill_port_tag;
@@ -644,6 +647,8 @@ begin
         bank[word] := fill_port_data;
         bank_line[word] := entry[t].line;
         entry[t].valid[word] := true;
+        beat_written := true;
+        beat_word := word;
       endif;
       fill_port_busy := false;
       undefine fill_port_tag;
@@ -666,6 +671,11 @@ begin
     pending := Match(stage2, line);
     assert pending = EntryFor(line) "tracker match differs from the tracker";
     action := Classify(id, stage2.kind = FRESH, view, pending);
+    -- A victim read skips the bank that a beat writes at this edge, so it waits when its dirty word is there.
+    if (action = ALLOC_WRITE | action = ALLOC_MISS) & beat_written
+       & view.present & !(view.line = line) & view.dirty[beat_word] then
+      action := WAIT;
+    endif;
     if request[id].op = WRITE_PART & (action = FILL_WORD | action = ALLOC_WRITE) then
       error "partial write taken as a full-word write";
     endif;
@@ -819,8 +829,8 @@ begin
       endif;
     endfor;
 
-    if Dirty(covered) & writeback_busy then
-      -- the buffer is busy, so the invalidation issues again
+    if (Dirty(covered) & writeback_busy) | (beat_written & covered[beat_word]) then
+      -- the buffer is busy or a dirty word sits in the beat's bank, so the invalidation issues again
       inv_issued := false;
     else
       assert ack_count < ACK_DEPTH "acknowledgment queue overflow";
@@ -888,6 +898,9 @@ begin
     pick := next_pick;
   endif;
 
+  if next3.op = READ_LINE & beat_written then
+    assert !next3.mask[beat_word] "victim read skips a dirty word in the beat's bank";
+  endif;
   stage3 := next3;
   allocated_busy := next_allocated;
   if next_allocated then
