@@ -102,8 +102,12 @@ module rac_decide
     logic [3:0]  word_known_of;
     logic [3:0]  dirty_of;
     logic [3:0]  unknown_of;
-    logic [7:0]  fill_word_bit;             // word of the set in the beat's bank, if the beat is granted
+    logic [2:0]  fill_word;                 // word of the set in the beat's bank
+    logic [7:0]  bank_dirty [4];            // valid and dirty, by bank
+    logic [7:0]  bank_marked [4];           // dirty bit alone, by bank
     logic [3:0]  fill_dirty_of;
+    logic [3:0]  fill_marked_of;
+    logic [3:0]  yield_of;                  // the victim's dirty word in the granted beat's bank
     logic        valid_bit;
     logic        dirty_bit;
     logic        word_known;
@@ -137,6 +141,7 @@ module rac_decide
     logic        hit_write;
     logic        hit_alloc;
     logic        miss_held;
+    logic        miss_open;                 // allocates unless it yields
     logic        miss_yield;
     logic        miss_blocked;
     logic        miss_unknown;
@@ -145,6 +150,8 @@ module rac_decide
     logic [7:0]  inv_hit_mask;
     logic        inv_pending_retry;
     logic        inv_hit_retry;
+    logic        inv_pending_fill;
+    logic        inv_hit_fill;
     logic        inv_pending_done;
     logic        inv_hit_done;
 
@@ -154,7 +161,7 @@ module rac_decide
     assign lookup = request | inv;
     assign partial = slot.write & ~full;
     assign read = ~slot.write;
-    assign fill_word_bit = fill_grant ? 8'b1 << (fill_bank ^ set[2:0]) : 8'd0;
+    assign fill_word = fill_bank ^ set[2:0];
 
     // TAG COMPARE AND PARITY
     always_comb begin
@@ -197,7 +204,13 @@ module rac_decide
             word_known_of[w] = |(mask_known[16*w +: 8] & word_bit);
             dirty_of[w] = present[w] & |(mask_merged[16*w +: 8] & mask_merged[16*w + 8 +: 8]);
             unknown_of[w] = present[w] & dirty_ways[w] & ~&mask_known[16*w +: 16];
-            fill_dirty_of[w] = present[w] & |(mask_merged[16*w +: 8] & mask_merged[16*w + 8 +: 8] & fill_word_bit);
+            for (int b = 0; b < 8; b++) begin
+                bank_dirty[w][b] = mask_merged[16*w + int'(3'(b) ^ set[2:0])] & mask_merged[16*w + 8 + int'(3'(b) ^ set[2:0])];
+                bank_marked[w][b] = mask_merged[16*w + 8 + int'(3'(b) ^ set[2:0])];
+            end
+            fill_dirty_of[w] = present[w] & bank_dirty[w][fill_bank];
+            fill_marked_of[w] = bank_marked[w][fill_bank];
+            yield_of[w] = fill_grant & fill_dirty_of[w];
         end
         way_valid = '0;
         way_dirty = '0;
@@ -262,17 +275,23 @@ module rac_decide
     // LINE NOT HELD
     // The victim read skips the bank of a granted fill beat. A victim whose dirty word sits in that
     // bank replays at once, because the grant must not wait for the victim choice, which resolves last.
+    // The yield is formed per way ahead of the victim select, and a clean victim never yields, so
+    // the terms of a clean victim leave it out.
     assign miss_held = ~victim_found | ~tracker_free | wb_same_line | (victim_dirty_any & wb_busy);
-    assign miss_yield = |(victim_select & fill_dirty_of);
+    assign miss_yield = |(victim_select & yield_of);
     assign miss_blocked = miss_held | miss_yield;
     assign miss_unknown = full & victim_unknown;
-    assign miss_alloc = ~miss_blocked & ~miss_unknown;
+    assign miss_open = ~miss_held & ~miss_unknown;
+    assign miss_alloc = miss_open & ~miss_yield;
 
     // INVALIDATION
     assign inv_pending_mask = entry.dirty & slot.be;
     assign inv_hit_mask = way_dirty & slot.be;
-    assign inv_pending_retry = (|inv_pending_mask & (wb_busy | miss_same_line)) | |(inv_pending_mask & fill_word_bit);
-    assign inv_hit_retry = (|inv_hit_mask & wb_busy) | |(inv_hit_mask & fill_word_bit);
+    // The word in the beat's bank is picked before the hit way, as for the victim.
+    assign inv_pending_fill = inv_pending_mask[fill_word];
+    assign inv_hit_fill = |(hit_select & fill_marked_of) & slot.be[fill_word];
+    assign inv_pending_retry = (|inv_pending_mask & (wb_busy | miss_same_line)) | (fill_grant & inv_pending_fill);
+    assign inv_hit_retry = (|inv_hit_mask & wb_busy) | (fill_grant & inv_hit_fill);
     assign inv_pending_done = inv_pending & ~inv_pending_retry;
     assign inv_hit_done = inv_hit & ~inv_hit_retry;
 
@@ -280,7 +299,7 @@ module rac_decide
     assign respond = error_case
                    | (pending_case & (pending_read_hit | pending_full_ok | pending_partial_hit))
                    | (hit_case & (hit_read | hit_write))
-                   | (miss_case & miss_alloc & full & ~victim_dirty_any);
+                   | (miss_case & miss_open & full & ~victim_dirty_any);
     assign respond_error = error_case;
 
     assign finished = error_case
@@ -306,9 +325,9 @@ module rac_decide
     assign bank_read = (pending_case & pending_read_hit) | (hit_case & hit_read);
     assign bank_write = (pending_case & (pending_full_ok | pending_partial_hit))
                       | (hit_case & hit_write)
-                      | (miss_case & miss_alloc & full & ~victim_dirty_any);
+                      | (miss_case & miss_open & full & ~victim_dirty_any);
     assign frame_way = pending ? entry.way : (hit ? hit_way : victim_way);
-    assign victim_read = (miss_case & miss_alloc & victim_dirty_any)
+    assign victim_read = (miss_case & miss_open & |(victim_select & dirty_of & ~yield_of))
                        | (inv_pending_done & |inv_pending_mask)
                        | (inv_hit_done & |inv_hit_mask);
 
