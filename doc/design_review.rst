@@ -140,7 +140,7 @@ Findings
        frames. A clear flag means that neither M nor the queue holds a dirty word
        of that frame, so a full-word write that misses takes a clean victim at once,
        with no M read and no replay.
-     - ``FIGURE accepted_per_cycle`` of the bench run workload, 0.810 on the
+     - ``FIGURE accepted_per_cycle`` of the bench run workload, 0.803 on the
        current RTL. The specification (section Budgets, Throughput) records the
        bench's earlier figures of 0.787 with 4 entries and 0.799 with 6 entries and
        no flags

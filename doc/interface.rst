@@ -386,8 +386,10 @@ writeback beat has transferred. An invalidation of a line whose writeback is
 still leaving is acknowledged only after that writeback's last beat. Every
 invalidation is acknowledged exactly once, and acknowledgments leave in the order
 in which the invalidations were accepted. ``pe_inv_ready`` may be low while the
-writeback buffer is busy or the acknowledgment queue is full. The engine must
-accept acknowledgments without waiting for any other channel.
+writeback buffer is busy or the acknowledgment queue is full, and for a few
+cycles more when a dirty word of the invalidation sits in the bank of a fill
+beat. The engine must accept acknowledgments without waiting for any other
+channel.
 
 A miss request that the engine accepts after it has sent an invalidation, and
 before it has accepted that invalidation's acknowledgment, is younger than the
@@ -494,8 +496,13 @@ Where requests meet
        invalidation misses and is filled again. A write before it has its dirty
        word written back ahead of the acknowledgment.
    * - a hit, a fill beat and a writeback on one bank
-     - the hit keeps its latency. The fill beat and the writeback read wait for a
-       free cycle of the bank. All complete.
+     - the hit keeps its latency. The fill beat waits for a cycle in which the
+       lookup has another bank. A writeback read skips the beat's bank and waits
+       only when it needs the word there. All complete.
+   * - a fill beat and a miss or an invalidation with a dirty word in the beat's
+       bank
+     - the fill beat takes its bank first. The miss and the invalidation are
+       looked up again a few cycles later and take effect after the beat.
    * - a read waiting for a fill beat and a younger write to the same word
      - the write waits until the read has its value, and the read returns the
        beat's data. In the final revision their responses may leave in either

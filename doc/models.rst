@@ -87,7 +87,7 @@ One rule advances every stage by one clock edge, and the ports are loaded betwee
    * - C3
      - bank access: response read, write, or the whole victim read into the writeback buffer
 
-A fill beat writes its bank in any cycle in which C3 does not use that bank, and is judged with the tracker bits registered at the start of that cycle. The response path after C3 is not modelled, so the bridge is always ready. The request port of the model holds one offered request until the slot takes it, which is what the request skid of the RTL does, so the skid needed no change to the model. ``CTRL.ENABLE`` is not modelled.
+A fill beat writes its bank in any cycle in which C3 does not read or write its word, and is judged with the tracker bits registered at the start of that cycle. It never waits for a victim read. A C2 lookup that would read a victim at an edge at which a beat writes its bank leaves that bank out. When the word there is one that its writeback must send, the lookup reads nothing instead, so the request waits or the invalidation issues again. The response path after C3 is not modelled, so the bridge is always ready. The request port of the model holds one offered request until the slot takes it, which is what the request skid of the RTL does, so the skid needed no change to the model. ``CTRL.ENABLE`` is not modelled.
 
 Completion follows the tracker's registered pick. At every edge the model picks a ready entry from the state before the edge (every requested word arrived, every miss request sent, the victim read and T written), unless C2 holds a lookup of its line, and registers a copy of its masks and primary read. The pick is dropped when C2 looks up its line. It completes in a C2 cycle without a lookup, or, when it has no primary read, beside a read of another line, and its M update is taken from the copy. An allocation's T update passes through the same write in flight and queue, so the allocation slot writes T at E4 at the earliest, which is the edge of the tracker's registered tag write pick. A miss request of a new line waits for that T write.
 
@@ -98,7 +98,8 @@ Besides the protocol model's data, order and writeback checks, the pipeline mode
 - a read never returns a word of another line (R4),
 - a partial write is never taken as a full-word write,
 - a completion pick equals its entry in every cycle in which it is held, so it never completes from a stale copy,
-- the update queue takes at most one write in a cycle.
+- the update queue takes at most one write in a cycle,
+- a victim read never leaves out a word that its writeback sends.
 
 Final revision model
 --------------------
@@ -265,6 +266,34 @@ The figures come from ``make model MODEL_THREADS=4 MODEL_SECONDS=900`` (``build/
 
 The final model's figures come from ``make model`` for that model alone, with ``MODEL_THREADS=4``. Two runs gave the same counts in 639 s and 648 s. It runs past five minutes on 4 threads, as the pipeline model does, and stays inside the 900 s limit. It has not been run on 12 threads.
 
+Once the fill beat's grant was taken from registers, the two pipeline models and the final model's broken copy were run again with ``MODEL_THREADS=2`` and ``MODEL_SECONDS=1500``. Neither wait for a beat can be reached at this size (see What the models leave out), so the counts stay within a few thousand states of the earlier ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - result
+     - states
+     - rules fired
+     - time (2 threads)
+   * - pipeline
+     - no error
+     - 58,364,718
+     - 162,040,922
+     - 788 s
+   * - final
+     - no error
+     - 57,106,389
+     - 170,278,769
+     - 1,209 s
+   * - final, broken copy
+     - stopped on its check
+     - 2,006
+     - 3,334
+     - under 1 s
+
+The final model runs past the target's 900 s limit on 2 threads. Its state count is within 0.003% of the count before the change, so the overrun comes from the model's size on two threads and not from the change. The protocol models have no banks and were not run again.
+
 The broken copy of the final model forwards a beat whose word was invalidated while it was pending. It stops in less than a second, after 31,360 and 37,113 states in two runs, because the forwarded word is not the one the cache holds. The other new checks were tried on copies made by hand and not kept, each run for at most 90 s on 4 threads.
 
 .. list-table::
@@ -340,7 +369,7 @@ Cache rules:
 - An invalidation that finds the writeback buffer busy while it has dirty words to write back is issued again from its holding register when the buffer is free. ``pe_inv_ready`` stays low while the register is occupied.
 - A tracker entry completes from a pick registered one edge ahead, in a C2 cycle that holds no lookup of its line, and it is never picked or kept at an edge at which C2 looks up its line, so a word that C2 adds is never lost.
 - C2 takes T and M from the E0 sample, then the array write of the last edge, then the update queue view registered at E1 (the queue and the update then in flight), then the update registered at E1. The tracker match registered at E1 is qualified by the entry's busy bit and extended by the entry written at E1.
-- A fill beat yields its bank to the pipeline's C3 access (``pe_fill_ready`` low for that cycle).
+- A fill beat yields its bank to the pipeline's C3 read or write of its word (``pe_fill_ready`` low for that cycle). A victim read leaves out the bank that a beat writes in the cycle of its decision, and gives way to the beat when its dirty word sits there.
 - A replay issues only when it is the oldest waiting request of its line, so at most one replay per line is in flight.
 
 Protocol engine rules:
@@ -356,6 +385,7 @@ What the models leave out
 - No check of the final protocol model depends on binding a waiting request to its entry. A copy that replays bound requests as soon as their condition clears ran 120 s (6.9 million states) without an error and did not finish.
 - The final model cannot reach a fifth read or a beat that waits for the forward register (see Results). A read that stays attached forever is not caught, because liveness is not checked.
 - Liveness is not checked. A property that every state can drain to no outstanding request ran for more than five minutes in its proof phase on the protocol model and was removed. Only rumur's deadlock check remains, and the engine environment can always act, so it proves little about waiting requests.
+- With one way and one tracker entry, neither wait for a beat can be reached. A miss with a dirty victim never meets a beat, because a pending entry locks the only frame. An invalidation with dirty words meets only beats of its own pending line, and a dirty word of a pending entry is never the word of a beat that is written (a locally written or invalidated word takes no beat, and a word that was valid at allocation is never requested). Both waits are left to the bench.
 - Sets, more than one way, the tree PLRU and frame locks of other ways, parity, the registers, the counters, resets and error responses are not modelled.
 - The response queue and its reservations (R3) and the throughput budget (R2) are not modelled. The final model stands for the free entries by a free choice at each grant, so it does not check that a forwarded answer always finds its entry or that ``pb_req_ready`` falls when the queue, the stages and the forward register hold 8.
 - The final model applies a beat before the C2 decision of the same edge, so a read that attaches in the grant cycle of its word's beat is seen as a hit. In the RTL that slot is written at the grant edge, is not forwarded, and is answered from the bank at completion. The model reaches a slot on a valid word only through a grant with too few free entries.

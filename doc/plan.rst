@@ -37,6 +37,14 @@ the masks of every tracker entry, and the victim read no longer selects the line
 mask and next beat of the writeback buffer (see Fill tracker and Victim and
 writeback).
 
+A third followed the routed layout, which still missed setup by about 1.1 ns on
+paths into the ``valid`` and ``arrived`` masks of the tracker entries. The fill
+grant waited for the victim read, the last output of the C2 decision, and the
+grant selects the beat entry's masks. The grant now depends only on registers and
+the bank of the lookup in C2. A victim read skips the granted beat's bank, and
+the lookup waits only when that bank holds a dirty word that its writeback needs
+(see Victim and writeback).
+
 Sizes
 -----
 
@@ -185,9 +193,9 @@ lookup depends.
   re-enters at C0 when its condition clears. The conditions are: a read of a
   pending word, a partial write to an invalid word, no free tracker entry, all
   four ways of its set pending, a dirty victim while the writeback buffer is busy,
-  a line whose writeback has not been accepted, and an older waiting request to
-  the same word. Waiting never stalls the pipeline, so invalidations always
-  proceed.
+  a dirty victim word in the bank of a granted fill beat, a line whose writeback
+  has not been accepted, and an older waiting request to the same word. Waiting
+  never stalls the pipeline, so invalidations always proceed.
 - Queue space is counted with the decisions in flight. The bridge request waits
   in the skid, or the slot goes to the update queue, while the free entries of a
   queue are no more than the lookups in C0 to C2. A request in the skid holds no
@@ -230,8 +238,8 @@ which the pipeline must keep.
   with the same tag. A full-word write to such a word writes it and sets its
   valid, dirty and local-write bits.
 - A full-word write to a line not present whose victim is dirty reads the victim
-  at C3 and replays for its own bank write, because the victim read takes every
-  bank in that cycle.
+  at C3 and replays for its own bank write, because the victim read also takes
+  the write's bank in that cycle.
 - An acknowledgment waits only for the dirty words present when its invalidation
   was accepted, and for the line already in the writeback buffer. An invalidation
   that finds the buffer busy while it has dirty words waits in its holding
@@ -245,8 +253,8 @@ which the pipeline must keep.
   extended by the entry written at E1.
 - A fill beat takes its bank only when the bridge or replay request in C2 wants
   another bank (``word ^ set[2:0]``), whether or not that request then uses its
-  bank, and never in a cycle of a victim read. The bank grant therefore does not
-  wait for the C2 decision.
+  bank. A victim read decided in the same cycle skips that bank (see Victim and
+  writeback). The bank grant therefore does not wait for the C2 decision.
 - No miss request leaves in a cycle in which C2 holds an invalidation lookup.
 - The PLRU bits of the set are read in C1 and written at E3, with a bypass of the
   write in flight to C1 and C2.
@@ -348,8 +356,19 @@ Victim and writeback (``rac_victim``, ``rac_writeback``)
   ``pe_wb_*`` with the dirty mask. The buffer holds one line, and a second dirty
   victim waits.
 
-  A victim read is decided only while the buffer is idle. It sets the buffer busy
-  with its dirty mask, and the first beat waits two cycles for the bank words.
+  A victim read is decided only while the buffer is idle. It reads every bank
+  except the one that a fill beat granted in the same cycle writes. The
+  writeback sends only the words of its dirty mask, so a clean word in that bank
+  is not needed. When the word in that bank is dirty, a miss waits in the replay
+  queue and replays at once, and an invalidation that must write the word back
+  is issued again from its holding register. The dirty bit of that word is
+  selected from each way's M bits by the beat's bank and the set, and joined with
+  the grant, before the victim select. The beat's bank and grant come through
+  the tracker's 16-entry fill mux, so the wait still reaches the victim read a
+  few gate levels after the victim's own dirty test.
+
+  A victim read sets the buffer busy with its dirty mask, and the first beat
+  waits two cycles for the bank words.
   While the buffer is idle, its line and mask registers sample the C2 victim at
   every edge, and they are read only while it is busy. The word and bank of the
   next beat are registered from the buffer's own state, because no beat can start
@@ -373,7 +392,8 @@ Data banks and steering (``rac_bank``, ``rac_steer``)
   for that bank is held and the lookup in C2 has another bank. They need to be
   right only for a bank that is written, so they do not wait for the fill grant.
   The victim read is decided last in C2, so it drives the last mux level of the
-  bank address, ahead of the lookup, the fill beat and the completion read.
+  bank address, ahead of the lookup, the fill beat and the completion read, in
+  every bank but the granted beat's.
 
 Registers (``rac_regs``, ``rac_stats``)
   The AXI4-Lite slave and the control register live in the ``cfg_clk`` domain.
@@ -685,8 +705,14 @@ Throughput
   bursts of M updates, and the dirty flags spare the victim reads and replays of
   full-word write misses to clean frames, which brought the measured figure to
   0.812. The frozen RTL, with the update queue write and the completion pick
-  registered, measures 0.808, and 0.810 with the request skid. The margin is small, so the bench measures it on
-  every run of the workload. The saving depends on how many
+  registered, measures 0.808, and 0.810 with the request skid. With the fill
+  grant taken from registers, a miss whose dirty victim word sits in the granted
+  beat's bank replays, and such an invalidation is issued again. Over the
+  workload that is about 10 misses and 35 invalidation lookups, and the bench
+  measures 0.803. The workload's seed alone moves the figure by about as much.
+  Over seeds 1 to 6 the mean is 0.805, against 0.807 before. The margin is
+  small, so the bench measures it on every run of the workload. The saving
+  depends on how many
   victims of full-word write misses are clean, which the workload definition does
   not fix. If write hits spread evenly over the resident lines, few victims are
   clean and the figure would fall to about 0.80.
@@ -839,7 +865,7 @@ A forward register sits beside the response queue at the north edge. It holds on
 - The data and ID registers load at every edge at which a beat with slots for
   its word is held and the register is empty or pushes its last answer, which is
   the condition of the grant. Only the count waits for the grant itself, because
-  the grant is decided late in C2, behind the victim read, and the data must
+  the grant also depends on the bank of the lookup in C2, and the data must
   cross the center column in the same cycle.
 
 A slot of a word whose beat writes its bank takes effect at the beat's grant

@@ -983,6 +983,68 @@ and the word is asked for again after every beat, and the case fails::
 
     BENCH FAIL cycle 30801: read of a locally written, invalidated word not answered 200 cycles after the line's beat
 
+Fill grant from registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill beat's grant no longer waits for the victim read. The victim read
+leaves out the granted beat's bank and waits only for a dirty word there
+(specification, Victim and writeback). Both revisions were run with::
+
+    signoff run signoff/rac.toml --only lock,design,bench,coverage,mutants --out build/signoff/base -j 2
+    signoff run signoff/rac_final.toml --only lock,design,bench,coverage,mutants --out build/signoff/final -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - final revision
+   * - bench
+     - 12 of 12 runs pass, 0.803 accepted per cycle
+     - 12 of 12 runs pass, 0.819 accepted per cycle, fill wait 8.06 cycles,
+       0.166 of reads forwarded
+   * - coverage, lines
+     - 100% (932 of 932)
+     - 100% (1,005 of 1,005)
+   * - coverage, branches
+     - 99.7% (390 of 391)
+     - 99.5% (413 of 415)
+   * - mutants, all modules
+     - 27 of 30, survivors ``replay_wait``, ``rac_plru`` and ``rac_init``
+     - 28 of 30, survivors ``rac_plru`` and ``rac_init``
+   * - mutants, control logic
+     - 18 of 20, survivors ``taken`` in ``rac_updq`` and ``clear_set == s`` in ``rac_plru``
+     - 17 of 20, survivors ``taken``, ``clear_set == s`` and ``forward_load``
+
+The survivors are those listed under Surviving mutants. No mutant of either
+draw falls in the new terms, so we ran six hand-made mutants of them on the base
+revision, on a copy of the RTL whose two checks in ``rac_pipe`` were taken out,
+as the mutant runs take out every assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - a miss never yields
+     - caught by the workload run: ``BENCH FAIL cycle 7067: writeback of line
+       0080014bc word 3: data ae20926f571217db is no local write newer than
+       home acf16a2d8d3715aa``
+   * - the beat's word taken as its bank, without the set
+     - caught by the workload run, on a writeback word
+   * - an invalidation of a pending line never retries for a beat
+     - caught only by the random run with one set and 7 tags, on a writeback
+       word
+   * - an invalidation of a present line never retries for a beat
+     - caught by the workload run, on a writeback word
+   * - the victim read also takes the beat's bank
+     - caught by the workload run: a read returns 0
+   * - a yielded miss is not woken at once
+     - survives. It waits for the next completion, writeback or finished
+       replay, which comes within a few cycles, and the workload gives 0.804
+       accepted per cycle against 0.803. The interface sets no bound on the
+       response time of a miss
+
 Surviving mutants
 -----------------
 

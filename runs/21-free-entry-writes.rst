@@ -119,9 +119,82 @@ was not taken. A narrower form, in which the victim read leaves only the beat's
 bank and yields only when that bank holds a dirty word of the victim, would
 yield far less often and is the next RTL attempt.
 
-Next, each in its own run: that narrower yield, one trunk from the ``clk``
-port for both the register tree and the gated trees, and the look gate's late
-leaves.
+The narrower yield was then made in both revisions, again without a layout. The
+fill grant is ``|fill_select``, the victim read leaves out the granted beat's
+bank, and only a victim or an invalidation whose dirty word sits in that bank
+waits. On the base revision's workload run (seed 1) the victim read had stopped
+a beat in 162 cycles. After the change it left out a bank in 116 cycles, and 11
+misses yielded and 38 invalidation lookups were issued again. We counted these
+on a copy of the RTL with counters, which was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - base, accepted per cycle (bench, seed 1)
+     - 0.810
+     - 0.803
+   * - base, accepted per cycle (mean of seeds 1 to 6)
+     - 0.807
+     - 0.805
+   * - final, accepted per cycle
+     - 0.819
+     - 0.819
+   * - final, fill wait
+     - 8.11 cycles
+     - 8.06 cycles
+   * - final, forwarded read share
+     - 0.166
+     - 0.166
+
+Seed 1 was the best of six seeds before the change, so most of its drop is the
+workload taking another course. The six-seed mean moves by about the 50 extra
+lookups.
+
+We compared the logic depth before and after with Yosys alone: ``rac_pipe``
+read with ``read_slang``, ``synth -flatten``, then ``abc -g`` on simple gates,
+with no cell library and no wires. The figures are gate levels from a register
+or input. Two runs of one RTL differ by up to two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - before
+     - after
+   * - ``fill_go``
+     - 26
+     - 18
+   * - tracker ``valid`` mask input
+     - 35
+     - 29
+   * - tracker ``arrived`` mask input
+     - 33
+     - 28
+   * - ``d_victim_read``
+     - 24
+     - 27
+   * - ``bank_addr`` and ``bank_read`` outputs
+     - 26 and 25
+     - 30 and 29
+   * - replay queue ``woken`` input
+     - 33
+     - 34
+
+The masks no longer wait for the victim read, but the yield now reaches the
+victim read and the bank commands about three levels behind the victim's own
+dirty test. The beat's bank (11 levels) and its request (16 levels) come
+through the tracker's fill mux of 16 entries. A one-hot fill tag registered at
+the port, tried on a copy, cut them to 6 and 14 levels and ``fill_go`` to 15,
+but did not shorten the victim read in that run. The deepest register input is
+now the replay queue's ``woken`` bit, not an entry's mask.
+
+Next, each in its own run: a layout of the narrower yield, to see whether the
+bank command registers in the channels take the place of the tracker masks, one
+trunk from the ``clk`` port for both the register tree and the gated trees, and
+the look gate's late leaves.
 
 Run 21 was routed although the end of global routing is not near met, because
 it is better than run 19b on every figure and the attempts at this class are
