@@ -1045,6 +1045,10 @@ as the mutant runs take out every assertion.
        accepted per cycle against 0.803. The interface sets no bound on the
        response time of a miss
 
+``make xcheck xcheck-fault`` passes on the synthesized netlists of both
+revisions: 12 control outputs known after reset, and 2,200 unknown outputs when
+the resets never act.
+
 Surviving mutants
 -----------------
 
