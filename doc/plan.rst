@@ -549,6 +549,19 @@ and the nearer roots get buffers beside them until all roots are clocked within
 own tree is moved beside it, so that neither of its clock wires goes round a
 bank.
 
+The register tree and the gated trees share one trunk from the ``clk`` port to
+the root nearest it, about 1.4 ns of clock path at the slow corner. Paths
+between them then get the derate on that trunk back as reconvergence credit,
+where two chains from the port shared nothing.
+
+Useful skew is taken where the tree leaves setup slack behind a register.
+Registers of an ungated leaf that capture with negative slack, while the paths
+they launch have more, are clocked later by delay cells ahead of the leaf's
+buffer, one cell of about 0.2 ns a step. A step that leaves less than 0.05 ns of
+hold at any of the leaf's D pins is undone. The valid and arrived masks of the
+tracker entries, the replay queue's wake bits and the writeback data are such
+registers.
+
 The first stage of the core reset synchronizer is hung from a point 0.3 ns ahead
 of the mean. In the shift mode ``rst_n`` is its data, timed from the mean with no
 minimum delay, so a stage clocked after the mean needs hold delay on the reset
