@@ -552,7 +552,8 @@ puts "late leaves: $late_leaves hung from taps"
 # The tracker entries' valid and arrived masks missed setup by up to 1.09 ns on run 21's final layout, while the paths
 # that they launch had 1.0 to 1.4 ns in hand and their hold 0.25 ns. Delay cells ahead of such a leaf's buffer clock
 # its registers later, one cell a round, while the leaf's worst launch slack stays above its worst capture slack
-# after the step, and hold at its D pins keeps the margin at every corner.
+# after the step, and hold at its D pins keeps the margin at every corner. Slack fell by about 0.6 ns from the tree
+# to the global routes on run 21, so a leaf is skewed until its capture slack here reaches that.
 proc leaf_slacks {registers} {
     set capture 1e9
     set launch 1e9
@@ -581,7 +582,7 @@ for {set round 0} {$round < $useful_skew_steps} {incr round} {
         set name [$net getName]
         if {[dict exists $skew_leaves $name] && [lindex [dict get $skew_leaves $name] 1]} continue
         lassign [leaf_slacks $registers] capture launch hold
-        if {$capture >= 0 || $launch - $useful_skew_step < $capture + $useful_skew_step} continue
+        if {$capture >= $useful_skew_capture || $launch - $useful_skew_step < $capture + $useful_skew_step} continue
         if {$hold < 2 * $hold_margin} continue
         set driver ""
         foreach iterm [$net getITerms] {
@@ -635,6 +636,38 @@ dict for {name entry} $skew_leaves {
     lassign [leaf_slacks [lindex $entry 2]] capture launch hold
     puts [format "useful skew %-32s %d cells, capture %+.3f launch %+.3f hold %+.3f ns" $name $cells $capture $launch $hold]
 }
+
+# A clock gate whose registers launch the worst paths gives up its balance buffers one a round, while their capture
+# slack stays above their launch slack after the step (run 22b: the look gate's tag words into the tracker entries).
+set early_gates 0
+for {set round 0} {$round < $useful_skew_steps} {incr round} {
+    set removed 0
+    dict for {name entry} $gate_registers {
+        lassign $entry gate registers
+        set upstream [[$gate findITerm CLK] getNet]
+        set balance ""
+        foreach iterm [$upstream getITerms] {
+            if {[$iterm isOutputSignal] && [string match gate_balance_* [[$iterm getInst] getName]]} {
+                set balance [$iterm getInst]
+            }
+        }
+        if {$balance eq ""} continue
+        lassign [leaf_slacks $registers] capture launch hold
+        if {$launch >= $useful_skew_capture || $capture - $step_delay < $launch + $step_delay} continue
+        set input [[$balance findITerm A] getNet]
+        [$gate findITerm CLK] disconnect
+        set taps [lmap tap $taps {expr {[lindex $tap 0] eq $upstream ? [continue] : $tap}}]
+        odb::dbInst_destroy $balance
+        odb::dbNet_destroy $upstream
+        [$gate findITerm CLK] connect $input
+        incr removed
+    }
+    if {!$removed} break
+    incr early_gates $removed
+    estimate_parasitics -placement
+}
+puts "useful skew: $early_gates balance buffers taken from clock gates"
+
 # Skewed leaves are no taps for the SRAMs and the reset synchronizer.
 set taps [lmap tap $taps {expr {[dict exists $skew_leaves [[lindex $tap 0] getName]] ? [continue] : $tap}}]
 puts [format "useful skew: %d cells on %d leaves, register mean %.3f ns, was %.3f" \

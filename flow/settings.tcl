@@ -62,10 +62,12 @@ set clock_lead_limit 0.12
 set clock_balance_tolerance 0.06
 # Ungated leaves later than this after the mean are hung from an earlier tap (run 18: up to 0.8 ns late).
 set clock_late_tolerance 0.2
-# Useful skew on ungated leaves that miss setup at capture with launch slack in hand (run 22).
+# Useful skew on ungated leaves that miss setup at capture with launch slack in hand, up to the capture slack that
+# the global routes take away (runs 22b and 22c).
 set useful_skew_cell sg13g2_dlygate4sd1_1
 set useful_skew_step 0.2
-set useful_skew_steps 3
+set useful_skew_steps 5
+set useful_skew_capture 0.6
 
 # POST-TREE REPAIR
 # The SRAM outputs are held to 64 fF by the flow alone. Loads repaired to exactly that on placement estimates reached
