@@ -492,3 +492,37 @@ all three corners, so they are not comparable with earlier rows.
      - 0 after detailed routing, 0 at sign-off
      - 1,033,910 (final)
      - 47.6% (placed), 55.9% (final)
+   * - `22a <22-useful-skew.rst>`_
+     - run 21's placement, useful skew on ungated leaves (up to three delay
+       cells)
+     - global routing
+     - -0.678 after the tree, -1.259 at the end of global routing
+     - -78 (tree), -711 (global routes)
+     - 0.041
+     - 0
+     -
+     -
+     -
+   * - `22b <22-useful-skew.rst>`_
+     - 22a with one clock trunk from the ``clk`` port
+     - final layout and GDS, views, sign-off's timing group (FAIL on a new
+       output miss at ``pe_fill_ready``)
+     - -0.696 after the tree, -1.246 at the end of global routing, -1.073
+       routed, -1.056 on the final layout (flow and sign-off)
+     - -86 (tree), -727 (global routes), -278 (final)
+     - met in both modes (sign-off)
+     - 0
+     - 0 after detailed routing and after the ECO
+     - 1,033,983 (final)
+     - 55.9% (final)
+   * - `22c <22-useful-skew.rst>`_
+     - 22b with the skew to 0.6 ns of capture slack (up to five cells) and
+       launch-critical clock gates' balance buffers removed
+     - global routing
+     - -0.485 after the tree, -1.060 at the end of global routing
+     - -49 (tree), -505 (global routes)
+     - 0.029
+     - 0
+     -
+     -
+     -
