@@ -191,7 +191,16 @@ read rose from 24 to 27 and the bank commands from 26 to 30. Synthesis gives
 36,660 logic cells (35,625 for run 21).
 
 Run 22d is that RTL through the whole flow from synthesis with the tree stage
-of 22b: not finished when this record was written.
+of 22b (the committed flow before 22c's skew). Placement repair ended at
+-0.13 ns on ideal clocks (run 21: -0.01), at a bank's address register, which
+the tree then clocks late. After the tree and repair: -0.732 ns, TNS -151, with
+the writeback's bank pick worst (-0.73 ns) and the entry bits at -0.52 ns. At
+the end of global routing: -1.284 ns, TNS -798, against 22b's -1.246 and -727
+on run 21's RTL. The entry bits improved (-1.12 ns against -1.17), but the bank
+pick (-1.33 ns) and the writeback data, which follow the victim read, got worse.
+So the fill grant from registers moved the worst path as its gate depths said,
+and did not shorten it. 22d was not routed, and 22c's tree stage has not been
+run on this RTL.
 
 Final revision, run f22
 -----------------------
@@ -202,4 +211,6 @@ grant from registers) through the whole flow from synthesis. Its tree stage hung
 stack's clock pin: the first tap was 0.081 ns off the 0.35 ns lead, against a
 tolerance of 0.08 ns, and the stage kept the eighth and last try at 0.143 ns. A
 pin now goes back to the closest tap tried, and the stage stops only beyond
-0.12 ns. Run again from the tree: not finished when this record was written.
+0.12 ns. Run again from the tree, it took the closest tap (0.081 ns off) and
+reached -0.730 ns, TNS -465, after the tree and repair. Its global routing had
+not finished when this record was written, and its RTL is one change behind.

@@ -526,3 +526,27 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `22d <22-useful-skew.rst>`_
+     - RTL with the fill grant from registers, the tree stage of 22b; the whole
+       flow from synthesis
+     - global routing
+     - -0.13 at placement repair, -0.732 after the tree, -1.284 at the end of
+       global routing
+     - -151 (tree), -798 (global routes)
+     - 0.029
+     - 0
+     -
+     -
+     -
+   * - `f22 <22-useful-skew.rst>`_
+     - final revision, RTL with the free entry writes; the whole flow from
+       synthesis
+     - tree stage (stopped at an SRAM clock tap), then global routing from the
+       tree again
+     - -0.730 after the tree
+     - -465 (tree)
+     - 0.021
+     -
+     -
+     -
+     -
