@@ -53,7 +53,7 @@ if {[sta::worst_slack -corner slow -max] > -$route_setup_repair_window} {
 } else {
     puts "global route: setup repair skipped, setup is worse than -$route_setup_repair_window ns"
 }
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 detailed_placement
 optimize_mirroring
 

@@ -73,8 +73,10 @@ set useful_skew_capture 0.6
 # The SRAM outputs are held to 64 fF by the flow alone. Loads repaired to exactly that on placement estimates reached
 # 76 fF on the routed tag outputs of run 16b, so repair after the tree and on the global routes keeps 20% in hand.
 set repair_cap_margin 20
-# Setup reads worse on the global routes than on placement estimates, so repair after the tree keeps a margin.
-# Hold repair may not spend setup slack.
+# Setup reads worse on the global routes than on placement estimates, so repair after the tree keeps a margin, and
+# hold repair keeps the same margin of setup slack on every path it delays: without it, run 22b's hold repair put a
+# 0.70 ns delay cell on a net shared by a scan hop and the pe_fill_ready output, which then missed its budget by
+# 0.229 ns at sign-off.
 set setup_repair_passes 30
 set setup_margin 0.3
 set hold_margin 0.05
@@ -85,7 +87,8 @@ set hold_margin 0.05
 # still left 1,054 over the tag stack after 50 iterations (run 13).
 set global_route_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
 set global_route_iterations 50
-# Repair on the global routes works to these margins, and detailed routing starts only within the gate.
+# Repair on the global routes works to these margins, and detailed routing starts only within the gate. Hold repair
+# there keeps route_setup_margin of setup slack on the paths it delays.
 set route_setup_margin 0.1
 # Run 16's 10,017 failing endpoints made no progress in 35 minutes, while run 18 has about 1,000 at -2.4 ns after
 # repair_design, so setup is repaired on the global routes within 3 ns (from run 18b).

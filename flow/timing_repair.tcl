@@ -29,7 +29,7 @@ if {[remove_rebuffer_chains]} {
 }
 
 # HOLD
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # LEGALIZE
 detailed_placement
