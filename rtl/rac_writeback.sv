@@ -30,7 +30,8 @@ module rac_writeback (
     logic [2:0]  word;
     logic [7:0]  word_bit;
     logic [7:0]  bank_pick;                 // one-hot bank of the next beat
-    logic [7:0]  remaining_next;
+    logic [2:0]  word_hold;                 // first word left if this cycle's beat stays
+    logic [2:0]  word_step;                 // first word left if this cycle's beat goes
     logic [2:0]  word_next;
     logic        advance;
     logic [63:0] picked_word;
@@ -71,16 +72,21 @@ module rac_writeback (
     // The word and its bank are registered a cycle ahead, because the bank words sit in both towers and the select
     // must not add the priority pick to the wires across the die. They come from the buffer state alone. A load
     // holds the first beat back for two edges, and by then they follow the loaded mask and line.
-    assign remaining_next = advance ? remaining & ~word_bit : remaining;
-
-    always_comb begin
-        word_next = '0;
+    // Both candidates come from registers alone, and the handshake only selects between them, because pe_wb_ready
+    // arrives 3.2 ns into the cycle: through the priority pick it took 16 gates from the port to bank_pick, 0.77 ns
+    // short after the clock tree (run 23).
+    function automatic logic [2:0] first_word(input logic [7:0] words);
+        first_word = '0;
         for (int w = 7; w >= 0; w--) begin
-            if (remaining_next[w]) begin
-                word_next = 3'(w);
+            if (words[w]) begin
+                first_word = 3'(w);
             end
         end
-    end
+    endfunction
+
+    assign word_hold = first_word(remaining);
+    assign word_step = first_word(remaining & ~word_bit);
+    assign word_next = advance ? word_step : word_hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -88,7 +94,7 @@ module rac_writeback (
             bank_pick <= '0;
         end else begin
             word <= word_next;
-            bank_pick <= 8'b1 << (word_next ^ line[2:0]);
+            bank_pick <= advance ? 8'b1 << (word_step ^ line[2:0]) : 8'b1 << (word_hold ^ line[2:0]);
         end
     end
 
