@@ -25,6 +25,8 @@ proc iterm_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# The tree builder leaves its buffers unlegalized, and put 44 of them up to 48 um outside the die, beyond the core's
+# south and west edges (run f23), where insert_buffer refuses a location. Locations are therefore held to the core.
 proc pin_location {iterm} {
     global micron
     lassign [$iterm getAvgXY] found x y
@@ -33,6 +35,9 @@ proc pin_location {iterm} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
     return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
 }
 
