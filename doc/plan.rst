@@ -373,7 +373,9 @@ Victim and writeback (``rac_victim``, ``rac_writeback``)
   every edge, and they are read only while it is busy. The word and bank of the
   next beat are registered from the buffer's own state, because no beat can start
   in the two cycles after a load, and by then the buffer holds the loaded line
-  and mask.
+  and mask. Both the word that follows if the current beat stays and the one
+  that follows if it leaves are computed from registers, and ``pe_wb_ready``
+  only selects between them, since it arrives 3.2 ns into the cycle (run 23).
 
 Invalidation
   A lookup op. It clears the masked valid and dirty bits. Dirty words are written
@@ -561,6 +563,11 @@ buffer, one cell of about 0.2 ns a step. A step that leaves less than 0.05 ns of
 hold at any of the leaf's D pins is undone. The valid and arrived masks of the
 tracker entries, the replay queue's wake bits and the writeback data are such
 registers.
+
+Hold repair after the tree and on the global routes keeps the setup margin of
+its stage (0.3 ns and 0.1 ns) on every path it delays. Without it, a delay cell
+for a scan hop on a net that also fed the ``pe_fill_ready`` output took that
+output 0.23 ns past its budget (run 22b).
 
 The first stage of the core reset synchronizer is hung from a point 0.3 ns ahead
 of the mean. In the shift mode ``rst_n`` is its data, timed from the mean with no
