@@ -542,11 +542,57 @@ all three corners, so they are not comparable with earlier rows.
      - final revision, RTL with the free entry writes; the whole flow from
        synthesis
      - tree stage (stopped at an SRAM clock tap), then global routing from the
-       tree again
+       tree again (stopped on overflow)
      - -0.730 after the tree
      - -465 (tree)
      - 0.021
+     - 5 gcells at the east tower's mouth
      -
+     -
+     -
+   * - `23 <23-writeback-handshake.rst>`_
+     - RTL with the fill grant from registers, run 22c's tree stage, hold repair
+       keeping the setup margin; synthesis and placement of 22d
+     - final layout and GDS, views, whole sign-off
+     - -0.769 after the tree, -1.482 at the end of global routing, -1.237 on the
+       final layout
+     - -152 (tree), -878 (global routes), -469 (final)
+     - 0.043
+     - 0
+     - 0 after the ECO
+     - 1,063,160 (final)
+     - 57.5% (final)
+   * - `24 <23-writeback-handshake.rst>`_
+     - 23 with the writeback's next beat selected by ``pe_wb_ready``; the whole
+       flow from an empty build folder
+     - global routing, then detailed routing
+     - -0.778 after the tree, -1.388 at the end of global routing
+     - -328 (tree), -1,115 (global routes)
+     - 0.040
+     - 0
+     -
+     -
+     -
+   * - `f23a <f23-response-queue-fence.rst>`_
+     - final revision, RTL with the fill grant from registers; the whole flow
+       from synthesis, the tree stage again after its fix for locations
+       outside the core
+     - global routing (stopped on overflow)
+     - -0.860 after the tree
+     - -204 (tree)
+     - 0.037
+     - 71 gcells at the east tower's mouth
+     -
+     -
+     -
+   * - `f23b <f23-response-queue-fence.rst>`_
+     - f23a with the response queue's registers fenced into the column's
+       north-east corner during global placement
+     - global routing (stopped on overflow)
+     - -0.809 after the tree
+     - -224 (tree)
+     - 0.042
+     - 3,959 gcells over the east tower
      -
      -
      -
