@@ -151,7 +151,7 @@ proc eco_round {round} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     if {$::hold_slack < 0} {
-        repair_timing -hold -hold_margin $::hold_margin
+        repair_timing -hold -hold_margin $::hold_margin -setup_margin $::eco_hold_delay_setup_room
         puts "round $round: [hold_delay_cells] hold delay cells"
     }
     detailed_placement

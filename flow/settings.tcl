@@ -136,6 +136,8 @@ set eco_router_rounds 3
 # whose delay at the slow corner covers the miss and the hold margin, and only while the pin's setup slack exceeds
 # that delay by the room (run 19b: rst_n at the reset synchronizer, -0.31 ns, 0.70 ns of setup slack). The delays
 # are the library's at a light load, dlygate4sd2_1's as a trial ECO on run 19b measured it.
+# repair_timing -hold keeps the same room. Without it, run 23's ECO put two delay cells (1.31 ns at the slow corner)
+# on the mux ahead of the pe_ack_line[16] output, which then missed its budget by 0.084 ns at sign-off.
 set eco_hold_delay_cells {sg13g2_dlygate4sd1_1 0.20 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd3_1 0.55}
 set eco_hold_delay_setup_room 0.1
 set eco_hold_delay_passes 3
