@@ -81,8 +81,6 @@ module rac_tracker
     input  logic         send_take
 );
 
-    localparam int INDEX_WIDTH = $clog2(ENTRIES);
-
     entry_t              entry [ENTRIES];
     logic [ENTRIES-1:0]  busy;
     logic [ENTRIES-1:0]  line_match;        // registered in C1
@@ -94,10 +92,9 @@ module rac_tracker
     logic [7:0]          c2_word_bit;
 
     logic                fill_valid;
-    logic [4:0]          fill_tag;
+    logic [ENTRIES-1:0]  fill_select;       // entry of the beat, none for a tag out of range
     logic [2:0]          fill_word;
     logic [7:0]          fill_bit;
-    logic                fill_in_range;
     entry_t              fill_entry;
     logic                fill_good;
     logic                fill_write;
@@ -196,9 +193,13 @@ module rac_tracker
     end
 
     // A port register takes a plain enable: a clock gate would have to be opened by the port's own valid.
+    // The tag is held decoded, because a decode behind the register fanned out to every entry on the
+    // path from the beat into the entry masks.
     always_ff @(posedge clk) begin
         if (pe_fill_ready) begin
-            fill_tag <= pe_fill_tag;
+            for (int i = 0; i < ENTRIES; i++) begin
+                fill_select[i] <= (pe_fill_tag == 5'(i));
+            end
             fill_word <= pe_fill_word;
             fill_data <= pe_fill_data;
         end
@@ -210,12 +211,16 @@ module rac_tracker
     // FILL CHECK
     // A beat is judged against the masks of the cycle in which it writes its bank, so a
     // local write or an invalidation decided before that cycle wins over the beat.
-    assign fill_in_range = (32'(fill_tag) < ENTRIES);
     assign fill_bit = 8'b1 << fill_word;
 
-    assign fill_entry = fill_in_range ? entry[fill_tag[INDEX_WIDTH-1:0]] : '0;
+    always_comb begin
+        fill_entry = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            fill_entry = fill_entry | (fill_select[i] ? entry[i] : '0);
+        end
+    end
 
-    assign fill_good = fill_in_range & busy[fill_tag[INDEX_WIDTH-1:0]] & |(fill_bit & fill_entry.requested & ~fill_entry.arrived);
+    assign fill_good = |(fill_select & busy) & |(fill_bit & fill_entry.requested & ~fill_entry.arrived);
     assign fill_write = ~|(fill_bit & (fill_entry.local_write | fill_entry.invalidated));
     assign fill_request = fill_valid & fill_good & fill_write;
     assign fill_bank = fill_word ^ fill_entry.line[2:0];
@@ -354,7 +359,7 @@ module rac_tracker
 
         assign allocate = alloc & free_first[i];
         assign change = modify & c2_match[i];
-        assign arrive = fill_arrive & (fill_tag == 5'(i));
+        assign arrive = fill_arrive & fill_select[i];
         assign finish = complete_fire & picked[i];
         assign sent = send_take & send_first[i];
         assign tag_written = tag_write_take & tag_picked[i];
@@ -452,6 +457,14 @@ module rac_tracker
                 stored_id <= primary_id;
                 stored_word <= primary_word;
             end
+        end
+    end
+
+    // CHECKS
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!fill_valid || (fill_select & (fill_select - ENTRIES'(1))) == '0)
+            else $error("rac_tracker: fill beat selects more than one entry");
         end
     end
 
