@@ -660,6 +660,31 @@ task automatic test_errors();
     wait_idle();
     expect_counter_delta(baseline, 0, 1, 0, 0, "read of the word of a dropped beat");
 
+    // a beat for a tag beyond the entries, whose low bits name a pending entry
+    fill_hold = 1;
+    request = read_at(make_line(28'h0700004, 6'd25), 4);
+    while (beats_pending == 0)
+        @(posedge clk);
+    raw_beats.push_back(raw_beat_t'{tag: last_miss_tag | 5'd16, word: 3'd4, data: 64'hdead_0000_0000_0004, counted: 0});
+    repeat (20) @(posedge clk);
+    fill_hold = 0;
+    wait_idle();
+    proto_errors++;
+    reg_expect(PROTO_ERR, proto_errors);
+
+    // a beat for the first free entry, which loads the masks of the request in C2 at every edge
+    request = read_at(make_line(28'h0700005, 6'd27), 3);
+    wait_idle();
+    for (int n = 0; n < 6; n++)
+        request = read_at(make_line(28'h0700005, 6'd27), 3);
+    repeat (3) @(posedge clk);
+    raw_beats.push_back(raw_beat_t'{tag: 5'd0, word: 3'd3, data: 64'hdead_0000_0000_0005, counted: 0});
+    wait_idle();
+    proto_errors++;
+    reg_expect(PROTO_ERR, proto_errors);
+    request = read_at(make_line(28'h0700005, 6'd27), 3);
+    wait_idle();
+
     // a repeated word
     fill_hold = 1;
     request = read_at(make_line(28'h0700002, 6'd23), 1);
