@@ -387,6 +387,7 @@ What the models leave out
 - Liveness is not checked. A property that every state can drain to no outstanding request ran for more than five minutes in its proof phase on the protocol model and was removed. Only rumur's deadlock check remains, and the engine environment can always act, so it proves little about waiting requests.
 - With one way and one tracker entry, neither wait for a beat can be reached. A miss with a dirty victim never meets a beat, because a pending entry locks the only frame. An invalidation with dirty words meets only beats of its own pending line, and a dirty word of a pending entry is never the word of a beat that is written (a locally written or invalidated word takes no beat, and a word that was valid at allocation is never requested). Both waits are left to the bench.
 - Sets, more than one way, the tree PLRU and frame locks of other ways, parity, the registers, the counters, resets and error responses are not modelled.
+- Both models index the entries by the beat's tag, so the fill register's form (one bit per entry in the RTL) and tags beyond the last entry are not in them. The models were not run again when the fill register took that form, because no rule changed.
 - The response queue and its reservations (R3) and the throughput budget (R2) are not modelled. The final model stands for the free entries by a free choice at each grant, so it does not check that a forwarded answer always finds its entry or that ``pb_req_ready`` falls when the queue, the stages and the forward register hold 8.
 - The final model applies a beat before the C2 decision of the same edge, so a read that attaches in the grant cycle of its word's beat is seen as a hit. In the RTL that slot is written at the grant edge, is not forwarded, and is answered from the bank at completion. The model reaches a slot on a valid word only through a grant with too few free entries.
 - A write that waits for a slot replays in the final model as soon as the slot is cleared, which can be before the entry completes. The RTL binds it to the entry and replays it after completion.

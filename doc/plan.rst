@@ -45,6 +45,13 @@ the bank of the lookup in C2. A victim read skips the granted beat's bank, and
 the lookup waits only when that bank holds a dirty word that its writeback needs
 (see Victim and writeback).
 
+A fourth followed the timing report of run 23 after the clock tree, in which
+526 of the 789 failing setup endpoints started at the tracker's fill tag
+register and ended in the entries' masks (worst -0.52 ns). The tag was decoded
+behind the register and buffered to every entry before the 16-entry selection.
+The fill register now holds the beat's entry decoded, one bit per entry (see
+Fill path).
+
 Sizes
 -----
 
@@ -348,6 +355,13 @@ Fill path
   again under the same tag and stays pending, which the protocol models do not
   cover (they replay the read as a new miss). Other reads of the line replay.
 
+  The fill register at the south edge holds the beat's word and data, and its
+  entry as one bit per entry, decoded from ``pe_fill_tag`` when the beat is
+  taken. A tag beyond the last entry sets no bit and is dropped like a free tag.
+  The check selects the entry's masks, line and way (and in the final revision
+  its slots) by AND-OR on that bit, and the bit also marks the entry that the
+  beat updates.
+
 Victim and writeback (``rac_victim``, ``rac_writeback``)
   An invalid unlocked way is taken first, otherwise the tree PLRU way among the
   unlocked ones. Dirty words of the victim are read from all banks into a
@@ -364,8 +378,8 @@ Victim and writeback (``rac_victim``, ``rac_writeback``)
   is issued again from its holding register. The dirty bit of that word is
   selected from each way's M bits by the beat's bank and the set, and joined with
   the grant, before the victim select. The beat's bank and grant come through
-  the tracker's 16-entry fill mux, so the wait still reaches the victim read a
-  few gate levels after the victim's own dirty test.
+  the tracker's selection of the beat's entry, so the wait still reaches the
+  victim read a few gate levels after the victim's own dirty test.
 
   A victim read sets the buffer busy with its dirty mask, and the first beat
   waits two cycles for the bank words.

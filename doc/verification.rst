@@ -1049,6 +1049,105 @@ as the mutant runs take out every assertion.
 revisions: 12 control outputs known after reset, and 2,200 unknown outputs when
 the resets never act.
 
+Fill entry held one-hot
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill register now holds the beat's entry as one bit per entry, and the
+tracker selects the entry's fields by AND-OR on it (specification, Fill path).
+Nothing at the ports may change, so we checked the trackers against their
+copies at ``b595284`` with Yosys (``equiv_make``, ``equiv_simple -seq 2`` and
+``equiv_induct -seq 2``). A decoded view of the old tag is matched by name with
+the new register, and the clock gates of both copies are written as enables for
+the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tracker
+     - equivalence cells
+     - result
+   * - base revision
+     - 5,421
+     - all proved
+   * - final revision
+     - 7,509
+     - 7,473 proved. The 36 others are ``fill_slot_ids`` and the slot words of
+       a beat whose tag is beyond the last entry, which the old mux took from
+       entry ``tag[3:0]`` and the new selection leaves at zero. The forward
+       register loads the IDs only with a slot of the beat's word, and the IDs
+       are proved equal under that condition and for every tag in range
+   * - base revision, the tag's low four bits decoded alone
+     - 5,421
+     - 16 not proved, the bits of the register
+
+The bench had never sent a beat with a tag beyond the last entry. That arm of
+the final revision's slot selection was the one branch it missed besides
+``test_mode``, and it is gone with the AND-OR selection. The errors run now has
+two more cases, each expecting the beat to be dropped and counted:
+
+- a read miss's beat is held, and a beat for the same word comes under the
+  pending tag plus 16,
+- a beat for the first free entry comes while reads of one word pass C2. That
+  entry loads the masks of the request in C2 at every edge, so its requested
+  word has not arrived.
+
+Both revisions were then run with ``make ci-function ci-final CI_JOBS=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - final revision
+   * - bench
+     - 12 of 12 runs pass, 0.803 accepted per cycle
+     - 12 of 12 runs pass, 0.819 accepted per cycle, fill wait 8.06 cycles,
+       0.166 of reads forwarded
+   * - coverage, lines
+     - 100% (937 of 937)
+     - 100% (1,016 of 1,016)
+   * - coverage, branches
+     - 99.7% (391 of 392)
+     - 99.8% (413 of 414)
+   * - mutants, all modules
+     - 27 of 30, survivors ``replay_wait``, ``rac_plru`` and ``rac_init``
+     - 28 of 30, survivors ``rac_plru`` and ``rac_init``
+   * - mutants, control logic
+     - 18 of 20, survivors ``taken`` and ``clear_set == s``
+     - 17 of 20, survivors ``taken``, ``clear_set == s`` and ``forward_load``
+
+Both end in SIGNOFF PARTIAL, because ``--only`` leaves the other checks out.
+Every survivor is listed under Surviving mutants with its argument.
+
+No mutant of either draw falls in the new lines, so we ran two hand-made
+mutants on copies of the RTL. Each copy was built and run with the sign-off's
+own bench command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - the register decodes only the tag's low four bits, so a tag beyond the
+       last entry selects entry ``tag[3:0]``
+     - passed the errors and workload runs of the base revision before the
+       first new case. With it the errors run fails on both revisions: ``BENCH FAIL
+       cycle 1840: ID 39 read 0700004660 accepted at cycle 1825: data
+       dead000000000004, expected d273e8c928c022e4`` (base)
+   * - the beat check leaves out the entry's busy bit
+     - passed the errors and workload runs of both revisions, because the one
+       beat for a free tag went to an entry that held no requested word. With
+       the second new case the errors run fails on both revisions: ``BENCH
+       FAIL cycle 1992: register 020 reads 00000003, expected 00000004 (mask
+       ffffffff)`` (base)
+
+The tracker asserts that a held beat selects at most one entry. A short
+simulation of the base tracker alone stops on it with a copy whose decode sets
+two bits for one tag, and passes with the RTL. ``make xcheck xcheck-fault``
+passes on the synthesized netlists of both revisions with the figures above.
+We did not run the pipeline models, gate-level simulation or any flow stage
+after synthesis on this change.
+
 Surviving mutants
 -----------------
 
