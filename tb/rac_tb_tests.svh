@@ -501,7 +501,9 @@ task automatic test_errors();
     logic [1:0]  response;
     bit          lost;
     counters_t   baseline;
+    counters_t   after;
     rac_request  request;
+    rac_request  reads[$];
     int          way;
     int          proto_errors;
     int          halves[4];
@@ -660,29 +662,67 @@ task automatic test_errors();
     wait_idle();
     expect_counter_delta(baseline, 0, 1, 0, 0, "read of the word of a dropped beat");
 
-    // a beat for a tag beyond the entries, whose low bits name a pending entry
+    // beats for every tag beyond the entries while all 16 entries are pending
+    // Each entry waits for word 4 and holds a second read of it, so a beat
+    // that reached any entry would be written or forwarded.
     fill_hold = 1;
-    request = read_at(make_line(28'h0700004, 6'd25), 4);
-    while (beats_pending == 0)
+    read_counters(baseline);
+    for (int pass = 0; pass < 2; pass++)
+        for (int k = 0; k < 16; k++)
+            reads.push_back(read_at(make_line(28'h0710000 + 28'(k), 6'(32 + k)), 4));
+    for (int n = 0; n < 2000 && beats_pending < 16; n++)
         @(posedge clk);
-    raw_beats.push_back(raw_beat_t'{tag: last_miss_tag | 5'd16, word: 3'd4, data: 64'hdead_0000_0000_0004, counted: 0});
-    repeat (20) @(posedge clk);
+    if (beats_pending != 16 || tags_busy != 16)
+        fail($sformatf("%0d beats pending on %0d tags after 16 line misses", beats_pending, tags_busy));
+    for (int tag = 16; tag < 32; tag++)
+        raw_beats.push_back(raw_beat_t'{tag: 5'(tag), word: 3'd4, data: 64'hdead_0000_0000_0400 | 64'(tag),
+                                        counted: 0});
+    while (raw_beats.size() > 0 || pe_fill_valid)
+        @(posedge clk);
+    repeat (8) @(posedge clk);
+    foreach (reads[i])
+        if (reads[i].answered)
+            fail($sformatf("read %h answered before its beat", reads[i].address));
     fill_hold = 0;
     wait_idle();
-    proto_errors++;
+    proto_errors += 16;
     reg_expect(PROTO_ERR, proto_errors);
+    read_counters(after);
 
-    // a beat for the first free entry, which loads the masks of the request in C2 at every edge
-    request = read_at(make_line(28'h0700005, 6'd27), 3);
+    // A second read held at the port until the line arrived counts as a hit.
+    if (after.read_miss - baseline.read_miss < 16 || after.read_hit + after.read_miss
+        - baseline.read_hit - baseline.read_miss != 32)
+        fail($sformatf("reads of 16 pending lines: %0d hits and %0d misses counted, expected 32 with at least 16 misses",
+                       after.read_hit - baseline.read_hit, after.read_miss - baseline.read_miss));
+    reads.delete();
+
+    // beats for free tags while hits of the beat's word pass C2
+    // Every tag and several offsets from the first read, because which free
+    // entry and which cycle meet the lookup are not given at the ports.
+    for (int word = 0; word < 8; word++)
+        void'(read_at(make_line(28'h0700005, 6'd27), word));
     wait_idle();
-    for (int n = 0; n < 6; n++)
-        request = read_at(make_line(28'h0700005, 6'd27), 3);
-    repeat (3) @(posedge clk);
-    raw_beats.push_back(raw_beat_t'{tag: 5'd0, word: 3'd3, data: 64'hdead_0000_0000_0005, counted: 0});
-    wait_idle();
-    proto_errors++;
-    reg_expect(PROTO_ERR, proto_errors);
-    request = read_at(make_line(28'h0700005, 6'd27), 3);
+    read_counters(baseline);
+    for (int tag = 0; tag < 16; tag++)
+        for (int delay = 0; delay < 6; delay++) begin
+            for (int n = 0; n < 6; n++)
+                reads.push_back(read_at(make_line(28'h0700005, 6'd27), tag % 8));
+            repeat (delay) @(posedge clk);
+            raw_beats.push_back(raw_beat_t'{tag: 5'(tag), word: 3'(tag % 8),
+                                            data: 64'hdead_0000_0000_0500 | 64'(tag), counted: 0});
+            wait_idle();
+            foreach (reads[i])
+                expect_latency(reads[i], "read hit beside a beat for a free tag");
+            reads.delete();
+            proto_errors++;
+            reg_read(PROTO_ERR, data);
+            if (data != 32'(proto_errors))
+                fail($sformatf("PROTO_ERR reads %0d after a beat for free tag %0d sent %0d cycles into six hits, expected %0d",
+                               data, tag, delay, proto_errors));
+        end
+    expect_counter_delta(baseline, 16 * 6 * 6, 0, 0, 0, "read hits beside beats for free tags");
+    for (int word = 0; word < 8; word++)
+        void'(read_at(make_line(28'h0700005, 6'd27), word));
     wait_idle();
 
     // a repeated word
