@@ -1091,6 +1091,9 @@ two more cases, each expecting the beat to be dropped and counted:
   entry loads the masks of the request in C2 at every edge, so its requested
   word has not arrived.
 
+Both cases were later rewritten (see Fill cases from the interface), because
+each hit its mutant only through the tracker's inner form.
+
 Both revisions were then run with ``make ci-function ci-final CI_JOBS=4``.
 
 .. list-table::
@@ -1147,6 +1150,66 @@ two bits for one tag, and passes with the RTL. ``make xcheck xcheck-fault``
 passes on the synthesized netlists of both revisions with the figures above.
 We did not run the pipeline models, gate-level simulation or any flow stage
 after synthesis on this change.
+
+Fill cases from the interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two cases above were written with the tracker change and aimed at its
+mutants. The first could catch only a decode onto the one pending entry, and the
+second only a beat check on entry 0, which takes the masks of the request in C2
+because it is the first free entry. Neither is given at the ports, so a change
+of either would have left a second copy of the older free-tag case. We replaced
+them with cases that hold for any decode and any choice of free entry:
+
+- 16 read misses on lines of sets 32 to 47 are held, each with a second read of
+  word 4, so every entry is pending. A beat for word 4 comes under each tag from
+  16 to 31. Each must be dropped and counted, no read may be answered before its
+  own beat, and every read returns the home value. A second read that waits at
+  the port until its line arrives is counted as a hit, so the counters must show
+  32 reads with at least 16 misses.
+- for each tag from 0 to 15 and each offset from 0 to 5 cycles, six hits of one
+  word are queued and a beat for that tag and word follows after the offset.
+  Each beat must be dropped and counted, and every hit answers at 6 cycles with
+  its data. The 576 hits must all count as read hits.
+
+The hand-made mutants were run again on copies of the tree with the scratch
+build of the sign-off's bench command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - errors run, base revision
+     - errors run, final revision
+   * - the tag's low four bits decoded alone
+     - ``data dead000000000410, expected 8fb4c241a82e01f4`` (tag 16)
+     - ``data dead000000000410, expected 8fb4c241a82e01f4``
+   * - the beat check without the busy bit
+     - ``data dead000000000500, expected 2eff7a09c1f91fb0`` (tag 0)
+     - ``data dead000000000500, expected 2eff7a09c1f91fb0``
+
+With the busy-bit mutant and failures left unbounded, the base run takes the
+beat for tag 0 at every offset from 0 to 5 and no other tag. Both mutants pass
+the workload run. ``make ci-function ci-final CI_JOBS=4`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - final revision
+   * - bench
+     - 12 of 12 runs pass, 0.803 accepted per cycle
+     - 12 of 12 runs pass, 0.819 accepted per cycle, fill wait 8.06 cycles
+   * - coverage, lines and branches
+     - 937 of 937, 391 of 392
+     - 1,016 of 1,016, 413 of 414
+   * - mutants, all modules and control logic
+     - 28 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+
+Both end in SIGNOFF PARTIAL with the same survivors as before, except that
+``replay_wait`` of the base revision is now proved equivalent in its draw.
 
 Surviving mutants
 -----------------
