@@ -1,27 +1,27 @@
 name,figure,value
-rac,bench_accepted_per_cycle,0.81
+rac,bench_accepted_per_cycle,0.803
 rac,bench_attach_first_read_cycles,7
 rac,bench_attach_fourth_read_cycles,16
 rac,bench_attached_reads_accepted,21
-rac,bench_fill_wait_cycles,28.16
+rac,bench_fill_wait_cycles,29.8
 rac,bench_forwarded_read_share,0
 rac,bench_hit_latency_cycles,6
 rac,bench_hits_per_cycle,1
 rac,bench_lost_word_requests_again,2
 rac,bench_written_word_asked_again,1
-rac,cell_area_um2,1.03391e+06
+rac,cell_area_um2,1.06316e+06
 rac,core_area_um2,2.89361e+06
 rac,die_area_um2,2.96167e+06
 rac,excepted_endpoints,8
 rac,exceptions,8
-rac,hold_slack_ns,0.039533
+rac,hold_slack_ns,-0.004621
 rac,max_delays_ns,21.42
 rac,period_ns,7.14
-rac,power_mw,86.2599
-rac,setup_slack_ns,-1.08594
-rac,synth_cells,40729
+rac,power_mw,87.8044
+rac,setup_slack_ns,-0.99887
+rac,synth_cells,41971
 rac,timed_endpoints,37398
-rac,wire_length_um,5.09804e+06
+rac,wire_length_um,5.43489e+06
 rac-final,bench_accepted_per_cycle,0.819
 rac-final,bench_attach_first_read_cycles,3
 rac-final,bench_attach_fourth_read_cycles,6
