@@ -10,7 +10,16 @@ had put a 0.70 ns delay cell on a net shared by a scan hop and the
 and placement are those of run 22d, whose inputs were the same by content, so
 ``make signoff`` started at the tree stage. The first sign-off run was stopped
 when it began, the views of run 23 were committed (``1cde209``) and ``make
-signoff`` was run again.
+signoff`` was run again: SIGNOFF FAIL with 27 checks passing. Setup misses
+by 0.999 ns on 1,301 endpoints, worst ``pe_wb_ready`` to ``bank_pick[5]``.
+Hold, port skew, clock slew, DRC and LVS pass, and ``pe_fill_ready`` meets
+its budget again. Slack fails on two items that had no row: the
+``pe_ack_line[16]`` output by 0.084 ns, behind two delay cells (1.31 ns at the
+slow corner) that the ECO's hold repair put on its mux without a setup margin,
+and removal of ``rst_n`` at ``g_bank[1]``'s write issue register by 4.6 ps in
+the shift mode at the fast corner. Both are now listed, and the ECO's hold
+repair keeps 0.1 ns of setup (commit ``615a16a``). Electrical is open on its
+row with 8 SRAM input slews and 4 loads over 300 fF.
 
 Classes after the tree
 ----------------------

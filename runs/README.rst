@@ -553,11 +553,12 @@ all three corners, so they are not comparable with earlier rows.
    * - `23 <23-writeback-handshake.rst>`_
      - RTL with the fill grant from registers, run 22c's tree stage, hold repair
        keeping the setup margin; synthesis and placement of 22d
-     - final layout and GDS, views, whole sign-off
+     - final layout and GDS, views, ``make signoff``: SIGNOFF FAIL with 27
+       checks passing (slack fails on two items then without a row)
      - -0.769 after the tree, -1.482 at the end of global routing, -1.237 on the
-       final layout
+       final layout, -0.999 at sign-off
      - -152 (tree), -878 (global routes), -469 (final)
-     - 0.043
+     - 0.043 (flow); -0.0046 removal in the shift mode at sign-off
      - 0
      - 0 after the ECO
      - 1,063,160 (final)
