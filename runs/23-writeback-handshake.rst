@@ -97,12 +97,27 @@ Results
        endpoints start at ``tag_words``)
    * - final layout (flow)
      - -1.237 ns, TNS -469, hold 0.043 ns, 0 router violations
-     - not reached in this record
+     - -1.045 ns, TNS -549, hold 0.041 ns, 0 router violations
+   * - sign-off
+     - whole run: setup -0.999 ns on 1,301 endpoints, electrical 8 slews and
+       4 loads, port skew met
+     - timing group only: setup -1.045 ns on 1,292 endpoints, hold met,
+       electrical 0 slews and 9 loads (322 fF), port skew 0.569 ns against 0.5
 
 The writeback class left the top of run 24's list (8 ``bank_pick`` endpoints
 remain), but the C2 decision now sets the worst slack at nearly the same
 figure, and TNS grew. Run 23's final layout keeps the writeback class worst
-(``bank_pick[5]`` at -1.24 ns).
+(``bank_pick[5]`` at -1.24 ns). At sign-off run 24's worst path runs from
+``tag_words[80]`` to ``g_entry[5].stored_id[0]``, 0.046 ns worse than run 23.
+
+Run 24's timing group fails port skew: 20 of 934 port registers in the
+functional mode are more than 0.5 ns from the mean clock arrival, worst
+``u_updq.dirty_ways[219]`` at 4.42 ns against 3.85 ns. Its leaf buffer has three
+useful-skew delay cells ahead of it. The skew stage does not know which
+registers are on port paths, and in run 23 none went past the window. In the
+shift mode a bank write issue register is 1.28 ns from the mean against 1.2 ns.
+The skew stage must leave port-path registers alone, or keep them within the
+port window, before the next layout.
 
 Area
 ----
@@ -150,4 +165,5 @@ which builds a tree for every net over the library's fanout limit of 8. Of the
 clock tree's leaves.
 
 Not done here: a clock-aware scan order, which would remove most hold cells on
-scan paths, and run 24's routing and sign-off.
+scan paths, and run 24's whole sign-off (only its timing group ran, and its views
+were built but not committed).

@@ -566,12 +566,14 @@ all three corners, so they are not comparable with earlier rows.
    * - `24 <23-writeback-handshake.rst>`_
      - 23 with the writeback's next beat selected by ``pe_wb_ready``; the whole
        flow from an empty build folder
-     - global routing, then detailed routing
-     - -0.778 after the tree, -1.388 at the end of global routing
-     - -328 (tree), -1,115 (global routes)
-     - 0.040
+     - final layout and GDS, views, sign-off's timing group (FAIL on port
+       skew)
+     - -0.778 after the tree, -1.388 at the end of global routing, -1.045 on the
+       final layout (flow and sign-off)
+     - -328 (tree), -1,115 (global routes), -549 (final)
+     - 0.041; met at sign-off
      - 0
-     -
+     - 0 after the ECO
      -
      -
    * - `f23a <f23-response-queue-fence.rst>`_
