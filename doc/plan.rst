@@ -576,7 +576,9 @@ they launch have more, are clocked later by delay cells ahead of the leaf's
 buffer, one cell of about 0.2 ns a step. A step that leaves less than 0.05 ns of
 hold at any of the leaf's D pins is undone. The valid and arrived masks of the
 tracker entries, the replay queue's wake bits and the writeback data are such
-registers.
+registers. A leaf that clocks a register on a port path takes no
+skew, because port registers must stay within the port window round the mean
+(run 24).
 
 Hold repair after the tree and on the global routes keeps the setup margin of
 its stage (0.3 ns and 0.1 ns) on every path it delays. Without it, a delay cell

@@ -578,11 +578,38 @@ proc leaf_slacks {registers} {
     return [list $capture $launch $hold]
 }
 
+# Registers on port paths must stay within the port window round the mean arrival, so their leaves take no skew
+# (run 24: three cells ahead of a leaf of u_updq.dirty_ways took it 0.57 ns from the mean at sign-off).
+set port_registers [dict create]
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk cfg_clk rst_n cfg_rst_n scan_en test_mode}} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach port [get_ports -filter "direction == output"] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+        dict set port_registers [get_full_name $cell] 1
+    }
+}
+set port_leaves 0
+set skew_nets {}
+foreach entry $leaf_nets {
+    lassign $entry net registers
+    set register_names [lmap iterm $registers {get_full_name [get_cells -of_objects [iterm_pin $iterm]]}]
+    if {[llength [lmap name $register_names {expr {[dict exists $port_registers $name] ? $name : [continue]}}]]} {
+        incr port_leaves
+        continue
+    }
+    lappend skew_nets $entry
+}
+puts "useful skew: [dict size $port_registers] port registers, [llength $skew_nets] leaves free, $port_leaves leaves kept"
+
 set skew_leaves [dict create]
 set skew_cells 0
 for {set round 0} {$round < $useful_skew_steps} {incr round} {
     set added {}
-    foreach entry $leaf_nets {
+    foreach entry $skew_nets {
         lassign $entry net registers
         set name [$net getName]
         if {[dict exists $skew_leaves $name] && [lindex [dict get $skew_leaves $name] 1]} continue
