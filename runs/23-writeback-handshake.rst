@@ -116,8 +116,11 @@ functional mode are more than 0.5 ns from the mean clock arrival, worst
 useful-skew delay cells ahead of it. The skew stage does not know which
 registers are on port paths, and in run 23 none went past the window. In the
 shift mode a bank write issue register is 1.28 ns from the mean against 1.2 ns.
-The skew stage must leave port-path registers alone, or keep them within the
-port window, before the next layout.
+The skew stage now leaves alone every leaf that clocks a register in the
+fan-out of a data input or the fan-in of an output (commit ``fd46b58``). Run
+from run 24's placement, the tree stage kept 155 of 355 leaves out of the skew
+and put 258 cells on 124 leaves (267 before), none ahead of
+``dirty_ways[219]``. That layout was not taken further.
 
 Area
 ----
