@@ -1,5 +1,5 @@
-Base revision: the fill grant RTL signed off, and the writeback handshake
-========================================================================
+Base revision: the fill grant RTL through sign-off, and the writeback handshake
+===============================================================================
 
 Run 23 is the RTL with the fill grant from registers (commit ``659f55b``)
 through the flow of commit ``8fc20a7``: run 22c's tree stage, and hold repair
