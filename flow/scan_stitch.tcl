@@ -52,6 +52,43 @@ proc chain_ends {order} {
     return [concat [list [lindex $order $first]] [lreplace $order $first $first]]
 }
 
+# The bank command registers are clocked about 1.2 ns after the others (flow stage cts, bank command skew), so a
+# step of a chain from another register into one of them needs that much hold delay in the shift mode: 534 of run
+# 23's 936 hold chains on scan inputs ended on them. A chain takes each bank's command registers as one run, where
+# its walk first meets them, so that it enters them once. From run 25's power grid, the tree stage then left 1,077
+# hold cells (17,660 um2) against 2,137 (34,969 um2), with the same setup slack (run 25b).
+proc command_bank {inst} {
+    if {[regexp {^g_bank\[(\d)\]\.u_bank\.\w+_issue} [string map {\\ {}} [$inst getName]] -> bank]} {
+        return $bank
+    }
+    return ""
+}
+
+proc group_command_registers {order} {
+    set groups [dict create]
+    foreach inst $order {
+        set bank [command_bank $inst]
+        if {$bank ne ""} {
+            dict lappend groups $bank $inst
+        }
+    }
+    set grouped {}
+    set done {}
+    foreach inst $order {
+        set bank [command_bank $inst]
+        if {$bank eq ""} {
+            lappend grouped $inst
+        } elseif {$bank ni $done} {
+            lappend grouped {*}[dict get $groups $bank]
+            lappend done $bank
+        }
+    }
+    if {[llength $grouped] != [llength $order]} {
+        error "grouping the command registers changed the chain's length"
+    }
+    return $grouped
+}
+
 proc serpentine {insts band_height} {
     global micron
     set rows {}
@@ -100,7 +137,7 @@ dict for {clock chains} $domains {
         foreach entry [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]] {
             lappend band [lindex $entry 1]
         }
-        set order [serpentine $band 40.0]
+        set order [group_command_registers [serpentine $band 40.0]]
         set order [chain_ends $order]
 
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
