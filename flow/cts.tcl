@@ -356,9 +356,17 @@ foreach inst [$block getInsts] {
 if {[llength $skew_pins] != 32} {
     error "expected 32 bank command clock pins, found [llength $skew_pins]"
 }
+# In the shift mode rst_n reaches every register's reset, so the read and write issue registers count as port
+# registers there, and with two delay cells they were clocked 1.33 ns after the mean against sign-off's port skew
+# limit of 1.2 ns (run 25). They take fewer: their setup slack was 0.77 ns with two, and their reset delay cell then
+# lags their clock less, which their removal check in the shift mode needs (-6.7 ps on run 25).
 set skew_cells 0
 foreach pin $skew_pins {
-    for {set step 0} {$step < $bank_command_delay_cells} {incr step} {
+    set cells $bank_command_delay_cells
+    if {[regexp {\.(read_issue|write_issue)} [[$pin getInst] getName]]} {
+        set cells $bank_issue_delay_cells
+    }
+    for {set step 0} {$step < $cells} {incr step} {
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [iterm_pin $pin] \
             -buffer_name bank_command_skew_$skew_cells -net_name bank_command_skew_${skew_cells}_net
         incr skew_cells

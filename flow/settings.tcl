@@ -51,6 +51,8 @@ set clock_gate_reach 150
 set clock_leaf_span 300
 # Delay cells ahead of each bank command register group (run 14).
 set bank_command_delay_cells 2
+# The read and write issue registers themselves, which count as port registers in the shift mode (run 25).
+set bank_issue_delay_cells 1
 set bank_clock_lead 0.9
 set tag_clock_lead 0.35
 # First stage of the core reset synchronizer, ahead of the mean (run 21).
