@@ -120,6 +120,38 @@ proc unpark_diodes {parked} {
     }
 }
 
+# SRAM INPUT DRIVERS
+# Placement repair leaves sg13g2_buf_1 and sg13g2_buf_2 wire buffers on nets that run a few hundred um along the tag
+# row to an SRAM input, and after routing those inputs miss their slew limit (run 25: 1.147 ns at u_tag0's A_DIN[49]
+# against 0.595, from a buf_1 driving 128 fF). On the routed wires repair_design buffers at the pin, and the new
+# buffer's net is judged without wires, so each such driver takes the drive of a sg13g2_buf_4 first. Returns the
+# swapped instances' names with their old masters.
+proc strengthen_sram_drivers {} {
+    set stronger [[ord::get_db] findMaster sg13g2_buf_4]
+    if {$stronger eq "NULL"} {
+        error "no sg13g2_buf_4 in the library"
+    }
+    set swapped [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set cell [$driver getInst]
+                set master [[$cell getMaster] getName]
+                if {$master in {sg13g2_buf_1 sg13g2_buf_2} && ![dict exists $swapped [$cell getName]]} {
+                    $cell swapMaster $stronger
+                    dict set swapped [$cell getName] $master
+                }
+            }
+        }
+    }
+    return $swapped
+}
+
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
 # Slew and capacitance are repaired to margins, because sign-off's extraction reads up to 23% more capacitance on
@@ -129,9 +161,16 @@ proc unpark_diodes {parked} {
 proc eco_round {round} {
     set block [ord::get_db_block]
     remove_fillers
+    set swapped [strengthen_sram_drivers]
+    puts "round $round: [dict size $swapped] SRAM input drivers given the drive of a sg13g2_buf_4"
     set locked {}
     set masters [dict create]
     foreach inst [$block getInsts] {
+        # A swapped driver counts as changed, so that its nets are routed again, and stays free to be legalized.
+        if {[dict exists $swapped [$inst getName]]} {
+            dict set masters [$inst getName] [dict get $swapped [$inst getName]]
+            continue
+        }
         dict set masters [$inst getName] [[$inst getMaster] getName]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
