@@ -599,3 +599,59 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `25 <25-clean-signoff.rst>`_
+     - RTL of commit ``0fcd68e`` (fill beat's entry one-hot); ``make views``
+       and ``make signoff`` from an empty build folder
+     - final layout, views, whole sign-off (FAIL: setup, shift-mode removal
+       and port skew, and a stale row)
+     - -0.558 after the tree, -1.157 at the end of global routing, -0.819 on
+       the final layout (flow and sign-off)
+     - -84 (tree), -777 (global routes), -289 (final)
+     - 0.039; met at sign-off but shift-mode removal -0.0067
+     - 0
+     - 0 after the ECO; sign-off ``drc`` passes
+     - 1,057,196
+     - 57.3%
+   * - `25b <25-clean-signoff.rst>`_
+     - 25 with each bank's command registers as one run of a scan chain, from
+       25's power grid
+     - tree stage and its repair
+     - -0.558 after the tree
+     - -84 (tree)
+     - 0.039; 1,077 hold cells against 25's 2,137
+     -
+     -
+     -
+     -
+   * - `f25 <f25-east-tower-mouth.rst>`_
+     - final revision, current RTL; the response queue's module kept through
+       mapping and fenced into the column's north-east corner
+     - global routing (stopped on overflow)
+     - -0.745 after the tree
+     - -239 (tree)
+     - 0.014
+     - 4,533 gcells over the east tower
+     -
+     -
+     -
+   * - `f26a <f25-east-tower-mouth.rst>`_
+     - final revision, current RTL, flow of ``6e18b87``; soft blockage over the
+       first 200 um of the east tower
+     - global routing (stopped on overflow)
+     - -1.097 after the tree
+     - -246 (tree)
+     - 0.042
+     - 2,831 gcells in the east tower
+     -
+     -
+     -
+   * - `f26b <f25-east-tower-mouth.rst>`_
+     - final revision, current RTL, committed flow of ``6e18b87``
+     - global routing (stopped on overflow)
+     - -0.552 after the tree
+     - -78 (tree)
+     - 0.035
+     - 35 gcells at the east tower's mouth
+     -
+     -
+     -
