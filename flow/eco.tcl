@@ -186,12 +186,21 @@ proc eco_round {round} {
     unpark_diodes $parked
     if {$::setup_slack < 0 && $::setup_slack > -$::eco_setup_window} {
         repair_timing -setup -repair_tns 100
+    } elseif {$::setup_slack < 0 && $::setup_slack > -$::eco_sizing_window} {
+        repair_timing -setup -sequence sizeup,swap -repair_tns 100
     }
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     if {$::hold_slack < 0} {
         repair_timing -hold -hold_margin $::hold_margin -setup_margin $::eco_hold_delay_setup_room
         puts "round $round: [hold_delay_cells] hold delay cells"
+    }
+    # Cells that repair resized in place are freed before legalization: locked, a wider cell stayed on its
+    # neighbours, and the router stopped on a pin without access (DRT-1231, run 25c).
+    foreach inst $locked {
+        if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
     }
     detailed_placement
     foreach inst $locked {

@@ -119,6 +119,11 @@ set eco_repairs 1
 # Setup is repaired only once the worst path is within this many ns. Repairs of a 3.7 ns miss on the routed
 # database touched 2,271 nets, whose reroute did not converge (run 13c).
 set eco_setup_window 0.5
+# Beyond that window setup is repaired by sizing alone, which reroutes only the nets of resized cells. Run 25's worst
+# routed path had a sg13g2_buf_1 of placement repair driving 108 fF at 0.62 ns, and the routed slack of -0.81 ns was
+# left to the RTL by the window above. On run 25's routed database, sizing 315 cells took the final report from -0.819
+# to -0.315 ns (run 25c).
+set eco_sizing_window 1.5
 # The ECO repairs slew and capacitance to these margins (percent), in up to two rounds. Its repair_design sees the
 # routed nets' extraction and estimates a net that it makes with wire load models (EST-0027): with margins of 20 and
 # 25 it buffered 426 nets, and setup fell from -1.13 to -2.03 ns on run 20's first round. A buffer that the first
