@@ -123,5 +123,56 @@ and its repair:
      - 4.082
 
 Run 25's final layout has 2,381 hold cells (38,953 um2) in 1,057,196 um2 of
-cells. Run 26 is commit ``6e18b87`` through the whole flow from an empty build
-folder.
+cells.
+
+ECO on the routed database (run 25c)
+------------------------------------
+
+Run 25's routed setup of -0.814 ns lay beyond the ECO's window of 0.5 ns, so
+its ECO repaired slew, capacitance and hold but left setup. Its worst routed
+path has a ``sg13g2_buf_1`` of placement repair driving 108 fF at 0.62 ns, and
+a ``sg13g2_buf_1`` fanout buffer with eight loads. Run 25c is the ECO stage
+again on run 25's routed database (``10_route.odb``), with two changes:
+
+- every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input takes
+  the drive of a ``sg13g2_buf_4`` (commit ``4a9a3f4``; 152 drivers);
+- between 0.5 and 1.5 ns the ECO repairs setup by sizing and pin swaps alone
+  (``repair_timing -setup -sequence sizeup,swap``), which touches only the
+  resized cells' nets (commit ``2b002b8``).
+
+The first try stopped in detailed routing with ``DRT-1231`` (a pin without an
+access point on a cell next to a resized one): cells resized in place stayed
+locked through legalization, on top of their neighbours. The ECO now frees
+them first, and the second try legalized 569 cells (at most 55.1 um) and
+routed the 1,189 touched nets to no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells resized
+     - setup (ns, TNS), flow's final report
+     - hold (ns)
+     - slew misses
+     - capacitance misses
+   * - 25
+     - 0
+     - -0.819, -289
+     - 0.049
+     - 7
+     - 8
+   * - 25c
+     - 315 (69 pin swaps)
+     - -0.315, -27.4
+     - 0.015
+     - 0
+     - 6
+
+Run 25's flow figure equalled sign-off's (-0.819 against -0.8187 ns). Run 25c
+was not streamed, extracted by sign-off or signed off.
+
+Run 26 is commit ``4a9a3f4``'s flow from an empty build folder. It started
+at commit ``6e18b87``, and its checkout moved to ``9c4d4c2`` before the tree
+stage and to ``4a9a3f4`` before the ECO. Each stage ran the files of
+``4a9a3f4``, which the content stamps confirm. It does not have the sizing of
+run 25c.

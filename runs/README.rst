@@ -623,6 +623,17 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `25c <25-clean-signoff.rst>`_
+     - 25's routed database through the ECO with SRAM input drivers made
+       stronger and setup repaired by sizing alone
+     - ECO (final database, not streamed)
+     - -0.315 on the final layout (flow)
+     - -27 (final)
+     - 0.015
+     - 0
+     - 0 after the ECO
+     -
+     -
    * - `f25 <f25-east-tower-mouth.rst>`_
      - final revision, current RTL; the response queue's module kept through
        mapping and fenced into the column's north-east corner
