@@ -171,8 +171,8 @@ routed the 1,189 touched nets to no violation.
 Run 25's flow figure equalled sign-off's (-0.819 against -0.8187 ns). Run 25c
 was not streamed, extracted by sign-off or signed off.
 
-Run 26 is commit ``4a9a3f4``'s flow from an empty build folder. It started
-at commit ``6e18b87``, and its checkout moved to ``9c4d4c2`` before the tree
-stage and to ``4a9a3f4`` before the ECO. Each stage ran the files of
-``4a9a3f4``, which the content stamps confirm. It does not have the sizing of
-run 25c.
+Run 26 is commit ``2bd40ce``'s flow from an empty build folder. It started at
+commit ``6e18b87``, and its checkout moved to ``9c4d4c2`` before the tree stage
+and to ``2bd40ce`` before the ECO, which had first started on ``4a9a3f4`` and
+was stopped (routed setup -0.882 ns). Each stage ran the files of
+``2bd40ce``, which the content stamps confirm.
