@@ -9,19 +9,19 @@ rac,bench_hit_latency_cycles,6
 rac,bench_hits_per_cycle,1
 rac,bench_lost_word_requests_again,2
 rac,bench_written_word_asked_again,1
-rac,cell_area_um2,1.05917e+06
+rac,cell_area_um2,1.0438e+06
 rac,core_area_um2,2.89361e+06
 rac,die_area_um2,2.96167e+06
 rac,excepted_endpoints,8
 rac,exceptions,8
-rac,hold_slack_ns,-0.00667
+rac,hold_slack_ns,0.041094
 rac,max_delays_ns,21.42
 rac,period_ns,7.14
-rac,power_mw,88.2998
-rac,setup_slack_ns,-0.818698
+rac,power_mw,88.1269
+rac,setup_slack_ns,-0.292629
 rac,synth_cells,42398
 rac,timed_endpoints,37442
-rac,wire_length_um,5.25771e+06
+rac,wire_length_um,5.23674e+06
 rac-final,bench_accepted_per_cycle,0.819
 rac-final,bench_attach_first_read_cycles,3
 rac-final,bench_attach_fourth_read_cycles,6
