@@ -634,6 +634,19 @@ all three corners, so they are not comparable with earlier rows.
      - 0 after the ECO
      -
      -
+   * - `26 <26-eco-sizing.rst>`_
+     - RTL of 25; flow of ``2bd40ce`` (scan order, one delay cell on the issue
+       registers, stronger SRAM input drivers and sizing in the ECO) from an
+       empty build folder
+     - final layout, views, whole sign-off (FAIL: two stale rows; setup open)
+     - -0.558 after the tree, -1.146 at the end of global routing, -0.293 on
+       the final layout (flow and sign-off)
+     - -84 (tree), -764 (global routes), -50 (final)
+     - 0.041; met at sign-off in both modes
+     - 0
+     - 0 after the ECO; sign-off ``drc`` passes
+     - 1,041,946
+     - 56.4%
    * - `f25 <f25-east-tower-mouth.rst>`_
      - final revision, current RTL; the response queue's module kept through
        mapping and fenced into the column's north-east corner
