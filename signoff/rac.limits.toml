@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000                      # ceiling, twice the planned 30,000
+cells = 30000                      # planned size
 
 [limits]
 ir_drop_pct = 2                    # static drop on each rail
