@@ -154,10 +154,9 @@ proc strengthen_sram_drivers {} {
 
 # INCREMENTAL REPAIR
 # Cells that are already placed are locked, so only new and resized cells move, and only their nets are routed again.
-# Slew and capacitance are repaired to margins, because sign-off's extraction reads up to 23% more capacitance on
-# long nets than the flow's (run 19b: 368 fF at sign-off on a net the flow held under 300 fF). A cell that a round
-# inserts has no extracted wire in that round, so a second round repairs it on its routed wires (run 19b: a fanout
-# buffer of the first round drove 450 um at 1.29 ns of slew into two tag macro inputs).
+# A round repairs slew, capacitance and fanout to the limits with the margins of the settings, then setup within the
+# windows of the settings and hold, on the routed nets' extraction. A cell that a round inserts has no extracted wire
+# in that round (run 19b: a fanout buffer drove 450 um at 1.29 ns of slew into two tag macro inputs).
 proc eco_round {round} {
     set block [ord::get_db_block]
     remove_fillers
@@ -250,8 +249,8 @@ if {$setup_slack <= -$eco_setup_window} {
     puts "setup misses by more than $eco_setup_window ns and is left to the RTL"
 }
 
-# The first round repairs to margins whatever the routed slack shows. A second round runs on the first round's
-# routed wires only where a miss is left.
+# The first round runs whatever the routed slack shows. Further rounds, up to eco_rounds, run on the routed wires
+# of the round before only where a miss is left.
 if {$eco_repairs} {
     eco_round 1
     for {set round 2} {$round <= $eco_rounds} {incr round} {

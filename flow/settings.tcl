@@ -124,7 +124,7 @@ set eco_setup_window 0.5
 # left to the RTL by the window above. On run 25's routed database, sizing 315 cells took the final report from -0.819
 # to -0.315 ns (run 25c).
 set eco_sizing_window 1.5
-# The ECO repairs slew and capacitance to these margins (percent), in up to two rounds. Its repair_design sees the
+# The ECO repairs slew and capacitance to these margins (percent). Its repair_design sees the
 # routed nets' extraction and estimates a net that it makes with wire load models (EST-0027): with margins of 20 and
 # 25 it buffered 426 nets, and setup fell from -1.13 to -2.03 ns on run 20's first round. A buffer that the first
 # round inserts has no extracted wire in that round (run 19b: one drove 450 um at 1.29 ns of slew into two tag macro
