@@ -80,8 +80,8 @@ status as zero while the core is in reset.
 
 ``cfg_rst_n`` alone resets the AXI4-Lite slave and the configuration registers,
 which return to their reset values. An AXI4-Lite transfer in progress is lost.
-The core keeps running, and it sees the control bits at their reset values from
-the edge at which the reset takes effect. Both resets may be asserted together,
+The core keeps running. Its copies of the control bits take their reset values
+one ``clk`` cycle after the edge at which the reset takes effect. Both resets may be asserted together,
 in any order.
 
 In scan test (``test_mode`` and ``scan_en`` high, both clocks at 40 ns) the reset
@@ -191,7 +191,8 @@ take effect in acceptance order. Requests to different words are independent.
    * - write, some bytes
      - word invalid
      - the word is requested from home, then the bytes are written over the fill
-       data, then the acknowledgment
+       data, then the acknowledgment. A write with no byte enabled is such a
+       write, and the word ends valid, dirty and equal to the fill data
    * - any
      - an older request to the same word still waits
      - waits behind it, and takes effect after it
@@ -355,8 +356,11 @@ answers such a request like any other, with one more beat for that word.
 A fill beat writes its word only if that word has not been written by the bridge
 and not been invalidated since it was requested, as judged in the cycle in which
 the beat writes its bank. A newer local write or an invalidation wins over the
-beat. A beat for a tag with no pending entry, or for a word that was not asked
-for or has already arrived, is a protocol error. It is dropped, changes nothing
+beat. A word counts as asked for from the lookup that decides to request it, and a
+word asked for again from the edge at which its new miss request is registered.
+A beat for such a word that comes before its miss request has transferred is
+therefore taken and is not an error. A beat for a tag with no pending entry, or
+for a word that was not asked for or has already arrived, is a protocol error. It is dropped, changes nothing
 and is counted in ``PROTO_ERR``. A tag is free again, and may be reused, once
 every beat asked for under it has arrived.
 
@@ -380,15 +384,22 @@ Invalidations
 ~~~~~~~~~~~~~
 
 An invalidation clears the valid and dirty bits of the masked words of its line,
-whether the line is held, pending a fill, or not held at all. Masked words that
+whether the line is held, pending a fill, or not held at all. It leaves the
+line's tag, so a line whose words are all invalid is still held. A full-word
+write to it is a write hit, and its way does not count as an invalid way when a
+victim is chosen. Masked words that
 are dirty are written back first, and the acknowledgment leaves after their last
 writeback beat has transferred. An invalidation of a line whose writeback is
 still leaving is acknowledged only after that writeback's last beat. Every
 invalidation is acknowledged exactly once, and acknowledgments leave in the order
-in which the invalidations were accepted. ``pe_inv_ready`` may be low while the
-writeback buffer is busy or the acknowledgment queue is full, and for a few
-cycles more when a dirty word of the invalidation sits in the bank of a fill
-beat. The engine must accept acknowledgments without waiting for any other
+in which the invalidations were accepted. The port holds one invalidation at a
+time, so ``pe_inv_ready`` is low from each transfer until the lookup of that
+invalidation is decided, which takes at least three cycles (at most one
+invalidation every four cycles), and longer while the update queue has no room
+for it. It is also low while the writeback buffer is busy or the acknowledgment
+queue is full, and for a few cycles more when a dirty word of the invalidation
+sits in the bank of a fill beat. At every other time after the init sweep
+``pe_inv_ready`` is high. The engine must accept acknowledgments without waiting for any other
 channel.
 
 A miss request that the engine accepts after it has sent an invalidation, and
@@ -397,7 +408,9 @@ invalidation. The acknowledgment therefore does not release the words that such 
 miss asks for, and the engine must still count them as held by this cache.
 
 An invalidation of a word that a miss has requested makes the later fill beat of
-that word be dropped. A read waiting for that word is then requested again from
+that word be dropped. This holds for every invalidation decided after the word
+counts as asked for (see Miss requests and fills), even one accepted before the
+miss request transferred. A read waiting for that word is then requested again from
 home. A read or write and an invalidation of the same line may be accepted in
 either order relative to each other when both arrive together. Each takes effect
 whole, before or after the other, and the cache may choose either order.
@@ -412,12 +425,16 @@ as zero. An aligned address that holds no register returns OKAY, ignores a write
 and reads as zero. ``axi_wstrb`` selects the bytes of a write, and a write to a
 read-only register is ignored with OKAY.
 
-The address and data of a write may arrive in either order or together. The
-response follows two ``cfg_clk`` edges after both have transferred. A read
-samples its register at the edge at which its address transfers, and the data
-follows one edge later. Every ready of the slave is low while ``cfg_rst_n`` holds
+The address and data of a write may arrive in either order or together.
+``axi_bvalid`` rises at the first ``cfg_clk`` edge after both have transferred,
+and the register changes at that edge, so the response can transfer at the
+second edge. A read samples its register at the edge at which its address
+transfers, and ``axi_rvalid`` rises at that edge, so the data can transfer at
+the next edge. Every ready of the slave is low while ``cfg_rst_n`` holds
 it in reset, and a write or read that has not completed when the reset takes
 effect is dropped, its response included.
+
+In the registers below, bits that no field names read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +473,8 @@ effect is dropped, its response included.
      - read
      - fill beats dropped as protocol errors
 
-``ENABLE`` at 0 holds ``pb_req_ready`` low. Requests already accepted complete,
+The core sees a change of ``CTRL`` one ``clk`` cycle after the register
+changes. ``ENABLE`` at 0 holds ``pb_req_ready`` low. Requests already accepted complete,
 and invalidations and fills go on. ``PARITY_EN`` at 0 ignores tag parity.
 ``COUNT_EN`` at 0 stops the four hit and miss counters.
 

@@ -364,7 +364,10 @@ Fill path
 
 Victim and writeback (``rac_victim``, ``rac_writeback``)
   An invalid unlocked way is taken first, otherwise the tree PLRU way among the
-  unlocked ones. Dirty words of the victim are read from all banks into a
+  unlocked ones. The tree pairs ways 0 and 1 and ways 2 and 3, each bit points
+  away from the way used last, and a locked way or pair is passed over. Every
+  bridge or replay lookup that hits its line, finds it pending or allocates a
+  way marks that way as used. Dirty words of the victim are read from all banks into a
   one-line writeback buffer, whose eight words sit in the bank channels, before
   the miss request leaves, so no fill beat can overwrite them. Beats go out on
   ``pe_wb_*`` with the dirty mask. The buffer holds one line, and a second dirty
@@ -543,9 +546,11 @@ most 0.45 ns, and their register-driven inputs get about 0.3 ns of hold delay at
 the slow corner. The ``clk`` and ``cfg_clk`` trees are balanced to each other for
 the timed crossings. The kit's fanout limit of 8 binds the trees too.
 
-The bank command registers (``read_issue``, ``write_issue``, and the address,
-byte-enable and DIN registers behind the access and write gates) are clocked two
-delay cells late, about 1.4 ns at the slow corner. They take the C2 decision from
+The bank command registers are clocked late by ``sg13g2_dlygate4sd3_1`` delay
+cells: the address, byte-enable and DIN registers behind the access and write
+gates by two (about 1.4 ns at the slow corner), and ``read_issue`` and
+``write_issue`` by one (about 0.7 ns), which keeps them within the port skew
+limit in the shift mode, where they count as port registers. They take the C2 decision from
 the center column and drive only their own macro, whose inputs had 3.2 ns of setup
 slack after them in run 13b, so the skew moves that slack to the decision. Their
 scan inputs then need hold delay from the registers beside them. The issue

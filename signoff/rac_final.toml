@@ -60,14 +60,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.meta"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through the two-stage synchronizer"
+reason = "asynchronous core reset, sampled as data by both stages of the two-stage synchronizer, so that assertion and release both take effect at the second clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset.meta"]
 modes = ["func"]
-reason = "asynchronous register reset, asserted at once and released through the two-stage synchronizer"
+reason = "asynchronous register reset, sampled as data by both stages of the two-stage synchronizer, so that assertion and release both take effect at the second cfg_clk edge"
 
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT[*]"]
