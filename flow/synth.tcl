@@ -37,6 +37,10 @@ setundef -zero
 # ABC maps for the period of clk in the func mode.
 set clock_period_ps 7140
 abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $cell_lib -D $clock_period_ps {*}$dont_use
+
+# ABC's fanout buffers are removed here, as placement would remove them, so that the netlist counts the cells that
+# placement starts from. Placement repair buffers the placed wires.
+techmap -map $::env(FLOW_DIR)/abc_buffers.v t:sg13g2_buf_*
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

@@ -34,7 +34,7 @@ endef
 
 # SYNTHESIS
 # Synthesis takes nothing from the settings, so a change of the floorplan or later stages does not rerun it.
-$(eval $(call content_stamp,synth,$(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.script))
+$(eval $(call content_stamp,synth,$(FLOW_DESIGN) $(FLOW_FILES) flow/synth.tcl flow/abc_delay.script flow/abc_buffers.v))
 
 $(FLOW_OUT)/synth.v: $(FLOW_STAMPS)/synth.md5
 	@mkdir -p $(FLOW_LOG)
