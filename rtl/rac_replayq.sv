@@ -51,6 +51,7 @@ module rac_replayq
     logic [REPLAY_DEPTH-1:0]  in_c2;        // decided in this cycle
     logic                     match;
     logic                     pushed_last;
+    logic                     done_last;    // a replay left the queue at the last edge
     logic [REPLAY_DEPTH-1:0]  done_above;   // free entries once the replay in C2 leaves
 
     assign push_roused = push_tagged ? (wake_tagged & (wake_tag == push_tag)) : wake;
@@ -132,8 +133,11 @@ module rac_replayq
                 busy[i] <= 1'b0;
                 woken[i] <= 1'b0;
             end else if (write_here) begin
+                // The word compare of a new wait was registered before the last edge, so it may
+                // have seen an entry that left there. That leave counts as the wake of the wait,
+                // because the queue may see no other.
                 busy[i] <= 1'b1;
-                woken[i] <= push_woken | push_roused;
+                woken[i] <= push_woken | push_roused | (done_last & ~push_tagged);
             end else if (done_here) begin
                 busy[i] <= 1'b0;
                 woken[i] <= 1'b0;
@@ -221,8 +225,10 @@ module rac_replayq
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pushed_last <= 1'b0;
+            done_last <= 1'b0;
         end else begin
             pushed_last <= push;
+            done_last <= replay_done;
         end
     end
 
