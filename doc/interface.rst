@@ -150,9 +150,10 @@ accepted request gets exactly one response.
 ``pb_req_ready`` is low while the core is in reset or in its init sweep, while
 ``CTRL.ENABLE`` is 0, and while an accepted request still waits for the lookup
 slot. A request waits when the cache needs the slot for its own work (an
-invalidation, a replayed request, an allocation or a queued mask update) or has
-no room to hold the outcome of one more request, so ``pb_req_ready`` is low
-from the cycle after such a request transfers until that request has its slot.
+invalidation, a replayed request, an allocation, a queued mask update or a fill
+beat that waits for its bank) or has no room to hold the outcome of one more
+request, so ``pb_req_ready`` is low from the cycle after such a request
+transfers until that request has its slot.
 
 Outcomes
 ~~~~~~~~
@@ -340,10 +341,10 @@ tag and line. The engine returns exactly one fill beat for each word that a miss
 request asked for, with that request's tag, after the miss request has
 transferred. Beats of one tag, and of different tags, may come in any order and
 at any time after that. The cache takes at most one beat every second cycle, and
-``pe_fill_ready`` may be low for a few more cycles while the bank of the beat is
-busy. In the final revision it may also be low for up to three more cycles while
-the answers of the previous beat leave. It never waits for any other engine
-channel or for ``pb_rsp_ready``.
+``pe_fill_ready`` may be low for up to 3 more cycles while the bank of the beat
+is busy, whatever the bridge sends. In the final revision it may also be low for
+up to three more cycles while the answers of the previous beat leave. It never
+waits for any other engine channel or for ``pb_rsp_ready``.
 
 A miss request may ask for several words of one line when they were missed
 before the request could leave. When an invalidation drops the beat of a word
@@ -497,8 +498,9 @@ Where requests meet
        word written back ahead of the acknowledgment.
    * - a hit, a fill beat and a writeback on one bank
      - the hit keeps its latency. The fill beat waits for a cycle in which the
-       lookup has another bank. A writeback read skips the beat's bank and waits
-       only when it needs the word there. All complete.
+       lookup has another bank, within the bound given in Miss requests and
+       fills. A writeback read skips the beat's bank and waits only when it
+       needs the word there. All complete.
    * - a fill beat and a miss or an invalidation with a dirty word in the beat's
        bank
      - the fill beat takes its bank first. The miss and the invalidation are

@@ -261,7 +261,10 @@ which the pipeline must keep.
 - A fill beat takes its bank only when the bridge or replay request in C2 wants
   another bank (``word ^ set[2:0]``), whether or not that request then uses its
   bank. A victim read decided in the same cycle skips that bank (see Victim and
-  writeback). The bank grant therefore does not wait for the C2 decision.
+  writeback). The bank grant therefore does not wait for the C2 decision. A beat
+  that waits while the lookup in C1 also has its bank holds back the bridge and
+  replay slots for the next cycle, so that C2 holds neither two cycles later and
+  the beat has taken its bank by then.
 - No miss request leaves in a cycle in which C2 holds an invalidation lookup.
 - The PLRU bits of the set are read in C1 and written at E3, with a bypass of the
   write in flight to C1 and C2.

@@ -291,6 +291,7 @@ module rac_pipe
     logic         host_ahead;
     logic [2:0]   host_wait;                // cycles a completion has waited for a host
     logic         host_due;
+    logic         fill_due;                 // the held beat waits for its bank again in this cycle
     logic         inv_go;
     logic         tag_go;
     logic         replay_go;
@@ -347,13 +348,27 @@ module rac_pipe
 
     assign host_due = (host_wait == 3'd7);
 
+    // FILL WAIT
+    // A held beat takes its bank only beside a lookup of another bank. A beat that waits while the
+    // lookup in C1 has its bank too will wait in the next cycle as well, so the bridge and replay
+    // slots are held back then. C2 carries no such lookup two cycles later, and the beat waits at
+    // most 3 cycles.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_due <= 1'b0;
+        end else begin
+            fill_due <= fill_request & ~fill_go & ~fill_due & (s1_kind == OP_LOOKUP) & ~s1.inv
+                      & ((s1.word ^ s1.line[2:0]) == fill_bank);
+        end
+    end
+
     // SLOT ARBITER
     assign host_ahead = (s1_kind == OP_TAG_WRITE) || (s1_kind == OP_IDLE) || (s2_kind == OP_TAG_WRITE) || (s2_kind == OP_IDLE);
     assign inv_go = init_done & inv_ready & update_ok;
     assign tag_go = init_done & ~inv_go & tag_write_valid & update_ok;
-    assign replay_go = init_done & ~inv_go & ~tag_go & replay_ready & update_ok & response_ok;
+    assign replay_go = init_done & ~inv_go & ~tag_go & ~fill_due & replay_ready & update_ok & response_ok;
     assign host_go = init_done & ~inv_go & ~tag_go & ~replay_go & complete_wanted & host_due & ~host_ahead & update_ok;
-    assign bridge_ok = init_done & ~inv_go & ~tag_go & ~replay_go & ~host_go & update_ok & replay_ok & response_ok;
+    assign bridge_ok = init_done & ~inv_go & ~tag_go & ~replay_go & ~host_go & ~fill_due & update_ok & replay_ok & response_ok;
     assign bridge_go = bridge_ok & (skid_full | port_take);
     assign lookup_go = inv_go | replay_go | bridge_go;
 
