@@ -76,8 +76,10 @@ design are repeated here:
 
 - one fill beat for each word asked for, with the request's tag;
 - writeback beats and acknowledgments accepted without waiting for another
-  channel, and accepted writeback beats applied before a later miss of the same
-  line is answered;
+  channel, and each accepted writeback beat applied before a miss request of the
+  same line that transferred after it is answered (a miss request offered when
+  the writeback starts may transfer between its beats, and asks for none of its
+  words);
 - a miss request accepted between sending an invalidation and accepting its
   acknowledgment counts as younger than the invalidation;
 - the cache can hold dirty words of a line that the engine never sent, because

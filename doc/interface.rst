@@ -367,11 +367,14 @@ Writebacks
 A line's dirty words leave as one writeback: a beat for each word of
 ``pe_wb_mask``, in ascending word order, with ``pe_wb_last`` on the final beat.
 The cache writes back a dirty line that it evicts, and the dirty words that an
-invalidation covers. A miss request for a line never leaves before the
-last beat of an earlier writeback of that line has transferred, so the engine
-sees a line's writeback ahead of its next miss request. The engine must accept
-writeback beats without waiting for any other channel, and must apply every
-accepted writeback beat before it answers a later miss request for the same line.
+invalidation covers. A miss request that is valid on ``pe_miss_valid`` before
+the first beat of a writeback of its line is valid may transfer before, between
+or after the beats of that writeback. It asks only for words that are not valid,
+so never for a word that the writeback carries. Every other miss request for the
+line transfers after the writeback's last beat. The engine must accept writeback
+beats without waiting for any other channel, and must apply every accepted
+writeback beat before it answers a miss request for the same line that
+transferred after that beat.
 
 A full-word write to a line that is not held takes a way with no miss request, so
 the cache can hold dirty words of a line that the engine never sent it. The

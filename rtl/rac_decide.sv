@@ -27,7 +27,6 @@ module rac_decide
     input  logic [2:0]   plru,
     input  logic         wb_busy,
     input  logic [33:0]  wb_line,
-    input  logic         miss_same_line,    // pe_miss holds a request of this line
     input  logic         fill_grant,        // a held fill beat takes its bank in this cycle
     input  logic [2:0]   fill_bank,
 
@@ -290,7 +289,9 @@ module rac_decide
     // The word in the beat's bank is picked before the hit way, as for the victim.
     assign inv_pending_fill = inv_pending_mask[fill_word];
     assign inv_hit_fill = |(hit_select & fill_marked_of) & slot.be[fill_word];
-    assign inv_pending_retry = (|inv_pending_mask & (wb_busy | miss_same_line)) | (fill_grant & inv_pending_fill);
+    // A miss request of the line already on pe_miss may transfer between the writeback's beats. It
+    // asks only for words that are not valid, so never for a word that the writeback carries.
+    assign inv_pending_retry = (|inv_pending_mask & wb_busy) | (fill_grant & inv_pending_fill);
     assign inv_hit_retry = (|inv_hit_mask & wb_busy) | (fill_grant & inv_hit_fill);
     assign inv_pending_done = inv_pending & ~inv_pending_retry;
     assign inv_hit_done = inv_hit & ~inv_hit_retry;

@@ -690,7 +690,6 @@ module rac_pipe
         .plru            (plru_bits),
         .wb_busy         (wb_busy),
         .wb_line         (wb_line),
-        .miss_same_line  (pe_miss_valid & (pe_miss_line == s2.line)),
         .fill_grant      (fill_go),
         .fill_bank       (fill_bank),
         .respond         (d_respond),
