@@ -150,9 +150,10 @@ accepted request gets exactly one response.
 ``pb_req_ready`` is low while the core is in reset or in its init sweep, while
 ``CTRL.ENABLE`` is 0, and while an accepted request still waits for the lookup
 slot. A request waits when the cache needs the slot for its own work (an
-invalidation, a replayed request, an allocation or a queued mask update) or has
-no room to hold the outcome of one more request, so ``pb_req_ready`` is low
-from the cycle after such a request transfers until that request has its slot.
+invalidation, a replayed request, an allocation, a queued mask update or a fill
+beat that waits for its bank) or has no room to hold the outcome of one more
+request, so ``pb_req_ready`` is low from the cycle after such a request
+transfers until that request has its slot.
 
 Outcomes
 ~~~~~~~~
@@ -341,10 +342,10 @@ tag and line. The engine returns exactly one fill beat for each word that a miss
 request asked for, with that request's tag, after the miss request has
 transferred. Beats of one tag, and of different tags, may come in any order and
 at any time after that. The cache takes at most one beat every second cycle, and
-``pe_fill_ready`` may be low for a few more cycles while the bank of the beat is
-busy. In the final revision it may also be low for up to three more cycles while
-the answers of the previous beat leave. It never waits for any other engine
-channel or for ``pb_rsp_ready``.
+``pe_fill_ready`` may be low for up to 3 more cycles while the bank of the beat
+is busy, whatever the bridge sends. In the final revision it may also be low for
+up to three more cycles while the answers of the previous beat leave. It never
+waits for any other engine channel or for ``pb_rsp_ready``.
 
 A miss request may ask for several words of one line when they were missed
 before the request could leave. When an invalidation drops the beat of a word
@@ -370,11 +371,14 @@ Writebacks
 A line's dirty words leave as one writeback: a beat for each word of
 ``pe_wb_mask``, in ascending word order, with ``pe_wb_last`` on the final beat.
 The cache writes back a dirty line that it evicts, and the dirty words that an
-invalidation covers. A miss request for a line never leaves before the
-last beat of an earlier writeback of that line has transferred, so the engine
-sees a line's writeback ahead of its next miss request. The engine must accept
-writeback beats without waiting for any other channel, and must apply every
-accepted writeback beat before it answers a later miss request for the same line.
+invalidation covers. A miss request that is valid on ``pe_miss_valid`` before
+the first beat of a writeback of its line is valid may transfer before, between
+or after the beats of that writeback. It asks only for words that are not valid,
+so never for a word that the writeback carries. Every other miss request for the
+line transfers after the writeback's last beat. The engine must accept writeback
+beats without waiting for any other channel, and must apply every accepted
+writeback beat before it answers a miss request for the same line that
+transferred after that beat.
 
 A full-word write to a line that is not held takes a way with no miss request, so
 the cache can hold dirty words of a line that the engine never sent it. The
@@ -515,8 +519,9 @@ Where requests meet
        word written back ahead of the acknowledgment.
    * - a hit, a fill beat and a writeback on one bank
      - the hit keeps its latency. The fill beat waits for a cycle in which the
-       lookup has another bank. A writeback read skips the beat's bank and waits
-       only when it needs the word there. All complete.
+       lookup has another bank, within the bound given in Miss requests and
+       fills. A writeback read skips the beat's bank and waits only when it
+       needs the word there. All complete.
    * - a fill beat and a miss or an invalidation with a dirty word in the beat's
        bank
      - the fill beat takes its bank first. The miss and the invalidation are
