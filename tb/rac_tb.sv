@@ -573,6 +573,7 @@ module rac_tb;
             "backpressure": test_backpressure();
             "errors":       test_errors();
             "directed":     test_directed();
+            "progress":     test_progress();
             "random":       test_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase

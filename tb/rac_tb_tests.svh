@@ -1709,3 +1709,4 @@ task automatic update_queue_case();
 endtask
 
 `include "rac_tb_forward.svh"
+`include "rac_tb_progress.svh"
