@@ -748,10 +748,10 @@ Throughput
   measures 0.803. The workload's seed alone moves the figure by about as much.
   Over seeds 1 to 6 the mean is 0.805, against 0.807 before. The margin is
   small, so the bench measures it on every run of the workload. The saving
-  depends on how many
-  victims of full-word write misses are clean, which the workload definition does
-  not fix. If write hits spread evenly over the resident lines, few victims are
-  clean and the figure would fall to about 0.80.
+  depends on how many victims of full-word write misses are clean. The figures
+  above were measured with every new line placed in a set that held no resident
+  line, so almost every victim was a clean line of one word. On the workload
+  defined below, few victims are clean and the figure falls below the target.
 
 Outstanding work
   At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45
@@ -761,10 +761,12 @@ Outstanding work
 The sustained workload is fixed here so that it is not tuned later. The bridge
 offers a request every cycle with unique IDs, 75% reads and 25% writes (90% of
 them full-word), with addresses chosen so that 80% of requests hit and the misses
-divide evenly between lines not present and invalid words of present lines. Fills
-return 20 to 60 cycles after the miss request with beats in random order, the
-engine is ready 90% of the time on miss and writeback, one invalidation of a
-resident line arrives every 50 cycles, and the bridge is always ready for
+divide evenly between lines not present and invalid words of present lines. A new
+line takes a fresh tag in a random set, so it replaces the PLRU victim among the
+resident lines. Write hits spread evenly over the resident lines. Fills return 20
+to 60 cycles after the miss request with beats in random order, the engine is
+ready 90% of the time on miss and writeback, one invalidation of a whole resident
+line (mask 8'hFF) arrives every 50 cycles, and the bridge is always ready for
 responses. The bench prints ``FIGURE accepted_per_cycle`` over 20,000 requests
 after warm-up, with the measured hit rate. Back-to-back read hits print
 ``FIGURE hits_per_cycle``, and an idle cache with one read hit prints
