@@ -131,16 +131,25 @@ Runs
      - stimulus
      - checks beyond the models
    * - ``+test=workload``
-     - the sustained workload of the specification, section Budgets. Sets 0 to 47
-       hold four resident lines each with five valid words, and new lines go to
-       sets 48 to 61 with fresh tags, so the bench knows which words are valid.
-       80% of requests go to valid words, 10% to new lines and 10% to invalid words
-       of resident lines. The engine is ready 90% of the time on miss and
-       writeback, fills return 20 to 60 cycles after the miss request, and one
-       invalidation of a resident line is queued every 50 cycles
-     - prints ``FIGURE accepted_per_cycle`` over 20,000 requests after 3,960
-       warm-up requests, and the hit rate from the four counters, from the bench's
-       plan and from the share answered in 6 cycles. Over the same window it
+     - the sustained workload of the specification, section Budgets. The bench
+       keeps its own view of the four ways of every set, with a tree PLRU touched
+       in request order, so it knows which lines are resident and which of their
+       words are valid. A replay touches the PLRU later than the bench does, so
+       the view is not exact, and the counters' hit rate shows how close it is.
+       Every way is first loaded with a line of one word. Then
+       77.1% of requests go to valid words, 12.9% to invalid words of resident
+       lines and 10% to new lines. The line of a hit or of an invalid word is
+       chosen evenly among the resident lines, so write hits reach every line. A
+       new line takes a fresh tag in a random set and replaces the PLRU way among
+       the ways not pending a fill. A full-word write of an invalid word counts as
+       a hit, so the counters see 80% hits and misses split evenly between the two
+       kinds. The engine is ready 90% of the time on miss and writeback, fills
+       return 20 to 60 cycles after the miss request, and a whole resident line
+       (mask 8'hFF) is invalidated every 50 cycles
+     - prints ``FIGURE accepted_per_cycle`` over 20,000 requests after 6,000
+       warm-up requests, the hit rate from the four counters, the planned shares,
+       the share answered in 6 cycles, and the cycles in which ``pb_req_ready`` was
+       low or no request was offered. Over the same window it
        prints ``FIGURE forwarded_read_share`` and ``FIGURE fill_wait_cycles``
        (see Fill forwarding figures)
    * - ``+test=peak``

@@ -82,6 +82,11 @@ module rac_bridge (
                 end
             end
 
+            if (pb_req_valid && !pb_req_ready)
+                ready_low_cycles++;
+            if (!pb_req_valid)
+                offer_gap_cycles++;
+
             // ACCEPTANCE
             if (pb_req_valid && pb_req_ready && current != null) begin
                 model.accept(current, cycle);

@@ -23,6 +23,8 @@ package rac_tb_pkg;
     longint        latency_sum;
     longint        latency_count;
     longint        fixed_latency_count;    // responses exactly 6 cycles after acceptance
+    longint        ready_low_cycles;       // a request offered and pb_req_ready low
+    longint        offer_gap_cycles;       // no request offered
 
     // PROTOCOL ENGINE
     typedef struct {

@@ -36,25 +36,36 @@ task automatic random_traffic();
 endtask
 
 // WORKLOAD
-// Sets 0 to 47 hold four resident lines each and never take a new line, so
-// the bench knows which of their words are valid. New lines go to sets 48
-// to 61, always with a fresh tag.
-localparam int          HOT_SETS    = 48;
-localparam int          HOT_LINES   = HOT_SETS * 4;
-localparam logic [27:0] HOT_TAG     = 28'h0100000;
-localparam logic [27:0] STREAM_TAG  = 28'h0200000;
-localparam int          STREAM_SETS = 14;
+// The bench keeps its own view of the four ways of every set, with a tree
+// PLRU touched in request order, so it knows which lines are resident and
+// which of their words are valid. Every new line has a fresh tag and a
+// random set and replaces the PLRU way among the unlocked ways.
+localparam logic [27:0] FRESH_TAG = 28'h0200000;
+
+// Shares of requests to valid words and to invalid words of resident lines,
+// in tenths of a percent. A full-word write of an invalid word counts as a
+// hit, so the invalid-word share is 1 / 0.775 of the new-line share, which
+// splits the counted misses evenly and leaves 80% hits.
+localparam int VALID_SHARE   = 771;
+localparam int INVALID_SHARE = 129;
 
 typedef enum {WORD_INVALID, WORD_VALID, WORD_BUSY} word_state_e;
 
-word_state_e hot_state [HOT_LINES][8];
-bit          hot_cleared[HOT_LINES][8];    // invalidated while busy
-int          stream_count;
+bit          way_present[64][4];
+logic [27:0] way_tag    [64][4];
+int          way_locks  [64][4];        // requests of the line still pending
+word_state_e way_word   [64][4][8];
+bit          way_cleared[64][4][8];     // invalidated while busy
+logic [2:0]  way_plru   [64];
+int          fresh_count;
 longint      planned_hits;
 longint      planned_total;
+longint      planned_new;
+longint      planned_invalid;
 
 typedef struct {
-    int         index;
+    int         set;
+    int         way;
     int         word;
     rac_request request;
 } busy_word_t;
@@ -62,8 +73,36 @@ typedef struct {
 busy_word_t busy_words[$];
 rac_request workload_reads[$];
 
-function automatic logic [33:0] hot_line(input int index);
-    return make_line(HOT_TAG + 28'(index % 4), 6'(index / 4));
+function automatic logic [33:0] way_line(input int set, input int way);
+    return make_line(way_tag[set][way], 6'(set));
+endfunction
+
+function automatic void plru_touch(input int set, input int way);
+    way_plru[set][0] = ~way[1];
+    if (way[1])
+        way_plru[set][2] = ~way[0];
+    else
+        way_plru[set][1] = ~way[0];
+endfunction
+
+// empty unlocked way first, else the tree PLRU way among the unlocked ways
+function automatic int plru_victim(input int set);
+    bit open[4];
+    bit right;
+    bit low;
+    for (int w = 0; w < 4; w++) begin
+        open[w] = way_locks[set][w] == 0;
+        if (open[w] && !way_present[set][w])
+            return w;
+    end
+    if (!(open[0] || open[1] || open[2] || open[3]))
+        return -1;
+    right = (way_plru[set][0] && (open[2] || open[3])) || !(open[0] || open[1]);
+    if (right)
+        low = (!way_plru[set][2] && open[2]) || !open[3];
+    else
+        low = (!way_plru[set][1] && open[0]) || !open[1];
+    return 2 * int'(right) + int'(!low);
 endfunction
 
 function automatic rac_request workload_request(input logic [33:0] line, input int word);
@@ -75,57 +114,96 @@ function automatic rac_request workload_request(input logic [33:0] line, input i
     return workload_reads[$];
 endfunction
 
-function automatic bit pick_hot(input word_state_e state, output int index, output int word);
-    for (int attempt = 0; attempt < 64; attempt++) begin
-        index = $urandom_range(HOT_LINES - 1);
-        word  = $urandom_range(7);
-        if (hot_state[index][word] == state)
+// the word stays busy and the line locked until the request is answered
+function automatic void busy_request(input int set, input int way, input int word);
+    busy_word_t busy;
+    busy.set     = set;
+    busy.way     = way;
+    busy.word    = word;
+    busy.request = workload_request(way_line(set, way), word);
+    way_word[set][way][word]    = WORD_BUSY;
+    way_cleared[set][way][word] = 0;
+    way_locks[set][way]++;
+    plru_touch(set, way);
+    busy_words.push_back(busy);
+endfunction
+
+// a resident line chosen evenly, and one of its words in the given state
+function automatic bit pick_word(input word_state_e state, output int set, output int way, output int word);
+    for (int attempt = 0; attempt < 256; attempt++) begin
+        int words[$];
+        set = $urandom_range(63);
+        way = $urandom_range(3);
+        if (!way_present[set][way])
+            continue;
+        for (int w = 0; w < 8; w++)
+            if (way_word[set][way][w] == state)
+                words.push_back(w);
+        if (words.size() > 0) begin
+            word = words[$urandom_range(words.size() - 1)];
             return 1;
+        end
     end
     return 0;
 endfunction
 
+function automatic void new_line(input int set, input int word);
+    int way = plru_victim(set);
+    while (way < 0) begin
+        set = $urandom_range(63);
+        way = plru_victim(set);
+    end
+    way_present[set][way] = 1;
+    way_tag[set][way]     = FRESH_TAG + 28'(fresh_count);
+    fresh_count++;
+    for (int w = 0; w < 8; w++)
+        way_word[set][way][w] = WORD_INVALID;
+    busy_request(set, way, word);
+endfunction
+
 function automatic void workload_next();
-    int category = $urandom_range(99);
-    int index;
+    int category = $urandom_range(999);
+    int set;
+    int way;
     int word;
 
     planned_total++;
-    if (category < 80 && pick_hot(WORD_VALID, index, word)) begin
+    if (category < VALID_SHARE && pick_word(WORD_VALID, set, way, word)) begin
         planned_hits++;
-        void'(workload_request(hot_line(index), word));
-    end else if (category < 90 || !pick_hot(WORD_INVALID, index, word)) begin
-        logic [33:0] line = make_line(STREAM_TAG + 28'(stream_count), 6'(HOT_SETS + stream_count % STREAM_SETS));
-        stream_count++;
-        void'(workload_request(line, $urandom_range(7)));
+        plru_touch(set, way);
+        void'(workload_request(way_line(set, way), word));
+    end else if (category < VALID_SHARE + INVALID_SHARE && pick_word(WORD_INVALID, set, way, word)) begin
+        planned_invalid++;
+        busy_request(set, way, word);
     end else begin
-        busy_word_t busy;
-        busy.index   = index;
-        busy.word    = word;
-        busy.request = workload_request(hot_line(index), word);
-        hot_state[index][word]   = WORD_BUSY;
-        hot_cleared[index][word] = 0;
-        busy_words.push_back(busy);
+        planned_new++;
+        new_line($urandom_range(63), $urandom_range(7));
     end
 endfunction
 
+// a whole resident line, chosen evenly
 function automatic void workload_invalidate();
-    int index = $urandom_range(HOT_LINES - 1);
-    logic [7:0] mask = $urandom_range(1) ? 8'hff : 8'($urandom_range(1, 255));
+    int set;
+    int way;
+    do begin
+        set = $urandom_range(63);
+        way = $urandom_range(3);
+    end while (!way_present[set][way]);
     for (int w = 0; w < 8; w++) begin
-        if (mask[w] && hot_state[index][w] == WORD_VALID)
-            hot_state[index][w] = WORD_INVALID;
-        if (mask[w] && hot_state[index][w] == WORD_BUSY)
-            hot_cleared[index][w] = 1;
+        if (way_word[set][way][w] == WORD_VALID)
+            way_word[set][way][w] = WORD_INVALID;
+        if (way_word[set][way][w] == WORD_BUSY)
+            way_cleared[set][way][w] = 1;
     end
-    invalidate(hot_line(index), mask);
+    invalidate(way_line(set, way), 8'hff);
 endfunction
 
 function automatic void workload_retire();
     for (int i = busy_words.size() - 1; i >= 0; i--) begin
         busy_word_t busy = busy_words[i];
         if (busy.request.answered || busy.request.dropped) begin
-            hot_state[busy.index][busy.word] = hot_cleared[busy.index][busy.word] ? WORD_INVALID : WORD_VALID;
+            way_word[busy.set][busy.way][busy.word] = way_cleared[busy.set][busy.way][busy.word] ? WORD_INVALID : WORD_VALID;
+            way_locks[busy.set][busy.way]--;
             busy_words.delete(i);
         end
     end
@@ -134,17 +212,23 @@ endfunction
 task automatic workload_traffic();
     while (traffic_on) begin
         @(posedge clk);
+        workload_retire();
         while (bridge_queue.size() < 3)
             workload_next();
         if (cycle % 50 == 0)
             workload_invalidate();
-        workload_retire();
     end
 endtask
 
 task automatic test_workload();
-    localparam int WARM_REQUESTS     = 3000;
+    localparam int WARM_REQUESTS     = 6000;
     localparam int MEASURED_REQUESTS = 20000;
+    longint      load_accepted;
+    longint      start_planned_new;
+    longint      start_ready_low;
+    longint      start_offer_gaps;
+    longint      end_ready_low;
+    longint      end_offer_gaps;
     counters_t   start_counters;
     counters_t   end_counters;
     longint      start_accepted;
@@ -169,44 +253,39 @@ task automatic test_workload();
     fill_min       = 20;
     fill_max       = 60;
 
-    // Load the resident lines with five valid words each, half of them
-    // written by the bridge and half filled from home.
-    for (int index = 0; index < HOT_LINES; index++) begin
-        for (int w = 0; w < 8; w++)
-            hot_state[index][w] = WORD_INVALID;
-        for (int n = 0; n < 5; n++) begin
-            int w;
-            do w = $urandom_range(7); while (hot_state[index][w] == WORD_VALID);
-            hot_state[index][w] = WORD_VALID;
-            if ($urandom_range(1))
-                void'(write_at(hot_line(index), w));
-            else
-                void'(read_at(hot_line(index), w));
-        end
-    end
+    // Fill every way of every set with a line of one word, then warm up.
+    for (int set = 0; set < 64; set++)
+        for (int w = 0; w < 4; w++)
+            new_line(set, $urandom_range(7));
     wait_idle(100000);
+    workload_retire();
+    load_accepted = accepted_count;
 
-    // Steady mix, warm-up first
     traffic_on = 1;
     fork
         workload_traffic();
     join_none
-    while (accepted_count < WARM_REQUESTS + 5 * HOT_LINES)
+    while (accepted_count < load_accepted + WARM_REQUESTS)
         @(posedge clk);
 
     start_accepted      = accepted_count;
     start_cycle         = last_accept_cycle;
     start_planned_hits  = planned_hits;
     start_planned_total = planned_total;
+    start_planned_new   = planned_new;
     start_fixed         = fixed_latency_count;
     start_latency_count = latency_count;
     start_miss_words    = miss_words;
+    start_ready_low     = ready_low_cycles;
+    start_offer_gaps    = offer_gap_cycles;
     read_counters(start_counters);
 
     while (accepted_count < start_accepted + MEASURED_REQUESTS)
         @(posedge clk);
     end_cycle    = last_accept_cycle;
     end_accepted = accepted_count;
+    end_ready_low  = ready_low_cycles;
+    end_offer_gaps = offer_gap_cycles;
     traffic_on   = 0;
     wait_idle(100000);
     read_counters(end_counters);
@@ -218,10 +297,13 @@ task automatic test_workload();
                                          + (end_counters.write_miss - start_counters.write_miss));
     $display("workload: %0d requests accepted in %0d cycles", end_accepted - start_accepted, end_cycle - start_cycle);
     $display("workload: hit rate %0.3f from READ_HIT, READ_MISS, WRITE_HIT and WRITE_MISS", counter_hits / counter_total);
-    $display("workload: hit rate %0.3f planned by the bench, %0.3f answered in 6 cycles, %0.3f miss words per request",
+    $display("workload: %0.3f to valid words and %0.3f to new lines as planned, %0.3f answered in 6 cycles, %0.3f miss words per request",
              real'(planned_hits - start_planned_hits) / real'(planned_total - start_planned_total),
+             real'(planned_new - start_planned_new) / real'(planned_total - start_planned_total),
              real'(fixed_latency_count - start_fixed) / real'(latency_count - start_latency_count),
              real'(miss_words - start_miss_words) / real'(end_accepted - start_accepted));
+    $display("workload: pb_req_ready low in %0d cycles, no request offered in %0d", end_ready_low - start_ready_low,
+             end_offer_gaps - start_offer_gaps);
     $display("FIGURE accepted_per_cycle %0.3f", rate);
 
     // reads that waited for a fill beat, and those answered within 6 cycles of it
