@@ -751,7 +751,8 @@ Throughput
   depends on how many victims of full-word write misses are clean. The figures
   above were measured with every new line placed in a set that held no resident
   line, so almost every victim was a clean line of one word. On the workload
-  defined below, few victims are clean and the figure falls below the target.
+  defined below few victims are clean, and the bench measures 0.744 to 0.758
+  over seeds 1 to 8, below the target.
 
 Outstanding work
   At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45

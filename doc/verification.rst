@@ -1220,6 +1220,121 @@ the workload run. ``make ci-function ci-final CI_JOBS=4`` then gave:
 Both end in SIGNOFF PARTIAL with the same survivors as before, except that
 ``replay_wait`` of the base revision is now proved equivalent in its draw.
 
+Workload with PLRU victims
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run used to keep resident lines in sets 0 to 47 and send every new
+line to sets 48 to 61, so a line that took write hits was never a victim and
+almost every victim was a clean line of one word. The specification now fixes
+new lines in random sets over PLRU victims, write hits on every resident line
+and whole-line invalidations, and the run follows it. The counters see a hit
+rate of 0.789 to 0.801 over the seeds below. The bridge offered a request in
+every cycle of every window. The 24-entry build is the base RTL with the
+parameter's default changed in a scratch copy, and the engine model's tag limit
+raised to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - base revision
+     - base, ``TRACKER_ENTRIES`` 24
+     - final revision
+   * - 1
+     - 0.758
+     - 0.766
+     - 0.774
+   * - 2
+     - 0.744
+     - 0.766
+     - 0.767
+   * - 3
+     - 0.754
+     - 0.767
+     - 0.765
+   * - 4
+     - 0.757
+     - 0.765
+     - 0.772
+   * - 5
+     - 0.752
+     - 0.771
+     - 0.771
+   * - 6
+     - 0.756
+     - 0.762
+     - 0.774
+   * - 7
+     - 0.750
+     - 0.768
+     - 0.771
+   * - 8
+     - 0.757
+     - 0.763
+     - 0.776
+
+Every cycle of the window either accepts a request or has ``pb_req_ready`` low,
+which follows the skid. A scratch probe read the arbiter's terms inside the
+design in the cycle before each low cycle, when a request waited for a slot,
+and took the first term that held it in the arbiter's order. The probe is not
+part of the bench, which reads only the ports. Seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - base revision
+     - base, 24 entries
+     - final revision
+   * - slot to the tag write of an allocation
+     - 2,068
+     - 2,015
+     - 2,046
+   * - slot to a replay
+     - 1,660
+     - 1,358
+     - 1,473
+   * - slot to a completion host
+     - 1,204
+     - 1,168
+     - 392
+   * - slot to an invalidation lookup
+     - 627
+     - 637
+     - 621
+   * - replay queue full
+     - 610
+     - 688
+     - 241
+   * - update queue full
+     - 229
+     - 260
+     - 1,077
+   * - response queue full
+     - 0
+     - 0
+     - 0
+   * - cycles with ``pb_req_ready`` low
+     - 6,398 of 26,398
+     - 6,126 of 26,126
+     - 5,850 of 25,850
+
+The tracker was full in 2,109 cycles of the base run (369 with 24 entries) and
+in 666 of its blocked cycles. Replays came mostly from line misses whose victim
+was dirty: 264 full-word writes with a dirty or unknown victim and 240 misses
+held by a busy writeback, against 261 held by a full tracker (52 with 24
+entries). On the base revision, tag writes, replays, completion hosts and
+invalidation lookups take 0.28 slots per accepted request, which alone holds the
+rate near 0.78 before any queue fills. The final revision needs 0.23 slots and
+loses most of the rest to a full update queue.
+
+Sign-off's bench group on this bench gave 12 of 12 runs passing on both
+revisions, with ``bench_accepted_per_cycle`` 0.758 (base) and 0.774 (final), and
+on the final revision ``bench_forwarded_read_share`` 0.206 and
+``bench_fill_wait_cycles`` 7.40. Both end in SIGNOFF PARTIAL. The goal of 0.8 is
+missed on both revisions and stands in the pending list. No RTL change was
+tried, and coverage, mutants and gate-level runs were not repeated.
+
 Surviving mutants
 -----------------
 
