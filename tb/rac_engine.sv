@@ -59,6 +59,8 @@ module rac_engine (
     logic [33:0]  wb_line;
     logic [7:0]   wb_mask;
     logic [7:0]   wb_left;
+    longint       wb_offered;                 // first beat of the current writeback valid
+    longint       miss_offered;               // current miss request valid
 
     // FILL AND INVALIDATION DRIVERS
     longint       last_request[word_key_t];   // last miss request of each word
@@ -91,6 +93,8 @@ module rac_engine (
         inv_expected.delete();
         inv_queue.delete();
         wb_active    = 0;
+        wb_offered   = -1;
+        miss_offered = -1;
         fill_busy    = 0;
         inv_busy     = 0;
         acks_pending = 0;
@@ -123,6 +127,7 @@ module rac_engine (
         wb_beats++;
         if (pe_wb_last) begin
             wb_active = 0;
+            wb_offered = -1;
             last_wb_last_cycle = cycle;
         end
     endfunction
@@ -135,9 +140,17 @@ module rac_engine (
             fail($sformatf("miss request with tag %0d", tag));
             return;
         end
+        // Only a request offered before the writeback's first beat may pass its beats, and it asks for none
+        // of their words.
         if ((pe_wb_valid && pe_wb_line == pe_miss_line && !(pe_wb_ready && pe_wb_last))
-            || (wb_active && wb_line == pe_miss_line))
-            fail($sformatf("miss request for line %h before its writeback finished", pe_miss_line));
+            || (wb_active && wb_line == pe_miss_line)) begin
+            if (!(miss_offered < wb_offered))
+                fail($sformatf("miss request for line %h, offered at %0d, before the writeback offered at %0d finished",
+                               pe_miss_line, miss_offered, wb_offered));
+            else if ((pe_miss_mask & (wb_active ? wb_mask : pe_wb_mask)) != 8'd0)
+                fail($sformatf("miss request for line %h asks for words %h of its writeback", pe_miss_line,
+                               pe_miss_mask & (wb_active ? wb_mask : pe_wb_mask)));
+        end
         for (int t = 0; t < TAGS; t++)
             if (t != tag && tag_busy[t] && tag_line[t] == pe_miss_line)
                 fail($sformatf("miss request for line %h with tag %0d while tag %0d holds it",
@@ -286,10 +299,16 @@ module rac_engine (
                 if (pe_ack_valid && pe_ack_ready)
                     $display("%0d ack line %h", cycle, pe_ack_line);
             end
+            if (pe_wb_valid && wb_offered < 0)
+                wb_offered = cycle;
+            if (pe_miss_valid && miss_offered < 0)
+                miss_offered = cycle;
             if (pe_wb_valid && pe_wb_ready)
                 take_writeback();
-            if (pe_miss_valid && pe_miss_ready)
+            if (pe_miss_valid && pe_miss_ready) begin
                 take_miss();
+                miss_offered = -1;
+            end
             if (pe_fill_valid && pe_fill_ready)
                 take_fill();
             if (pe_inv_valid && pe_inv_ready)

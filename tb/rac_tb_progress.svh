@@ -4,8 +4,8 @@
 localparam logic [27:0] PROGRESS_TAG = 28'h0b00000;
 
 localparam int REPLAY_ANSWER_BOUND = 100;   // acceptance to response behind a replayed request
-localparam int FILL_BANK_WAIT      = 8;     // beat to answer, beyond the idle cache
-localparam int FILL_READY_LOW      = 8;     // pe_fill_ready low beyond the one-beat-in-two rate
+localparam int FILL_BANK_WAIT      = 3;     // beat to answer, beyond the idle cache
+localparam int FILL_READY_LOW      = 3;     // pe_fill_ready low beyond the one-beat-in-two rate
 localparam int INVALIDATION_BOUND  = 64;    // invalidation transfer to writeback, ack and next invalidation
 localparam int HIT_STREAM_LENGTH   = 300;
 
