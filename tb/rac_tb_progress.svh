@@ -6,6 +6,7 @@ localparam logic [27:0] PROGRESS_TAG = 28'h0b00000;
 localparam int REPLAY_ANSWER_BOUND = 100;   // acceptance to response behind a replayed request
 localparam int FILL_BANK_WAIT      = 3;     // beat to answer, beyond the idle cache
 localparam int FILL_READY_LOW      = 3;     // pe_fill_ready low beyond the one-beat-in-two rate
+localparam int COMPLETION_HOST_WAIT = 8;    // a completion takes the idle slot after 7 cycles without a host
 localparam int INVALIDATION_BOUND  = 64;    // invalidation transfer to writeback, ack and next invalidation
 localparam int HIT_STREAM_LENGTH   = 300;
 
@@ -202,10 +203,11 @@ task automatic fill_under_hits();
         fail($sformatf("fill under hits: partial write of line %h word 6 answered %0d cycles after its beat, bound %0d (%0d idle and %0d)",
                        partial_line, write.response_cycle - write_beat, idle_ack + FILL_BANK_WAIT, idle_ack,
                        FILL_BANK_WAIT));
-    if (read.response_cycle - read_beat > idle_answer + FILL_BANK_WAIT)
-        fail($sformatf("fill under hits: read miss of line %h word 7 answered %0d cycles after its beat, bound %0d (%0d idle and %0d)",
-                       read_line, read.response_cycle - read_beat, idle_answer + FILL_BANK_WAIT, idle_answer,
-                       FILL_BANK_WAIT));
+    // Under the stream the read's completion has no tag write to host it, so it also waits for the idle slot.
+    if (read.response_cycle - read_beat > idle_answer + FILL_BANK_WAIT + COMPLETION_HOST_WAIT)
+        fail($sformatf("fill under hits: read miss of line %h word 7 answered %0d cycles after its beat, bound %0d (%0d idle, %0d and %0d)",
+                       read_line, read.response_cycle - read_beat, idle_answer + FILL_BANK_WAIT + COMPLETION_HOST_WAIT,
+                       idle_answer, FILL_BANK_WAIT, COMPLETION_HOST_WAIT));
     if (fill_ready_worst > FILL_READY_LOW)
         fail($sformatf("fill under hits: pe_fill_ready low for %0d cycles with a beat offered, beyond the one-in-two rate, bound %0d",
                        fill_ready_worst, FILL_READY_LOW));
