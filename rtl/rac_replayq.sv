@@ -51,7 +51,6 @@ module rac_replayq
     logic [REPLAY_DEPTH-1:0]  in_c2;        // decided in this cycle
     logic                     match;
     logic                     pushed_last;
-    logic                     done_last;    // a replay left the queue at the last edge
     logic [REPLAY_DEPTH-1:0]  done_above;   // free entries once the replay in C2 leaves
 
     assign push_roused = push_tagged ? (wake_tagged & (wake_tag == push_tag)) : wake;
@@ -133,11 +132,8 @@ module rac_replayq
                 busy[i] <= 1'b0;
                 woken[i] <= 1'b0;
             end else if (write_here) begin
-                // The word compare of a new wait was registered before the last edge, so it may
-                // have seen an entry that left there. That leave counts as the wake of the wait,
-                // because the queue may see no other.
                 busy[i] <= 1'b1;
-                woken[i] <= push_woken | push_roused | (done_last & ~push_tagged);
+                woken[i] <= push_woken | push_roused;
             end else if (done_here) begin
                 busy[i] <= 1'b0;
                 woken[i] <= 1'b0;
@@ -213,10 +209,12 @@ module rac_replayq
 
     // WORD COMPARE
     // The compare is registered in C1. An entry pushed at the last edge holds the last C2 slot.
+    // The replay in C2 that leaves at the edge is left out: a request that waited on it would
+    // wait for a wake that came before its push, and an idle cache gives no other.
     always_ff @(posedge clk) begin
         match <= 1'b0;
         for (int i = 0; i < REPLAY_DEPTH; i++) begin
-            if (busy[i] && entry[i].line == c1_line && entry[i].word == c1_word) begin
+            if (busy[i] && !(in_c2[i] && replay_done) && entry[i].line == c1_line && entry[i].word == c1_word) begin
                 match <= 1'b1;
             end
         end
@@ -225,10 +223,8 @@ module rac_replayq
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pushed_last <= 1'b0;
-            done_last <= 1'b0;
         end else begin
             pushed_last <= push;
-            done_last <= replay_done;
         end
     end
 
