@@ -31,6 +31,7 @@ set macro_strap_width 1.0
 set macro_strap_pitch 12.0
 set top_strap_width 2.2
 set top_strap_pitch 75.6
+set mouth_via_keepout 45.0
 
 # PLACEMENT
 set place_density 0.66
