@@ -75,7 +75,6 @@
       "+test=backpressure",
       "+test=errors",
       "+test=directed",
-      "+test=progress",
       "+test=random +seed=1",
       "+test=random +seed=2 +sets=1 +tags=7",
       "+test=random +seed=3 +sets=1 +tags=5 +write_pct=70 +inv_pct=10"

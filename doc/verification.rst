@@ -38,7 +38,8 @@ Structure
    * - ``tb/rac_tb_forward.svh``
      - the fill forwarding cases of the directed run
    * - ``tb/rac_tb_progress.svh``
-     - the progress cases of the directed table, run as ``+test=progress``
+     - the progress cases of the directed table, run at the end of
+       ``+test=directed`` or alone as ``+test=progress``
    * - ``tb/rac_tb_probe.svh``
      - the fill wait probe, built only with ``FILL_PROBE`` defined
    * - ``tb/sram_models.sv``
@@ -92,8 +93,9 @@ Engine model checks
 - A miss request has a non-empty mask and a tag below 16. A busy tag keeps its
   line, a line is never held by two tags, and no word is asked for twice under
   one busy tag.
-- No miss request for a line transfers while a writeback of that line is offered
-  or has beats still to come.
+- A miss request for a line transfers while a writeback of that line is offered
+  or has beats still to come only if it was offered before the writeback's first
+  beat, and then it asks for none of the writeback's words.
 - A writeback keeps its line and mask on every beat, sends the masked words in
   ascending order, and raises ``pe_wb_last`` on the last one only.
 - Acknowledgments come in the order in which invalidations were accepted, one
@@ -193,12 +195,9 @@ Runs
        and unmapped AXI addresses, write strobes, ``COUNT_EN`` and ``ENABLE`` at 0
      - see Error cases
    * - ``+test=directed``
-     - the cases below, each after its own ``rst_n``
-     - see Directed cases
-   * - ``+test=progress``, optionally with ``+case=replay``, ``fill`` or
-       ``invalidation``
-     - the three progress cases of the directed table, each after its own
-       ``rst_n``
+     - the cases below, each after its own ``rst_n``, the three progress cases
+       last. ``+test=progress`` runs those alone, and ``+case=replay``,
+       ``fill`` or ``invalidation`` one of them
      - see Directed cases
    * - ``+test=random`` with ``+seed``, ``+sets``, ``+tags``, ``+write_pct``,
        ``+inv_pct``
@@ -399,10 +398,12 @@ Directed cases
      - six words of bank 0 valid, a partial write miss and a read miss on bank 0
        with fills held, then 300 read hits of the six words at one per cycle.
        The two beats are offered 30 and 150 cycles into the stream
-     - each answer leaves within ``FILL_BANK_WAIT`` (8) cycles more after its
-       beat than on an idle cache, and ``pe_fill_ready`` is never low with a
-       beat offered for more than ``FILL_READY_LOW`` (8) cycles beyond the
-       cycle after a transfer. ``READ_HIT`` grows by 300
+     - the partial write is answered within ``FILL_BANK_WAIT`` (3) cycles more
+       after its beat than on an idle cache, and the read within that and
+       ``COMPLETION_HOST_WAIT`` (8) more, since its completion waits for an
+       idle slot. ``pe_fill_ready`` is never low with a beat offered for more
+       than ``FILL_READY_LOW`` (3) cycles beyond the cycle after a transfer.
+       ``READ_HIT`` grows by 300
    * - dirty invalidation beside a held miss request (progress)
      - word 0 valid and word 5 dirty, ``pe_miss_ready`` low, a read of word 2
        accepted at E0, an invalidation of word 5 at E6 and one of another line
@@ -1667,22 +1668,6 @@ The interface counts it as a hit. From the log::
 
     BENCH FAIL cycle 396: writes to a present line: counter change read hit 0 miss 0, write hit 2 miss 3, expected 0 0 3 2
     BENCH FAIL cycle 536: writes to a pending line: counter change read hit 0 miss 1, write hit 1 miss 3, expected 0 1 2 2
-
-On the RTL of commit 8d31dc2 the progress run fails in all three cases, on both
-revisions and with ``TRACKER_ENTRIES`` at 24. A read accepted 4 or 5 cycles
-after the beat of a partial write of its word, or 4 cycles after the beat behind
-a read miss and a full-word write, is never answered. A fill beat waits in the
-cache for as long as the hits use its bank. An invalidation with a dirty word of
-a line whose miss request is held is neither written back nor acknowledged, and
-blocks the next one. From the log of the base revision::
-
-    BENCH FAIL cycle 270: replay exit: read of line 02c000071 word 3 accepted 4 edges after the beat, behind a partial write, not answered within 100 cycles
-    BENCH FAIL cycle 1367: fill under hits: partial write of line 02c000286 word 6 answered 282 cycles after its beat, bound 18 (10 idle and 8)
-    BENCH FAIL cycle 1367: fill under hits: pe_fill_ready low for 154 cycles with a beat offered, beyond the one-in-two rate, bound 8
-    BENCH FAIL cycle 1575: invalidation beside a held miss: dirty word 5 of line 02c0002d4 not written back within 64 cycles
-
-The bounds ``FILL_BANK_WAIT`` and ``FILL_READY_LOW`` in ``tb/rac_tb_progress.svh``
-stand at 8 cycles until the interface gives the wait of a fill beat for its bank.
 
 On the base revision a lost word can be asked for a third time, which is the
 fault of finding F5 in the base tracker. In the case request again beside an

@@ -572,7 +572,11 @@ module rac_tb;
             "reset_both":   test_resets(1, 1);
             "backpressure": test_backpressure();
             "errors":       test_errors();
-            "directed":     test_directed();
+            // The bench may have 12 runs, so the progress cases follow the directed ones.
+            "directed":     begin
+                test_directed();
+                test_progress();
+            end
             "progress":     test_progress();
             "random":       test_random();
             default: fail($sformatf("unknown test %s", test_name));
