@@ -140,10 +140,12 @@ Findings
        frames. A clear flag means that neither M nor the queue holds a dirty word
        of that frame, so a full-word write that misses takes a clean victim at once,
        with no M read and no replay.
-     - ``FIGURE accepted_per_cycle`` of the bench run workload, 0.803 on the
-       current RTL. The specification (section Budgets, Throughput) records the
-       bench's earlier figures of 0.787 with 4 entries and 0.799 with 6 entries and
-       no flags
+     - ``FIGURE accepted_per_cycle`` of the bench run workload. On the workload
+       as the specification now fixes it (new lines over PLRU victims, write hits
+       on every resident line), the current RTL measures 0.758, below 0.8, and
+       the case is open with its cause in the specification (section Budgets,
+       Throughput). With every new line in a set that held no resident line it
+       measured 0.803
 
 Review of the dirty flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~

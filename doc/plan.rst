@@ -759,8 +759,8 @@ Throughput
   depends on how many victims of full-word write misses are clean. The figures
   above were measured with every new line placed in a set that held no resident
   line, so almost every victim was a clean line of one word. On the workload
-  defined below few victims are clean, and the bench measures 0.744 to 0.758
-  over seeds 1 to 8, below the target.
+  defined below few victims are clean, and the bench measures 0.750 to 0.763
+  over seeds 1 to 8 (0.768 to 0.778 in the final revision), below the target.
 
 Outstanding work
   At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45
@@ -1066,7 +1066,7 @@ which the base revision never achieves. About 20% of reads miss in the workload 
 nearly all of them attach. A beat whose slots find no free response queue entry
 leaves them to be answered from the bank at completion. The workload does that for
 about 15% of the waiting reads (Limpopo-RAC verification, section Fill wait of the
-final revision), so the share is about 0.17 rather than 0.19, and no read waited
+final revision), and the bench measures a share of 0.21 on seed 1. No read waited
 behind a write or a full entry.
 
 Forwarded reads no longer replay, which spares a lookup and an M read for each
