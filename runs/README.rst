@@ -679,3 +679,36 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `f27a <f27-mouth-via-stacks.rst>`_
+     - final revision, RTL before the three mends, flow of ``f4171c4``
+     - global routing (stopped on overflow)
+     - -0.552 after the tree
+     - -86 (tree)
+     - 0.034
+     - 35 gcells (144), 27 of them in the column of the VDD strap 13 um
+       inside the east tower
+     -
+     -
+     -
+   * - `f27b <f27-mouth-via-stacks.rst>`_
+     - f27a's database after the tree, the core grid's via stacks in x 2,615
+       to 2,665 um removed
+     - global routing (trial)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - `f27c <f27-mouth-via-stacks.rst>`_
+     - f27a's database after the tree, routing adjustments of 0 on Metal3 and
+       Metal5 over the mouths
+     - global routing (trial)
+     -
+     -
+     -
+     - 2,368 gcells
+     -
+     -
+     -
