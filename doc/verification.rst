@@ -1261,47 +1261,67 @@ and whole-line invalidations, and the run follows it. The counters see a hit
 rate of 0.789 to 0.801 over the seeds below. The bridge offered a request in
 every cycle of every window. The 24-entry build is the base RTL with the
 parameter's default changed in a scratch copy, and the engine model's tag limit
-raised to match.
+raised to match. The columns marked mended are the RTL of commit ``1d6ea76``,
+with the replay queue's word compare, the fill wait bound and the invalidation
+retry mended; the others are the RTL before those mends.
 
 .. list-table::
    :header-rows: 1
 
    * - seed
      - base revision
+     - base, mended
      - base, ``TRACKER_ENTRIES`` 24
      - final revision
+     - final, mended
    * - 1
+     - 0.758
      - 0.758
      - 0.766
      - 0.774
+     - 0.773
    * - 2
      - 0.744
+     - 0.757
      - 0.766
      - 0.767
+     - 0.774
    * - 3
      - 0.754
+     - 0.755
      - 0.767
      - 0.765
+     - 0.778
    * - 4
      - 0.757
+     - 0.751
      - 0.765
      - 0.772
+     - 0.778
    * - 5
+     - 0.752
      - 0.752
      - 0.771
      - 0.771
+     - 0.775
    * - 6
      - 0.756
+     - 0.750
      - 0.762
      - 0.774
+     - 0.777
    * - 7
      - 0.750
+     - 0.761
      - 0.768
      - 0.771
+     - 0.778
    * - 8
      - 0.757
      - 0.763
+     - 0.763
      - 0.776
+     - 0.768
 
 Every cycle of the window either accepts a request or has ``pb_req_ready`` low,
 which follows the skid. A scratch probe read the arbiter's terms inside the
