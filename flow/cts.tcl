@@ -692,6 +692,9 @@ for {set round 0} {$round < $useful_skew_steps} {incr round} {
             }
         }
         if {$balance eq ""} continue
+        # A balance net that is also the tap of a late leaf keeps its buffer: removing it left the late leaves' tap
+        # buffers undriven and 80 registers without a clock (run 27).
+        if {[llength [$upstream getITerms]] > 2 || [llength [$upstream getBTerms]]} continue
         lassign [leaf_slacks $registers] capture launch hold
         if {$launch >= $useful_skew_capture || $capture - $step_delay < $launch + $step_delay} continue
         set input [[$balance findITerm A] getNet]
