@@ -140,7 +140,7 @@ session of its own, so ``make -j4 views`` runs them side by side.
 
 The LEF abstract and the three timing models of each revision are committed in
 ``views/rac/`` (base, from run 20's layout) and ``views/rac_final/`` (final
-revision, from run f20's layout). Sign-off's ``rebuilt`` check compares them
+revision, from run f27's layout). Sign-off's ``rebuilt`` check compares them
 with the ones that ``make views`` writes from the layout it judges. Neither
 layout is signed off: the models state the timing of layouts that still miss
 setup at the slow corner (see the README), and they will be written again from

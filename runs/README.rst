@@ -712,3 +712,27 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `27 <27-clock-tap-removal.rst>`_
+     - RTL of ``1d6ea76``, flow of ``258c589``, empty build folder
+     - final layout, views, whole sign-off (FAIL: 80 registers without a
+       clock, late leaf taps removed by the useful-skew step)
+     - -0.515 after the tree, -1.260 at the end of global routing, -0.469
+       on the final layout (flow, unclocked registers)
+     - -59 (tree), -496 (global routes), -51 (final)
+     - 0.044
+     - 0
+     - 0 after the ECO; sign-off ``drc`` passes
+     -
+     -
+   * - `f27 <27-clock-tap-removal.rst>`_
+     - final revision, RTL of ``1d6ea76``, flow of ``258c589``, empty build
+       folder
+     - final layout, views, sign-off (not finished)
+     - -1.049 after the tree, -1.731 at the end of global routing, -1.585
+       on the final layout (flow and sign-off)
+     - -273 (tree), -976 (global routes), -644 (final)
+     - 0.048; met at sign-off in both modes
+     - 0
+     - 0 after the ECO
+     -
+     -
