@@ -123,8 +123,9 @@ set eco_setup_window 0.5
 # Beyond that window setup is repaired by sizing alone, which reroutes only the nets of resized cells. Run 25's worst
 # routed path had a sg13g2_buf_1 of placement repair driving 108 fF at 0.62 ns, and the routed slack of -0.81 ns was
 # left to the RTL by the window above. On run 25's routed database, sizing 315 cells took the final report from -0.819
-# to -0.315 ns (run 25c).
-set eco_sizing_window 1.5
+# to -0.315 ns (run 25c). Run f27's routed miss of 1.635 ns lay beyond a window of 1.5 ns, and sizing alone on its
+# routed database took the estimate to -1.056 ns (TNS -638 to -154 ns, 1,042 cells resized; runs/f27-mouth-via-stacks.rst).
+set eco_sizing_window 2.0
 # The ECO repairs slew and capacitance to these margins (percent). Its repair_design sees the
 # routed nets' extraction and estimates a net that it makes with wire load models (EST-0027): with margins of 20 and
 # 25 it buffered 426 nets, and setup fell from -1.13 to -2.03 ns on run 20's first round. A buffer that the first

@@ -712,6 +712,16 @@ all three corners, so they are not comparable with earlier rows.
      -
      -
      -
+   * - `f27d <f27-mouth-via-stacks.rst>`_
+     - run f27's routed database, the ECO's sizing repair alone (trial)
+     - ECO sizing, not rerouted
+     - -1.635 routed, -1.056 after sizing (estimate)
+     - -638 (routed), -154 (after sizing)
+     -
+     -
+     -
+     -
+     -
    * - `27 <27-clock-tap-removal.rst>`_
      - RTL of ``1d6ea76``, flow of ``258c589``, empty build folder
      - final layout, views, whole sign-off (FAIL: 80 registers without a

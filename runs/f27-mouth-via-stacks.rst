@@ -49,3 +49,40 @@ edge after ``pdngen``, outside the macros, so that the macro grid stays whole
 piece by ``check_power_grid``). The rails there are fed by the straps on either
 side of the window, which are 151.2 um apart there for each net instead of 75.6. Sign-off's IR check judges the
 drop on the next layouts of both revisions.
+
+Sizing trial on the routed database (f27d)
+------------------------------------------
+
+Run f27's ECO read a routed setup miss of 1.635 ns (1,504 endpoints, TNS -638.5
+ns at the endpoints), beyond its sizing window of 1.5 ns, so it repaired no
+setup, and the final layout missed by 1.585 ns at sign-off. The worst path runs
+from the writeback's ``bank_pick`` through a chain of ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` placement buffers, each driving seven or eight loads at 0.43 to
+0.49 ns, into the eight banks' read words and ``pe_wb_data``.
+
+Trial f27d read run f27's ``10_route.odb`` with the ECO's extraction and ran the
+ECO's sizing repair alone (``repair_timing -setup -sequence sizeup,swap
+-repair_tns 100``, four threads, 944 s), without the reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - after sizing (estimate on the routed extraction)
+   * - worst setup slack
+     - -1.635 ns
+     - -1.056 ns, worst ``u_pipe.u_invq.ack_line``
+   * - endpoint TNS
+     - -638.5 ns
+     - -154.0 ns
+   * - failing endpoints
+     - 1,504
+     - 264
+   * - cells resized, pins swapped
+     -
+     - 1,042 and 232 (+0.3% area)
+
+The window is now 2.0 ns (flow settings, ECO), so that the final revision's
+routed miss is sized. The next layout of the final revision judges it after
+the reroute.
