@@ -264,24 +264,27 @@ if {$eco_repairs} {
     check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt
 }
 
-# ANTENNAS
+# ANTENNAS AND ROUTER REPAIR
 # The router's wires can break the antenna ratio where global routing did not, so diodes go in on the routed
 # database and only their nets are routed again, up to three rounds.
-set antenna_rounds 0
-while {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt] > 0 && $antenna_rounds < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_ratio_margin
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route \
-        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
-    incr antenna_rounds
+proc antenna_rounds {} {
+    set rounds 0
+    while {[check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt] > 0 && $rounds < 3} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::antenna_ratio_margin
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route \
+            -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $::droute_end_iter -verbose 1
+        incr rounds
+    }
 }
 
-# ROUTER REPAIR
 # The last reroute can stop at its iteration limit with violations left (run f20c: 296 after the antenna rounds,
 # with shorts that LVS saw), so the router runs again until none are left. Run f20d kept one Metal4 short through
 # three such rounds, so the nets of each violation lose their wires first and are routed again from their guides.
+# The report escapes brackets as the database's names do, so a name is looked up as written and then without its
+# escapes (run 28: a clock net under u_rspq.g_slot[4] was not found, and its short stayed through three rounds).
 proc router_violations {} {
     set report [open $::env(OUT_DIR)/reports/eco_drc.rpt]
     set text [read $report]
@@ -289,29 +292,49 @@ proc router_violations {} {
     set nets {}
     foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
         foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-            lappend nets [string map {\\ {}} $name]
+            lappend nets $name
         }
     }
     return [list [regexp -all -line {^violation type:} $text] [lsort -unique $nets]]
 }
-set block [ord::get_db_block]
-set repair_rounds 0
-lassign [router_violations] count nets
-while {$count > 0 && $repair_rounds < $eco_router_rounds} {
-    set ripped 0
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
-        }
-    }
-    puts "router repair round [incr repair_rounds]: $count violations, $ripped nets routed again"
-    detailed_route \
-        -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+
+proc router_repair {} {
+    set block [ord::get_db_block]
+    set rounds 0
     lassign [router_violations] count nets
+    while {$count > 0 && $rounds < $::eco_router_rounds} {
+        set ripped 0
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                puts "router repair: no net $name"
+                continue
+            }
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+        }
+        puts "router repair round [incr rounds]: $count violations, $ripped nets routed again"
+        detailed_route \
+            -output_drc $::env(OUT_DIR)/reports/eco_drc.rpt -droute_end_iter $::droute_end_iter -verbose 1
+        lassign [router_violations] count nets
+    }
+    return $count
 }
-puts "router violations left: $count"
+
+# A net that the router repair routes again can break the antenna ratio once more (run 28: the ratio 309 on
+# Metal4 of a net of a repaired short), so antennas and router repair alternate until both are clean, twice at most.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    antenna_rounds
+    set count [router_repair]
+    set antennas [check_antennas -report_file $::env(OUT_DIR)/reports/antenna_eco.rpt]
+    puts "pass $pass: router violations left: $count, antenna violations left: $antennas"
+    if {$antennas == 0} break
+}
 
 # NET NAMES
 # Databases from before the tree's fix named each SRAM clock tap net after its buffer, which the Verilog netlist
