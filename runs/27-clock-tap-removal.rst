@@ -42,7 +42,7 @@ detailed router ended at 4 violations and the ECO at none.
      - -1.049, -273
      - 0.010
    * - end of global routing
-     - -1.731, -976
+     - -1.624, -1,072
      - 0.111
    * - routed, before the ECO
      - -1.635
@@ -51,13 +51,15 @@ detailed router ended at 4 violations and the ECO at none.
      - -1.585, -644
      - 0.048
 
-Sign-off had not finished when this was written. Of its checks that had ended,
-slack failed on two stale hold rows (hold now passes in both modes, so they are
-removed) and gives setup -1.585 ns on 1,527 endpoints, worst from the
-writeback's ``bank_pick`` into ``pe_wb_data``. Clocks and electrical are open
-on their rows: port skew 0.861 ns at ``u_pipe.skid_addr[22]`` (2.40 ns on run
-f20e), clock slew 256 ps at typical, four slews over the slow corner's 2.507 ns
-(none at an SRAM input) and 55 pins over 300 fF. Structure, equiv, crossings,
-constrained, frozen, bench, rebuilt, grid, antenna, placement and size passed.
-DRC, LVS, gate simulation, rtl and the project's own checks were still
-running, and their results are not recorded.
+Sign-off gave SIGNOFF FAIL with 27 checks passing. Slack failed on two stale
+hold rows (hold passes in both modes, so they are removed) and gives setup
+-1.585 ns on 1,527 endpoints, worst from the writeback's ``bank_pick`` into
+``pe_wb_data``. Clocks and electrical are open on their rows: port skew 0.861
+ns at ``u_pipe.skid_addr[22]`` (2.40 ns on run f20e), clock slew 256 ps at
+typical, four slews over the slow corner's 2.507 ns (none at an SRAM input) and
+55 pins over 300 fF. The goals are open on the workload and fill-wait rows.
+DRC, LVS, routing, antenna, IR, power, structure, equiv, crossings,
+constrained, frozen, bench, coverage, mutants, gate simulation, rtl, rebuilt,
+grid, placement and size (40,692 cells, buffers and ties aside) passed, and so
+did the project's own layout, reset and scan checks. Utilization is 63.4%, and
+the center column's density 65.0% and B0 and B1's 72.6% (``check_floorplan.py``).

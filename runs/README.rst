@@ -737,12 +737,47 @@ all three corners, so they are not comparable with earlier rows.
    * - `f27 <27-clock-tap-removal.rst>`_
      - final revision, RTL of ``1d6ea76``, flow of ``258c589``, empty build
        folder
-     - final layout, views, sign-off (not finished)
-     - -1.049 after the tree, -1.731 at the end of global routing, -1.585
+     - final layout, views, whole sign-off (FAIL on two stale hold rows)
+     - -1.049 after the tree, -1.624 at the end of global routing, -1.585
        on the final layout (flow and sign-off)
-     - -273 (tree), -976 (global routes), -644 (final)
+     - -273 (tree), -1,072 (global routes), -644 (final)
      - 0.048; met at sign-off in both modes
      - 0
      - 0 after the ECO
      -
      -
+   * - `28a <28-sized-eco-and-router-repair.rst>`_
+     - RTL of ``1d6ea76``, flow of ``b0ac4b2``, empty build folder
+     - final layout, views, sign-off stopped before DRC (antenna failed)
+     - -0.503 after the tree, -1.199 at the end of global routing, -0.339
+       on the final layout (flow)
+     - -58.0 (tree), -517 (global routes), -22.9 (final)
+     - 0.041
+     - 0
+     - 4 left after the ECO (shorts at ``g_bank[5]``'s corner)
+     -
+     -
+   * - `28 <28-sized-eco-and-router-repair.rst>`_
+     - 28a's routed database through the ECO of ``6b69457``
+     - final layout, views, whole sign-off (FAIL on an unmatched clocks row;
+       OPEN with it mended)
+     - -0.340 on the final layout (sign-off, 183 endpoints)
+     - -23.1 (sign-off)
+     - 0.041; met at sign-off in both modes
+     - 0
+     - 4 left after the ECO; sign-off ``drc`` passes
+     - 1,031,200
+     - 55.7%
+   * - `f28 <28-sized-eco-and-router-repair.rst>`_
+     - final revision, RTL of ``1d6ea76``, flow of ``b0ac4b2``, empty build
+       folder
+     - final layout, views, whole sign-off (FAIL on antenna, 6 nets; OPEN with
+       its row)
+     - -1.049 after the tree, -1.624 at the end of global routing, -1.254
+       on the final layout (flow and sign-off)
+     - -273 (tree), -1,072 (global routes), -306 (sign-off)
+     - 0.041; met at sign-off in both modes
+     - 0
+     - 30 left after the ECO; sign-off ``drc`` passes
+     - 1,178,440
+     - 63.7%
