@@ -761,6 +761,9 @@ Throughput
   line, so almost every victim was a clean line of one word. On the workload
   defined below few victims are clean, and the bench measures 0.750 to 0.763
   over seeds 1 to 8 (0.768 to 0.778 in the final revision), below the target.
+  M is then busy in nearly every cycle of both revisions, at about 1.30
+  operations per accepted request against the 1.25 that 0.8 allows (testbench
+  note, M port on the workload).
 
 Outstanding work
   At 0.8 requests per cycle, 0.16 misses per cycle with a mean fill time near 45

@@ -1385,6 +1385,96 @@ on the final revision ``bench_forwarded_read_share`` 0.206 and
 missed on both revisions and stands in the pending list. No RTL change was
 tried, and coverage, mutants and gate-level runs were not repeated.
 
+M port on the workload
+~~~~~~~~~~~~~~~~~~~~~~
+
+A second scratch probe counted the operations of M, the single-port mask macro,
+over the whole traffic period of seed 1 (lookup reads, replays and invalidations
+included, and drains of the update queue). M is busy in nearly every cycle of
+both revisions, so it bounds the rate. A lookup slot given to a tag write or a
+completion host leaves M free for a drain, which is why those slots cost the
+bridge without freeing M.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 1, whole traffic period
+     - base revision
+     - final revision
+   * - cycles
+     - 34,234
+     - 33,774
+   * - M reads
+     - 23,264
+     - 22,866
+   * - M drains of the update queue
+     - 10,656
+     - 10,834
+   * - updates written into the queue
+     - 11,026
+     - 11,351
+   * - M operations per accepted request
+     - 1.30
+     - 1.30
+
+At 0.8 accepted per cycle M can do at most 1.25 operations a request, so the
+rate stays near 0.77 until M does fewer. The replays that the probe counted are
+M reads too. Full-word write misses whose victim is dirty or unknown replay
+twice (355 first waits and 374 second ones in the final revision), and misses
+held by a busy writeback are woken by every completion and replay end, so 304 of
+their 626 waits are repeats.
+
+Three queue sizes were tried in scratch copies of the RTL, with the workload on
+seeds 1 to 8. None is in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - base revision
+     - final revision
+     - logic cells at synthesis
+   * - as delivered (6-entry update queue, 4-entry replay queue)
+     - 0.750 to 0.763
+     - 0.768 to 0.778
+     - 36,405 and 40,692
+   * - update queue of 12 entries
+     - 0.761 to 0.773
+     - 0.794 to 0.807
+     - 40,387 and 45,694
+   * - update queue of 16 entries
+     - 0.756 to 0.772
+     - 0.808 to 0.814
+     - final revision 47,035
+   * - replay queue of 8 entries
+     - 0.714 to 0.746
+     - 0.804 on seed 1, with a 12-entry update queue
+     - not synthesized
+   * - a full-word write miss beside its victim read, and waits for the
+       writeback woken only by its end
+     - not built
+     - 0.777 to 0.787
+     - not synthesized
+
+The deeper update queue merges more updates of one set before they drain, and
+only the final revision, whose queue was full in 1,460 cycles, gains from it. The
+gain costs about 830 logic cells an entry and takes the final revision over the
+sign-off bar of 45,000 cells. A deeper replay queue admits more requests that
+then wait and replay, so the base revision lost rate. With 16 update entries the
+update-queue case of the directed run needs 32 sets to reach the queue's limit.
+
+The last trial writes the bank of a full-word write that misses beside the
+read of its dirty victim, which skips that bank unless the victim's word there
+is dirty, and binds a wait for a busy writeback to the writeback's end. On seed
+1 it cut the final revision's replays from 1,937 to 1,618 and the second waits
+of such writes from 374 to 58, but the M reads it saved went to drains, and the
+rate rose by about 0.007. A random sweep of 520 runs (seeds 4 to 133, four
+shapes) passed on the final revision as delivered and failed 2 runs on this trial, each at a
+writeback of a word that a full-word write and a later one-byte write left with
+the same value. The reference model matches a writeback to the newest version
+of the word with that value, so the failures may be the model's and not the
+trial's. This was not settled, and is listed as a weakness of the model.
+
 Surviving mutants
 -----------------
 
@@ -1707,6 +1797,14 @@ one round trip. From the trace::
 The case accepts a second further request so that both revisions pass, and
 ``lost_word_requests_again`` (2 on the base revision) holds the final revision to
 one.
+
+The reference model matches a writeback beat to the newest version of its word
+that holds the beat's data. When two writes leave a word with the same value and
+the line is written back after each, the model can take the first writeback as
+the second write's and then reject the second writeback. The bench did not fail
+this way on the delivered RTL, and it failed 2 of 520 random runs on a scratch
+trial of the final revision (section M port on the workload), which was not
+settled as the model's fault or the trial's.
 
 Not tested
 ----------
