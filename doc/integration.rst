@@ -139,8 +139,8 @@ folder. Each corner's model and each mode's constraints come from an OpenROAD
 session of its own, so ``make -j4 views`` runs them side by side.
 
 The LEF abstract and the three timing models of each revision are committed in
-``views/rac/`` (base, from run 28's layout) and ``views/rac_final/`` (final
-revision, from run f28's layout). Sign-off's ``rebuilt`` check compares them
+``views/rac/`` (base, from run 29's layout) and ``views/rac_final/`` (final
+revision, from run f29's layout). Sign-off's ``rebuilt`` check compares them
 with the ones that ``make views`` writes from the layout it judges. Neither
 layout is signed off: the models state the timing of layouts that still miss
 setup at the slow corner (see the README), and they will be written again from

@@ -781,3 +781,27 @@ all three corners, so they are not comparable with earlier rows.
      - 30 left after the ECO; sign-off ``drc`` passes
      - 1,178,440
      - 63.7%
+   * - `29 <29-repeat-signoff.rst>`_
+     - RTL of ``1d6ea76``, flow of ``6b69457`` at ``5240b96``, empty build
+       folder
+     - final layout, views, whole sign-off (OPEN)
+     - -0.503 after the tree, -1.199 at the end of global routing, -0.340
+       on the final layout (sign-off, 183 endpoints), as run 28
+     - -58.0 (tree), -517 (global routes), -23.1 (sign-off)
+     - 0.041; met at sign-off in both modes
+     - 0
+     - 4 left after the ECO; sign-off ``drc`` passes
+     - 1,031,200
+     - 55.7%
+   * - `f29 <29-repeat-signoff.rst>`_
+     - final revision, RTL of ``1d6ea76``, flow of ``6b69457`` at
+       ``5240b96``, empty build folder
+     - final layout, views, whole sign-off (OPEN)
+     - -1.049 after the tree, -1.624 at the end of global routing, -1.254
+       on the final layout (flow and sign-off), as run f28
+     - -273 (tree), -1,072 (global routes), -306 (sign-off)
+     - 0.041; met at sign-off in both modes
+     - 0
+     - 30 left after the ECO; sign-off ``drc`` passes
+     - 1,178,510
+     - 63.7%

@@ -32,16 +32,16 @@ rac-final,bench_hit_latency_cycles,6
 rac-final,bench_hits_per_cycle,1
 rac-final,bench_lost_word_requests_again,1
 rac-final,bench_written_word_asked_again,0
-rac-final,cell_area_um2,1.17844e+06
+rac-final,cell_area_um2,1.17851e+06
 rac-final,core_area_um2,2.89361e+06
 rac-final,die_area_um2,2.96167e+06
 rac-final,excepted_endpoints,8
 rac-final,exceptions,8
-rac-final,hold_slack_ns,0.034428
+rac-final,hold_slack_ns,0.034291
 rac-final,max_delays_ns,21.42
 rac-final,period_ns,7.14
-rac-final,power_mw,107.267
-rac-final,setup_slack_ns,-1.25427
+rac-final,power_mw,107.268
+rac-final,setup_slack_ns,-1.25373
 rac-final,synth_cells,40998
 rac-final,timed_endpoints,40758
-rac-final,wire_length_um,6.23763e+06
+rac-final,wire_length_um,6.2382e+06
